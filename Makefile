@@ -27,7 +27,7 @@ ORFS_VARIABLE = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk flow/floorplan.py
 
-.PHONY: synth floorplan place cts grt route final gds early check-place clock-report clock-report-final scan-shift fourstate cases test-model bench ci signoff clean-flow
+.PHONY: synth floorplan place cts grt route final gds early check-place clock-report clock-report-final scan-shift fourstate pinout cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -90,6 +90,10 @@ clock-report-final: $(FINAL_ODB)
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.txt --work $(WORK)/scan_shift
 
+# pad table of the final layout, committed as doc/pinout.rst
+pinout: $(FINAL_ODB)
+	openroad -python -exit scripts/pinout.py --odb $(FINAL_ODB) --out doc/pinout.rst --commit $$(git rev-parse --short HEAD)
+
 # four-state simulation of the synthesised netlist, trst_n held high
 fourstate: $(SYNTH_ODB)
 	scripts/fourstate.sh $(RESULTS)/1_2_yosys.v
@@ -107,7 +111,7 @@ test-model:
 	python3 -m pytest -q model/test_model.py
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # continuous integration: model tests, the bench on RTL, the flow through global placement and its checks
 ci: test-model bench place early check-place
@@ -115,7 +119,7 @@ ci: test-model bench place early check-place
 # the whole sign-off from a clean checkout: the layout, the command and the own checks
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
-	$(MAKE) check-place scan-shift clock-report-final fourstate
+	$(MAKE) check-place scan-shift clock-report-final fourstate pinout
 
 clean-flow:
 	rm -rf $(WORK)

@@ -42,3 +42,86 @@ sdc = ["constraints/mcrx_chip.shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mcrx_chip.func.sdc", "constraints/mcrx_chip.mbist.sdc"]
+
+# scan, added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["bra_data*", "brb_data*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, with scan in on the branch A pads and scan out on the branch B pads, which drive only in test mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another, open while the clock is low"
+
+# branch clock switch, ahead of the resets since ddc_run is also the branch domain's reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.ddc_run"]
+to = ["u_core.u_clock_reset.u_ddc_request_sync.sync_meta"]
+reason = "the request to run the branch clock domain passes to ddc_clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.u_ddc_request_sync.q"]
+to = ["u_core.u_clock_reset.u_ddc_state_sync.sync_meta"]
+reason = "the branch domain's acknowledgement returns to clk through a two-flop synchroniser"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n", "u_core.u_clock_reset.ddc_run"]
+modes = ["func", "mbist"]
+reason = "each domain's reset is released through its own reset synchroniser; ddc_run holds the branch domain in reset while its clock is switched"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronisers so that the tester drives every reset directly; both resets stay inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_tap_chip_reset_sync.sync_out", "u_core.u_clock_reset.u_tap_reset_sync.sync_out"]
+modes = ["shift"]
+reason = "last flop of a scan chain, whose output reaches the branch B pad and, through the pad's input, the branch B capture register only in test mode"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_cs_n", "spi_mosi"]
+to = ["u_core.u_spi.u_pin_sync.sync_meta"]
+reason = "the SPI pins are sampled by clk through two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["slot_strobe"]
+to = ["u_core.u_slot_timer.u_strobe_sync.sync_meta"]
+reason = "the slot strobe is sampled by clk through a two-flop synchroniser and edge-detected after it"
+
+# branch capture FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture_a.u_fifo.wr_gray", "u_core.u_capture_a.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_gray", "u_core.u_capture_b.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_bin[4]"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read; synthesis merges the top bit of a Gray and a binary count, so wr_bin[4] stands for wr_gray[4]"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture_a.u_fifo.entry", "u_core.u_capture_b.u_fifo.entry"]
+to = ["u_core.u_capture_a.u_fifo.head", "u_core.u_capture_b.u_fifo.head"]
+reason = "a FIFO word is read only after its write pointer has passed the synchroniser, and is stable from then until the read pointer releases it"
+
+
+# MBIST between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.mbist_toggle"]
+to = ["u_core.u_mbist.u_toggle_sync.sync_meta"]
+reason = "the TAP requests a run by toggling one level, which clk synchronises and edge-detects"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.failed", "u_core.u_mbist.refused"]
+to = ["u_core.u_tap.u_status_sync.sync_meta"]
+reason = "MBIST status bits are levels that hold from the end of a run until the next request, read by tck through two-flop synchronisers"
