@@ -491,32 +491,39 @@ def workload(case):
 @run
 def superframe(case):
     case.summary = (
-        "DMR voice superframes (bursts A to F) in timeslot 1 of carrier 0 and carrier 16, one in each lane: "
+        "DMR voice superframes (bursts A to F) in timeslot 1 of carrier 5 and carrier 16, one in each lane: "
         "sync in burst A only, embedded signalling in the centre of bursts B to F. Each call is one "
-        "continuous transmission with a stronger branch, 16 dB above the other on carrier 0 and 20 dB below "
-        "it on carrier 16. Every burst is decided with the weights, levels and timing latched at burst A, "
-        "and the seventh period of the timeslot is idle. Periods of timeslot 0 carry nothing and are cut to "
-        "16 frames after a first period of 64, and burst periods end shortly after their last symbol.")
+        "continuous transmission with a stronger branch, 16 dB above the other on carrier 5 and 20 dB below "
+        "it on carrier 16. Every burst is decided with the weights, levels and timing latched at burst A. A "
+        "PARITY_LOAD of 1 written during burst E repeats timeslot 1 over the next boundary, so burst F "
+        "follows E directly and starts with the idle count at 4, one below the idle limit, after a boundary "
+        "that ends timeslot 1. The seventh period of the timeslot is idle. Periods of timeslot 0 carry "
+        "nothing and are cut to 16 frames after a first period of 64, and burst periods end shortly after "
+        "their last symbol.")
     offset = 2
-    settings = {0: (0, 0, (16000.0, 2500.0), 60.0), 16: (2, 2, (1300.0, 13000.0), -90.0)}
+    settings = {5: (0, 0, (16000.0, 2500.0), 60.0), 16: (2, 2, (1300.0, 13000.0), -90.0)}
     last = until_last_symbol(offset, [timing for timing, _, _, _ in settings.values()])
     burst_length = 8 * ((last + 7) // 8)
-    periods = [GUARD_PERIOD] + [burst_length if index % 2 == 1 else SHORT_PERIOD for index in range(1, 12)]
-    periods += [SHORT_PERIOD] * 2
+    bursts = [1, 3, 5, 7, 9, 10]
+    periods = [GUARD_PERIOD] + [burst_length if index in bursts else SHORT_PERIOD for index in range(1, 13)]
+    idle = 12
     timeline = Timeline(periods, seed=2001)
-    bursts = [1 + 2 * burst for burst in range(6)]
     for carrier, (timing, pattern, amplitude, offset_hz) in settings.items():
         timeline.dmr_call(carrier, bursts, offset, timing, [dmr_pattern(pattern)] + [None] * 5,
                           amplitude=amplitude, offset_hz=offset_hz, noise=60.0)
         for index, period in enumerate(bursts):
             case.require(timeline, period, carrier, valid=1, found=int(index == 0), parity=1, errors=0)
-        case.require(timeline, 13, carrier, valid=0, parity=1)
+        case.require(timeline, idle, carrier, valid=0, parity=1)
     frames = timeline.frames(settings, seed=2002)
     ready(case)
     case.write(mm.CARRIER_ENABLE, enable_mask(settings))
     case.write(mm.BURST_OFFSET, offset)
+    repeated = bursts[4]
     for period in range(len(periods)):
-        case.play(timeline, frames, period)
+        hooks = {600: lambda: (case.write(mm.CONTROL, 0x6), case.read(mm.CONTROL))} if period == repeated else None
+        case.play(timeline, frames, period, hooks=hooks)
+        if period == repeated:
+            case.poll_parity()
     case.end()
 
 
