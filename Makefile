@@ -27,7 +27,7 @@ ORFS_VARIABLE = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk flow/floorplan.py
 
-.PHONY: synth floorplan place cts grt route final gds early check-place clock-report clock-report-final scan-shift fourstate pinout cases test-model bench ci signoff clean-flow
+.PHONY: synth floorplan place cts grt route final gds early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -116,10 +116,20 @@ bench:
 # continuous integration: model tests, the bench on RTL, the flow through global placement and its checks
 ci: test-model bench place early check-place
 
+# strap and via current density from the sign-off run's current files, and the TopMetal2 wide-line spacing
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+em-check:
+	openroad -python -no_splash -exit scripts/em_check.py --odb $(SIGNOFF_OUT)/layout/final.odb $(SIGNOFF_OUT)/ir
+
+tm2-spacing: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS)
+
 # the whole sign-off from a clean checkout: the layout, the command and the own checks
+# the own checks run even when the command finds open items, and make fails if any of them fails
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
-	$(MAKE) check-place scan-shift clock-report-final fourstate pinout
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES); status=$$?; \
+	$(MAKE) check-place scan-shift clock-report-final fourstate pinout em-check tm2-spacing || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK)

@@ -490,17 +490,256 @@ sg13g2_IOPadIn.
 Power grid
 ----------
 
-Core supply is 1.2 V. Standard-cell rails are on Metal1, with straps on
-TopMetal1 (vertical) and TopMetal2 (horizontal) and a core ring on both,
-joined to the six VDD and six VSS pads. Over the SRAMs, Metal5 stripes cross
-the macros' Metal4 supply pins and join TopMetal1. The northeast quarter,
-farthest from the pads, has straps at half the pitch in both directions.
-TopMetal2 lines wider than 5 um keep 5 um to any neighbour that they run
-beside for over 50 um. The widths and pitches in flow/pdn.tcl are first
-choices; their derivation from the workload's power, the static drop (at
-most 1.6% at the workload's power, which is 2% at 1.25 times peak) and the
-current density (under 70% of the technology LEF's DC limits at 1.25 times
-peak current) is made once the routed layout's power is known.
+Core supply is 1.2 V on VDD and VSS. The six VDD pads (``u_pad_vdd_w0``,
+``w1``, ``s0``, ``s1``, ``n0``, ``e0``) and the six VSS pads of the same
+names feed a core ring on TopMetal1 and TopMetal2, with VDD outside and VSS
+inside. The ring feeds straps across the core, TopMetal1 running north to
+south and TopMetal2 east to west. Standard-cell rails on Metal1 follow the
+rows and are joined to every TopMetal1 strap that crosses them. Over each
+SRAM, Metal5 stripes cross the macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and are joined to the TopMetal1 straps above. The
+east half of the core has twice the TopMetal1 straps and the north half twice
+the TopMetal2 straps, so the northeast quarter, which lies farthest from the
+pads, has half the pitch in both directions.
+
+.. list-table:: Grid shapes
+   :header-rows: 1
+
+   * - Shape
+     - Layer
+     - Width (um)
+     - Spacing or pitch (um)
+   * - Core ring, one loop a net
+     - TopMetal1 (west, east), TopMetal2 (north, south)
+     - 10.0
+     - 5.0 between the loops, 4.5 from the core
+   * - Vertical straps, a VDD and VSS pair
+     - TopMetal1
+     - 4.0
+     - 2.0 in the pair, pitch 75.6 (37.8 in the east half)
+   * - Horizontal straps, a VDD and VSS pair
+     - TopMetal2
+     - 10.0
+     - 5.0 in the pair, pitch 75.6 (37.8 in the north half)
+   * - Cell rails
+     - Metal1
+     - 0.44
+     - pitch 7.56, two rows
+   * - SRAM stripes
+     - Metal5
+     - 2.0
+     - 2.0 in the pair, pitch 20.0
+   * - Pad joins
+     - TopMetal2, TopMetal1
+     - 10 to 30
+     - 5.5 from any strap
+
+The strap pitch is ten rail pitches, so that every strap meets the rails at
+the same place in each pair of rows. The first strap pair sits 13.6 um inside
+the core, more than 5 um from the ring.
+
+Pad joins
+~~~~~~~~~
+
+Every pad cell, signal pads included, carries VDD and VSS rails on its core
+side, and the abutted cells join them into a rail loop around the die. The
+grid joins the ring to that loop at most pads. Each core supply pad has a
+join from its own pin to the ring, placed between the straps:
+
+- a VDD pad on the west or east edge: TopMetal2 from the pad's TopMetal2 pin
+  across the TopMetal1 VDD ring
+- a VDD pad on the north or south edge: TopMetal2 from the pin, ending 6 um
+  short of the TopMetal2 VDD ring, and TopMetal1 under both
+- a VSS pad on the north or south edge: TopMetal1 from the pad's TopMetal1
+  pin under the VDD ring into the TopMetal2 VSS ring
+- a VSS pad on the west or east edge: TopMetal2 from the pad's rail across
+  the VDD ring into the TopMetal1 VSS ring
+
+Sizes
+~~~~~
+
+The figures come from the routed layout of commit edfc6ee (run r03), with
+the testbench workload's activity over one decision pass. The window runs
+from 12,381,000 to 12,413,000 ns of the ``+test=workload`` run. It opens just
+before the slot strobe at 12,381,258 ns and closes after the interrupt at
+12,411,419 ns, 3,475 ``clk`` cycles later, while frames keep arriving on
+every carrier. The whole power, pads included, is taken as core current.
+
+.. list-table:: Currents and budgets
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Workload power
+     - 115.3 mW
+     - pads 23.6 mW, macros 9.1 mW
+   * - Peak current, each net
+     - 96.1 mA
+     - 115.3 mW / 1.2 V
+   * - Current at 1.25 times peak
+     - 120.1 mA
+     - 1.25 x 96.1 mA
+   * - Current a pad, at 1.25 times peak
+     - 40 mA
+     - 120.1 mA / 6 pads, twice for uneven sharing
+   * - Static drop budget
+     - 19.2 mV
+     - 1.6% of 1.2 V at the workload's power, which is 2% at 1.25 times peak
+
+.. list-table:: Current limits, 70% of the technology LEF's DCCURRENTDENSITY
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - 70%
+   * - Metal1
+     - 1 mA/um
+     - 0.70 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.40 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+     - 7.0 mA a cut
+
+The ring must carry a pad's 40 mA, which needs 3.8 um of TopMetal1 or
+3.6 um of TopMetal2. It is 10 um wide for lateral resistance. That is the
+most that fits between the core and the pads (45.3 um on the west edge),
+since the offset, both loops and their spacing take 29.5 um and a north or
+south VDD join then keeps 8 um of overlap between its two layers outside the
+ring. A pad join needs 3.6 um of TopMetal2 and 6 TopVia2 cuts for 40 mA, and
+is drawn 10 to 30 um wide with 25 cuts or more.
+
+Static drop is set by the straps. With straps of width w at pitch p, one net
+has a sheet resistance of R x p / w in each direction, with R the layer's
+0.021 ohm/sq (TopMetal1) or 0.0145 ohm/sq (TopMetal2). That is 0.40 ohm/sq
+north to south and 0.11 ohm/sq east to west, and half of each in the dense
+halves. A square sheet fed along its edges drops 0.074 x I x R at its centre,
+with R the geometric mean, so the straps give about 1.5 mV at 96.1 mA. The
+rest of the budget is left for the ring between pads, the via stacks and
+rails near large cells, and the SRAMs' local current. The TopMetal1 straps
+stay at 4 um, because the via stacks under them to the rails take Metal2 to
+Metal5 tracks. The TopMetal2 straps join only TopMetal1 and take no signal
+track, so they are made 10 um wide. Being wider than 5 um, a VDD and a VSS
+TopMetal2 strap keep 5 um between them (the kit's TM2.bR).
+
+TopMetal2 shapes wider than 5 um keep 5 um to any TopMetal2 shape that they
+run beside for more than 50 um. This covers straps, the ring and the pad
+joins.
+
+Results
+~~~~~~~
+
+Run r03 had TopMetal2 straps of 4 um and no joins of its own at the supply
+pads, and its joins on the north and south edges stopped short of the ring.
+Its drop is given with the feed points on the ring opposite each supply pad,
+as the joins now provide, and with only the west and east joins that reached
+the ring.
+
+.. list-table:: Static drop and current density, run r03
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+   * - Static drop, fed at all 12 supply pads
+     - 0.42% (5.09 mV)
+     - 0.33% (3.91 mV)
+     - 1.6%
+   * - Static drop, fed at the 6 west and east pads
+     - 0.59% (7.04 mV)
+     - 0.54% (6.49 mV)
+     - 1.6%
+   * - Worst use of the current limit, fed at all 12 pads
+     - 72.8% (Metal1)
+     - 12.8% (Metal5)
+     - 100%
+
+The highest current density is on Metal1, in the rails between the east ring
+and the last TopMetal1 strap next to ``u_pad_vdd_e0``. The via stacks under
+the ring join these rails to the ring, so they carry current from the ring to
+the strap beside the TopMetal2 straps. Every other layer and cut stays under
+17% of its limit.
+
+Checks
+~~~~~~
+
+The sign-off ir check feeds each net at one point on the join of each supply
+pad, as listed below. ``scripts/em_check.py`` reads its VDD and VSS current
+files and the database that they were solved on, multiplies each segment's
+current by 1.25 and compares it with 70% of the LEF limit, over the width of
+the wire or the cuts of the via array. ``scripts/tm2_spacing.py`` checks the
+TopMetal2 rule on the final GDS.
+
+.. list-table:: Feed points for the sign-off ir check
+   :header-rows: 1
+
+   * - Pad
+     - Net
+     - Layer
+     - x, y (um)
+   * - ``u_pad_vdd_w0``
+     - VDD
+     - TopMetal2
+     - 289.00, 411.13
+   * - ``u_pad_vdd_w1``
+     - VDD
+     - TopMetal2
+     - 289.00, 1328.73
+   * - ``u_pad_vdd_s0``
+     - VDD
+     - TopMetal2
+     - 402.44, 289.00
+   * - ``u_pad_vdd_s1``
+     - VDD
+     - TopMetal2
+     - 2026.18, 289.00
+   * - ``u_pad_vdd_n0``
+     - VDD
+     - TopMetal2
+     - 647.14, 2473.00
+   * - ``u_pad_vdd_e0``
+     - VDD
+     - TopMetal2
+     - 2473.00, 1253.43
+   * - ``u_pad_vss_w0``
+     - VSS
+     - TopMetal2
+     - 309.00, 524.66
+   * - ``u_pad_vss_w1``
+     - VSS
+     - TopMetal2
+     - 309.00, 1453.66
+   * - ``u_pad_vss_s0``
+     - VSS
+     - TopMetal1
+     - 1020.59, 309.00
+   * - ``u_pad_vss_s1``
+     - VSS
+     - TopMetal1
+     - 2366.38, 309.00
+   * - ``u_pad_vss_n0``
+     - VSS
+     - TopMetal1
+     - 1175.68, 2453.00
+   * - ``u_pad_vss_e0``
+     - VSS
+     - TopMetal2
+     - 2453.00, 396.66
 
 Known limitations
 -----------------

@@ -68,6 +68,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# global-route parasitics read about 0.5 ns worse than the tree's estimate, so repair aims above zero
+export SETUP_SLACK_MARGIN = 0.2
 # timing is repaired in post_cts.tcl, after the SDC has been read again against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export MCRX_SDC = $(MCRX_ROOT)/constraints/mcrx_chip.func.sdc

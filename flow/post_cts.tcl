@@ -7,6 +7,10 @@ foreach inst $::held_clock_muxes {
 
 # port budgets count from the mean clock arrival, which exists only once the tree is built
 set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+source $::env(MCRX_FLOW)/clock_balance.tcl
+::mcrx_balance_gates clk 0.15 4
+::mcrx_stage_report "cts, gated branches balanced"
 source $::env(MCRX_SDC)
 
 # scan_en is left free in the flow, so that the shift paths from Q to SCD get hold repair at both corners

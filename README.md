@@ -72,6 +72,16 @@ Other targets: `make cases` regenerates the bench cases, `make synth`,
 `make floorplan` and `make place` run the flow to each stage, and `make
 early` and `make check-place` judge the placed database.
 
+## RTL freeze
+
+The RTL is frozen from the commit that adds this section. The placed and
+routed runs called for no RTL change: the `clk` paths that fail at global
+route (the combiner's decision loop and the lane filter's multiplier, about
+-0.5 ns) and the clock skew are taken up by the flow. Every later change to
+`rtl/` names its reason in its commit: a report, a review finding or a
+failing test. The coverage check joins the bench target, and so CI, from
+this commit.
+
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of every unit, the
