@@ -679,13 +679,15 @@ Checks
 ~~~~~~
 
 The sign-off ir check feeds each net at one point on the join of each supply
-pad, as listed below. ``scripts/em_check.py`` reads its VDD and VSS current
+pad, as listed below. The points follow the pads, so they are read again from
+the grid step's log (its ``pad feed`` lines) and from pdngen's own west and
+east VSS joins whenever the floorplan changes. ``scripts/em_check.py`` reads its VDD and VSS current
 files and the database that they were solved on, multiplies each segment's
 current by 1.25 and compares it with 70% of the LEF limit, over the width of
 the wire or the cuts of the via array. ``scripts/tm2_spacing.py`` checks the
 TopMetal2 rule on the final GDS.
 
-.. list-table:: Feed points for the sign-off ir check
+.. list-table:: Feed points for the sign-off ir check, floorplan of run r05
    :header-rows: 1
 
    * - Pad
@@ -695,15 +697,15 @@ TopMetal2 rule on the final GDS.
    * - ``u_pad_vdd_w0``
      - VDD
      - TopMetal2
-     - 289.00, 411.13
+     - 289.00, 411.63
    * - ``u_pad_vdd_w1``
      - VDD
      - TopMetal2
-     - 289.00, 1328.73
+     - 289.00, 1332.76
    * - ``u_pad_vdd_s0``
      - VDD
      - TopMetal2
-     - 402.44, 289.00
+     - 402.94, 289.00
    * - ``u_pad_vdd_s1``
      - VDD
      - TopMetal2
@@ -711,35 +713,35 @@ TopMetal2 rule on the final GDS.
    * - ``u_pad_vdd_n0``
      - VDD
      - TopMetal2
-     - 647.14, 2473.00
+     - 650.64, 2515.00
    * - ``u_pad_vdd_e0``
      - VDD
      - TopMetal2
-     - 2473.00, 1253.43
+     - 2515.00, 1257.16
    * - ``u_pad_vss_w0``
      - VSS
      - TopMetal2
-     - 309.00, 524.66
+     - 309.00, 528.66
    * - ``u_pad_vss_w1``
      - VSS
      - TopMetal2
-     - 309.00, 1453.66
+     - 309.00, 1475.66
    * - ``u_pad_vss_s0``
      - VSS
      - TopMetal1
-     - 1020.59, 309.00
+     - 1024.48, 309.00
    * - ``u_pad_vss_s1``
      - VSS
      - TopMetal1
-     - 2366.38, 309.00
+     - 2404.18, 309.00
    * - ``u_pad_vss_n0``
      - VSS
      - TopMetal1
-     - 1175.68, 2453.00
+     - 1181.99, 2495.00
    * - ``u_pad_vss_e0``
      - VSS
      - TopMetal2
-     - 2453.00, 396.66
+     - 2495.00, 398.66
 
 Known limitations
 -----------------

@@ -125,3 +125,19 @@ scheme = "synchroniser"
 from = ["u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.failed", "u_core.u_mbist.refused"]
 to = ["u_core.u_tap.u_status_sync.sync_meta"]
 reason = "MBIST status bits are levels that hold from the end of a run until the next request, read by tck through two-flop synchronisers"
+
+# workload power over the second decision pass of the workload run: slot strobe at 12,381,258 ns,
+# interrupt 3,475 clk cycles later; the supplies are fed on each core supply pad's join to the ring
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 12381000
+to_ns = 12413000
+sources.VDD = [
+  ["TopMetal2", 289.00, 411.63], ["TopMetal2", 289.00, 1332.76], ["TopMetal2", 402.94, 289.00],
+  ["TopMetal2", 2026.18, 289.00], ["TopMetal2", 650.64, 2515.00], ["TopMetal2", 2515.00, 1257.16],
+]
+sources.VSS = [
+  ["TopMetal2", 309.00, 528.66], ["TopMetal2", 309.00, 1475.66], ["TopMetal1", 1024.48, 309.00],
+  ["TopMetal1", 2404.18, 309.00], ["TopMetal1", 1181.99, 2495.00], ["TopMetal2", 2495.00, 398.66],
+]
