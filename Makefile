@@ -27,7 +27,8 @@ ORFS_VARIABLE = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk flow/floorplan.py
 
-.PHONY: synth floorplan place cts grt route final gds early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing cases test-model bench ci signoff clean-flow
+# eco reruns the ECO alone on 5_route_pre_eco.odb
+.PHONY: synth floorplan place cts grt route eco final gds early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -64,8 +65,15 @@ $(CTS_ODB): $(PLACED_ODB)
 $(GRT_ODB): $(CTS_ODB)
 	$(ORFS) do-5_1_grt
 
+# the ECO repairs what extraction of the routed database still shows, and routes it again
 $(ROUTED_ODB): $(GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(ROUTED_ODB) $(RESULTS)/5_route_pre_eco.odb
+	$(MAKE) eco
+
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MCRX_ECO_PASS=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MCRX_ECO_PASS=shift
 
 $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB)
 	$(ORFS) do-finish

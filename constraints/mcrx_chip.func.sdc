@@ -1,7 +1,5 @@
 # functional mode: clk at 115.2 MHz, branch clock, JTAG and the forwarded output clock
 
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name clk -period 8.6806 [get_ports clk]
 create_clock -name ddc_clk -period 16.276 [get_ports ddc_clk]
@@ -32,16 +30,15 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# every port budget counts from its clock's edge at the clock pin, since the board sees the pads
 # branch ports, 1.0 to 7.3 ns after ddc_clk
 set branch_ports [get_ports {bra_data[*] bra_frame brb_data[*] brb_frame}]
-set ddc_outside [at_mean_arrival ddc_clk]
-set_input_delay {*}$ddc_outside -max 7.3 $branch_ports
-set_input_delay {*}$ddc_outside -min 1.0 $branch_ports
+set_input_delay -clock ddc_clk -max 7.3 $branch_ports
+set_input_delay -clock ddc_clk -min 1.0 $branch_ports
 
 # branch B pads drive only in test mode, so their output side gets the scan budget of 40% of clk
-set clk_outside [at_mean_arrival clk]
-set_output_delay {*}$clk_outside -max 3.4722 [get_ports {brb_data[*]}]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports {brb_data[*]}]
+set_output_delay -clock clk -max 3.473 [get_ports {brb_data[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {brb_data[*]}]
 
 # output port, 13 ns into 10 pF against out_clk at its pin
 set output_ports [get_ports {out_data[*] out_valid}]
@@ -53,11 +50,10 @@ set_multicycle_path 3 -setup -start -from [get_clocks clk] -to [get_clocks out_c
 set_multicycle_path 3 -hold -start -from [get_clocks clk] -to [get_clocks out_clk]
 
 # JTAG, 40% of tck on each side
-set tck_outside [at_mean_arrival tck]
-set_input_delay {*}$tck_outside -max 40.0 [get_ports {tms tdi}]
-set_input_delay {*}$tck_outside -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$tck_outside -max 40.0 [get_ports tdo]
-set_output_delay {*}$tck_outside -min 0.0 [get_ports tdo]
+set_input_delay -clock tck -max 40.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 40.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # asynchronous inputs, each ending on a synchroniser
 set async_inputs [get_ports {rst_n trst_n slot_strobe spi_sck spi_cs_n spi_mosi}]

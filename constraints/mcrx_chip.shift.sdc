@@ -1,10 +1,9 @@
 # scan shift and capture: clk at 25 MHz drives every scanned flop through the test clock muxes
 
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name clk -period 40.0 [get_ports clk]
-create_clock -name tck -period 100.0 [get_ports tck]
+# the chains pass through the tck-domain reset synchronisers, so the tester pulses tck with clk
+create_clock -name tck -period 40.0 [get_ports tck]
 create_generated_clock -name out_clk -source [get_ports clk] -divide_by 4 [get_ports out_clk]
 
 set_clock_uncertainty -setup 1.2 [get_clocks clk]
@@ -26,14 +25,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # scan inputs, scan enable, reset and branch pins, 40% of clk
-set clk_outside [at_mean_arrival clk]
 set clocked_inputs [get_ports {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n}]
-set_input_delay {*}$clk_outside -max 16.0 $clocked_inputs
-set_input_delay {*}$clk_outside -min 0.0 $clocked_inputs
+set_input_delay -clock clk -max 16.0 $clocked_inputs
+set_input_delay -clock clk -min 0.0 $clocked_inputs
 
 # scan outputs on the branch B pads
-set_output_delay {*}$clk_outside -max 16.0 [get_ports {brb_data[*]}]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports {brb_data[*]}]
+set_output_delay -clock clk -max 16.0 [get_ports {brb_data[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {brb_data[*]}]
 
 # output port against out_clk, 40% of its period
 set output_ports [get_ports {out_data[*] out_valid}]
@@ -45,11 +43,10 @@ set_multicycle_path 3 -setup -start -from [get_clocks clk] -to [get_clocks out_c
 set_multicycle_path 3 -hold -start -from [get_clocks clk] -to [get_clocks out_clk]
 
 # JTAG, 40% of tck on each side
-set tck_outside [at_mean_arrival tck]
-set_input_delay {*}$tck_outside -max 40.0 [get_ports {tms tdi}]
-set_input_delay {*}$tck_outside -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$tck_outside -max 40.0 [get_ports tdo]
-set_output_delay {*}$tck_outside -min 0.0 [get_ports tdo]
+set_input_delay -clock tck -max 16.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 16.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # asynchronous inputs still end on synchronisers in test mode
 set async_inputs [get_ports {trst_n slot_strobe spi_sck spi_cs_n spi_mosi}]
@@ -61,8 +58,3 @@ set level_outputs [get_ports {irq spi_miso}]
 set_max_delay 8.0 -ignore_clock_latency -to $level_outputs
 set_false_path -hold -to $level_outputs
 
-# the TAP stays on tck, asynchronous to clk
-foreach {from to} {tck clk clk tck} {
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
-  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-}

@@ -75,3 +75,28 @@ proc ::mcrx_balance_gates { clock tolerance rounds } {
     detailed_placement
   }
 }
+
+# a clock net over the kit's fanout limit gets its loads split, west to east, behind new buffers
+proc ::mcrx_split_clock_fanout { limit } {
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      lappend loads [list [lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0] $pin]
+    }
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr { ([llength $loads] + $limit - 1) / $limit }]
+    set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+    puts "clock fanout: [$net getName] drives [llength $loads], split into $groups"
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins [lmap load [lrange $loads $first [expr { $first + $size - 1 }]] { lindex $load 1 }]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clock_split -net_name clock_split_net
+    }
+  }
+}

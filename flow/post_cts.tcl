@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 source $::env(MCRX_FLOW)/clock_balance.tcl
 ::mcrx_balance_gates clk 0.15 4
+::mcrx_split_clock_fanout 8
 ::mcrx_stage_report "cts, gated branches balanced"
 source $::env(MCRX_SDC)
 

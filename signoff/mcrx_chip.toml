@@ -141,3 +141,8 @@ sources.VSS = [
   ["TopMetal2", 309.00, 528.66], ["TopMetal2", 309.00, 1475.66], ["TopMetal1", 1024.48, 309.00],
   ["TopMetal1", 2404.18, 309.00], ["TopMetal1", 1181.99, 2495.00], ["TopMetal2", 2495.00, 398.66],
 ]
+
+# pads into the board's load
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_pad_brb_data_*/pad"]
+reason = "the output pads drive the specification's 10 pF board load, above the 0.7 to 2.6 pF and 1.2 ns that their Liberty limits state; their delay tables reach 10 to 30 pF"

@@ -1,0 +1,95 @@
+# two passes on the routed database, one session each, since a session holds one mode's SDC:
+# func repairs design rules, setup and hold; shift repairs the capture paths' hold and routes everything again
+set pass $::env(MCRX_ECO_PASS)
+set sdc_file [expr { $pass eq "func" ? "mcrx_chip.func.sdc" : "mcrx_chip.shift.sdc" }]
+
+# the committed SDC, read against the built tree
+set wrapper $::env(RESULTS_DIR)/5_4_eco_$pass.sdc
+set handle [open $wrapper w]
+puts $handle "set ::clock_tree_built 1"
+puts $handle "source [file normalize $::env(MCRX_FLOW)/../constraints/$sdc_file]"
+close $handle
+
+source $::env(SCRIPTS_DIR)/load.tcl
+if { $pass eq "func" } {
+  load_design 5_route_pre_eco.odb [file tail $wrapper]
+} else {
+  load_design 5_4_eco_func.odb [file tail $wrapper]
+}
+set_propagated_clock [all_clocks]
+source $::env(MCRX_FLOW)/stage_report.tcl
+source $::env(MCRX_FLOW)/clock_balance.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+::mcrx_stage_report "eco $pass, start"
+remove_fillers
+
+if { $pass eq "func" } {
+  # the test controls are constant in both modes, which hides their nets from the design rule repair
+  # the clock mux is held for the tree, and its select sits on the test_mode net
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  set held [lmap inst [[ord::get_db_block] getInsts] { expr { [$inst isDoNotTouch] ? $inst : [continue] } }]
+  foreach inst $held { $inst setDoNotTouch 0 }
+  # sign-off extracts long nets at up to three times the flow's slew, so weak drivers of long nets are
+  # buffered to a tighter slew here
+  set_max_transition 1.0 [current_design]
+  repair_design -verbose
+  foreach inst $held { $inst setDoNotTouch 1 }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+
+  ::mcrx_split_clock_fanout 8
+  repair_clock_nets
+
+  # sign-off's slow corner takes 1.12 times the extracted capacitance, which this extraction does not
+  repair_timing -setup_margin 0.3 -hold_margin 0.02 -repair_tns 100 -verbose
+  detailed_placement
+  check_placement -verbose
+  ::mcrx_stage_report "eco func, repaired"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
+  exit
+}
+
+# shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
+repair_timing -hold -hold_margin 0.02 -verbose
+detailed_placement
+check_placement -verbose
+::mcrx_stage_report "eco shift, repaired"
+
+# the detailed router refuses some of its own wires when it is run again on a routed database
+# (DRT-1010), so every signal net is routed again from a fresh global route
+set torn 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr torn
+  }
+}
+puts "eco: $torn nets to route again"
+
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# rerouted long nets can break the antenna rule again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+::mcrx_stage_report "eco shift, routed"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
