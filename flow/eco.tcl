@@ -20,8 +20,18 @@ set_propagated_clock [all_clocks]
 source $::env(MCRX_FLOW)/stage_report.tcl
 source $::env(MCRX_FLOW)/clock_balance.tcl
 
+# extraction reaches the timer only through a SPEF; cells that the repair adds or moves fall back to
+# the placement estimate
+proc ::mcrx_extract { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+::mcrx_extract 5_4_eco_$pass
 ::mcrx_stage_report "eco $pass, start"
 remove_fillers
 
@@ -44,7 +54,7 @@ if { $pass eq "func" } {
   repair_clock_nets
 
   # sign-off's slow corner takes 1.12 times the extracted capacitance, which this extraction does not
-  repair_timing -setup_margin 0.3 -hold_margin 0.02 -repair_tns 100 -verbose
+  repair_timing -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -verbose
   detailed_placement
   check_placement -verbose
   ::mcrx_stage_report "eco func, repaired"
@@ -53,7 +63,7 @@ if { $pass eq "func" } {
 }
 
 # shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
-repair_timing -hold -hold_margin 0.02 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 ::mcrx_stage_report "eco shift, repaired"
@@ -90,6 +100,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+::mcrx_extract 5_4_eco_routed
 ::mcrx_stage_report "eco shift, routed"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
