@@ -45,10 +45,10 @@ sdc = ["constraints/mcrx_chip.func.sdc", "constraints/mcrx_chip.mbist.sdc"]
 
 # scan, added by the flow after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["bra_data*", "brb_data*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, with scan in on the branch A pads and scan out on the branch B pads, which drive only in test mode"
+reason = "scan chains are stitched after placement, with scan in on the branch A pads and scan out on the branch B pads, which drive only in test mode; the branch B capture registers read the driven pads back while test_mode is 1"
 
 [[allow]]
 what = "latch"
@@ -103,8 +103,8 @@ reason = "the slot strobe is sampled by clk through a two-flop synchroniser and 
 # branch capture FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture_a.u_fifo.wr_gray", "u_core.u_capture_a.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_gray", "u_core.u_capture_b.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_bin[4]"]
-reason = "Gray-coded FIFO pointers, one bit changing a write or read; synthesis merges the top bit of a Gray and a binary count, so wr_bin[4] stands for wr_gray[4]"
+from = ["u_core.u_capture_a.u_fifo.wr_gray", "u_core.u_capture_a.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_gray", "u_core.u_capture_b.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read"
 
 [[crossing]]
 scheme = "qualified"
