@@ -53,8 +53,45 @@ if { $pass eq "func" } {
   ::mcrx_split_clock_fanout 8
   repair_clock_nets
 
+  # scan_en and rst_n arrive at the pins with the clock's edge in shift, ahead of a clock tree of about
+  # 2 ns, so a delay after each pad gives their capture and removal checks hold margin
+  foreach port {scan_en rst_n} {
+    set net [get_nets -of_objects [get_pins u_pad_$port/p2c]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_delay -net_name ${port}_delay_net
+  }
+
+  # drivers of SRAM inputs and of tdo, whose slews and output budget sign-off reads tighter than this
+  # extraction, go up one drive strength
+  set stronger {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend stronger [get_cells -of_objects $driver]
+    }
+  }
+  lappend stronger [get_cells {u_core.u_tap.tdo*}]
+  set upsized 0
+  foreach cell [lsort -unique $stronger] {
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if { ![regexp {^(sg13g2_\w+)_1$} $master -> base] } {
+      continue
+    }
+    foreach size {2 4} {
+      if { [llength [get_lib_cells -quiet */${base}_$size]] } {
+        replace_cell $cell ${base}_$size
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "eco: $upsized drivers upsized"
+
   # sign-off's slow corner takes 1.12 times the extracted capacitance, which this extraction does not
-  repair_timing -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -setup_margin 0.3 -hold_margin 0.1 -repair_tns 100 -verbose
   detailed_placement
   check_placement -verbose
   ::mcrx_stage_report "eco func, repaired"
@@ -63,7 +100,7 @@ if { $pass eq "func" } {
 }
 
 # shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
 ::mcrx_stage_report "eco shift, repaired"
@@ -85,6 +122,7 @@ puts "eco: $torn nets to route again"
 
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
+repair_antennas -iterations 5 -ratio_margin 30
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -100,6 +138,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# extraction drops the router's patches, so the database is written first
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 ::mcrx_extract 5_4_eco_routed
 ::mcrx_stage_report "eco shift, routed"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
