@@ -44,3 +44,39 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - 0 (router); decks not run
      - 87,349 cells, 65% routed
+   * - r04
+     - 73e0a4a
+     - routed, GDS; sign-off timing and layout checks
+     - -12.79 (-1.28 in ``clk``), sign-off
+     - -107.5
+     - -0.050 fast (func), -0.42 (shift)
+     - 0
+     - LVS pass; DRC not finished
+     - core 2,070 um, die 2,804 um
+   * - r05
+     - b136cc4
+     - routed, GDS, no ECO
+     - -12.73, flow's report
+     - -101.3
+     - -0.055 fast
+     - 0
+     - not run
+     - as r04
+   * - r06
+     - b136cc4, ECO 8948792
+     - ECO, GDS; sign-off but gate simulation
+     - -9.74 (-0.67 in ``clk``), sign-off
+     - -121.4
+     - -0.023 fast (func), -0.29 fast (shift)
+     - 0
+     - LVS pass; router checker: minimum area (patches lost)
+     - 98,340 cells, 63.6%
+   * - r07
+     - b136cc4, ECO 4cd6869
+     - ECO, GDS; sign-off but gate simulation
+     - -9.68 (-1.05 in ``clk``), sign-off
+     - -331.6
+     - 0.010 fast (func), -0.36 fast (shift)
+     - 0
+     - see the record
+     - 98,383 cells, 63.7%

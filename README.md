@@ -9,31 +9,49 @@ samples, filters them to symbols, finds frame sync, and at each slot
 boundary combines the two branches and decides 32 bursts, which it sends out
 on a byte-wide port.
 
-![Routed layout, run r03: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r03_routed.png)
+![Routed layout, run r07: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r07_routed.png)
 
-The design is **not signed off**. A first layout has been routed and
-streamed to GDS with seal ring and fill (run r03), but it does not meet
-timing, and the sign-off command has not yet been run on a layout.
+The design is **not signed off**. The layout of run r07 (route of commit
+b136cc4, ECO of commit 4cd6869) has been through `signoff run` in every mode
+and at every corner except gate simulation. The verdict is FAIL; the failing
+items stand in `signoff/pending` with their figures and causes, and are
+summarised below and in the run records r06 and r07.
 
 ## Targets and results
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.6806 ns) | routed: -1.50 ns in `clk`; placed: -0.38 ns before repair | r03, r02 |
-| hold, fast corner | 50 ps | routed: -1.02 ns (output port, hold multicycle since corrected), -0.21 ns at an SRAM pin | r03 |
-| branch inputs | 1.0 to 7.3 ns after `ddc_clk` | branch A met; branch B misses by 12.8 ns under the locked 10 pF load (see Open) | r03 |
-| output port | 13 ns into 10 pF against `out_clk` | setup +5.15 ns at placement | r02 |
+| core clock, slow corner | 115.2 MHz (8.6806 ns) | -1.05 ns in `clk`, all on paths from one lane register copy that synthesis shares between the lanes; -9.68 ns at the branch B pins under the locked load | r07 |
+| hold | not negative at every corner | func +0.010 ns (fast); shift -0.36 ns (fast, `scan_en` into scan-enable pins) | r07 |
+| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | branch A met; branch B misses under the locked 10 pF load (see Open) | r07 |
+| output port | 13 ns into 10 pF against `out_clk` | met at every corner | r07 |
 | decision pass | at most 3,500 cycles | 3,475 cycles (`FIGURE decision_cycles`) | bench, workload run |
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles (`FIGURE filter_cycles`) | bench, workload run |
-| cells | about 30,000 (estimate) | 66,526 standard cells with `LANES` = 2 after synthesis, 87,349 routed | r01, r03 |
-| core utilisation at floorplan | 53% | 53.0%; core 2,031 um square, die 2,762 um | r02 |
-| routing | Metal1 to Metal5, clean | overflow 0, router violations 0, antennas 0; DRC and LVS decks not run | r03 |
-| scan | full scan, eight chains | eight chains of 1,639 to 1,640 flops, 9 lockup latches; shift simulation passes | r03 |
-| static IR drop | at most 2% per rail at 1.25 times peak power | not yet measured | -- |
-| strap and via current density | under 70% of the LEF's DC limits | not yet measured | -- |
+| cells | about 30,000 (estimate) | 98,383 placed standard cells with `LANES` = 2, buffers and hold buffers included | r07 |
+| die, core, utilisation | 64-pad ring | die 2,804 um square, core 2,070 x 2,071 um, 63.7% of the core in cells and SRAMs | r07 |
+| routing | Metal1 to Metal5, clean | router checker clean; the 44 signal ports are TopMetal2 bond pads (pending) | r07 |
+| scan | full scan, eight chains | 12,906 flops in eight chains of 1,613 to 1,614, 10 lockup latches | r05 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.43%, VSS 0.46%, fed at the twelve core supply pads | r06 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 81.9% of that share (Metal1 rail near the east ring) | r06 |
+| clock trees | fanout 8, clock-pin slew 150 ps | `clk` skew 1.44 ns slow and 0.68 ns fast, insertion 3.33 ns mean slow; 17 pins over 150 ps | r07 |
 
-The layout figures come from commit edfc6ee (runs r01 to r03); the bench
-figures from `make bench` on the commit that carries this README.
+The bench figures come from `make bench` on the commit that carries this
+README. WNS / TNS and hold per mode and corner (r07, sign-off timing, ns):
+
+| Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
+|---|---|---|---|---|---|
+| func | slow | -9.680 | -331.61 | 0.054 | 0 |
+| func | typical | -2.505 | -19.64 | 0.042 | 0 |
+| func | fast | 1.274 | 0 | 0.010 | 0 |
+| shift | slow | -3.749 | -29.47 | -0.304 | -6.12 |
+| shift | typical | 3.234 | 0 | -0.341 | -13.89 |
+| shift | fast | 5.387 | 0 | -0.364 | -45.80 |
+| mbist | slow | -9.680 | -331.61 | 0.054 | 0 |
+| mbist | typical | -2.505 | -19.64 | 0.042 | 0 |
+| mbist | fast | 1.274 | 0 | 0.010 | 0 |
+
+Output setup (tdo) misses by 0.072 ns at the slow corner in every mode, and
+shift removal (`rst_n`) by 0.113 ns at the fast corner.
 
 ## Layout of the repository
 
@@ -62,15 +80,18 @@ and pytest.
     make ci
 
 This runs the reference model's tests, `signoff run signoff/mcrx_chip.toml
---only lock,design,bench`, the flow through global placement, `signoff run
---early` on the placed database and the own placement check
-(`scripts/check_placed.py`). `.ci/run` installs what it needs and calls it;
-on a clean checkout it took about 20 minutes at 8 threads, of which the
-mutant check takes 10 and the flow 10.
+--only lock,design,bench,coverage,mutants`, the flow through global
+placement, `signoff run --early` on the placed database and the own
+placement check (`scripts/check_placed.py`). `.ci/run` installs what it
+needs and calls it; on a clean checkout it took about 20 minutes at 8
+threads, of which the mutant check takes 10 and the flow 10.
 
-Other targets: `make cases` regenerates the bench cases, `make synth`,
-`make floorplan` and `make place` run the flow to each stage, and `make
-early` and `make check-place` judge the placed database.
+Other targets: `make cases` regenerates the bench cases; `make synth`,
+`floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
+`final` and `gds` run the flow to each stage; `make eco` repeats the ECO
+alone on `5_route_pre_eco.odb`; `make signoff` builds the layout and runs
+the sign-off command and every own check. Make judges stages by file
+dates, so an edit to a flow script rebuilds from the floorplan.
 
 ## RTL freeze
 
@@ -85,26 +106,44 @@ this commit.
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of every unit, the
-testbench with its nine runs (all pass), the three SDC files, the floorplan,
-pad ring and power grid scripts, the flow through placement with scan
-stitching, and a first routed layout with GDS, seal ring and fill (r03).
+testbench with its nine runs (all pass, 39.4 s together), coverage (99.0% of
+lines, 96.5% of branches), the three SDC files with port budgets at the
+pins, the floorplan, pad ring and power grid with a join at every core
+supply pad, scan stitching, clock trees with the gated branches balanced,
+routing, the ECO stage, GDS with seal ring and fill, and sign-off runs of
+the routed layout (r04, r06, r07). Equivalence, the RTL proof, crossings,
+structure, placement, macros, grid, antennas, power, IR drop and LVS pass.
 
-Open (each sign-off item stands in `signoff/pending` with its reason):
+Open (each failing sign-off item stands in `signoff/pending` with its
+figure and reason):
 
-- Timing is not closed: `clk` misses by 1.5 ns after routing, mostly from
-  2.8 ns of clock skew behind the clock gates and from a register copy that
-  synthesis shared between the lanes.
+- Setup in `clk` misses by 1.05 ns on 1,125 endpoints, all from one register
+  of the lane register copy: synthesis merges the two lanes' equal copies,
+  so lane 1's `pattern_short[0]` drives lane 0's tracker across the die.
+  The fix is one copy a lane in synthesis (keeping `mcrx_lane_registers`
+  apart, or a distinct register per lane); it calls for a change after the
+  freeze whose reason is this report.
+- Shift hold misses by 0.36 ns from `scan_en` into the scan-enable pins, and
+  shift removal by 0.11 ns from `rst_n`, both ports being timed at the pins
+  with no delay; tdo misses its output budget by 0.07 ns; six SRAM input
+  pins, ten SRAM data outputs and 17 clock pins (a register-tree leaf that
+  spans 720 um) are over their slew or capacitance limits.
 - The locked branch-port limits put the 10 pF board load on the branch B
   data pins, which are inouts, so in `func` their outside driver takes about
-  10 ns to drive them; this contradicts the specification's input window at
-  the pins, and the item is pending as a misstated limit.
-- The mutant check catches 24 of 30 drawn mutants over all modules (85% is
-  needed) and 19 of 20 in control logic; the survivors are listed.
-- The power-grid derivation with IR drop and current density, the DRC, LVS
-  and density decks, coverage and the full sign-off run are not done.
-- The bench takes 40 to 50 s against the 40 s that the sign-off rules ask
-  for.
-- The cell count is twice the plan's estimate (run record r01).
+  16 ns to drive them; this contradicts the specification's input window at
+  the pins, and the setup, slew and capacitance items are pending as a
+  misstated limit.
+- The locked top routing layer of Metal5 counts the signal ports, which are
+  TopMetal2 bond pads; pending as a misstated limit.
+- The mutant check catches 25 of 30 drawn mutants over all modules (26 are
+  needed) and 19 of 20 in control logic; the five survivors change nothing
+  that an in-spec input shows, and the proofs that would set three of them
+  aside do not finish.
+- Gate simulation has not been run to completion: a gate-level run of the
+  bench takes about 12 minutes, and the check needs 72. The runs of r04 that
+  finished (workload from three starts, resets from two) passed.
+- The DRC and density decks are reported in r07 as far as they ran.
+- The cell count is three times the plan's estimate (run record r01).
 - The known functional limitations are listed in the design plan.
 
 Own checks beyond the sign-off command: `scripts/check_placed.py`
@@ -112,4 +151,9 @@ Own checks beyond the sign-off command: `scripts/check_placed.py`
 four-state simulation of a synthesised netlist: no control output unknown
 after reset, with `trst_n` held high), `scripts/scan_shift.py` (a pattern
 through every chain of the final netlist), `scripts/clock_report.py` (skew
-and insertion per clock and corner). Each was seen to fail on a bad input.
+and insertion per clock and corner), `scripts/em_check.py` (strap and via
+current density at 1.25 times the sign-off currents against 70% of the
+LEF's limits), `scripts/tm2_spacing.py` (TopMetal2 wide-line spacing on the
+GDS) and `scripts/pinout.py` (the pad table in `doc/pinout.rst`). Each was
+seen to fail on a bad input. The SDC sets no clock slew limit, so no own
+clock-slew check is needed beyond the sign-off's 150 ps at typical.
