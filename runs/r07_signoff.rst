@@ -76,6 +76,14 @@ What the failing items are, by class:
 
 Passed: lock, design, bench, coverage, size, equiv, structure, crossings,
 placement, macros, grid, antenna, power, corners, parasitics, sdc,
-constrained, exceptions. Mutants: 25 of 30 over all modules, as in r06. The
-own checks on this layout: four-state simulation of its synthesised netlist
-passes.
+constrained, exceptions, ir (static drop 0.44% on VDD, 5.22 mV, and 0.46%
+on VSS, 5.53 mV). Mutants: 25 of 30 over all modules, as in r06. The own
+checks on this layout: four-state simulation of its synthesised netlist
+passes, and the current-density check passes:
+
+.. code-block:: text
+
+   Metal1         0.5929      0.700 mA/um     84.7%  VDD  0.44 um    (1063.77, 1277.64)
+   TopMetal1      1.1185     10.500 mA/um     10.7%  VDD  10.00 um   (2460.02, 1236.13)
+   TopMetal2      1.1639     11.200 mA/um     10.4%  VSS  10.00 um   (1200.74, 2447.60)
+   em_check: PASS, 1208182 segments

@@ -31,8 +31,8 @@ summarised below and in the run records r06 and r07.
 | die, core, utilisation | 64-pad ring | die 2,804 um square, core 2,070 x 2,071 um, 63.7% of the core in cells and SRAMs | r07 |
 | routing | Metal1 to Metal5, clean | router checker clean; the 44 signal ports are TopMetal2 bond pads (pending) | r07 |
 | scan | full scan, eight chains | 12,906 flops in eight chains of 1,613 to 1,614, 10 lockup latches | r05 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.43%, VSS 0.46%, fed at the twelve core supply pads | r06 |
-| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 81.9% of that share (Metal1 rail near the east ring) | r06 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.44% (5.22 mV), VSS 0.46% (5.53 mV), fed at the twelve core supply pads | r07 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 84.7% of that share (a Metal1 rail), TopMetal1 and TopMetal2 under 11% | r07 |
 | clock trees | fanout 8, clock-pin slew 150 ps | `clk` skew 1.44 ns slow and 0.68 ns fast, insertion 3.33 ns mean slow; 17 pins over 150 ps | r07 |
 
 The bench figures come from `make bench` on the commit that carries this
@@ -112,7 +112,10 @@ pins, the floorplan, pad ring and power grid with a join at every core
 supply pad, scan stitching, clock trees with the gated branches balanced,
 routing, the ECO stage, GDS with seal ring and fill, and sign-off runs of
 the routed layout (r04, r06, r07). Equivalence, the RTL proof, crossings,
-structure, placement, macros, grid, antennas, power, IR drop and LVS pass.
+structure, placement, macros, grid, antennas, power, IR drop and LVS pass
+(r06; on r07 all of these but the RTL proof and LVS, which were still
+running). The own scan-shift simulation passes on r07's final netlist (eight
+chains, 12,906 flops), and the TopMetal2 spacing check on its GDS.
 
 Open (each failing sign-off item stands in `signoff/pending` with its
 figure and reason):
@@ -142,7 +145,11 @@ figure and reason):
 - Gate simulation has not been run to completion: a gate-level run of the
   bench takes about 12 minutes, and the check needs 72. The runs of r04 that
   finished (workload from three starts, resets from two) passed.
-- The DRC and density decks are reported in r07 as far as they ran.
+- DRC: the kit's deck on r06 (7,440 s) found the minimum-area markers of its
+  lost patches, global GatPoly and Metal2 density under the minimum, Metal2
+  to Metal5 coverage under 25% in 10 to 16 windows of 800 um, 520 NWell
+  spacing markers near the core's east edge and six Metal2 spacing markers.
+  The deck on r07 had not finished when these results were committed.
 - The cell count is three times the plan's estimate (run record r01).
 - The known functional limitations are listed in the design plan.
 
