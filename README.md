@@ -150,6 +150,8 @@ figure and reason):
   to Metal5 coverage under 25% in 10 to 16 windows of 800 um, 520 NWell
   spacing markers near the core's east edge and six Metal2 spacing markers.
   The deck on r07 had not finished when these results were committed.
+- The record check has no `runs/signoff.csv` yet: a run with `--record` on
+  r07 was stopped to leave the cores to CI.
 - The cell count is three times the plan's estimate (run record r01).
 - The known functional limitations are listed in the design plan.
 
