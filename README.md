@@ -83,8 +83,9 @@ This runs the reference model's tests, `signoff run signoff/mcrx_chip.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database and the own
 placement check (`scripts/check_placed.py`). `.ci/run` installs what it
-needs and calls it; on a clean checkout it took about 20 minutes at 8
-threads, of which the mutant check takes 10 and the flow 10.
+needs and calls it; on a clean checkout of commit 258708f it took 48
+minutes at 8 threads while sign-off runs shared the cores (about 22 minutes
+on a quiet machine), most of it in the bench and mutant checks.
 
 Other targets: `make cases` regenerates the bench cases; `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
