@@ -100,3 +100,122 @@ proc ::mcrx_split_clock_fanout { limit } {
     }
   }
 }
+
+# a register clock pin at the end of a long clock wire breaks the specification's 150 ps clock slew at
+# the typical corner (17 pins in r07, up to 550 ps, on leaves of up to 1.2 mm); the far loads of such a
+# net are grouped by place and each group gets a buffer of its own beside it
+proc ::mcrx_repair_clock_slew { limit radius } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [get_pins -quiet -hierarchical {*/CLK */GATE_N */A_CLK}] {
+    if { [get_property $pin slew_max] > $limit } {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  set added 0
+  foreach name [lsort -unique $nets] {
+    set net [get_nets $name]
+    set far {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if { [get_property $pin slew_max] > 0.8 * $limit } {
+        set loc [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+        lappend far [list [expr { [lindex $loc 0] / 1000.0 }] [expr { [lindex $loc 1] / 1000.0 }] $pin]
+      }
+    }
+    while { [llength $far] } {
+      set seed [lindex $far 0]
+      set group {}
+      set rest {}
+      foreach load $far {
+        if { abs([lindex $load 0] - [lindex $seed 0]) + abs([lindex $load 1] - [lindex $seed 1]) <= $radius } {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 2 }] \
+        -location [list $x $y] -buffer_name clock_slew -net_name clock_slew_net
+      incr added
+      set far $rest
+    }
+  }
+  puts "clock slew: $added buffers on [llength [lsort -unique $nets]] nets over $limit ns"
+  return $added
+}
+
+# the falling-edge tdo flop takes tck through an inverter at a leaf of the tck tree, 0.7 ns after the tree's
+# mean in r07, which its output budget into the pad's 10 pF could not spare; the inverter is fed from the
+# first buffer after the tck pad instead
+proc ::mcrx_hoist_clock_inverter { flop } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $flop]
+  if { $inst eq "NULL" } {
+    error "clock inverter: no instance $flop"
+  }
+  set inverter [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  if { ![string match sg13g2_inv_* [[$inverter getMaster] getName]] } {
+    error "clock inverter: $flop is not clocked through an inverter"
+  }
+  set input [$inverter findITerm A]
+  set net [$input getNet]
+  while { 1 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    set above [[$upstream getFirstOutput] getInst]
+    if { ![string match sg13g2_buf_* [[$above getMaster] getName]] } {
+      break
+    }
+    set net $upstream
+  }
+  $input disconnect
+  $input connect $net
+  puts "clock inverter: [$inverter getName] now on [$net getName]"
+}
+
+# registers on port paths must sit within 0.75 ns of the clock's mean arrival at every corner; early ones
+# (three lane registers at 0.78 ns before the mean in shift in r07) get buf_2 stages ahead of their clock pin
+proc ::mcrx_balance_port_registers { clock ports tolerance } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set registers {}
+  foreach path [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    lappend registers [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach path [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    lappend registers [get_full_name [get_cells -of_objects $pin]]
+  }
+  set padded 0
+  dict for {pin corners} $pins {
+    if { ![dict exists $corners slow] } {
+      continue
+    }
+    set register [get_full_name [$pin instance]]
+    if { $register ni $registers } {
+      continue
+    }
+    set latency [sta::time_sta_ui [dict get $corners slow]]
+    if { $latency < $mean - $tolerance } {
+      set stages [expr { int(ceil(($mean - $tolerance - $latency) / 0.1)) }]
+      puts [format "port register %s at %.3f ns, %s mean %.3f ns: %d stages" $register $latency $clock $mean $stages]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [sta::get_full_name $pin]] \
+          -buffer_name clock_port -net_name clock_port_net
+      }
+      incr padded
+    }
+  }
+  puts "port registers: $padded of [llength [lsort -unique $registers]] padded"
+}

@@ -29,6 +29,8 @@ export CORNERS = slow fast
 # the area script maps for delay here and gave the faster logic on this kit
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
+# each lane keeps its own register copy
+export SYNTH_CANONICALIZE_TCL = $(MCRX_FLOW)/synth_keep.tcl
 # abc adds about one buffer for every logic cell, and the floorplan stage takes them out before sizing the core
 export REMOVE_ABC_BUFFERS = 1
 

@@ -26,6 +26,8 @@ SOUTH_BAND = 400.0
 
 # space beside the south macros for their pins and the wires around them
 MACRO_SPACING = 40.0
+# least PWell between NWells of different nets (the kit's rule NW.b1), in um
+NWELL_SPACING = 1.8
 
 # pad order on each side, west and east from south to north, north and south from west to east
 PADS = {
@@ -357,6 +359,20 @@ def main():
     # on the site and row grid, never past the core's east edge
     placements = [(name, snap(x, site_width, math.floor), snap(y - core[1], row_height, math.floor) + core[1], orient)
                   for name, x, y, orient in placements]
+    # a slot buffer stands back to back under its correlator history; the two macros' NWells are of different
+    # nets, and the kit wants 1.8 um of PWell between such wells (NW.b1), which the row grid alone left at
+    # 1.44 um in run r06, so the slot buffer moves down by whole rows until the gap holds
+    lowest = {}
+    for index, group in lane_macros.items():
+        corr_y = next(y for name, _, y, _ in placements if name == group["corr"][0])
+        for position, (name, x, y, orient) in enumerate(placements):
+            if name == group["slot"][0]:
+                while corr_y - (y + group["slot"][2]) < NWELL_SPACING:
+                    y -= row_height
+                placements[position] = (name, x, y, orient)
+                lowest[index] = y
+    if min(lowest.values()) - core[1] < out_height + MACRO_SPACING:
+        fail("the south band is too low for the output buffer")
 
     # pads spread evenly in their rows
     row_start = BONDPAD + SEALRING_OFFSET + pad_height

@@ -13,6 +13,8 @@ source $::env(MCRX_FLOW)/clock_balance.tcl
 ::mcrx_split_clock_fanout 8
 ::mcrx_stage_report "cts, gated branches balanced"
 source $::env(MCRX_SDC)
+estimate_parasitics -placement
+::mcrx_repair_clock_slew 0.17 100
 
 # scan_en is left free in the flow, so that the shift paths from Q to SCD get hold repair at both corners
 unset_case_analysis [get_ports scan_en]
