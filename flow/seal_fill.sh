@@ -1,5 +1,5 @@
 #!/bin/bash
-# seal ring, metal fill and Activ fill on the streamed GDS; the database is left as routed
+# seal ring, Activ and GatPoly fill and metal fill on the streamed GDS; the database is left as routed
 set -euo pipefail
 merged=$1
 final=$2
@@ -20,11 +20,15 @@ fi
 klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$width" -rd height="$height" \
   -rd input="$merged" -rd output="$work/sealed.gds" >"$work/sealring.log" 2>&1
 
-# the kit's Activ and GatPoly step takes far too long on a die of this size, so Activ is filled in tiles here,
+# the kit's Activ and GatPoly step takes far too long on a die of this size, so both are filled here,
 # ahead of the metal fill, whose cells would otherwise count as placed cells
-klayout -n sg13g2 -zz -r "$(dirname "$0")/activ_fill.py" -rd input="$work/sealed.gds" -rd output="$work/activ_fill.gds" \
-  >"$work/activ_fill.log" 2>&1
-cat "$work/activ_fill.log"
+klayout -n sg13g2 -zz -r "$(dirname "$0")/activ_fill.py" \
+  -rd input="$work/sealed.gds" -rd output="$work/activ_fill.gds" 2>&1 | tee "$work/activ_fill.log"
 
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final" -rd no_activ \
-  "$work/activ_fill.gds" >"$work/filler.log" 2>&1
+# the kit's metal fill keeps to one lattice and leaves the channels between routed wires empty,
+# so Metal1 to Metal5 are filled here and the kit fills only the top metals
+klayout -n sg13g2 -zz -r "$(dirname "$0")/metal_fill.py" \
+  -rd input="$work/activ_fill.gds" -rd output="$work/metal_fill.gds" 2>&1 | tee "$work/metal_fill.log"
+
+klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final" -rd no_activ -rd no_metal \
+  "$work/metal_fill.gds" >"$work/filler.log" 2>&1
