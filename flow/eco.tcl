@@ -45,20 +45,31 @@ if { $pass eq "func" } {
   # sign-off extracts long nets at up to three times the flow's slew, so weak drivers of long nets are
   # buffered to a tighter slew here
   set_max_transition 1.0 [current_design]
-  repair_design -verbose
+  # and sign-off reads the slow corner at 1.12 times this extraction's capacitance, after a full reroute:
+  # six SRAM inputs over their slew and ten SRAM outputs over their load in r07 came within these margins
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   foreach inst $held { $inst setDoNotTouch 1 }
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 
+  # again here, for a grid floorplanned before post_pdn.tcl trimmed it
+  source $::env(MCRX_FLOW)/strap_trim.tcl
+  ::mcrx_trim_close_straps
+
   ::mcrx_split_clock_fanout 8
   repair_clock_nets
+  ::mcrx_repair_clock_slew 0.17 100
+  ::mcrx_hoist_clock_inverter [get_full_name [get_cells {u_core.u_tap.tdo*}]]
 
   # scan_en and rst_n arrive at the pins with the clock's edge in shift, ahead of a clock tree of about
-  # 2 ns, so a delay after each pad gives their capture and removal checks hold margin
-  foreach port {scan_en rst_n} {
-    set net [get_nets -of_objects [get_pins u_pad_$port/p2c]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_delay -net_name ${port}_delay_net
+  # 2 ns, so delay after each pad gives their capture and removal checks hold margin; hold repair sees
+  # scan_en but not a removal check, so rst_n gets three stages (one left it 0.11 ns short in r07)
+  foreach {port stages} {scan_en 1 rst_n 3} {
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [get_nets -of_objects [get_pins u_pad_$port/p2c]]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_delay -net_name ${port}_delay_net
+    }
   }
 
   # drivers of SRAM inputs and of tdo, whose slews and output budget sign-off reads tighter than this
@@ -99,8 +110,39 @@ if { $pass eq "func" } {
   exit
 }
 
+# early port registers
+source /opt/signoff/sdc.tcl
+::mcrx_balance_port_registers clk {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n} 0.68
+
 # shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
+# the full reroute below moves the clock arrivals that this repair sizes against (shift hold went from
+# +0.10 to -0.37 ns in r07, all on scan_en, rst_n and scan-in paths), so those inputs are repaired here
+# against an arrival earlier than the SDC's, in this session only
+set_input_delay -clock clk -min -0.5 [get_ports {scan_en rst_n}]
+set_input_delay -clock clk -min -0.3 [get_ports {bra_data[*] bra_frame}]
 repair_timing -hold -hold_margin 0.1 -verbose
+
+# repair_timing leaves a few hold misses (RSZ-0064; a tck-to-clk synchroniser input at -0.94 ns in r08),
+# so each endpoint still short gets delay cells at its own pin
+for {set round 1} {$round <= 4} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    if { ![get_property $pin is_port] } {
+      lappend short [get_full_name $pin]
+    }
+  }
+  puts "hold delay round $round: [llength [lsort -unique $short]] endpoints"
+  if { [llength $short] == 0 || [llength $short] > 200 } {
+    break
+  }
+  foreach pin [lsort -unique $short] {
+    if { [catch { insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+                    -buffer_name hold_delay -net_name hold_delay_net } message] } {
+      puts "hold delay: $pin left as it is: $message"
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 ::mcrx_stage_report "eco shift, repaired"
