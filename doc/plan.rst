@@ -274,7 +274,9 @@ frame, the sticky filter overrun flag is set.
 *Register copies.* The register file broadcasts the fields that the lanes use
 (carrier enables and modes, patterns and their controls, burst offset, sync
 thresholds) on a narrow registered bus of 20 words, and each lane keeps local copies. A
-register write reaches the lanes within 64 cycles.
+register write reaches the lanes within 64 cycles. The two lanes' copies take the same
+writes, so synthesis is told to keep each lane's copy as its own rather than merge
+them into one set of flops between the lanes.
 
 *Memory clearing.* When datapath reset ends, each lane writes zeros to all
 512 words of its three memories (the filter and correlator histories and the
@@ -456,7 +458,8 @@ Data flows from the northwest to the south and east. The floorplan script
 - the west column (lane 0) and east column (lane 1), each from top to bottom
   the filter history (R0, pins down), the lane logic strip (585 um), the
   correlator history (MX, pins up) and the slot buffer back to back with it
-  (R0, pins down);
+  (R0, pins down), a whole number of rows lower so that at least 1.8 um of
+  PWell separates the two macros' NWells (the kit's NW.b1);
 - the channel between the columns (462 um in r01), which carries the
   discriminator bus to both lanes, the register bus and the slot-buffer
   buses;
@@ -638,7 +641,10 @@ TopMetal2 strap keep 5 um between them (the kit's TM2.bR).
 
 TopMetal2 shapes wider than 5 um keep 5 um to any TopMetal2 shape that they
 run beside for more than 50 um. This covers straps, the ring and the pad
-joins.
+joins. The extra straps are counted up to the core edge, so on some core
+heights the last pair reaches the ring, where pdngen drops one strap and
+leaves its partner closer than 5 um to the ring. Such a strap is removed with
+its vias once the grid is built (flow/strap_trim.tcl).
 
 Results
 ~~~~~~~

@@ -71,5 +71,49 @@ proc ::mcrx_trim_close_straps {} {
     }
     odb::dbSBox_destroy $strap
   }
-  puts "strap trim: [llength $removed] straps and $cuts via arrays removed"
+
+  # the grid's pins inside the core follow its straps, so a pin that no strap of its net overlaps goes too
+  set orphans {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    set shapes {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if { ![$box isVia] } {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+          if { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] } {
+            continue
+          }
+          set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set found 0
+          foreach other $shapes {
+            lassign $other layer x0 y0 x1 y1
+            if { $layer eq [lindex $shape 0] && $x0 < [lindex $shape 3] && $y0 < [lindex $shape 4]
+                 && $x1 > [lindex $shape 1] && $y1 > [lindex $shape 2] } {
+              set found 1
+              break
+            }
+          }
+          if { !$found } {
+            lappend orphans $box
+          }
+        }
+      }
+    }
+  }
+  foreach box $orphans {
+    odb::dbBox_destroy $box
+  }
+  set pins [llength $orphans]
+  puts "strap trim: [llength $removed] straps, $cuts via arrays and $pins pins removed"
 }
