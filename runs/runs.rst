@@ -80,3 +80,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - see the record
      - 98,383 cells, 63.7%
+   * - r08
+     - 445b31d, ECO db20e5c
+     - full run to GDS with fill; sign-off in every mode
+     - -9.68 (-0.26 in ``clk``), sign-off
+     - -80.5
+     - -0.084 fast, -0.073 slow
+     - 0
+     - see the record
+     - 99,844 cells, 64.0%
