@@ -103,3 +103,41 @@ What still fails, and why:
   ten nets besides the branch B pins over their capacitance.
 - One register clock pin at 160 ps against 150 ps at typical.
 - The 44 signal ports are TopMetal2 bond pads (pending as a misstated limit).
+
+Passed: lock, design, bench, coverage, size, equiv, rtl, structure,
+crossings, placement, macros, grid, antenna, power, ir, lvs, corners,
+parasitics, sdc, constrained, exceptions, goals, and gate simulation (18
+items, the nine bench runs on the synthesised and the final netlist from
+four starts each, 3,952 s). Static drop is 0.41% on VDD (4.98 mV) and 0.44%
+on VSS (5.24 mV). Mutants: 25 of 30, as in r07. The own checks on this
+layout: the scan shift of all eight chains (13,140 flops), the four-state
+simulation of its synthesised netlist, TopMetal2 spacing on its GDS, and
+current density:
+
+.. code-block:: text
+
+   Metal1         0.3869      0.700 mA/um     55.3%  VDD  0.44 um    (2440.38, 1292.76)
+   TopMetal1      1.1729     10.500 mA/um     11.2%  VDD  10.00 um   (2465.78, 1236.13)
+   TopMetal2      1.1763     11.200 mA/um     10.5%  VSS  10.00 um   (1200.78, 2451.38)
+   em_check: PASS, 1218834 segments
+
+The own placement check fails on this run's placed database (one TopMetal2
+pair 4.92 um apart): its grid was built before the strap trim was added to the
+floorplan stage, and the trim ran in the ECO instead. On a clean checkout
+the trim runs after the grid, and CI's placement check passes.
+
+DRC ran as its own sign-off run on the same GDS. The density table, with
+the fill of commit 4f7b563:
+
+.. code-block:: text
+
+   Activ      Density % = 36.55%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 16.11%  [Min = 15.00%]
+   Metal2     Density % = 39.04%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 48.19%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 50.57%  [Min = 35.00%,  Max = 60.00%]
+
+The density, well, front-end and back-end decks and five of the six
+further decks finished with no counted marker (the back-end deck's Pad.fR
+markers lie inside the kit's pad cells, which sign-off does not count).
+The sixth further deck had not finished when this record was written.

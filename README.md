@@ -9,49 +9,53 @@ samples, filters them to symbols, finds frame sync, and at each slot
 boundary combines the two branches and decides 32 bursts, which it sends out
 on a byte-wide port.
 
-![Routed layout, run r07: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r07_routed.png)
+![Routed layout, run r08: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r08_routed.png)
 
-The design is **not signed off**. The layout of run r07 (route of commit
-b136cc4, ECO of commit 4cd6869) has been through `signoff run` in every mode
-and at every corner except gate simulation. The verdict is FAIL; the failing
-items stand in `signoff/pending` with their figures and causes, and are
-summarised below and in the run records r06 and r07.
+The design is **not signed off**. The layout of run r08 (flow of commit
+445b31d, ECO of commit db20e5c, fill of commit 4f7b563) has been through
+`signoff run` in every mode and at every corner, gate simulation included.
+That run read FAIL against the pending list of r07; with this commit's
+list, a repeat of the slack, clocks and electrical checks reads OPEN, so
+every failing item now stands in `signoff/pending` with its figure and
+cause. They are summarised below and in the run record r08.
 
 ## Targets and results
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.6806 ns) | -1.05 ns in `clk`, all on paths from one lane register copy that synthesis shares between the lanes; -9.68 ns at the branch B pins under the locked load | r07 |
-| hold | not negative at every corner | func +0.010 ns (fast); shift -0.36 ns (fast, `scan_en` into scan-enable pins) | r07 |
-| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | branch A met; branch B misses under the locked 10 pF load (see Open) | r07 |
-| output port | 13 ns into 10 pF against `out_clk` | met at every corner | r07 |
+| core clock, slow corner | 115.2 MHz (8.6806 ns) | -0.26 ns on 38 tracker endpoints in `clk`; -9.68 ns at the branch B pins under the locked load | r08 |
+| hold | not negative at every corner | -0.084 ns (fast, 17 tracker endpoints); -0.073 ns slow on one scan input held for the forwarded clock | r08 |
+| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | branch A met; branch B misses under the locked 10 pF load (see Open) | r08 |
+| output port | 13 ns into 10 pF against `out_clk` | met at every corner | r08 |
+| JTAG | 40% of `tck` each side | met, tdo included | r08 |
 | decision pass | at most 3,500 cycles | 3,475 cycles (`FIGURE decision_cycles`) | bench, workload run |
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles (`FIGURE filter_cycles`) | bench, workload run |
-| cells | about 30,000 (estimate) | 98,383 placed standard cells with `LANES` = 2, buffers and hold buffers included | r07 |
-| die, core, utilisation | 64-pad ring | die 2,804 um square, core 2,070 x 2,071 um, 63.7% of the core in cells and SRAMs | r07 |
-| routing | Metal1 to Metal5, clean | router checker clean; the 44 signal ports are TopMetal2 bond pads (pending) | r07 |
-| scan | full scan, eight chains | 12,906 flops in eight chains of 1,613 to 1,614, 10 lockup latches | r05 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.44% (5.22 mV), VSS 0.46% (5.53 mV), fed at the twelve core supply pads | r07 |
-| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 84.7% of that share (a Metal1 rail), TopMetal1 and TopMetal2 under 11% | r07 |
-| clock trees | fanout 8, clock-pin slew 150 ps | `clk` skew 1.44 ns slow and 0.68 ns fast, insertion 3.33 ns mean slow; 17 pins over 150 ps | r07 |
+| cells | about 30,000 (estimate) | 99,844 placed standard cells with `LANES` = 2, buffers and hold buffers included | r08 |
+| die, core, utilisation | 64-pad ring | die 2,807 um square, core 2,076 x 2,075 um, 64.0% of the core in cells and SRAMs | r08 |
+| routing | Metal1 to Metal5, clean | router checker clean; the 44 signal ports are TopMetal2 bond pads (pending) | r08 |
+| scan | full scan, eight chains | 13,140 flops in eight chains of 1,642 to 1,643, shift simulation passes | r08 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.98 mV), VSS 0.44% (5.24 mV), fed at the twelve core supply pads | r08 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 55.3% of that share (a Metal1 rail), TopMetal1 and TopMetal2 under 12% | r08 |
+| clock trees | fanout 8, clock-pin slew 150 ps | `clk` skew 2.03 ns slow and 1.27 ns fast, insertion 3.34 ns mean slow; one pin at 160 ps | r08 |
 
 The bench figures come from `make bench` on the commit that carries this
-README. WNS / TNS and hold per mode and corner (r07, sign-off timing, ns):
+README. WNS / TNS and hold per mode and corner (r08, sign-off timing, ns):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | -9.680 | -331.61 | 0.054 | 0 |
-| func | typical | -2.505 | -19.64 | 0.042 | 0 |
-| func | fast | 1.274 | 0 | 0.010 | 0 |
-| shift | slow | -3.749 | -29.47 | -0.304 | -6.12 |
-| shift | typical | 3.234 | 0 | -0.341 | -13.89 |
-| shift | fast | 5.387 | 0 | -0.364 | -45.80 |
-| mbist | slow | -9.680 | -331.61 | 0.054 | 0 |
-| mbist | typical | -2.505 | -19.64 | 0.042 | 0 |
-| mbist | fast | 1.274 | 0 | 0.010 | 0 |
+| func | slow | -9.682 | -80.52 | -0.073 | -0.07 |
+| func | typical | -2.504 | -19.87 | -0.055 | -0.05 |
+| func | fast | 1.281 | 0 | -0.084 | -0.54 |
+| shift | slow | -3.668 | -29.13 | -0.073 | -0.07 |
+| shift | typical | 3.266 | 0 | -0.055 | -0.05 |
+| shift | fast | 5.555 | 0 | -0.084 | -0.54 |
+| mbist | slow | -9.682 | -80.52 | -0.073 | -0.07 |
+| mbist | typical | -2.504 | -19.87 | -0.055 | -0.05 |
+| mbist | fast | 1.281 | 0 | -0.084 | -0.54 |
 
-Output setup (tdo) misses by 0.072 ns at the slow corner in every mode, and
-shift removal (`rst_n`) by 0.113 ns at the fast corner.
+Of the func setup TNS at the slow corner, -77.4 ns is the eight branch B
+pins; `rst_n` misses its 8 ns budget to a reset multiplexer by 0.34 ns and
+its recovery by 0.18 ns (two endpoints each).
 
 ## Layout of the repository
 
@@ -83,9 +87,9 @@ This runs the reference model's tests, `signoff run signoff/mcrx_chip.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database and the own
 placement check (`scripts/check_placed.py`). `.ci/run` installs what it
-needs and calls it; on a clean checkout of commit 258708f it took 48
-minutes at 8 threads while sign-off runs shared the cores (about 22 minutes
-on a quiet machine), most of it in the bench and mutant checks.
+needs and calls it; on a clean checkout of commit dda4cf2 it took 26
+minutes at 8 threads while sign-off runs shared the cores, most of it in
+the mutant check and placement.
 
 Other targets: `make cases` regenerates the bench cases; `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
@@ -102,7 +106,9 @@ route (the combiner's decision loop and the lane filter's multiplier, about
 -0.5 ns) and the clock skew are taken up by the flow. Every later change to
 `rtl/` names its reason in its commit: a report, a review finding or a
 failing test. The coverage check joins the bench target, and so CI, from
-this commit.
+this commit. The lane register copies that run r07 found merged between the
+lanes are kept apart by the synthesis script, so that fix left the RTL as
+frozen.
 
 ## Closed and open
 
@@ -112,26 +118,33 @@ lines, 96.5% of branches), the three SDC files with port budgets at the
 pins, the floorplan, pad ring and power grid with a join at every core
 supply pad, scan stitching, clock trees with the gated branches balanced,
 routing, the ECO stage, GDS with seal ring and fill, and sign-off runs of
-the routed layout (r04, r06, r07). Equivalence, the RTL proof, crossings,
-structure, placement, macros, grid, antennas, power, IR drop and LVS pass
-(r06; on r07 all of these but the RTL proof and LVS, which were still
-running). The own scan-shift simulation passes on r07's final netlist (eight
-chains, 12,906 flops), and the TopMetal2 spacing check on its GDS.
+the routed layout (r04, r06, r07, r08). On r08, equivalence, crossings,
+structure, placement, macros, grid, antennas, power, IR drop, corners,
+parasitics and the SDC checks pass, and so do LVS, the RTL proof and gate
+simulation (the nine bench runs on the synthesised and the final netlist,
+from three random starts and from all ones). The own scan-shift
+simulation passes on r08's final netlist (eight chains, 13,140 flops), the
+four-state simulation on its synthesised netlist, and the TopMetal2 spacing
+and current-density checks on its GDS and sign-off currents.
 
 Open (each failing sign-off item stands in `signoff/pending` with its
 figure and reason):
 
-- Setup in `clk` misses by 1.05 ns on 1,125 endpoints, all from one register
-  of the lane register copy: synthesis merges the two lanes' equal copies,
-  so lane 1's `pattern_short[0]` drives lane 0's tracker across the die.
-  The fix is one copy a lane in synthesis (keeping `mcrx_lane_registers`
-  apart, or a distinct register per lane); it calls for a change after the
-  freeze whose reason is this report.
-- Shift hold misses by 0.36 ns from `scan_en` into the scan-enable pins, and
-  shift removal by 0.11 ns from `rst_n`, both ports being timed at the pins
-  with no delay; tdo misses its output budget by 0.07 ns; six SRAM input
-  pins, ten SRAM data outputs and 17 clock pins (a register-tree leaf that
-  spans 720 um) are over their slew or capacitance limits.
+- Clock skew in `clk` is 2.03 ns at the slow corner. Lane 0's gated branch
+  reaches tracker registers placed south of the SRAM stack through a tree
+  14 buffers deep, and with it come setup misses of up to -0.26 ns on 38
+  tracker endpoints, hold misses of up to -0.084 ns on 17 at the fast
+  corner, and 115 registers on shift port paths more than 0.75 ns from the
+  clock mean.
+- `rst_n` misses its 8 ns func budget to a reset multiplexer by 0.34 ns,
+  and recovery by 0.18 ns, after the ECO's delay cells for shift removal and
+  the shift hold repair's margin put six delay cells after its pad.
+- A scan input held with the forwarded clock (`clock_high` to
+  `u_output.rest[2]`) misses hold by 0.073 ns at the slow corner; the net is
+  kept from buffering.
+- Two slot RAM data pins are over the macro's 0.595 ns slew (0.658 ns at
+  worst), ten filter-history SRAM data outputs over their 64 fF (162 fF at
+  worst), and one register clock pin is at 160 ps against 150 ps.
 - The locked branch-port limits put the 10 pF board load on the branch B
   data pins, which are inouts, so in `func` their outside driver takes about
   16 ns to drive them; this contradicts the specification's input window at
@@ -143,16 +156,16 @@ figure and reason):
   needed) and 19 of 20 in control logic; the five survivors change nothing
   that an in-spec input shows, and the proofs that would set three of them
   aside do not finish.
-- Gate simulation has not been run to completion: a gate-level run of the
-  bench takes about 12 minutes, and the check needs 72. The runs of r04 that
-  finished (workload from three starts, resets from two) passed.
-- DRC: the kit's deck on r06 (7,440 s) found the minimum-area markers of its
-  lost patches, global GatPoly and Metal2 density under the minimum, Metal2
-  to Metal5 coverage under 25% in 10 to 16 windows of 800 um, 520 NWell
-  spacing markers near the core's east edge and six Metal2 spacing markers.
-  The deck on r07 had not finished when these results were committed.
-- The record check has no `runs/signoff.csv` yet: a run with `--record` on
-  r07 was stopped to leave the cores to CI.
+- DRC of r08 (`signoff run --only drc`): the density, well, front-end,
+  back-end and five of the six further decks have finished with no counted
+  marker, so the density, NWell and Metal2 rows of r06 are closed; the
+  sixth deck (1 h 48 min on r06, no marker there) had not finished when
+  this was committed.
+- The metal fill comes within 0.42 um of signal wires, and the parasitics
+  that timing reads are extracted from the routed database without it, so
+  its coupling is not in the sign-off slack.
+- The sign-off figures of r08 are recorded in `runs/signoff.csv`, written by
+  `signoff run --record` for every check but DRC, which ran on its own.
 - The cell count is three times the plan's estimate (run record r01).
 - The known functional limitations are listed in the design plan.
 
