@@ -84,13 +84,14 @@ What still fails, and why:
   clock gate at the lane strip down across the correlator-history and
   slot-buffer stack to tracker registers placed in the south band
   (``u_tracker.record_b[8]`` at 4.90 ns against a mean of 3.42). The 40
-  clock-slew buffers of the tree stage are not on that path; why the
-  placer put these tracker registers south of the stack was not read. The
-  same branch holds the setup misses of up to -0.26 ns on 38 tracker endpoints
-  (``best_pattern`` and ``symbol_dpmr`` to ``candidate_value``), hold misses
-  of up to -0.084 ns on 17 tracker endpoints at the fast corner, and 115
-  registers on shift port paths more than 0.75 ns from the ``clk`` mean
-  (three in r07).
+  clock-slew buffers of the tree stage are not on that path. About half
+  of lane 0's tracker registers lie south of the stack, in r07 as well
+  (1,172 of 2,319; r08 1,256); why the placer splits the tracker was not
+  read. The same branch holds the setup misses of up to -0.26 ns on 38
+  tracker endpoints (``best_pattern`` and ``symbol_dpmr`` to
+  ``candidate_value``), hold misses of up to -0.084 ns on 17 tracker
+  endpoints at the fast corner, and 115 registers on shift port paths more
+  than 0.75 ns from the ``clk`` mean (three in r07).
 - ``rst_n`` reaches a reset multiplexer 0.34 ns after its 8 ns budget in
   func (and its recovery 0.18 ns late), on two endpoints: the ECO put three
   delay cells after the pad for shift removal, and the shift session's hold
