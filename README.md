@@ -132,7 +132,8 @@ figure and reason):
 
 - Clock skew in `clk` is 2.03 ns at the slow corner. Lane 0's gated branch
   reaches tracker registers placed south of the SRAM stack through a tree
-  14 buffers deep, and with it come setup misses of up to -0.26 ns on 38
+  14 buffers deep (about half of the tracker's registers lie there, in r07
+  as well). The same branch holds setup misses of up to -0.26 ns on 38
   tracker endpoints, hold misses of up to -0.084 ns on 17 at the fast
   corner, and 115 registers on shift port paths more than 0.75 ns from the
   clock mean.
