@@ -138,7 +138,7 @@ the fill of commit 4f7b563:
    Metal3     Density % = 48.19%  [Min = 35.00%,  Max = 60.00%]
    Metal5     Density % = 50.57%  [Min = 35.00%,  Max = 60.00%]
 
-The density, well, front-end and back-end decks and five of the six
-further decks finished with no counted marker (the back-end deck's Pad.fR
-markers lie inside the kit's pad cells, which sign-off does not count).
-The sixth further deck had not finished when this record was written.
+Every deck finished with no counted marker (5,961 s; the back-end deck's
+825 Pad.fR markers lie inside the kit's pad cells, which sign-off does not
+count). The check's only failing items were the pending rows of r06, which
+are removed.

@@ -15,9 +15,10 @@ The design is **not signed off**. The layout of run r08 (flow of commit
 445b31d, ECO of commit db20e5c, fill of commit 4f7b563) has been through
 `signoff run` in every mode and at every corner, gate simulation included.
 That run read FAIL against the pending list of r07; with this commit's
-list, a repeat of the slack, clocks and electrical checks reads OPEN, so
-every failing item now stands in `signoff/pending` with its figure and
-cause. They are summarised below and in the run record r08.
+list, a repeat of the slack, clocks and electrical checks reads OPEN and
+DRC has no marker, so every failing item stands in `signoff/pending` with
+its figure and cause (mutants, slack, clocks, electrical and routing open,
+every other check passing). They are summarised below and in the run record r08.
 
 ## Targets and results
 
@@ -157,11 +158,10 @@ figure and reason):
   needed) and 19 of 20 in control logic; the five survivors change nothing
   that an in-spec input shows, and the proofs that would set three of them
   aside do not finish.
-- DRC of r08 (`signoff run --only drc`): the density, well, front-end,
-  back-end and five of the six further decks have finished with no counted
-  marker, so the density, NWell and Metal2 rows of r06 are closed; the
-  sixth deck (1 h 48 min on r06, no marker there) had not finished when
-  this was committed.
+- DRC of r08 (`signoff run --only drc`, 5,961 s) found no counted marker
+  in any deck; its only failing items were the r06 rows of the pending
+  list, which this commit removes. DRC therefore passes, and moves from the
+  open items to the closed ones.
 - The metal fill comes within 0.42 um of signal wires, and the parasitics
   that timing reads are extracted from the routed database without it, so
   its coupling is not in the sign-off slack.
