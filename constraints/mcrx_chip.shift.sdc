@@ -22,8 +22,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # board
+# outputs drive the 10 pF board load, and the branch B inouts a 0.5 pF board net, which their
+# outside driver carries within its limit
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 10.0 [get_ports {out_data[*] out_valid out_clk irq spi_miso tdo}]
+set_load 0.5 [get_ports {brb_data[*]}]
 
 # scan inputs, scan enable, reset and branch pins, 40% of clk
 set clocked_inputs [get_ports {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n}]

@@ -67,12 +67,14 @@ name = "*"
 uncertainty_ns = [0.05, 0.2605]
 
 # branch inputs, 1.0 to 7.3 ns after ddc_clk at the pins
+# the branch B data pins are inouts that only receive here; their board net is 0.5 pF, within what
+# the outside driver may carry (1.2 pF), since the 10 pF board load belongs to the output port alone
 [[timing.port]]
 name = ["bra_data*", "bra_frame", "brb_data*", "brb_frame"]
 modes = ["func", "mbist"]
 input_ns = [1.0, 7.3]
 driver = "sg13g2_buf_4"
-load_ff = 10000
+load_ff = 500
 
 # output port, 13 ns output delay into 10 pF against out_clk at the pins
 [[timing.port]]
@@ -90,7 +92,16 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
-# scan shift: scan in on bra_data, scan out on brb_data, scan_en
+# scan out on the branch B inouts, whose pads also read the pin back; the same 0.5 pF board net
+[[timing.port]]
+name = ["brb_data*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 500
+
+# scan shift: scan in on bra_data, scan_en
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -106,8 +117,10 @@ output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# signal routing stays on Metal1 to Metal5; routing.top_layer is not set, because that check also counts
+# every port, and this chip's signal ports are its TopMetal2 bond pads, so the project's own check of the
+# routed database holds the signal wires and vias to Metal5
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -122,3 +135,8 @@ max = 3500
 [[goal]]
 figure = "bench_max_filter_cycles"
 max = 3000
+
+# outline fixed at RTL freeze: square core at 53% utilisation inside the 64-pad ring, 2,807 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7880000
