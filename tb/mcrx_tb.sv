@@ -1494,6 +1494,44 @@ module mcrx_tb;
       fail("no frame taken after ddc_clk restarted");
   endtask
 
+  // rst_n with ddc_clk stopped low. The branch side is then released by the edges of the restarted clock, so
+  // a frame pulse sampled on its second edge must be ignored and one on its third edge taken.
+  task automatic reset_ddc_stopped();
+    bit [31:0] value;
+
+    for (int pulse_edge = 2; pulse_edge <= 3; pulse_edge++) begin
+      wait_frames_sent();
+      @(negedge ddc_clk);
+      ddc_running = 1'b0;
+      pulse_rst_n(300.0);
+      spi_access_after_reset("rst_n with ddc_clk stopped");
+      wait_clk(1000);
+      spi_check(ADDR_STATUS, 32'h1, 32'h83, "branch side in reset with ddc_clk stopped after rst_n");
+      spi_write(ADDR_CARRIER_ENABLE, 32'h1);
+
+      // the driver starts a frame on the first edge that finds frame_pending set, and the pulse is sampled on the next
+      random_frame();
+      if (pulse_edge == 2)
+        frame_pending = 1'b1;
+      ddc_running = 1'b1;
+      if (pulse_edge == 3) begin
+        @(posedge ddc_clk);
+        #(ddc_period / 2);
+        frame_pending = 1'b1;
+      end
+      wait_frames_sent();
+      wait_clk(500);
+
+      // frame taken or not
+      spi_read(ADDR_FILTER_BUSY_MAX, value);
+      if (pulse_edge == 2 && value != 0)
+        fail($sformatf("frame pulse on the second ddc_clk edge after rst_n was taken, busy count %0d", value));
+      if (pulse_edge == 3 && value == 0)
+        fail("frame pulse on the third ddc_clk edge after rst_n was not taken");
+      wait_ready("ready after ddc_clk restarts behind rst_n");
+    end
+  endtask
+
   // starts a pass and waits until its stream is running
   task automatic stream_in_progress(input string what, output int streams_before);
     longint start;
@@ -1644,10 +1682,10 @@ module mcrx_tb;
 
   task automatic run_resets();
     longint start;
-    string  names [6] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
+    string  names [7] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
                           "soft reset in each cycle of a frame", "soft reset with ddc_clk stopped",
-                          "each reset alone in traffic", "resets together"};
-    for (int i = 0; i < 6; i++) begin
+                          "each reset alone in traffic", "resets together", "rst_n with ddc_clk stopped"};
+    for (int i = 0; i < 7; i++) begin
       start = cycle;
       run_sequence(SEQUENCE_RESET_IN_FRAME + i);
       $display("run resets: %s, %0d clk cycles", names[i], cycle - start);
@@ -1783,6 +1821,7 @@ module mcrx_tb;
   localparam int SEQUENCE_DDC_STOPPED        = 8;
   localparam int SEQUENCE_RESETS_IN_TRAFFIC  = 9;
   localparam int SEQUENCE_RESETS_TOGETHER    = 10;
+  localparam int SEQUENCE_RESET_DDC_STOPPED  = 11;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -1879,6 +1918,14 @@ module mcrx_tb;
     if (sequence_request != SEQUENCE_RESETS_TOGETHER)
       continue;
     resets_together();
+    sequence_done();
+  end
+
+  initial forever begin
+    @(sequence_event);
+    if (sequence_request != SEQUENCE_RESET_DDC_STOPPED)
+      continue;
+    reset_ddc_stopped();
     sequence_done();
   end
 
