@@ -25,10 +25,24 @@ ORFS = cd $(WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_VARIABLE = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) print-$(1)
 
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk flow/floorplan.py
+# stages are judged by the content of their inputs, so that a fresh checkout over a restored build reruns nothing
+# each stamp holds the sha256 of a stage's inputs and of the stamp before it, and is rewritten only when that changes
+STAMPS = $(WORK)/stamps
+STAMP = python3 scripts/stamp.py
+SYNTH_INPUTS = $(wildcard design.json) rtl flow/config.mk flow/synth_keep.tcl constraints/$(DESIGN).func.sdc
+PLACE_INPUTS = flow/post_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/pre_resize.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/stage_report.tcl
+GRT_INPUTS = flow/post_grt.tcl
+ROUTE_INPUTS = flow/eco.tcl constraints/$(DESIGN).shift.sdc
+FINAL_INPUTS = flow/post_final.tcl
+GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py flow/metal_fill.py
+# every file of flow/ and constraints/ that no later stage claims counts from the floorplan, new ones included
+FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) \
+	$(GDS_INPUTS),$(wildcard flow/* constraints/*))
+STAGES = synth floorplan place cts grt route final gds
 
 # eco reruns the ECO alone on 5_route_pre_eco.odb
-.PHONY: synth floorplan place cts grt route eco final gds early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing cases test-model bench ci signoff clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -36,17 +50,46 @@ floorplan: $(FLOORPLAN_ODB)
 
 place: $(PLACED_ODB)
 
-$(SYNTH_ODB): FORCE
+# the stamp rules run under make -n too (the + prefix), so that a dry run shows which stages would rerun
+# such a dry run also rewrites the stamps of changed inputs
+$(STAMPS)/synth.sha: FORCE
+	+@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	+@$(STAMP) $@ --after $< $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	+@$(STAMP) $@ --after $< $(PLACE_INPUTS)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	+@$(STAMP) $@ --after $< $(CTS_INPUTS)
+
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	+@$(STAMP) $@ --after $< $(GRT_INPUTS)
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
+	+@$(STAMP) $@ --after $< $(ROUTE_INPUTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	+@$(STAMP) $@ --after $< $(FINAL_INPUTS)
+
+$(STAMPS)/gds.sha: $(STAMPS)/final.sha FORCE
+	+@$(STAMP) $@ --after $< $(GDS_INPUTS)
+
+# the flow's own synthesis rule looks at file dates and never at the hooks, so its first output is removed
+# to make it run whenever the stamp says the inputs changed
+$(SYNTH_ODB): $(STAMPS)/synth.sha
 	mkdir -p $(WORK)
+	rm -f $(RESULTS)/1_1_yosys_canonicalize.rtlil
 	$(ORFS) synth
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) $(FLOW_SCRIPTS)
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(STAMPS)/floorplan.sha
 	openroad -python -exit flow/floorplan.py --odb $(SYNTH_ODB) --plan $(PLAN) --fastroute flow/fastroute.tcl \
 		--liberty $$($(call ORFS_VARIABLE,LIB_FILES) | sed -n "s/^LIB_FILES: //p") \
 		--rtl $$($(call ORFS_VARIABLE,VERILOG_FILES) | sed -n "s/^VERILOG_FILES: //p")
 	$(ORFS) do-floorplan
 
-$(PLACED_ODB): $(FLOORPLAN_ODB)
+$(PLACED_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 cts: $(CTS_ODB)
@@ -59,14 +102,14 @@ final: $(FINAL_ODB)
 
 gds: $(FINAL_GDS)
 
-$(CTS_ODB): $(PLACED_ODB)
+$(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-$(GRT_ODB): $(CTS_ODB)
+$(GRT_ODB): $(CTS_ODB) $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
 # the ECO repairs what extraction of the routed database still shows, and routes it again
-$(ROUTED_ODB): $(GRT_ODB)
+$(ROUTED_ODB): $(GRT_ODB) $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(ROUTED_ODB) $(RESULTS)/5_route_pre_eco.odb
 	$(MAKE) eco
@@ -75,13 +118,18 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MCRX_ECO_PASS=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MCRX_ECO_PASS=shift
 
-$(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB)
+$(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 	$(ORFS) do-finish
 
 # the stream from the routed database, then the seal ring and fill on the GDS alone
-$(FINAL_GDS): $(FINAL_ODB)
+$(FINAL_GDS): $(FINAL_ODB) $(STAMPS)/gds.sha
 	$(ORFS) do-gds
 	flow/seal_fill.sh $(MERGED_GDS) $(FINAL_GDS) $(WORK)/gds_finish $(PLAN)
+
+# takes a build made before the stamps as built from this checkout
+# the stamps are dated to the epoch, ahead of every result, so that no stage reruns until an input changes
+adopt-stamps: $(STAMPS)/gds.sha
+	touch -d @0 $(foreach stage,$(STAGES),$(STAMPS)/$(stage).sha)
 
 CLOCK_REPORT = openroad -python -exit scripts/clock_report.py --sdc constraints/$(DESIGN).func.sdc \
 	--slow $$($(call ORFS_VARIABLE,SLOW_LIB_FILES) | sed -n "s/^SLOW_LIB_FILES: //p") \
@@ -91,9 +139,10 @@ CLOCK_REPORT = openroad -python -exit scripts/clock_report.py --sdc constraints/
 clock-report: $(CTS_ODB)
 	$(CLOCK_REPORT) --odb $(CTS_ODB) --out $(WORK)/clock_report_cts.txt
 
+# the plan's skew bounds at the slow corner make the final report fail above them
 clock-report-final: $(FINAL_ODB)
 	$(CLOCK_REPORT) --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef $(RESULTS)/6_final.spef \
-		--out $(WORK)/clock_report_final.txt
+		--out $(WORK)/clock_report_final.txt --max-skew clk=0.5 ddc_clk=0.5
 
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.txt --work $(WORK)/scan_shift
@@ -132,11 +181,27 @@ em-check:
 tm2-spacing: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS)
 
+# MBIST over JTAG and SPI on the routed netlist, then again with a stuck data bit in one macro
+mbist-final: $(FINAL_NETLIST)
+	python3 scripts/mbist_final.py --netlist $(FINAL_NETLIST) --work $(WORK)/mbist_final
+
+# hand-off views of the final layout
+views: $(FINAL_GDS)
+	scripts/views.sh $(RESULTS) $(BUILD)/views
+
+# static drop map of each rail from the sign-off run's voltage files
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir --out $(WORK)/ir_map
+
+# signal wires and vias on Metal1 to Metal5, with the bond pads the only signal shapes above
+check-layers: $(FINAL_ODB)
+	openroad -python -exit scripts/check_layers.py --odb $(FINAL_ODB)
+
 # the whole sign-off from a clean checkout: the layout, the command and the own checks
 # the own checks run even when the command finds open items, and make fails if any of them fails
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES); status=$$?; \
-	$(MAKE) check-place scan-shift clock-report-final fourstate pinout em-check tm2-spacing || status=1; \
+	$(MAKE) check-place scan-shift clock-report-final fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map || status=1; \
 	exit $$status
 
 clean-flow:
