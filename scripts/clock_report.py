@@ -20,7 +20,16 @@ def main():
     parser.add_argument("--fast", nargs="+", required=True)
     parser.add_argument("--spef", nargs=2, metavar=("SLOW", "FAST"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--max-skew", nargs="+", default=[], metavar="CLOCK=NS",
+                        help="largest skew at the slow corner for each named clock")
     options = parser.parse_args()
+    limits = {}
+    for item in options.max_skew:
+        clock, _, value = item.partition("=")
+        try:
+            limits[clock] = float(value)
+        except ValueError:
+            fail(f"unparsed skew limit {item}")
     for path in [options.odb, options.sdc, *options.slow, *options.fast, *(options.spef or [])]:
         if not os.path.exists(path):
             fail(f"{path} does not exist")
@@ -83,9 +92,22 @@ def main():
     for clock in sorted({clock for clock, _ in rows}):
         if not all((clock, corner) in rows for corner in CORNERS):
             fail(f"{clock} has no latency at every corner")
+    failures = []
+    for clock, limit in sorted(limits.items()):
+        if (clock, "slow") not in rows:
+            failures.append(f"{clock} has no sink, so its skew limit of {limit:.3f} ns cannot be judged")
+            continue
+        times = [time for time, _ in rows[(clock, "slow")]]
+        skew = max(times) - min(times)
+        verdict = "FAIL" if skew > limit else "pass"
+        lines.append(f"{clock} skew at the slow corner {skew:.3f} ns against {limit:.3f} ns: {verdict}")
+        if skew > limit:
+            failures.append(f"{clock} skew {skew:.3f} ns over {limit:.3f} ns")
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if failures:
+        fail("; ".join(failures))
 
 
 main()
