@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(RO
 STAGES = synth floorplan place cts grt route final gds
 
 # eco reruns the ECO alone on 5_route_pre_eco.odb
-.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views cases test-model bench ci signoff clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views pad-currents cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -192,6 +192,10 @@ views: $(FINAL_GDS)
 # static drop map of each rail from the sign-off run's voltage files
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir --out $(WORK)/ir_map
+
+# current through each supply pad, from the sign-off run's current files and grid netlists written again from its database
+pad-currents:
+	python3 scripts/pad_currents.py $(SIGNOFF_OUT) --work $(WORK)/pad_currents
 
 # signal wires and vias on Metal1 to Metal5, with the bond pads the only signal shapes above
 check-layers: $(FINAL_ODB)
