@@ -8,7 +8,9 @@ import tempfile
 
 from openroad import Design, Tech
 
-UTILISATION = 0.53
+# the outline is fixed from RTL freeze on: run r08's synthesis at 53% utilisation over the core less the
+# keep-out gave a 2,076 um core and a 2,807 um die, and the plan's floorplan section derives it
+CORE_SIDE = 2076.0
 KEEPOUT = 250.0
 SUPPLY_CLEARANCE = 400.0
 CHANNEL_MIN = 150.0
@@ -289,8 +291,7 @@ def main():
     pad_width, pad_height = pad_size(block)
     macro_area = sum(width * height for _, width, height in macros.values())
 
-    # core side from the utilisation over the core less the keep-out
-    side = math.sqrt((cell_area + macro_area) / UTILISATION + KEEPOUT * KEEPOUT)
+    side = CORE_SIDE
 
     lane_macros = {}
     for name, (_, width, height) in macros.items():
@@ -308,9 +309,7 @@ def main():
     # the lane columns and their channel set the least side
     least_side = 2 * lane_width + CHANNEL_MIN
     if side < least_side:
-        print(f"floorplan: warning: {side:.1f} um at {UTILISATION:.0%} is narrower than two lane columns and the channel, "
-              f"so the core is widened to {least_side:.1f} um")
-        side = least_side
+        fail(f"the fixed core side of {side:.1f} um is narrower than two lane columns and the channel ({least_side:.1f} um)")
 
     core_width = snap(side, site_width)
     core_height = snap(side, row_height)
