@@ -20,12 +20,42 @@ proc scan_output_net { block inst } {
   return $net
 }
 
-# the forwarded clock's register is data too, and its held net takes one scan load
+# the forwarded clock's divider drives a held net that nothing may buffer, so it becomes the same flop with
+# an inverted output, and the chain continues from that output instead
+proc scan_inverted_output { block inst } {
+  set name [$inst getName]
+  set master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+  set location [$inst getLocation]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set held [lmap {pin net} $nets { expr { [$net isDoNotTouch] ? $net : [continue] } }]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_[$inst getId]_QN"]
+  [$inst findITerm Q_N] connect $net
+  return [list $inst $net]
+}
+
 proc scan_connect { iterm net } {
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
+  if { [$net isDoNotTouch] } {
+    utl::error FLW 917 "scan: [$net getName] is held and takes no scan load"
+  }
   $iterm connect $net
-  $net setDoNotTouch $held
 }
 
 proc scan_driver { net } {
@@ -116,15 +146,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set centre [expr {([lindex $chain 0 1] + [lindex $chain end 1]) / 2}]
   set best ""
   for {set j 0} {$j < $chain_count} {incr j} {
+    # a donor keeps one branch clock flop that is not a synchroniser's first stage, to end its own segment
     set donor [lindex $chains $j]
-    set found [lsearch -all -exact -index 3 $donor ddc_clk_int]
+    set found [lmap index [lsearch -all -exact -index 3 $donor ddc_clk_int] {
+      expr { [string match {*sync_meta*} [[lindex $donor $index 0] getName]] ? [continue] : $index }
+    }]
     if { [llength $found] < 2 } {
       continue
     }
     foreach index $found {
-      if { [string match {*sync_meta*} [[lindex $donor $index 0] getName]] } {
-        continue
-      }
       set distance [expr {abs([lindex $donor $index 1] - $centre)}]
       if { $best eq "" || $distance < [lindex $best 0] } {
         set best [list $distance $j $index]
@@ -189,7 +219,7 @@ set tiehi [[ord::get_db] findMaster sg13g2_tiehi]
 set latch [[ord::get_db] findMaster sg13g2_dllrq_1]
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $report "# written by flow/scan_stitch.tcl: chain, position, element, clock domain"
+puts $report "# written by flow/scan_stitch.tcl: chain, position, element, clock domain, inverted where the scan output is Q_N"
 set lockups 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set previous [scan_pad_net $block u_pad_bra_data_$k p2c]
@@ -213,7 +243,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
       scan_connect [$lockup findITerm GATE_N] [[$previous_flop findITerm CLK] getNet]
       set previous [odb::dbNet_create $block "${name}_q"]
       [$lockup findITerm Q] connect $previous
-      lassign [lindex $segment 0] next x y
+      # beside the launching flop, whose clock leaf it shares (placed at the next segment in r08, the
+      # latches were the latest ddc_clk sinks by up to 1.4 ns)
+      lassign [$previous_flop getLocation] x y
       foreach cell [list $lockup $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
@@ -231,8 +263,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
       scan_connect $scd $previous
       $sce connect $scan_enable
       set previous [scan_output_net $block $inst]
+      set polarity ""
+      if { [$previous isDoNotTouch] } {
+        lassign [scan_inverted_output $block $inst] inst previous
+        set polarity " inverted"
+      }
       set previous_flop $inst
-      puts $report "$k $position [$inst getName] $domain"
+      puts $report "$k $position [$inst getName] $domain$polarity"
       incr position
     }
   }

@@ -46,21 +46,24 @@ def run(command, log):
 
 def read_chains(path):
     lengths = [0] * CHAINS
+    inversions = [0] * CHAINS
     with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) != 4:
+            if len(fields) not in (4, 5) or (len(fields) == 5 and fields[4] != "inverted"):
                 fail(f"{path}: unparsed line: {line.strip()}")
             chain, position = int(fields[0]), fields[1]
             if position != "-":
                 if int(position) != lengths[chain]:
                     fail(f"{path}: chain {chain} skips from {lengths[chain]} to {position}")
                 lengths[chain] += 1
+            if len(fields) == 5:
+                inversions[chain] += 1
     if min(lengths) == 0:
         fail(f"{path}: an empty chain among {lengths}")
-    return lengths
+    return lengths, inversions
 
 
 def chip_ports(netlist):
@@ -128,7 +131,7 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     folder = os.path.abspath(options.work)
 
-    lengths = read_chains(options.chains)
+    lengths, inversions = read_chains(options.chains)
     cycles = max(lengths) + EXTRA_CYCLES
     print(f"scan_shift: chain lengths from {options.chains}: {lengths}")
 
@@ -161,7 +164,7 @@ def main():
     for chain in range(CHAINS):
         bits = [row[CHAINS - 1 - chain] for row in observed]
         length = lengths[chain]
-        expected = [str(bit) for bit in pattern[chain]]
+        expected = [str(bit ^ (inversions[chain] % 2)) for bit in pattern[chain]]
         compared = range(length, cycles)
         wrong = [cycle for cycle in compared if bits[cycle] != expected[cycle - length]]
         delays = [delay for delay in range(cycles - 16)
@@ -172,7 +175,8 @@ def main():
             print(f"chain {chain}: FAIL {len(wrong)} of {len(compared)} bits wrong after {length} shifts "
                   f"(first at cycle {wrong[0]}: {bits[wrong[0]]} for {expected[wrong[0] - length]}); {found}")
         else:
-            print(f"chain {chain}: ok, {len(compared)} bits returned after exactly {length} shifts")
+            polarity = f", inverted by {inversions[chain]} element(s)" if inversions[chain] else ""
+            print(f"chain {chain}: ok, {len(compared)} bits returned after exactly {length} shifts{polarity}")
     if failures:
         fail(f"{failures} of {CHAINS} chains")
     print(f"scan_shift: PASS, {CHAINS} chains, {sum(lengths)} flops")
