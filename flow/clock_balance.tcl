@@ -22,52 +22,77 @@ proc ::mcrx_gate_of { iterm } {
   return ""
 }
 
-# mean slow-corner latency of each gate's registers and of the whole clock, in ns
+# mean slow-corner latency and count of the registers behind each gate, and of the ungated registers as the
+# group "regs", in ns
 proc ::mcrx_gate_latencies { clock } {
   set sums [dict create]
-  set total 0.0
-  set count 0
+  set counts [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     if { ![dict exists $corners slow] } {
       continue
     }
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    set total [expr { $total + $time }]
-    incr count
     set iterm [sta::sta_to_db_pin $pin]
     if { $iterm eq "NULL" } {
       continue
     }
     set gate [::mcrx_gate_of $iterm]
     if { $gate eq "" } {
-      continue
+      set gate regs
     }
     dict incr counts $gate
-    dict set sums $gate [expr { [expr { [dict exists $sums $gate] ? [dict get $sums $gate] : 0.0 }] + $time }]
+    dict set sums $gate [expr { [expr { [dict exists $sums $gate] ? [dict get $sums $gate] : 0.0 }] + \
+                               [sta::time_sta_ui [dict get $corners slow]] }]
   }
-  set means [dict create]
+  set groups [dict create]
   dict for {gate sum} $sums {
-    dict set means $gate [expr { $sum / [dict get $counts $gate] }]
+    dict set groups $gate [list [expr { $sum / [dict get $counts $gate] }] [dict get $counts $gate]]
   }
-  return [list [expr { $total / $count }] $means]
+  return $groups
 }
 
-# a buf_2 stage adds about 0.1 ns at the slow corner
+# every group is brought up to the latest groups: the target is the register-weighted 90th percentile of the
+# group means, and a group below it by more than the tolerance gets buf_2 stages of about 0.1 ns each ahead of
+# its gate, or ahead of the register tree's root for the ungated registers
 proc ::mcrx_balance_gates { clock tolerance rounds } {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    lassign [::mcrx_gate_latencies $clock] mean gates
-    set padded 0
-    dict for {gate latency} $gates {
-      puts [format "clock balance round %d: %s registers at %.3f ns, %s mean %.3f ns" $round $gate $latency $clock $mean]
-      if { $latency < $mean - $tolerance } {
-        set stages [expr { max(1, int(($mean - $latency) / 0.1)) }]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-          insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $gate/CLK] \
-            -buffer_name clock_balance -net_name clock_balance_net
-        }
-        incr padded
+    set groups [::mcrx_gate_latencies $clock]
+    set total 0
+    dict for {gate group} $groups {
+      incr total [lindex $group 1]
+    }
+    set seen 0
+    foreach {gate group} [lsort -stride 2 -index {1 0} -real [dict get $groups]] {
+      incr seen [lindex $group 1]
+      if { $seen >= 0.9 * $total } {
+        set target [lindex $group 0]
+        break
       }
+    }
+    set padded 0
+    dict for {gate group} $groups {
+      lassign $group latency count
+      puts [format "clock balance round %d: %s, %d registers at %.3f ns, target %.3f ns" $round $gate $count $latency $target]
+      if { $latency >= $target - $tolerance } {
+        continue
+      }
+      if { $gate eq "regs" } {
+        set pin [get_pins -quiet clkbuf_0_${clock}_regs/A]
+        if { $pin eq "" } {
+          set pin [get_pins -quiet clkbuf_0_core_${clock}_regs/A]
+        }
+        if { $pin eq "" } {
+          puts "clock balance: no register tree root for $clock"
+          continue
+        }
+      } else {
+        set pin [get_pins $gate/CLK]
+      }
+      set stages [expr { max(1, int(round(($target - $latency) / 0.1))) }]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name clock_balance -net_name clock_balance_net
+      }
+      incr padded
     }
     if { $padded == 0 } {
       return
@@ -112,6 +137,17 @@ proc ::mcrx_repair_clock_slew { limit radius } {
       lappend nets [get_full_name [get_nets -of_objects $pin]]
     }
   }
+
+  # leaf nets only: a buffer here ahead of a gate or a branch would move a whole group off its balance
+  set nets [lmap name [lsort -unique $nets] {
+    set inner [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+    set branches [lsearch -all -inline -not -regexp [lmap pin $inner { get_property $pin lib_pin_name }] {^(CLK|GATE_N|A_CLK|A_BIST_CLK)$}]
+    set gates [lsearch -all -inline -glob [lmap pin $inner { get_property [get_cells -of_objects $pin] ref_name }] sg13g2_slgcp*]
+    if { [llength $branches] || [llength $gates] } {
+      continue
+    }
+    set name
+  }]
   set added 0
   foreach name [lsort -unique $nets] {
     set net [get_nets $name]

@@ -69,6 +69,11 @@ export PRE_RESIZE_TCL = $(MCRX_FLOW)/pre_resize.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# the clock gates hang on the macro tree, which by default clusters four sinks up to 1.6 mm apart; with a gate
+# for each group of registers (pre_cts.tcl) they are clustered like registers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 150
 export HOLD_SLACK_MARGIN = 0.05
 # global-route parasitics read about 0.5 ns worse than the tree's estimate, so repair aims above zero
 export SETUP_SLACK_MARGIN = 0.2
