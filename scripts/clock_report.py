@@ -69,16 +69,23 @@ def main():
         "dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {\n"
         "  dict for {pin corners} $pins {\n"
         "    dict for {corner time} $corners {\n"
-        "      lappend result [join [list $clock $corner [sta::time_sta_ui $time] [sta::get_full_name $pin]] \\t]\n"
+        "      lappend result [join [list $clock $corner [sta::time_sta_ui $time] [sta::get_full_name $pin] [[[$pin instance] cell] name]] \\t]\n"
         "    }\n"
         "  }\n"
         "}\n"
         "join $result \\n"
     )
+    # the lockup latches open on the falling edge, half a period from the flops' rising edge, so their
+    # latency is listed apart and left out of the skew, which the plan bounds between edge-triggered registers
     rows = {}
+    latches = {}
     for line in found.splitlines():
-        clock, corner, time, pin = line.split("\t")
-        rows.setdefault((clock, corner), []).append((float(time), pin))
+        fields = line.split("\t")
+        if len(fields) != 5:
+            fail(f"unparsed latency line: {line}")
+        clock, corner, time, pin, cell = fields
+        target = latches if cell.startswith("sg13g2_dl") else rows
+        target.setdefault((clock, corner), []).append((float(time), pin))
     if not rows:
         fail("no register clock pin has a propagated latency")
 
@@ -89,6 +96,9 @@ def main():
         latest = max(values)
         lines.append(f"{clock:10s} {corner:6s} {len(values):6d} {min(times):7.3f} {sum(times) / len(times):7.3f} "
                      f"{max(times):7.3f} {max(times) - min(times):7.3f}  {latest[1]}")
+    for (clock, corner), values in sorted(latches.items()):
+        times = [time for time, _ in values]
+        lines.append(f"{clock:10s} {corner:6s} {len(values):6d} latches, falling edge, {min(times):.3f} to {max(times):.3f}")
     for clock in sorted({clock for clock, _ in rows}):
         if not all((clock, corner) in rows for corner in CORNERS):
             fail(f"{clock} has no latency at every corner")
