@@ -19,6 +19,12 @@ SPACE = 0.42
 TRANS_SPACE = 1.0
 GRID = 0.005
 
+# the extracted parasitics hold no fill, so fill keeps WIRE_SPACE from the signal wires of its own layer,
+# on each layer the widest space that kept it inside the density rules on the last full layout
+WIRE_SPACE = {"metal1": 1.68, "metal2": 0.63, "metal3": 0.84, "metal4": 1.26, "metal5": 1.68}
+# metal at least this wide is taken as supply or macro metal and keeps SPACE only
+STRAP_WIDTH = 2.0
+
 # open ground gets squares at 35% coverage, and the channels between wires get pieces cut to fit,
 # but only in tiles that drawn metal and squares leave under the target
 SQUARE = 1.6
@@ -91,7 +97,9 @@ for name, number in METALS:
     processor.dbu = dbu
     processor.threads = THREADS
     processor.tile_size(TILE, TILE)
-    processor.tile_border(2 * TRANS_SPACE, 2 * TRANS_SPACE)
+    wire_space = WIRE_SPACE[name]
+    border = 2 * max(TRANS_SPACE, wire_space)
+    processor.tile_border(border, border)
     processor.tile_origin(frame.left * dbu, frame.bottom * dbu)
     processor.input("drawn", top.begin_shapes_rec(drawn_layer))
     processor.input("keepout", keepout)
@@ -99,11 +107,14 @@ for name, number in METALS:
     processor.input("candidates", lattice.begin_shapes_rec(lattice_layer))
     processor.input("cells", cells)
     processor.var("half_space", units(SPACE / 2))
+    processor.var("wire_reach", units(wire_space - SPACE / 2))
+    processor.var("half_strap", units(STRAP_WIDTH / 2))
     processor.var("half_width", units(MIN_WIDTH / 2))
     processor.var("space", units(SPACE))
     processor.var("min_width", units(MIN_WIDTH))
     processor.var("grid", grid_step)
     processor.var("square_margin", (site.width() - units(SQUARE)) // 2)
+    processor.var("site_reach", max(units(wire_space) - (site.width() - units(SQUARE)) // 2, units(SPACE / 2)))
     processor.var("target", TARGET)
     squares = pya.Region()
     pieces = pya.Region()
@@ -111,12 +122,14 @@ for name, number in METALS:
     processor.output("pieces", pieces)
 
     # every fill edge stays half a space inside the ground, so that neighbours keep a full space;
-    # a piece that still breaks a space, width or grid rule, or follows a slanted edge, is dropped
+    # a piece that still breaks a space, width or grid rule, or follows a slanted edge, is dropped;
+    # a square sits square_margin inside its site, so the site may come that much nearer a wire
     processor.queue("""
         var ground = (inside & _tile) - keepout;
         var metal = drawn.merged;
-        var block = metal.sized(half_space);
-        var chosen = candidates.inside(ground).not_overlapping(block);
+        var wires = metal - metal.sized(-half_strap).sized(half_strap);
+        var block = metal.sized(half_space) + wires.sized(wire_reach);
+        var chosen = candidates.inside(ground).not_overlapping(metal.sized(half_space) + wires.sized(site_reach));
         var rest = (ground - block - chosen) & cells;
         var cut = rest.sized(-half_space - half_width).sized(half_width);
         var faults = cut.space_check(space).polygons + cut.width_check(min_width).polygons
