@@ -25,7 +25,7 @@ Clocks
      - Contents
    * - ``clk``
      - pad ``clk``, north
-     - 8.6806 ns (115.2 MHz); 40 ns in ``shift``
+     - 8.6806 ns (115.2 MHz); 25 ns in ``shift``
      - everything not listed below
    * - ``ddc_clk``
      - pad ``ddc_clk``, west
@@ -56,6 +56,105 @@ Crossings use two-flop synchronisers for single bits, Gray-coded pointers for
 the input FIFOs and qualified data for FIFO words. Each crossing is bounded
 by ``set_max_delay`` of 8 ns.
 
+Clock trees
+~~~~~~~~~~~
+
+Skew between edge-triggered registers is bounded at 0.5 ns for ``clk`` and
+for ``ddc_clk`` at the slow corner. For ``clk`` the period of 8.68 ns less
+its 0.26 ns setup uncertainty leaves 8.42 ns, of which the logic, flop delay
+and setup take about 7.5 ns (section Timing), so 0.5 ns of skew keeps about
+0.4 ns of margin on a path that launches late and captures early. On the
+hold side, 0.5 ns is about the least delay that a short path between
+registers has at the fast corner without added buffers. A register on a
+port path must also lie within 0.75 ns of its clock's mean arrival, which a
+total spread of 0.5 ns keeps. For ``ddc_clk`` the branch input window leaves
+0.5 ns of hold margin at the fast corner at the capture registers, which the
+same bound keeps. ``tck`` needs no bound beyond its timing checks. The lockup
+latches open on the falling edge, half a period from the flops, and are
+reported apart from the skew. ``scripts/clock_report.py`` measures every
+register clock pin at both corners on the final layout and fails above
+these bounds.
+
+The flow builds the trees from this structure:
+
+- Every ``clk`` register sits on the ungated register tree or behind one of
+  the wrappers' clock gates (discriminator, each lane's datapath, the
+  combiner, the output port). Before the tree is built, each gate gets one
+  copy for every compact group of its registers (at most 256 within
+  400 um, split at the median along the longer side), placed at the group's
+  centre, so that no gated branch crosses an SRAM stack. The tree builder
+  hangs the gate copies on the macro tree with the SRAM clocks, clustered
+  like registers.
+- After the tree, every group whose mean arrival lies more than 0.15 ns
+  before the target gets buf_2 stages of about 0.1 ns each ahead of its gate,
+  or ahead of the register tree's root for the ungated registers. The target
+  is the register-weighted 90th percentile of the group means.
+- Leaf nets whose register pins exceed the clock-slew limit get a buffer
+  beside each far group of pins. Nets that feed a gate or a branch are left
+  alone, since a buffer there would move a whole group.
+
+.. list-table:: Insertion and skew at the register clock pins, run r09, extracted parasitics (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Least
+     - Mean
+     - Most
+     - Skew
+   * - ``clk``
+     - slow
+     - 12,772
+     - 3.141
+     - 3.532
+     - 4.266
+     - 1.124
+   * - ``clk``
+     - fast
+     - 12,772
+     - 1.443
+     - 1.706
+     - 2.231
+     - 0.788
+   * - ``ddc_clk``
+     - slow
+     - 364
+     - 2.077
+     - 2.306
+     - 2.425
+     - 0.348
+   * - ``ddc_clk``
+     - fast
+     - 364
+     - 0.975
+     - 1.119
+     - 1.221
+     - 0.245
+   * - ``tck``
+     - slow
+     - 86
+     - 1.041
+     - 1.052
+     - 1.464
+     - 0.422
+   * - ``tck``
+     - fast
+     - 86
+     - 0.467
+     - 0.474
+     - 0.638
+     - 0.170
+
+``ddc_clk`` meets its bound and ``clk`` does not. After the tree, on the
+placement estimate, the gate groups lay within 0.2 ns of one another and
+``clk`` had 0.66 ns of skew; after routing and the ECO's reroute the group
+means spread from 3.21 to 4.07 ns, since the groups were balanced against
+estimated wires. The balancing therefore has to be repeated on the routed
+database with extracted parasitics. The ten lockup latches open between
+4.15 and 4.23 ns (``clk``) and 2.81 and 3.14 ns (``ddc_clk``) at the slow
+corner.
+
 Modes
 -----
 
@@ -73,7 +172,7 @@ Modes
    * - ``shift``
      - 1
      - free (shift and capture both timed)
-     - ``clk`` at 40 ns drives every scanned flop through the test clock
+     - ``clk`` at 25 ns drives every scanned flop through the test clock
        muxes; ``tck``
    * - ``mbist``
      - 0
@@ -87,6 +186,15 @@ chains by location, in on ``bra_data[7:0]`` and out on ``brb_data[7:0]``.
 The branch B data pads drive only while ``test_mode`` is 1. Lockup latches
 join chain sections of different clock domains, and no chain ends on the
 first stage of a synchroniser.
+
+The statement of work asks for scan shift at 25 MHz (40 ns), and the
+constraints time ``clk`` at 25 ns in ``shift``, with ``tck`` at its JTAG
+period of 100 ns. The two clocks' edges then coincide every four ``clk``
+periods, which the crossings between them in the chains need, and every
+shift and capture path that meets 25 ns also meets 40 ns. Two chains end on
+the ``tck``-domain reset synchronisers, which shift only when ``tck``
+pulses, so the scan shift simulation pulses ``tck`` with every ``clk``. The
+shift constraints do not time ``tck`` at that rate.
 
 Data flow
 ---------
@@ -430,21 +538,59 @@ are the decision loop, the combining multipliers (two stages), the filter
 multiply-accumulate (multiply in two stages), the correlator accumulators,
 CORDIC stages and every SRAM read.
 
+Reset path
+~~~~~~~~~~
+
+``rst_n`` is asynchronous in ``func`` and ``mbist``, where it must reach
+each reset synchroniser and the test multiplexer behind it within the 8 ns
+crossing bound, and it is timed against ``clk`` in ``shift``, where it
+drives every flop's reset through that multiplexer and needs removal margin
+against a clock tree of about 1.9 ns at the fast corner. One netlist serves
+both. Four sg13g2_dlygate4sd3_1 stages follow the pad, inserted by the ECO.
+Each adds about 0.23 ns at the fast corner and 0.63 ns at the slow one. In
+run r08 six stages gave 0.84 ns of fast-corner removal margin in ``shift``
+and 8.34 ns against the 8 ns bound in ``func``, so four stages leave about
+0.35 ns of removal margin and 0.9 ns within the bound. The shift hold repair
+works to the SDC's arrival of ``rst_n`` and adds no stage of its own.
+
 Floorplan
 ---------
 
-The core is square, and its side follows from 53% utilisation at the
-floorplan: the synthesised standard-cell area plus the SRAM area, over the
-core area less the 250 um keep-out at the northeast corner. The first
-synthesis (run record r01) gave 66,526 standard cells of 1,123,380 um2 after
-the synthesis buffers were taken out, about 16.9 um2 a cell, with the eight
-macros at 1,030,823 um2. That needs 2,154,203 / 0.53 = 4,064,534 um2 of core
-besides the 62,500 um2 keep-out, a core of 2,031 um square, and with the
-pad ring (180 um pads, 70 um bond pads and a 70 um seal-ring margin) a die of
-2,762 um. The plan's estimate of 33,100 cells is exceeded by a factor of two,
-mostly in flops (13,100 of 49 um2 each hold 60% of the cell area): the
-per-carrier sync candidates, offsets and counts, the per-stream power
-averages and the 64 previous phases of the discriminator.
+The outline is fixed from RTL freeze on, and flow/floorplan.py states it as
+a number: a core of 2,076.0 x 2,075.2 um at (365.28, 366.66) in a die of
+2,807 um square (7,879,249 um2 of die area). It was derived once, from the
+synthesis of run r08 at 53% utilisation over the core less the 250 um
+keep-out at the northeast corner:
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after synthesis, synthesis buffers taken out
+     - 78,568 cells, 1,220,019 um2
+   * - Eight SRAMs
+     - 1,030,823 um2
+   * - Core area at 53%, plus the 62,500 um2 keep-out
+     - 2,250,842 / 0.53 + 62,500 = 4,309,371 um2
+   * - Core side
+     - 2,075.9 um, 2,076.0 um on the 0.48 um site and 2,075.22 um
+       on the 3.78 um row
+   * - Pad ring outside the core (70 um bond pad, 70 um seal-ring margin,
+       180 um pad, 45 um for the core ring)
+     - 365.28 um west, 366.66 um south
+   * - Die side
+     - 2,807 um
+
+The first synthesis (run record r01) gave 66,526 standard cells, twice the
+plan's estimate of 33,100, mostly in flops (13,100 of 49 um2 each hold 60% of
+the cell area): the per-carrier sync candidates, offsets and counts, the
+per-stream power averages and the 64 previous phases of the discriminator.
+Keeping each lane's register copies (run r08) brought that to 78,568. Scan,
+the clock trees and repair then raise the utilisation of the core less the
+keep-out from 53% at the floorplan to 65.7% in the final layout of run r09
+(101,480 placed cells of 1,756,689 um2 and the SRAMs, 64.7% of the whole
+core).
 
 ``LANES`` is 2. With three lanes the same synthesis script gives 62,753
 cells against 51,933 for two (run record r01), so two lanes lie nearer the
@@ -497,57 +643,84 @@ Core supply is 1.2 V on VDD and VSS. The six VDD pads (``u_pad_vdd_w0``,
 ``w1``, ``s0``, ``s1``, ``n0``, ``e0``) and the six VSS pads of the same
 names feed a core ring on TopMetal1 and TopMetal2, with VDD outside and VSS
 inside. The ring feeds straps across the core, TopMetal1 running north to
-south and TopMetal2 east to west. Standard-cell rails on Metal1 follow the
-rows and are joined to every TopMetal1 strap that crosses them. Over each
-SRAM, Metal5 stripes cross the macro's Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``) and are joined to the TopMetal1 straps above. The
-east half of the core has twice the TopMetal1 straps and the north half twice
-the TopMetal2 straps, so the northeast quarter, which lies farthest from the
-pads, has half the pitch in both directions.
+south and TopMetal2 east to west, each as a VSS and VDD pair with VSS to the
+west or south. Standard-cell rails on Metal1 follow the rows and are joined
+to every TopMetal1 strap that crosses them by a via stack. Over each SRAM,
+Metal5 stripes run east to west across the macro's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and are joined to the TopMetal1 straps
+above.
 
-.. list-table:: Grid shapes
+The northeast quarter lies farthest from the supply pads, because no supply
+pad may come within 400 um of the keep-out. The east half of the core
+therefore has twice the TopMetal1 straps and the north half twice the
+TopMetal2 straps, so the northeast quarter has half the pitch in both
+directions. The extra straps sit halfway between the regular ones from the
+first regular pair past the middle of the core, 1,072.0 um from its west
+and south edges, to the far edge. The straps pass over the keep-out.
+
+.. list-table:: Grid shapes, run r09
    :header-rows: 1
 
    * - Shape
      - Layer
      - Width (um)
      - Spacing or pitch (um)
+     - Count, each net
    * - Core ring, one loop a net
      - TopMetal1 (west, east), TopMetal2 (north, south)
      - 10.0
      - 5.0 between the loops, 4.5 from the core
-   * - Vertical straps, a VDD and VSS pair
+     - 1
+   * - Vertical straps
      - TopMetal1
      - 4.0
      - 2.0 in the pair, pitch 75.6 (37.8 in the east half)
-   * - Horizontal straps, a VDD and VSS pair
+     - 41
+   * - Horizontal straps
      - TopMetal2
      - 10.0
      - 5.0 in the pair, pitch 75.6 (37.8 in the north half)
+     - 41 (VSS), 40 (VDD)
    * - Cell rails
      - Metal1
      - 0.44
      - pitch 7.56, two rows
+     - 285
    * - SRAM stripes
      - Metal5
      - 2.0
      - 2.0 in the pair, pitch 20.0
-   * - Pad joins
+     - 74 (VSS), 73 (VDD) over the eight macros
+   * - Joins at the supply pads
      - TopMetal2, TopMetal1
-     - 10 to 30
+     - 11.7 to 30
      - 5.5 from any strap
+     - 9 drawn by the grid script, 3 by pdngen
 
 The strap pitch is ten rail pitches, so that every strap meets the rails at
-the same place in each pair of rows. The first strap pair sits 13.6 um inside
-the core, more than 5 um from the ring.
+the same place in each pair of rows. The first strap of the first pair is
+centred 13.6 um inside the core, more than 5 um from the ring. Each
+direction has 28 regular pairs and 13 extra pairs.
+
+TopMetal2 shapes wider than 5 um keep 5 um to any TopMetal2 shape that they
+run beside for more than 50 um (the kit's TM2.bR). This covers straps, the
+ring and the pad joins. The straps are counted up to the core edge, so on
+some core heights the last pair ends beside the ring and pdngen leaves one
+strap closer than 5 um to it. Such a strap is removed with its vias once the
+grid is built (flow/strap_trim.tcl). In run r09 the trim ran in the grid
+step of the floorplan and removed the VDD strap of the last TopMetal2 pair
+(y 2,431.46 to 2,441.46 um, 4.9 um from the VSS ring) with 42 via arrays and
+one pin shape, so the north edge ends on a single VSS strap. The ECO step of
+r09 found nothing more to remove.
 
 Pad joins
 ~~~~~~~~~
 
 Every pad cell, signal pads included, carries VDD and VSS rails on its core
-side, and the abutted cells join them into a rail loop around the die. The
-grid joins the ring to that loop at most pads. Each core supply pad has a
-join from its own pin to the ring, placed between the straps:
+side, and the abutted cells join them into a rail loop around the die.
+pdngen joins the ring to that loop at most pads with TopMetal2 pieces 3.3 to
+20 um wide. Each core supply pad has a join from its own pin to the ring,
+placed between the straps:
 
 - a VDD pad on the west or east edge: TopMetal2 from the pad's TopMetal2 pin
   across the TopMetal1 VDD ring
@@ -555,37 +728,106 @@ join from its own pin to the ring, placed between the straps:
   short of the TopMetal2 VDD ring, and TopMetal1 under both
 - a VSS pad on the north or south edge: TopMetal1 from the pad's TopMetal1
   pin under the VDD ring into the TopMetal2 VSS ring
-- a VSS pad on the west or east edge: TopMetal2 from the pad's rail across
-  the VDD ring into the TopMetal1 VSS ring
+- a VSS pad on the west or east edge: pdngen's TopMetal2 from the pad's rail
+  across the VDD ring into the TopMetal1 VSS ring
+
+A join takes the widest span of the pad's pin that keeps 5.5 um to the
+straps crossing the ring there, up to 30 um. The joins of run r09 and the
+current that each pad delivers are listed under Results.
+
+Peak power
+~~~~~~~~~~
+
+Peak power is the testbench workload (``+test=workload``) over one decision
+pass. The sign-off power check counts activity from 12,381,000 to
+12,413,000 ns of that run (32,000 ns, 3,686 ``clk`` cycles). The window
+opens just before the second slot strobe of the run at 12,381,258 ns and
+closes after the interrupt at 12,411,419 ns, 3,475 ``clk`` cycles later.
+The activity of run r09 places both edges inside the window (one rising
+edge of ``irq``, one pulse of ``slot_strobe``).
+
+The window holds the three loads that the specification names at once:
+
+- Every carrier is keyed on both branches with full-deviation random 4FSK.
+  The DMR bursts of the preceding period run on into the window, and two
+  frames arrive on each branch port inside it.
+- Sync search runs on every carrier. All 32 carriers are enabled, and
+  PATTERN_CONTROL keeps its reset value, so each stream is correlated with
+  the four DMR patterns. Each lane filter is busy up to 2,059 cycles a
+  frame.
+- The decision pass reads both lanes' slot buffers and decides 32 bursts,
+  every carrier with a sync found in the slot, over 3,475 of the window's
+  3,686 cycles.
+
+Frames come 2,200 ``clk`` cycles apart instead of 3,000, so the lanes do more
+work in the window than they would in operation. The workload falls short
+of the peak in three ways. The period before the strobe ends eight frames
+after the last sync, so the second half of each burst (54 of 108 payload
+symbols) is decided from the cleared slot buffer, and the combining
+multipliers and the decision loop see constant data for about half of the
+pass. Branch B of carrier 5 and branch A of carrier 22 carry noise instead
+of 4FSK, and eight carriers are weak on both branches. The output port
+starts its readout at the interrupt, so only the first 1.6 us of it falls in
+the window. Power is computed at the typical corner (1.2 V, 25 C) from a
+simulation without cell delays, so glitch power is left out, and the SRAM
+power comes from the kit's typical Liberty.
+
+.. list-table:: Workload power by group, run r09
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Share
+   * - Clock network
+     - 72.48
+     - 47.8%
+   * - Sequential
+     - 53.48
+     - 35.3%
+   * - Combinational
+     - 6.00
+     - 4.0%
+   * - Macros
+     - 9.07
+     - 6.0%
+   * - Pads
+     - 10.60
+     - 7.0%
+   * - Total
+     - 151.63
+     - 100%
+
+Internal power is 119.19 mW, switching power 32.41 mW and leakage 0.03 mW,
+4,852 nJ over the window. Of the pad power, 6.6 mW is charged to the eight
+branch B data pads, which only receive in ``func`` and carry the 0.5 pF
+board net in the sign-off configuration of r09. The sign-off ir check
+leaves the pads' own current out, so the grid carries 141.0 mW, or
+117.5 mA in each net.
 
 Sizes
 ~~~~~
 
-The figures come from the routed layout of commit edfc6ee (run r03), with
-the testbench workload's activity over one decision pass. The window runs
-from 12,381,000 to 12,413,000 ns of the ``+test=workload`` run. It opens just
-before the slot strobe at 12,381,258 ns and closes after the interrupt at
-12,411,419 ns, 3,475 ``clk`` cycles later, while frames keep arriving on
-every carrier. The whole power, pads included, is taken as core current.
+The grid is sized for the whole workload power of run r09, pads included,
+taken as core current.
 
-.. list-table:: Currents and budgets
+.. list-table:: Currents and budgets, run r09
    :header-rows: 1
 
    * - Quantity
      - Value
      - Derivation
    * - Workload power
-     - 115.3 mW
-     - pads 23.6 mW, macros 9.1 mW
+     - 151.6 mW
+     - pads 10.6 mW, macros 9.1 mW
    * - Peak current, each net
-     - 96.1 mA
-     - 115.3 mW / 1.2 V
+     - 126.4 mA
+     - 151.6 mW / 1.2 V
    * - Current at 1.25 times peak
-     - 120.1 mA
-     - 1.25 x 96.1 mA
+     - 157.9 mA
+     - 1.25 x 126.4 mA
    * - Current a pad, at 1.25 times peak
-     - 40 mA
-     - 120.1 mA / 6 pads, twice for uneven sharing
+     - 52.6 mA
+     - 157.9 mA / 6 pads, twice for uneven sharing
    * - Static drop budget
      - 19.2 mV
      - 1.6% of 1.2 V at the workload's power, which is 2% at 1.25 times peak
@@ -618,68 +860,233 @@ every carrier. The whole power, pads included, is taken as core current.
      - 10 mA a cut
      - 7.0 mA a cut
 
-The ring must carry a pad's 40 mA, which needs 3.8 um of TopMetal1 or
-3.6 um of TopMetal2. It is 10 um wide for lateral resistance. That is the
-most that fits between the core and the pads (45.3 um on the west edge),
+The ring must carry a pad's 52.6 mA, which needs 5.0 um of TopMetal1 or
+4.7 um of TopMetal2. It is 10 um wide for lateral resistance. That is the
+most that fits between the core and the pads (45.1 um on the north edge),
 since the offset, both loops and their spacing take 29.5 um and a north or
-south VDD join then keeps 8 um of overlap between its two layers outside the
-ring. A pad join needs 3.6 um of TopMetal2 and 6 TopVia2 cuts for 40 mA, and
-is drawn 10 to 30 um wide with 25 cuts or more.
+south VDD join then keeps at least 7.6 um of overlap between its two layers
+outside the ring. A pad join needs 4.7 um of TopMetal2 and 8 TopVia2 cuts
+for 52.6 mA, and is drawn 11.7 to 30 um wide.
 
 Static drop is set by the straps. With straps of width w at pitch p, one net
 has a sheet resistance of R x p / w in each direction, with R the layer's
 0.021 ohm/sq (TopMetal1) or 0.0145 ohm/sq (TopMetal2). That is 0.40 ohm/sq
 north to south and 0.11 ohm/sq east to west, and half of each in the dense
 halves. A square sheet fed along its edges drops 0.074 x I x R at its centre,
-with R the geometric mean, so the straps give about 1.5 mV at 96.1 mA. The
+with R the geometric mean, so the straps give about 2.0 mV at 126.4 mA. The
 rest of the budget is left for the ring between pads, the via stacks and
 rails near large cells, and the SRAMs' local current. The TopMetal1 straps
 stay at 4 um, because the via stacks under them to the rails take Metal2 to
 Metal5 tracks. The TopMetal2 straps join only TopMetal1 and take no signal
 track, so they are made 10 um wide. Being wider than 5 um, a VDD and a VSS
-TopMetal2 strap keep 5 um between them (the kit's TM2.bR).
-
-TopMetal2 shapes wider than 5 um keep 5 um to any TopMetal2 shape that they
-run beside for more than 50 um. This covers straps, the ring and the pad
-joins. The extra straps are counted up to the core edge, so on some core
-heights the last pair reaches the ring, where pdngen drops one strap and
-leaves its partner closer than 5 um to the ring. Such a strap is removed with
-its vias once the grid is built (flow/strap_trim.tcl).
+TopMetal2 strap keep 5 um between them.
 
 Results
 ~~~~~~~
 
-Run r03 had TopMetal2 straps of 4 um and no joins of its own at the supply
-pads, and its joins on the north and south edges stopped short of the ring.
-Its drop is given with the feed points on the ring opposite each supply pad,
-as the joins now provide, and with only the west and east joins that reached
-the ring.
+The sign-off ir check of run r09 solves each net alone with ideal supplies
+at the feed points listed under Checks, at the workload's power without the
+pads' own current (141.0 mW). It passed on both nets against its limit of
+1.6%. Static drop scales with current, so the drop at 1.25 times peak is
+1.25 times the solved drop.
 
-.. list-table:: Static drop and current density, run r03
+.. list-table:: Static drop, run r09
    :header-rows: 1
 
-   * - Figure
-     - VDD
-     - VSS
-     - Limit
-   * - Static drop, fed at all 12 supply pads
-     - 0.42% (5.09 mV)
-     - 0.33% (3.91 mV)
-     - 1.6%
-   * - Static drop, fed at the 6 west and east pads
-     - 0.59% (7.04 mV)
-     - 0.54% (6.49 mV)
-     - 1.6%
-   * - Worst use of the current limit, fed at all 12 pads
-     - 72.8% (Metal1)
-     - 12.8% (Metal5)
-     - 100%
+   * - Rail
+     - At the workload's power
+     - At 1.25 times
+     - Limit at 1.25 times
+     - Worst point (um)
+   * - VDD
+     - 4.89 mV (0.408%)
+     - 6.12 mV (0.510%)
+     - 24.0 mV (2%)
+     - ``clkbuf_3_6_0_clock_gate_clone_38_gclk`` at 725.04, 2,070.93, in
+       the northwest quarter
+   * - VSS
+     - 5.32 mV (0.444%)
+     - 6.65 mV (0.554%)
+     - 24.0 mV (2%)
+     - ``clkbuf_5_23__f_clock_gate_clone_75_gclk`` at 2,250.00, 1,840.47,
+       in the northeast quarter
 
-The highest current density is on Metal1, in the rails between the east ring
-and the last TopMetal1 strap next to ``u_pad_vdd_e0``. The via stacks under
-the ring join these rails to the ring, so they carry current from the ring to
-the strap beside the TopMetal2 straps. Every other layer and cut stays under
-17% of its limit.
+.. list-table:: Worst static drop in each quarter of the core (split at its centre), run r09, at the workload's power
+   :header-rows: 1
+
+   * - Quarter
+     - VDD (mV)
+     - VSS (mV)
+   * - Northwest
+     - 4.89
+     - 5.20
+   * - Northeast (dense)
+     - 4.57
+     - 5.32
+   * - Southwest
+     - 4.38
+     - 5.05
+   * - Southeast
+     - 4.37
+     - 5.05
+
+VDD is worst in the northwest quarter, 0.32 mV above the dense quarter. VSS
+is worst in the dense quarter, 0.12 mV above the northwest quarter. The VSS pads nearest to the dense quarter are
+``u_pad_vss_n0`` (x 1,200 um) and ``u_pad_vss_e0`` at the south end of the
+east edge.
+
+.. figure:: ../runs/r09_ir_vdd.png
+
+   Static drop on VDD, run r09, at the workload's power: 0 to 4.89 mV over
+   the die, supply pads red, no instance grey.
+
+.. figure:: ../runs/r09_ir_vss.png
+
+   Static drop on VSS, run r09, at the workload's power: 0 to 5.32 mV.
+
+The current that each pad delivers is the sum of the solver's segment
+currents leaving the source shape at its feed point and the pad pins tied to
+it. For each net the six sums add up to the net current of 117.5 mA.
+
+.. list-table:: Current by supply pad, run r09
+   :header-rows: 1
+
+   * - Pad
+     - Join
+     - Workload (mA)
+     - 1.25 times (mA)
+   * - ``u_pad_vdd_w0``
+     - TopMetal2, 11.7 um
+     - 10.54
+     - 13.17
+   * - ``u_pad_vdd_w1``
+     - TopMetal2, 30.0 um
+     - 31.35
+     - 39.18
+   * - ``u_pad_vdd_s0``
+     - TopMetal2 and TopMetal1, 21.1 um
+     - 6.29
+     - 7.86
+   * - ``u_pad_vdd_s1``
+     - TopMetal2 and TopMetal1, 16.8 um
+     - 13.82
+     - 17.28
+   * - ``u_pad_vdd_n0``
+     - TopMetal2 and TopMetal1, 30.0 um
+     - 19.14
+     - 23.93
+   * - ``u_pad_vdd_e0``
+     - TopMetal2, 30.0 um
+     - 36.40
+     - 45.50
+   * - VDD, all pads
+     -
+     - 117.53
+     - 146.91
+   * - ``u_pad_vss_w0``
+     - TopMetal2 (pdngen), 13.3 um
+     - 17.05
+     - 21.31
+   * - ``u_pad_vss_w1``
+     - TopMetal2 (pdngen), 13.3 um
+     - 34.51
+     - 43.13
+   * - ``u_pad_vss_s0``
+     - TopMetal1, 30.0 um
+     - 15.27
+     - 19.08
+   * - ``u_pad_vss_s1``
+     - TopMetal1, 16.8 um
+     - 11.11
+     - 13.89
+   * - ``u_pad_vss_n0``
+     - TopMetal1, 30.0 um
+     - 26.14
+     - 32.68
+   * - ``u_pad_vss_e0``
+     - TopMetal2 (pdngen), 13.3 um
+     - 13.45
+     - 16.81
+   * - VSS, all pads
+     -
+     - 117.52
+     - 146.90
+
+No pad reaches the 52.6 mA that the ring and joins are sized for. The
+largest is ``u_pad_vdd_e0`` at 45.5 mA, the only VDD pad on the east edge and
+the one nearest to the dense quarter.
+
+``scripts/em_check.py`` judged 1,238,828 segments of both nets at 1.25 times
+the solved current. Segments on the pins inside standard cells, pads and
+macros are left to the cells.
+
+.. list-table:: Worst current density at 1.25 times the workload current, run r09
+   :header-rows: 1
+
+   * - Layer or cut
+     - Worst
+     - Use of 70%
+     - Net, size
+     - Place (um)
+   * - Metal1
+     - 0.474 mA/um
+     - 67.7%
+     - VSS, 0.44 um rail
+     - 472.22, 858.06
+   * - Metal2
+     - 0.044 mA/um
+     - 3.2%
+     - VSS, 0.44 um
+     - 2,447.30, 578.34, via stack under the east VSS ring
+   * - Metal3
+     - 0.205 mA/um
+     - 14.6%
+     - VDD, 18.0 um
+     - 2,498.00, 1,194.00, pad rail beside ``u_pad_vdd_e0``
+   * - Metal4
+     - 0.205 mA/um
+     - 14.6%
+     - VDD, 15.8 um
+     - 2,519.10, 1,194.00, pad rail beside ``u_pad_vdd_e0``
+   * - Metal5
+     - 0.205 mA/um
+     - 14.6%
+     - VDD, 18.0 um
+     - 2,518.00, 1,194.00, pad rail beside ``u_pad_vdd_e0``
+   * - TopMetal1
+     - 1.235 mA/um
+     - 11.8%
+     - VDD, 10.0 um
+     - 2,465.78, 1,236.13, east VDD ring at the join of ``u_pad_vdd_e0``
+   * - TopMetal2
+     - 1.237 mA/um
+     - 11.0%
+     - VSS, 10.0 um
+     - 1,200.78, 2,451.38, north VSS ring at the join of ``u_pad_vss_n0``
+   * - Via1 to Via4
+     - 0.017 mA a cut
+     - 6.0%
+     - VDD, 10 cuts
+     - 687.28, 2,071.44, rail stack under a TopMetal1 strap, 38 um from the
+       worst VDD drop
+   * - TopVia1
+     - 0.161 mA a cut
+     - 16.4%
+     - VSS, 4 cuts
+     - 1,059.28, 370.66, SRAM stripe to strap over ``u_loop_ram``
+   * - TopVia2
+     - 0.543 mA a cut
+     - 7.8%
+     - VSS, 30 cuts
+     - 355.78, 1,477.65, join of ``u_pad_vss_w1`` on the TopMetal1 VSS ring
+
+The highest density is on Metal1, in a VSS cell rail at 472.22, 858.06 um,
+where 0.167 mA of the workload current runs along 0.55 um of the rail. Every
+other layer and cut stays under 17% of its limit.
+
+``scripts/tm2_spacing.py`` found no TopMetal2 line within 5 um of a wide
+line over more than 50 um in the final GDS of run r09 (20,322 TopMetal2
+polygons, 380 of them wider than 5 um).
 
 Checks
 ~~~~~~
@@ -687,13 +1094,15 @@ Checks
 The sign-off ir check feeds each net at one point on the join of each supply
 pad, as listed below. The points follow the pads, so they are read again from
 the grid step's log (its ``pad feed`` lines) and from pdngen's own west and
-east VSS joins whenever the floorplan changes. ``scripts/em_check.py`` reads its VDD and VSS current
-files and the database that they were solved on, multiplies each segment's
-current by 1.25 and compares it with 70% of the LEF limit, over the width of
-the wire or the cuts of the via array. ``scripts/tm2_spacing.py`` checks the
-TopMetal2 rule on the final GDS.
+east VSS joins whenever the floorplan changes. ``scripts/em_check.py`` reads
+the VDD and VSS current files and the database that they were solved on,
+multiplies each segment's current by 1.25 and compares it with 70% of the
+LEF limit, over the width of the wire or the cuts of the via array.
+``scripts/tm2_spacing.py`` checks the TopMetal2 rule on the final GDS, and
+``scripts/ir_map.py`` draws the static drop of each net from the voltage
+files.
 
-.. list-table:: Feed points for the sign-off ir check, floorplan of run r05
+.. list-table:: Feed points for the sign-off ir check, floorplan of run r09
    :header-rows: 1
 
    * - Pad
@@ -719,19 +1128,19 @@ TopMetal2 rule on the final GDS.
    * - ``u_pad_vdd_n0``
      - VDD
      - TopMetal2
-     - 650.64, 2515.00
+     - 650.64, 2518.00
    * - ``u_pad_vdd_e0``
      - VDD
      - TopMetal2
-     - 2515.00, 1257.16
+     - 2518.00, 1257.16
    * - ``u_pad_vss_w0``
      - VSS
      - TopMetal2
-     - 309.00, 528.66
+     - 309.00, 529.66
    * - ``u_pad_vss_w1``
      - VSS
      - TopMetal2
-     - 309.00, 1475.66
+     - 309.00, 1477.66
    * - ``u_pad_vss_s0``
      - VSS
      - TopMetal1
@@ -743,11 +1152,16 @@ TopMetal2 rule on the final GDS.
    * - ``u_pad_vss_n0``
      - VSS
      - TopMetal1
-     - 1181.99, 2495.00
+     - 1182.49, 2498.00
    * - ``u_pad_vss_e0``
      - VSS
      - TopMetal2
      - 2495.00, 398.66
+
+Run r09 was solved with the points of the floorplan of run r05. Those of
+``u_pad_vdd_n0``, ``u_pad_vdd_e0`` and ``u_pad_vss_n0`` lie 3 um from the
+points above, that of ``u_pad_vss_w0`` 1 um and that of ``u_pad_vss_w1``
+2 um, each on the same join.
 
 Known limitations
 -----------------
