@@ -1,0 +1,801 @@
+MCRX receiver: integration notes
+================================
+
+``mcrx_chip`` is the whole die: the MCRX receiver and its eight SRAM macros
+inside a 64-pad ring of IHP SG13G2 I/O cells, 2,807 um square with a core of
+2,076.0 x 2,075.2 um in run r09. Its 44 signal ports are the 70 um TopMetal2
+bond pads of the signal pads. Pin functions, registers and reset behaviour are
+specified in the interface specification, and pad order and positions are in
+the pinout table.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Use
+     - Nominal
+     - Slow and fast sign-off corners
+     - Pads
+   * - ``VDD``, ``VSS``
+     - core logic and SRAMs
+     - 1.2 V
+     - 1.08 V at 125 C, 1.32 V at -40 C
+     - six of each, sg13g2_IOPadVdd and sg13g2_IOPadVss
+   * - ``IOVDD``, ``IOVSS``
+     - I/O cells
+     - 3.3 V
+     - 3.0 V at 125 C, 3.6 V at -40 C
+     - four of each, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss
+
+.. list-table:: Supply pads (pad numbers of the pinout table in parentheses)
+   :header-rows: 1
+
+   * - Side
+     - ``VDD``
+     - ``VSS``
+     - ``IOVDD``
+     - ``IOVSS``
+   * - west
+     - ``u_pad_vdd_w0`` (64), ``u_pad_vdd_w1`` (57)
+     - ``u_pad_vss_w0`` (63), ``u_pad_vss_w1`` (56)
+     - ``u_pad_iovdd_w0`` (51)
+     - ``u_pad_iovss_w0`` (62)
+   * - north
+     - ``u_pad_vdd_n0`` (46)
+     - ``u_pad_vss_n0`` (42)
+     - ``u_pad_iovdd_n0`` (44)
+     - ``u_pad_iovss_n0`` (40)
+   * - east
+     - ``u_pad_vdd_e0`` (24)
+     - ``u_pad_vss_e0`` (18)
+     - ``u_pad_iovdd_e0`` (26)
+     - ``u_pad_iovss_e0`` (21)
+   * - south
+     - ``u_pad_vdd_s0`` (1), ``u_pad_vdd_s1`` (14)
+     - ``u_pad_vss_s0`` (6), ``u_pad_vss_s1`` (17)
+     - ``u_pad_iovdd_s0`` (7)
+     - ``u_pad_iovss_s0`` (13)
+
+Each core supply pad has its own join to a core ring on TopMetal1 and
+TopMetal2, with ``VDD`` outside and ``VSS`` inside, and the ring feeds
+TopMetal1 straps running north to south and TopMetal2 straps running east to
+west. The grid is derived in the design plan, section Power grid. No supply
+pad lies within 400 um of the process-monitor keep-out.
+
+.. list-table:: Supply figures, run r09
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Workload power, ``func``, typical corner
+     - 151.6 mW (pads 10.6 mW, macros 9.1 mW)
+     - --
+   * - Static drop on ``VDD``
+     - 0.41% (4.89 mV)
+     - 1.6%
+   * - Static drop on ``VSS``
+     - 0.44% (5.32 mV)
+     - 1.6%
+   * - Worst strap or via current density at 1.25 times the current
+     - 67.7% of the limit (a Metal1 rail), TopMetal1 11.8%, TopMetal2 11.0%
+     - 70% of the technology LEF's DC limit
+
+The sign-off takes the workload's power less that of the pads as core
+current, which is 117.5 mA on each of ``VDD`` and ``VSS`` in run r09. The drop
+is solved with each net fed on the joins of its six core supply pads, which
+carry 6.3 to 36.4 mA each on ``VDD`` and 11.1 to 34.5 mA each on ``VSS``. A
+limit of 1.6% at the workload's power is the specification's 2% at 1.25 times
+peak power.
+
+Power-up and reset
+------------------
+
+The chip has no power-on reset of its own, so ``rst_n`` is held low while the
+supplies come up. ``test_mode`` and ``scan_en`` must be low in functional use
+from power-up on, because ``test_mode`` high turns on the branch B data
+drivers. Every reset is asserted asynchronously and enters without a clock
+edge. It is released through a two-flop synchroniser on the clock of its
+domain, so a domain leaves reset only once its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Released
+     - What it resets
+   * - ``rst_n`` low
+     - 300 ns (3 ``tck`` periods)
+     - through the synchroniser of each domain, in the order below
+     - everything: registers, SPI, data path, MBIST controller and TAP
+   * - ``trst_n`` low
+     - 200 ns (2 ``tck`` periods)
+     - on the second rising edge of ``tck`` after ``trst_n`` rises
+     - the TAP alone; a running MBIST and its request toggle are kept
+   * - SOFT_RESET (CONTROL bit 0) set to 1
+     - until STATUS bit 0 reads 0
+     - in the order below, after SOFT_RESET is written 0
+     - the data path, not the registers, SPI, TAP or MBIST controller
+
+The minimum lengths are those of the interface specification, section Resets.
+Release follows this order after ``rst_n`` rises or SOFT_RESET is cleared:
+
+1. After ``rst_n`` rises, the registers and the SPI slave leave reset on the
+   second ``clk`` edge and ``out_clk`` starts. The data path's ``clk`` side
+   leaves reset one cycle later, or one cycle after SOFT_RESET is written 0,
+   but never while MBIST runs.
+2. Each lane clears its three memories, which takes about 520 ``clk`` cycles
+   (STATUS bit 7).
+3. The ``ddc_clk`` side is then let go and leaves reset two ``ddc_clk`` edges
+   later. The branch ports take bytes from the next frame pulse on.
+
+The chip is ready for frames when STATUS bits 0, 1 and 7 read 0. The first SPI
+transfer after ``rst_n`` must begin with ``spi_cs_n`` high for 3 ``clk``
+cycles. ``trst_n`` may be tied high, since ``rst_n`` also resets the TAP. With
+``tck`` stopped the TAP stays in reset, and with ``ddc_clk`` stopped only the
+branch side stays in reset while STATUS bit 0 stays 1.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Mode
+     - Period
+     - Frequency
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``, north
+     - ``func``, ``mbist``
+     - 8.6806 ns
+     - 115.2 MHz
+     - 0.2605 ns
+     - 0.05 ns
+   * - ``clk``
+     - ``clk``, north
+     - ``shift``
+     - 25.0 ns
+     - 40 MHz
+     - 1.2 ns
+     - 0.05 ns
+   * - ``ddc_clk``
+     - ``ddc_clk``, west
+     - ``func``, ``mbist``
+     - 16.276 ns
+     - 61.44 MHz
+     - 0.4883 ns
+     - 0.05 ns
+   * - ``tck``
+     - ``tck``, south
+     - every mode
+     - 100 ns
+     - 10 MHz
+     - 3.0 ns
+     - 0.05 ns
+   * - ``out_clk``
+     - ``out_clk``, east (output)
+     - ``func``, ``mbist``
+     - 34.722 ns
+     - 28.8 MHz
+     - 1.0417 ns
+     - 0.05 ns
+   * - ``out_clk``
+     - ``out_clk``, east (output)
+     - ``shift``
+     - 100 ns
+     - 10 MHz
+     - 4.8 ns
+     - 0.05 ns
+
+``clk``, ``ddc_clk`` and ``tck`` are mutually asynchronous, and every crossing
+between them ends on a synchroniser or a qualified FIFO word within 8 ns.
+``out_clk`` is ``clk`` divided by 4 and is generated inside. In ``shift`` the
+branch clock domain runs on ``clk`` and ``ddc_clk`` is not used.
+
+The constraints give no clock waveform, so every clock is timed with a 50%
+duty cycle, and the specification states no tolerance on it. ``tdo`` is
+launched on the falling edge of ``tck`` and timed to the next rising edge, so
+a low phase of ``tck`` shorter than half its period takes time from that path,
+which had 0.32 ns of slack at the slow corner in run r09. ``out_clk`` is high
+for two ``clk`` cycles and low for two.
+
+The specification states no jitter for any clock. The only allowance for it
+is the setup uncertainty of 3% of each functional period and the hold
+uncertainty of 50 ps in the table, so the board's clocks are assumed to stay
+within them.
+
+.. list-table:: Clock trees at the register clock pins, run r09 (extracted
+   parasitics, ns)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Skew, slow
+     - Skew, fast
+     - Mean insertion, slow
+     - Mean insertion, fast
+   * - ``clk``
+     - 12,772
+     - 1.124
+     - 0.788
+     - 3.532
+     - 1.706
+   * - ``ddc_clk``
+     - 364
+     - 0.348
+     - 0.245
+     - 2.306
+     - 1.119
+   * - ``tck``
+     - 86
+     - 0.422
+     - 0.170
+     - 1.052
+     - 0.474
+
+The skew of ``clk`` and ``ddc_clk`` is limited to 0.5 ns at the slow corner,
+which ``clk`` misses (see Known limitations and open items).
+
+Port timing at the pins
+-----------------------
+
+Every budget counts from its clock's edge at the clock pin, so the board sees
+the figures at the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Maximum
+     - Minimum
+   * - ``bra_data[7:0]``, ``bra_frame``, ``brb_data[7:0]``, ``brb_frame``
+       (inputs)
+     - rising edge of ``ddc_clk``
+     - 7.3 ns input delay
+     - 1.0 ns input delay
+   * - ``out_data[7:0]``, ``out_valid``
+     - rising edge of ``out_clk`` at its pin
+     - 13.0 ns output delay
+     - 0 ns output delay
+   * - ``tms``, ``tdi``
+     - rising edge of ``tck``
+     - 40 ns input delay
+     - 0 ns input delay
+   * - ``tdo``
+     - rising edge of ``tck``, launched on the falling edge
+     - 40 ns output delay
+     - 0 ns output delay
+   * - ``rst_n``, ``trst_n``, ``slot_strobe``, ``spi_sck``, ``spi_cs_n``,
+       ``spi_mosi``
+     - asynchronous
+     - 8 ns from the pin to the first synchroniser flop
+     - no hold check
+   * - ``irq``, ``spi_miso``
+     - asynchronous
+     - 8 ns from the register to the pin
+     - no hold check
+   * - ``test_mode``, ``scan_en``
+     - static in ``func`` and ``mbist``
+     - --
+     - --
+
+The branch inputs change between 1.0 and 7.3 ns after a rising edge of
+``ddc_clk`` at the pins, so they are stable from 7.3 ns after one edge until
+1.0 ns after the next.
+
+Output port
+~~~~~~~~~~~
+
+``out_clk`` is the output of a divider flop in ``clk``, driven through an
+sg13g2_buf_4 cell to its pad and declared as a generated clock on the pin.
+``out_data`` and ``out_valid`` change one ``clk`` cycle after ``out_clk``
+rises and are sampled by the receiver on the next rising edge of ``out_clk``.
+At the pins they therefore lead that edge by about three ``clk`` cycles
+(26.0 ns) and hold for about one (8.7 ns) after it, less the difference in
+the chip's own delays to the two kinds of pin. The constraints state this as
+a multicycle of 3 ``clk`` cycles for setup and hold from ``clk`` to
+``out_clk``, and hold the data pins to the 13 ns output delay and 0 ns hold in
+the table. ``out_clk`` runs whenever ``rst_n`` is high, so the receiver
+qualifies every byte with ``out_valid``.
+
+SPI
+~~~
+
+``spi_sck`` runs at ``clk`` / 8 (14.4 MHz) at most, with each level of
+``spi_sck`` and ``spi_cs_n`` held for at least 3 ``clk`` cycles (26.0 ns).
+The master must not change ``spi_mosi`` within 3 ``clk`` cycles after a
+rising edge of ``spi_sck``. ``spi_miso`` moves at most 42.7 ns after a rising
+edge of ``spi_sck`` at the pin, which at the fastest ``spi_sck`` leaves at
+least 26.7 ns for the board and the master's setup time (interface
+specification, section SPI).
+
+In run r09 every port budget of ``func`` and ``mbist`` is met at every corner,
+the branch input window included, except that of ``rst_n``. In ``shift``,
+``scan_en`` misses its setup budget and the branch B data pins, read back by
+their pads, miss hold. These are listed under Known limitations and open items.
+
+Board loads and pads
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pad cell
+     - Board
+   * - ``out_data[7:0]``, ``out_valid``, ``out_clk``, ``irq``, ``spi_miso``,
+       ``tdo``
+     - sg13g2_IOPadOut16mA
+     - 10 pF load
+   * - ``brb_data[7:0]``
+     - sg13g2_IOPadInOut16mA, driving only while ``test_mode`` is 1
+     - 0.5 pF net behind an sg13g2_buf_4-class driver, in every mode
+   * - every other signal pin
+     - sg13g2_IOPadIn
+     - driven by an sg13g2_buf_4-class driver
+   * - supplies
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd,
+       sg13g2_IOPadIOVss
+     - --
+
+The 10 pF load is above the 0.7 to 2.6 pF and 1.2 ns limits in the output
+pads' Liberty, but within their delay tables, which reach 10 to 30 pF. The
+sign-off holds those pad pins to the range of their tables instead of their
+Liberty limits.
+
+The branch B data pins are inouts. They receive branch B bytes in ``func`` and
+``mbist`` and drive the scan outputs in ``shift``, and their pads also read
+the driven level back. Their 0.5 pF board net stays within the 1.2 pF that an
+sg13g2_buf_4 driver may carry. Unlike the output pads, their pad pins are
+held to the 1.2 ns slew limit of the pad's Liberty, which run r09 exceeds at
+the typical and slow corners (see Known limitations and open items). The
+down-converter must not drive them while ``test_mode`` is 1.
+
+Test interface
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``, ``ddc_clk``, ``tck``, ``out_clk``
+   * - ``shift``
+     - 1
+     - 1 to shift, 0 to capture
+     - ``clk`` for the branch and core domains, ``tck`` for its own
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, with the BIST ports of every macro selected
+
+Scan
+~~~~
+
+Full scan replaces every flop outside the TAP by a scan flop. The flops are
+stitched by location into eight chains of about equal length, chain ``k``
+from ``bra_data[k]`` to ``brb_data[k]``. In a chain the branch clock domain
+comes first, then ``clk``, then ``tck``. A lockup latch (sg13g2_dllrq_1, named
+``scan_lockup_*``) joins each change of domain and is open while the
+launching clock is low. ``test_mode`` selects ``clk`` for the branch clock
+domain and drives the resets straight from ``rst_n`` and ``trst_n``, past
+their synchronisers. ``scan_en`` opens every clock gate.
+
+.. list-table:: Scan chains, run r09
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Branch clock domain
+     - ``clk``
+     - ``tck``
+     - Lockup latches
+   * - 0
+     - ``bra_data[0]``
+     - ``brb_data[0]``
+     - 1,642
+     - 180
+     - 1,462
+     - 0
+     - 1
+   * - 1
+     - ``bra_data[1]``
+     - ``brb_data[1]``
+     - 1,643
+     - 36
+     - 1,607
+     - 0
+     - 1
+   * - 2
+     - ``bra_data[2]``
+     - ``brb_data[2]``
+     - 1,640
+     - 141
+     - 1,499
+     - 0
+     - 1
+   * - 3
+     - ``bra_data[3]``
+     - ``brb_data[3]``
+     - 1,641
+     - 3
+     - 1,636
+     - 2
+     - 2
+   * - 4
+     - ``bra_data[4]``
+     - ``brb_data[4]``
+     - 1,643
+     - 1
+     - 1,640
+     - 2
+     - 2
+   * - 5
+     - ``bra_data[5]``
+     - ``brb_data[5]``
+     - 1,644
+     - 1
+     - 1,643
+     - 0
+     - 1
+   * - 6
+     - ``bra_data[6]``
+     - ``brb_data[6]``
+     - 1,643
+     - 1
+     - 1,642
+     - 0
+     - 1
+   * - 7
+     - ``bra_data[7]``
+     - ``brb_data[7]``
+     - 1,644
+     - 1
+     - 1,643
+     - 0
+     - 1
+   * - all
+     -
+     -
+     - 13,140
+     - 364
+     - 12,772
+     - 4
+     - 10
+
+Chains 3 and 4 end on the two reset synchronisers of the ``tck`` domain
+(``u_tap_chip_reset_sync`` and ``u_tap_reset_sync``). The TAP itself is not
+scanned. Chains are stitched by location after placement, so the order of the
+flops is read from the stitching report of each run (``scan_chains.txt``
+beside the final netlist). The forwarded clock's divider
+(``u_core.u_output.clock_high``, chain 7 in r09) passes its chain on from its
+inverted output, so that the forwarded clock's net carries no scan load; the
+report marks it ``inverted``, and the bits behind it in that chain come out
+inverted.
+
+The shift constraints give the tester 40% of the ``clk`` period on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Maximum
+     - Minimum
+   * - ``bra_data[7:0]``, ``bra_frame``, ``brb_data[7:0]`` (read back by
+       their pads), ``brb_frame``, ``scan_en``, ``rst_n``
+     - rising edge of ``clk``
+     - 10 ns input delay
+     - 0 ns input delay
+   * - ``brb_data[7:0]`` (scan out)
+     - rising edge of ``clk``
+     - 10 ns output delay
+     - 0 ns output delay
+
+Through shift and capture the tester holds ``test_mode``, ``rst_n`` and
+``trst_n`` at 1. It pulses ``clk`` in every shift cycle, and ``tck`` with it,
+because chains 3 and 4 end on ``tck`` flops. ``ddc_clk`` is not needed. The
+tester does not drive ``brb_data``, since the pads drive it while
+``test_mode`` is high. The project's scan-shift simulation of the final
+netlist holds every other input at 0 and pulses ``clk`` and ``tck`` together,
+and it passes on all eight chains (13,140 flops) in run r09.
+
+MBIST
+~~~~~
+
+MBIST runs March C- at ``clk`` speed on all eight macros at once. A run is
+accepted only while SOFT_RESET is 1 and the data path is in reset, so a run
+requested over JTAG also needs SOFT_RESET set over SPI first. A request at any
+other time is refused (MBIST_RESULT bit 15 and STATUS bit 5). March C- makes
+5,120 operations on a 512-word macro and 640 on the loop state, and in the
+simulation of run r09's final netlist a run keeps STATUS bit 2 (busy) high for
+5,127 ``clk`` cycles (44.5 us at 115.2 MHz). A run destroys the contents of
+every macro, and the memories are cleared again when the data path leaves
+reset, with the loop state empty.
+
+Over SPI:
+
+1. Write CONTROL = 1 and wait until STATUS bit 1 reads 1 and bit 0 reads 0.
+2. Write MBIST_CONTROL = 1. STATUS bit 2 (busy) then reads 1.
+3. Wait for MBIST_RESULT bit 13 (done), or for ``irq`` with IRQ_ENABLE bit 2
+   set (IRQ_STATUS bit 2).
+4. Read MBIST_RESULT. Bit 14 is pass, and bits 7 to 0 are the fail bits of
+   the macros in the table below.
+5. Write CONTROL = 0 and wait until STATUS bits 0, 1 and 7 read 0.
+
+Over JTAG, after step 1 over SPI:
+
+1. Load IR 1000 (MBIST_START) and shift a 1 into its 1-bit data register.
+   Update-DR toggles the request, which ``clk`` synchronises.
+2. Load IR 1001 (MBIST_STATUS). Capture-DR samples MBIST_RESULT bits 15 to 0
+   through a two-flop synchroniser on ``tck``, and the 16 bits leave on
+   ``tdo`` with bit 0 first. Repeat until bit 13 (done) reads 1.
+
+A request from SPI and one from the TAP in the same cycle start one run. The
+request toggle is reset by ``rst_n`` only, so a TAP reset never starts a run,
+and a TAP reset during a run leaves it running. The done bit follows the fail
+bits by one cycle, so a read that shows done also shows the final fail bits.
+
+.. list-table:: MBIST fail bits in MBIST_RESULT and MBIST_STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Instance
+     - Macro
+     - Content
+   * - 0
+     - ``u_core.u_lane[0].u_filter_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane 0 filter history
+   * - 1
+     - ``u_core.u_lane[0].u_corr_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane 0 correlator history
+   * - 2
+     - ``u_core.u_lane[0].u_slot_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane 0 slot buffer
+   * - 3
+     - ``u_core.u_lane[1].u_filter_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane 1 filter history
+   * - 4
+     - ``u_core.u_lane[1].u_corr_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane 1 correlator history
+   * - 5
+     - ``u_core.u_lane[1].u_slot_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane 1 slot buffer
+   * - 6
+     - ``u_core.u_loop_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - loop state
+   * - 7
+     - ``u_core.u_out_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - output buffer
+
+Bits 11 to 8 read 0 with two lanes. The TAP has no boundary-scan register.
+In the simulation of run r09's final netlist every macro passes over JTAG and
+over SPI, and a copy with bit 37 of ``u_core.u_lane[1].u_corr_ram`` stuck at 1
+sets fail bit 4 alone.
+
+Process-monitor keep-out
+------------------------
+
+A 250 um square at the northeast corner of the core is kept free for a process
+monitor that is added at tapeout. In run r09 it spans (2191.28, 2191.88) to
+(2441.28, 2441.88) um from the die's lower left corner, and no instance
+overlaps it. Its north and east edges are the core's edges, with the core ring
+outside them.
+
+The floorplan puts a hard placement blockage and routing obstructions on
+Metal1 to Metal5 over the whole square, and the rows end at its edges, so no
+cell or Metal1 rail enters it. The power straps pass over it:
+
+.. list-table:: Supply shapes over the keep-out, run r09
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Straps
+   * - TopMetal1
+     - north to south
+     - 4 um
+     - 7 ``VDD`` and 7 ``VSS``, in pairs at 37.8 um pitch
+   * - TopMetal2
+     - east to west
+     - 10 um
+     - 6 ``VDD`` and 7 ``VSS``, in pairs at 37.8 um pitch
+   * - TopVia2
+     - --
+     - --
+     - 42 ``VDD`` and 49 ``VSS`` via arrays where the straps cross
+
+In run r09 the strap trim took out the ``VDD`` TopMetal2 strap of the
+northernmost pair, so the ``VSS`` strap at y = 2416.46 um has no partner. The
+grid puts no TopVia1 and no shape on Metal5 or below in the square, and only
+the NWell of the cells at the row ends reaches 0.16 um into it along its west
+edge. A monitor would join the supply through its own via stacks up to the
+TopMetal1 straps that cross it.
+
+The final GDS of run r09 has fill in the keep-out, as everywhere inside the
+seal ring: Activ and GatPoly squares, Metal1 to Metal5 fill of about
+22,300 um2 a layer (36% of the square) and TopMetal1 fill. This fill has to be
+taken out where the monitor is placed.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Contents
+   * - ``mcrx_chip.gds``
+     - --
+     - final layout with seal ring and fill
+   * - ``mcrx_chip.lef``
+     - --
+     - abstract of the die: outline, a pin on each bond pad, and obstructions
+       including the keep-out
+   * - ``mcrx_chip.v``
+     - --
+     - netlist without fill, antenna diodes, I/O fillers, corner cells and
+       bond pads
+   * - ``mcrx_chip.physical.v``
+     - --
+     - netlist with every placed cell
+   * - ``mcrx_chip.nom.spef``
+     - --
+     - parasitics extracted with the platform's rules
+   * - ``mcrx_chip.<corner>.spef``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - the nominal extraction with its capacitance 1.12, 1 and 0.88 times and
+       its resistance unchanged, as the sign-off timing reads it
+   * - ``mcrx_chip.<corner>.lib``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - timing model in ``func`` with propagated clocks, written in a session
+       of its own for each corner with that corner's SPEF
+   * - ``mcrx_chip.<mode>.sdc``
+     - ``func``, ``shift``, ``mbist``
+     - constraints of the mode, its files joined in the order that the
+       sign-off reads them
+
+Known limitations and open items
+--------------------------------
+
+The design is not signed off. The table holds every open item of run r09,
+each with its figure. The functional limitations of the receiver are listed in
+the design plan, section Known limitations.
+
+.. list-table:: Open items, run r09
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Cause
+   * - Setup in ``clk``
+     - -1.597 ns on 114 endpoints, slow (``func``, ``mbist``): 22 SRAM
+       address and data inputs, 23 clock gate enables, 58 tracker and 8 slot
+       writer registers, and the three ``rst_n`` paths below
+     - 0 ns
+     - The SRAM clocks and the gate copies hang on the macro tree, 0.4 to
+       0.8 ns ahead of the registers, because the tree's group balancing
+       padded the register groups (the ungated tree by 0.55 ns) and not the
+       macros. The tracker paths cross the SRAM stack, with about half of
+       lane 0's tracker south of it.
+   * - ``rst_n`` to the reset multiplexers and synchronisers
+     - 1.548 ns over the budget on three endpoints, and recovery -1.711 ns
+       on eight synchroniser resets, slow (``func``, ``mbist``)
+     - 8 ns, and 0 ns
+     - four delay stages that the ECO put in without a location, each
+       driving about 200 fF of wire (1.5 to 2 ns a stage), and a fifth from
+       the shift hold repair
+   * - Setup from ``scan_en``
+     - -0.786 ns on two endpoints, the scan enables of
+       ``u_core.u_clock_reset.u_tap_chip_reset_sync``, slow (``shift``)
+     - 0 ns
+     - delay cells that the shift hold repair put on the trunk of the
+       ``scan_en`` tree for its 0.5 ns margin, each driving up to 236 fF
+   * - Hold from the branch B data pins
+     - -0.170 ns fast on six endpoints, -0.098 ns typical on two, -0.004 ns
+       slow on one, at ``u_core.u_capture_b.pin_data`` (``shift``)
+     - 0 ns
+     - with the 0.5 pF board net the branch B inputs arrive sooner, and the
+       delay that the shift hold repair added covers the branch A pins but
+       not these
+   * - ``clk`` skew
+     - 1.124 ns slow, 0.788 ns fast
+     - 0.5 ns slow
+     - The register groups were balanced against estimated wires, and after
+       routing their mean insertion spreads from 3.21 to 4.07 ns (slow). The
+       latest sinks are the read-data flops at lane 0's correlator history,
+       at 4.266 ns against a mean of 3.532 ns.
+   * - Skew of shift port registers
+     - 60 registers more than 0.75 ns from the ``clk`` mean, up to 0.791 ns,
+       slow
+     - 0.75 ns
+     - the same spread of the register groups, since ``scan_en`` makes every
+       scanned register a port register
+   * - Register clock pin slew
+     - 12 pins over, up to 404.5 ps at
+       ``u_core.u_capture_b.u_fifo.entry[129]``, typical
+     - 150 ps
+     - open for timing closure
+   * - Slew at a slot RAM address pin
+     - 0.932 ns slow, 0.659 ns typical, 0.499 ns fast, at ``A_ADDR[4]`` of
+       ``u_core.u_lane[1].u_slot_ram``
+     - the macro's 0.595, 0.476 and 0.38 ns
+     - open for timing closure
+   * - Slew at the branch B data pads
+     - 2.62 to 2.71 ns slow, 1.37 to 1.44 ns typical, at all eight pad pins
+     - 1.2 ns
+     - the pad cell's three-state disable arc from ``c2p_en``, which its
+       Liberty gives 1.1 to 1.4 ns at typical at any load
+   * - Capacitance of three nets
+     - 329.7 fF at the read-data flop
+       ``u_core.u_lane[0].u_filter_ram.rdata[24]``, 329.2 and 321.7 fF at the
+       hold delay cells ``hold40846`` and ``hold40761``, slow
+     - 300 fF
+     - The read-data flop stands at its SRAM's pins and drives the filter from
+       there, and the design repair did not split its net after the ECO's
+       route. The two hold delay cells are not yet analysed.
+   * - DRC
+     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at
+       (1296.06, 596.75) um, over the 863 rules of the kit's decks and the
+       density checks
+     - no marker
+     - a Metal2 fill shape that the clearance to signal wires cut into an L,
+       whose inner corners lie less than 1.00 um apart
+   * - Markers inside the kit's pad cells
+     - 825 Pad.fR, where a bond pad meets its I/O cell
+     - --
+     - inside the kit's pad cells, not counted by the sign-off
+   * - Metal fill coupling
+     - fill kept 1.68, 0.63, 0.84, 1.26 and 1.68 um from signal wires on
+       Metal1 to Metal5, and 0.42 um from supply metal
+     - --
+     - the sign-off parasitics are extracted without fill, so its coupling is
+       not in the slack, and no bound on it has been read on run r09
+   * - ``tck`` in ``shift``
+     - timed at 100 ns, but pulsed with every ``clk`` (25 ns) in shift
+     - --
+     - chains 3 and 4 end on ``tck`` flops, so the tester pulses ``tck``
+       with ``clk``
+   * - Incremental route of the ECO
+     - stops on DRT-1231, and every net is routed again
+     - --
+     - pins without access, and in a trial on run r08's database, tearing up
+       the nets around them found new ones in each round
+   * - Standard cells
+     - 101,480 placed
+     - about 30,000 (estimate)
+     - mostly flops of the per-carrier and per-stream state (run record r01)
+   * - Release 1.0
+     - not made
+     - --
+     - the sign-off of run r09 fails on slack, electrical and DRC, and its
+       clock check is open
