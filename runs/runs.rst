@@ -89,3 +89,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - see the record
      - 99,844 cells, 64.0%
+   * - r09
+     - ea2eb70 (flow), d043b54 (limits)
+     - full run from an empty build to GDS with fill; sign-off in every mode
+     - -1.60 (SRAM inputs, gate enables, tracker), sign-off
+     - -33.2
+     - -0.170 fast (shift)
+     - 0
+     - see the record
+     - 101,480 cells, 64.7%

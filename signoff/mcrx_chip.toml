@@ -144,5 +144,5 @@ sources.VSS = [
 
 # pads into the board's load
 [[timing.macro_pin]]
-name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad"]
-reason = "the output pads drive the specification's 10 pF board load, above the 0.7 to 2.6 pF and 1.2 ns that their Liberty limits state; their delay tables reach 10 to 30 pF"
+name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_pad_brb_data_*/pad"]
+reason = "the output pads drive the specification's board loads, 10 pF on the outputs and the 0.5 pF board net on the branch B inouts in shift, and even at 0.5 pF their edge (2.7 ns slow) is over the 1.2 ns that their Liberty limits state; their delay tables reach 10 to 30 pF"
