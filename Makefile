@@ -12,6 +12,7 @@ FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
 PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 CTS_ODB = $(RESULTS)/4_cts.odb
 GRT_ODB = $(RESULTS)/5_1_grt.odb
+PRE_ECO_ODB = $(RESULTS)/5_route_pre_eco.odb
 ROUTED_ODB = $(RESULTS)/5_route.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
@@ -33,13 +34,15 @@ SYNTH_INPUTS = $(wildcard design.json) rtl flow/config.mk flow/synth_keep.tcl co
 PLACE_INPUTS = flow/post_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/pre_resize.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/stage_report.tcl
 GRT_INPUTS = flow/post_grt.tcl
-ROUTE_INPUTS = flow/eco.tcl constraints/$(DESIGN).shift.sdc
+# the detailed route reads no hook of its own, so its stamp follows the flow's own script
+ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_clock.tcl constraints/$(DESIGN).shift.sdc
 FINAL_INPUTS = flow/post_final.tcl
 GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py flow/metal_fill.py
 # every file of flow/ and constraints/ that no later stage claims counts from the floorplan, new ones included
-FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS) \
+FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ECO_INPUTS) $(FINAL_INPUTS) \
 	$(GDS_INPUTS),$(wildcard flow/* constraints/*))
-STAGES = synth floorplan place cts grt route final gds
+STAGES = synth floorplan place cts grt route eco final gds
 
 # eco reruns the ECO alone on 5_route_pre_eco.odb
 .PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views pad-currents cases test-model bench ci signoff clean-flow
@@ -70,7 +73,10 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	+@$(STAMP) $@ --after $< $(ROUTE_INPUTS)
 
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	+@$(STAMP) $@ --after $< $(ECO_INPUTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	+@$(STAMP) $@ --after $< $(FINAL_INPUTS)
 
 $(STAMPS)/gds.sha: $(STAMPS)/final.sha FORCE
@@ -108,10 +114,12 @@ $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 $(GRT_ODB): $(CTS_ODB) $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
-# the ECO repairs what extraction of the routed database still shows, and routes it again
-$(ROUTED_ODB): $(GRT_ODB) $(STAMPS)/route.sha
+$(PRE_ECO_ODB): $(GRT_ODB) $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	mv $(ROUTED_ODB) $(RESULTS)/5_route_pre_eco.odb
+	mv $(ROUTED_ODB) $(PRE_ECO_ODB)
+
+# the ECO repairs what extraction of the routed database still shows, and routes it again
+$(ROUTED_ODB): $(PRE_ECO_ODB) $(STAMPS)/eco.sha
 	$(MAKE) eco
 
 eco:
@@ -128,8 +136,10 @@ $(FINAL_GDS): $(FINAL_ODB) $(STAMPS)/gds.sha
 
 # takes a build made before the stamps as built from this checkout
 # the stamps are dated to the epoch, ahead of every result, so that no stage reruns until an input changes
+# ADOPT_STAGES names fewer stages where only the first of them were built by this checkout's flow
+ADOPT_STAGES ?= $(STAGES)
 adopt-stamps: $(STAMPS)/gds.sha
-	touch -d @0 $(foreach stage,$(STAGES),$(STAMPS)/$(stage).sha)
+	touch -d @0 $(foreach stage,$(ADOPT_STAGES),$(STAMPS)/$(stage).sha)
 
 CLOCK_REPORT = openroad -python -exit scripts/clock_report.py --sdc constraints/$(DESIGN).func.sdc \
 	--slow $$($(call ORFS_VARIABLE,SLOW_LIB_FILES) | sed -n "s/^SLOW_LIB_FILES: //p") \

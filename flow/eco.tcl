@@ -19,6 +19,7 @@ if { $pass eq "func" } {
 set_propagated_clock [all_clocks]
 source $::env(MCRX_FLOW)/stage_report.tcl
 source $::env(MCRX_FLOW)/clock_balance.tcl
+source $::env(MCRX_FLOW)/eco_clock.tcl
 
 # place, cell and nets of every instance, so that only what the repair changes is placed and routed again
 proc ::mcrx_layout_state {} {
@@ -114,6 +115,9 @@ if { $pass eq "func" } {
   # sign-off extracts long nets at up to three times the flow's slew, so weak drivers of long nets are
   # buffered to a tighter slew here
   set_max_transition 1.0 [current_design]
+  # and sign-off bounds every net at 300 fF, which the kit's cells allow well beyond (three nets at up to
+  # 330 fF in r09), so repair works to 250 fF
+  set_max_capacitance 0.25 [current_design]
   # and sign-off reads the slow corner at 1.12 times this extraction's capacitance: six SRAM inputs over
   # their slew and ten SRAM outputs over their load in r07 came within these margins
   repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -128,17 +132,44 @@ if { $pass eq "func" } {
   ::mcrx_split_clock_fanout 8
   repair_clock_nets
   ::mcrx_repair_clock_slew 0.17 100
+  ::mcrx_eco_branch_registers 0.17 60
   ::mcrx_hoist_clock_inverter [get_full_name [get_cells {u_core.u_tap.tdo*}]]
+
+  # the trees again, against the routed wires: every register and SRAM clock pin earlier than the target
+  # gets delay up to it (r09: clk 3.14 to 4.27 ns at the slow corner; SRAMs 2.35 to 3.49 ns), in two rounds,
+  # the second against the delays that the first inserted; the target is the latency that 99% of clk's
+  # sinks reach (97% of ddc_clk's, which met its bound in r09), so that only the latest stay above it; on
+  # the trial's routed database this asked for about 300 stages for clk and 13 for ddc_clk
+  set spef $::env(RESULTS_DIR)/5_4_eco_func.spef
+  foreach {clock percentile} {clk 0.99 ddc_clk 0.97} {
+    ::mcrx_eco_parasitics $spef
+    set target [::mcrx_eco_clock_target $clock $percentile]
+    for {set round 1} {$round <= 2} {incr round} {
+      ::mcrx_eco_parasitics $spef
+      ::mcrx_eco_balance_tree $clock $target 0.1 12
+    }
+  }
+  ::mcrx_eco_parasitics $spef
 
   # scan_en and rst_n arrive at the pins with the clock's edge in shift, ahead of a clock tree of about
   # 2 ns, so delay after each pad gives their capture and removal checks hold margin; hold repair sees
   # scan_en but not a removal check, so rst_n gets its delay here, and only here: four stages leave about
   # 0.35 ns of fast-corner removal in shift and 0.9 ns of the 8 ns func budget (six gave +0.84 and -0.34 in r08)
-  foreach {port stages} {scan_en 1 rst_n 4} {
+  # the stages stand at the pad, so that each drives a short wire and only the last one the long net
+  # (unplaced, in r09, each drove about 200 fF and rst_n missed recovery by 1.71 ns); five stages, with the
+  # shift pass's hold repair kept off the rst_n path: a trial on r09 with four here and three more from that
+  # repair read func recovery -0.05 ns and shift removal +0.93 ns at the fast corner, about 0.63 and 0.3 ns
+  # a stage
+  set core [[ord::get_db_block] getCoreArea]
+  foreach {port stages} {scan_en 1 rst_n 5} {
+    set box [[[ord::get_db_block] findInst u_pad_$port] getBBox]
+    set x [ord::dbu_to_microns [expr { max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) }]]
+    set y [ord::dbu_to_microns [expr { max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) }]]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set net [get_nets -of_objects [get_pins u_pad_$port/p2c]]
       set loads [get_pins -of_objects $net -filter "direction == input"]
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_delay -net_name ${port}_delay_net
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -location [list $x $y] \
+        -buffer_name ${port}_delay -net_name ${port}_delay_net
     }
   }
 
@@ -171,8 +202,29 @@ if { $pass eq "func" } {
   }
   puts "eco: $upsized drivers upsized"
 
+  # an SRAM input whose driver stands far from it (lane 1's slot RAM A_ADDR[4] at 0.93 ns against 0.595 ns
+  # in r09) gets a buffer 12 um outside its pin, which drives the last stretch alone
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_func.spef
+  set near 0
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+    if { [get_nets -quiet -of_objects $pin] eq "" || [get_property $pin slew_max] <= 0.3 } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { [$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$box yMin] : [$box yMax] }]]
+    set y [expr { $y < [ord::dbu_to_microns [expr { ([$macro yMin] + [$macro yMax]) / 2 }]] ? $y - 12.0 : $y + 12.0 }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] -buffer_name sram_input -net_name sram_input_net
+    incr near
+  }
+  puts "eco: $near SRAM inputs buffered at their pins"
+
   # sign-off's slow corner takes 1.12 times the extracted capacitance, which this extraction does not
-  repair_timing -setup_margin 0.3 -hold_margin 0.1 -repair_tns 100 -verbose
+  # hold margin 0.15: at 0.1, the reroute left SRAM data inputs of a padded SRAM clock at -0.09 ns slow
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_func.spef
+  repair_timing -setup_margin 0.3 -hold_margin 0.15 -repair_tns 100 -verbose
   ::mcrx_legalise_changed $::layout_before
   check_placement -verbose
   ::mcrx_stage_report "eco func, repaired"
@@ -204,6 +256,11 @@ source /opt/signoff/sdc.tcl
 # stages above already set its removal margin, and more would break its func budget
 set_input_delay -clock clk -min -0.5 [get_ports scan_en]
 set_input_delay -clock clk -min -0.3 [get_ports {bra_data[*] bra_frame}]
+# branch B's 0.5 pF board net brings its pins sooner: at -0.3, a trial on r09 still read -0.08 ns fast
+set_input_delay -clock clk -min -0.5 [get_ports {brb_data[*] brb_frame}]
+# rst_n's removal margin is set by the func pass's delay stages alone; hold repair here put three more on
+# its path in that trial, and func recovery then missed
+set_false_path -hold -from [get_ports rst_n]
 repair_timing -hold -hold_margin 0.1 -verbose
 
 # repair_timing leaves a few hold misses (RSZ-0064; a tck-to-clk synchroniser input at -0.94 ns in r08),
@@ -227,6 +284,10 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
 }
+# hold cells drive long nets too (two over 300 fF in that trial), so design rules are repaired after them
+set_max_transition 1.0 [current_design]
+set_max_capacitance 0.25 [current_design]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 ::mcrx_legalise_changed $::layout_before
 check_placement -verbose
 ::mcrx_stage_report "eco shift, repaired"
@@ -260,34 +321,85 @@ global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 
 # the incremental route can stop on pins that it finds without access (DRT-1231: 8 pins in a trial on r08's
-# routed database, and more in each round that also tore the nets around them), and then every signal net is
-# routed again from a fresh global route, as the ECO did before
-proc ::mcrx_detailed_route { route_args } {
-  if { ![catch { tee -file $::env(LOG_DIR)/5_4_eco_route.log [list detailed_route {*}$route_args] } message] } {
-    return
+# routed database, 6 to 12 in a trial on r09's). Each such pin's instance has its nets torn as well and the
+# route runs again, up to three times; after that every signal net is routed again from a fresh global
+# route, as the ECO did before. Each attempt keeps a log of its own.
+proc ::mcrx_tear_nets { names } {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm ne "" } {
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch $held
+    }
   }
-  if { ![string match *DRT-1231* $message] } {
-    error $message
+  global_route -end_incremental
+}
+
+proc ::mcrx_detailed_route { route_args stem } {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log $::env(LOG_DIR)/5_4_eco_${stem}_$attempt.log
+    if { ![catch { tee -file $log [list detailed_route {*}$route_args] } message] } {
+      puts "eco route $stem: attempt $attempt routed"
+      return
+    }
+    if { ![string match *DRT-1231* $message] } {
+      error $message
+    }
+    set handle [open $log r]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+    puts "eco route $stem: attempt $attempt stopped on DRT-1231; [dict size $nets] nets of those pins' instances torn"
+    if { [dict size $nets] == 0 } {
+      break
+    }
+    ::mcrx_tear_nets [dict keys $nets]
   }
   set torn 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr torn
     }
   }
-  puts "eco route: $message; all $torn routed nets routed again"
+  puts "eco route $stem: all $torn routed nets routed again"
   global_route -congestion_iterations 30 -verbose
-  tee -file $::env(LOG_DIR)/5_4_eco_route_all.log [list detailed_route {*}$route_args]
+  tee -file $::env(LOG_DIR)/5_4_eco_${stem}_all.log [list detailed_route {*}$route_args]
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-::mcrx_detailed_route $route_args
+::mcrx_detailed_route $route_args route
 
 # rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  ::mcrx_detailed_route $route_args
+  ::mcrx_detailed_route $route_args antenna$round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -30,7 +30,10 @@ STRAP_WIDTH = 2.0
 SQUARE = 1.6
 PITCH = 2.71
 TARGET = 0.4
-TILE = 200.0
+# tiles are a whole number of cutting cells (and of square sites, two to a cell), both counted from the
+# frame's corner, so that no piece crosses a tile's edge: a piece that did was cut there when its
+# neighbouring tile took no pieces, and one such half, 0.9999 um across a corner, broke M2Fil.a1 in r09
+TILE = round(37 * (MAX_WIDTH + SPACE), 3)
 THREADS = 3
 
 if "input" not in globals() or "output" not in globals():

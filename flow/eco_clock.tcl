@@ -1,0 +1,221 @@
+# clock tree repairs of the ECO's func pass, on the routed database with its extracted parasitics
+# after the tree and routing, the register groups that the tree step balanced on placement estimates spread
+# from 3.14 to 4.27 ns at the slow corner (r09), and the SRAM clocks sat 0.4 to 1.55 ns ahead of the
+# registers, so the balancing is done again here, one clock buffer at a time, against extracted wires
+
+# the timer reads the routed wires from the SPEF of the routed database; nets that the ECO adds or changes
+# fall back on the placement estimate
+proc ::mcrx_eco_parasitics { spef } {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# the timer's pin of an odb pin: the odb name escapes brackets, which the pattern then takes literally
+proc ::mcrx_eco_sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# slow-corner latency in ns of every register clock pin of the clock (latches left out, as the skew report
+# does) and of every SRAM clock pin, keyed by the odb instance and pin
+proc ::mcrx_eco_sinks { clock } {
+  set sinks [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if { ![dict exists $corners slow] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [string match sg13g2_dl* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    dict set sinks $iterm [sta::time_sta_ui [dict get $corners slow]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set iterm [$inst findITerm A_CLK]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [::mcrx_eco_sta_pin $iterm]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $times $clock slow] } {
+      dict set sinks $iterm [sta::time_sta_ui [dict get $times $clock slow]]
+    }
+  }
+  return $sinks
+}
+
+# the target: the latency that the given share of the sinks reach at the slow corner; the later sinks
+# stay where they are and set the skew with the earliest after balancing
+proc ::mcrx_eco_clock_target { clock percentile } {
+  set times [lsort -real [dict values [::mcrx_eco_sinks $clock]]]
+  return [lindex $times [expr { int($percentile * ([llength $times] - 1)) }]]
+}
+
+# the input pin of a clock tree cell through which a delay ahead of it reaches everything it drives:
+# a buffer's A or a clock gate's CLK; anything else (the clock multiplexer, pads) is a root
+proc ::mcrx_eco_tree_input { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_buf_* $master] || [string match sg13g2_clkbuf_* $master] } {
+    return [$inst findITerm A]
+  }
+  if { [string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master] } {
+    return [$inst findITerm CLK]
+  }
+  return "NULL"
+}
+
+# each sink earlier than the target gets delay of buf_2 stages (about step ns each) inserted as high in
+# the tree as its neighbours allow: a tree cell gets the delay that all sinks below it still need, so no
+# sink is pushed past the target; a sink later than the target is left as it is. The SRAM clock pins are
+# sinks like the registers, since their input and output paths are timed against the same edge.
+# With dry set, only the count of stages is reported.
+proc ::mcrx_eco_balance_tree { clock target step max_stages { dry 0 } } {
+  set sinks [::mcrx_eco_sinks $clock]
+  set times [lsort -real [dict values $sinks]]
+  # need: the delay still wanted below each tree cell, as the least over its sinks
+  set need [dict create]
+  set parent [dict create]
+  set cells {}
+  dict for {iterm latency} $sinks {
+    set want [expr { $target - $latency }]
+    set net [$iterm getNet]
+    while { $net ne "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      set input [::mcrx_eco_tree_input $inst]
+      if { $input eq "NULL" } {
+        break
+      }
+      set name [$inst getName]
+      if { ![dict exists $need $name] } {
+        dict set need $name $want
+        lappend cells $inst
+      } elseif { $want < [dict get $need $name] } {
+        dict set need $name $want
+      } else {
+        # a cell already seen with less need above it: nothing above changes
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  # parent of each tree cell, and depth from the root, so that the delay is handed out from the top
+  set depth [dict create]
+  foreach inst $cells {
+    set count 0
+    set net [[::mcrx_eco_tree_input $inst] getNet]
+    set above ""
+    while { $net ne "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set up [$driver getInst]
+      set input [::mcrx_eco_tree_input $up]
+      if { $input eq "NULL" } {
+        break
+      }
+      if { $above eq "" } {
+        set above [$up getName]
+      }
+      incr count
+      set net [$input getNet]
+    }
+    dict set depth [$inst getName] $count
+    dict set parent [$inst getName] $above
+  }
+  set added [dict create]
+  set total 0
+  set placed 0
+  set ordered [lsort -integer -index 0 [lmap inst $cells { list [dict get $depth [$inst getName]] $inst }]]
+  foreach entry $ordered {
+    set inst [lindex $entry 1]
+    set name [$inst getName]
+    set above 0.0
+    set up [dict get $parent $name]
+    while { $up ne "" } {
+      set above [expr { $above + [dict get $added $up] }]
+      set up [expr { [dict exists $parent $up] ? [dict get $parent $up] : "" }]
+    }
+    set stages [expr { min($max_stages, int(floor(([dict get $need $name] - $above) / $step))) }]
+    if { $stages < 1 } {
+      dict set added $name 0.0
+      continue
+    }
+    dict set added $name [expr { $stages * $step }]
+    incr total $stages
+    incr placed
+    if { $dry } {
+      continue
+    }
+    set pin [::mcrx_eco_sta_pin [::mcrx_eco_tree_input $inst]]
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+        -buffer_name clock_eco -net_name clock_eco_net
+    }
+  }
+  puts [format "clock tree %s: %d sinks, %.3f to %.3f ns, target %.3f ns, %d stages ahead of %d tree cells" \
+          $clock [llength $times] [lindex $times 0] [lindex $times end] $target $total $placed]
+  return $total
+}
+
+# a register hung on a branch net, among the clock buffers that it feeds, sees that net's long wire and
+# slew (capture_b's FIFO entry[129] at 438 ps at the typical corner in a trial on r09, against 150 ps),
+# and the leaf slew repair leaves branch nets alone; such registers over the slew limit get a buffer of their
+# own beside them
+proc ::mcrx_eco_branch_registers { limit radius } {
+  set added 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [::mcrx_eco_tree_input $inst] ne "NULL" } {
+        incr branches
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+        set pin [::mcrx_eco_sta_pin $iterm]
+        if { [get_property $pin slew_max] > $limit } {
+          set loc [$inst getLocation]
+          lappend registers [list [ord::dbu_to_microns [lindex $loc 0]] [ord::dbu_to_microns [lindex $loc 1]] $pin]
+        }
+      }
+    }
+    if { $branches == 0 || [llength $registers] == 0 } {
+      continue
+    }
+    while { [llength $registers] } {
+      set seed [lindex $registers 0]
+      set group {}
+      set rest {}
+      foreach load $registers {
+        if { abs([lindex $load 0] - [lindex $seed 0]) + abs([lindex $load 1] - [lindex $seed 1]) <= $radius } {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 2 }] \
+        -location [list $x $y] -buffer_name clock_branch -net_name clock_branch_net
+      incr added
+      set registers $rest
+    }
+  }
+  puts "clock branches: $added buffers for registers on branch nets"
+  return $added
+}
