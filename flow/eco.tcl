@@ -20,6 +20,8 @@ set_propagated_clock [all_clocks]
 source $::env(MCRX_FLOW)/stage_report.tcl
 source $::env(MCRX_FLOW)/clock_balance.tcl
 source $::env(MCRX_FLOW)/eco_clock.tcl
+# clock latencies as sign-off measures them, for the balancing of both passes
+source /opt/signoff/sdc.tcl
 
 # place, cell and nets of every instance, so that only what the repair changes is placed and routed again
 proc ::mcrx_layout_state {} {
@@ -246,7 +248,6 @@ if { $pass eq "func" } {
 }
 
 # early port registers
-source /opt/signoff/sdc.tcl
 ::mcrx_balance_port_registers clk {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n} 0.68
 
 # shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
