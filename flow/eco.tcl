@@ -285,10 +285,42 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
 }
-# hold cells drive long nets too (two over 300 fF in that trial), so design rules are repaired after them
-set_max_transition 1.0 [current_design]
-set_max_capacitance 0.25 [current_design]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# hold cells drive long nets too (two over 300 fF in that trial, at about 1.2 mm of wire): a hold cell of
+# this ECO whose output net spans more than 600 um gets a buf_4 beside it that drives the net; repair_design
+# cannot serve here, since in shift it also takes the clock nets, whose multiplexer is held (RSZ-3006 on
+# core_ddc_clk in a trial)
+set block [ord::get_db_block]
+set long 0
+foreach inst [$block getInsts] {
+  if { [dict exists $::layout_before [$inst getName]] || ![string match hold* [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if { [$other isInputSignal] } {
+        lappend loads [::mcrx_eco_sta_pin $other]
+      }
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { [llength $loads] == 0 || [ord::dbu_to_microns $span] <= 600 } {
+      continue
+    }
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location -buffer_name hold_drive -net_name hold_drive_net
+    incr long
+  }
+}
+puts "eco: $long new cells' long output nets given a buf_4"
 ::mcrx_legalise_changed $::layout_before
 check_placement -verbose
 ::mcrx_stage_report "eco shift, repaired"
