@@ -264,9 +264,10 @@ set_input_delay -clock clk -min -0.5 [get_ports {brb_data[*] brb_frame}]
 set_false_path -hold -from [get_ports rst_n]
 repair_timing -hold -hold_margin 0.1 -verbose
 
-# repair_timing leaves a few hold misses (RSZ-0064; a tck-to-clk synchroniser input at -0.94 ns in r08),
-# so each endpoint still short gets delay cells at its own pin
-for {set round 1} {$round <= 4} {incr round} {
+# repair_timing leaves a few hold misses (RSZ-0064; a tck-to-clk synchroniser input at -0.94 ns in r08,
+# -2.88 ns once the clock trees had been balanced again in r10), so each endpoint still short gets delay
+# cells at its own pin, one a round, for up to eight rounds (four left ten endpoints short in r10)
+for {set round 1} {$round <= 8} {incr round} {
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
     set pin [get_property $path endpoint]
