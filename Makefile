@@ -125,6 +125,7 @@ $(ROUTED_ODB): $(PRE_ECO_ODB) $(STAMPS)/eco.sha
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MCRX_ECO_PASS=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MCRX_ECO_PASS=shift
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold MCRX_ECO_PASS=hold
 
 $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 	$(ORFS) do-finish

@@ -1,7 +1,10 @@
-# two passes on the routed database, one session each, since a session holds one mode's SDC:
-# func repairs design rules, setup and hold; shift repairs the capture paths' hold and routes what both changed
+# three passes on the routed database, one session each, since a session holds one mode's SDC:
+# func repairs design rules, the clock trees, setup and hold; shift repairs the capture paths' hold and routes
+# what both changed; hold then mends, on the routed and extracted result, the hold and removal misses that the
+# route left, and routes those few nets again
 set pass $::env(MCRX_ECO_PASS)
 set sdc_file [expr { $pass eq "func" ? "mcrx_chip.func.sdc" : "mcrx_chip.shift.sdc" }]
+set start_odb [dict get {func 5_route_pre_eco.odb shift 5_4_eco_func.odb hold 5_4_eco_routed.odb} $pass]
 
 # the committed SDC, read against the built tree
 set wrapper $::env(RESULTS_DIR)/5_4_eco_$pass.sdc
@@ -11,11 +14,7 @@ puts $handle "source [file normalize $::env(MCRX_FLOW)/../constraints/$sdc_file]
 close $handle
 
 source $::env(SCRIPTS_DIR)/load.tcl
-if { $pass eq "func" } {
-  load_design 5_route_pre_eco.odb [file tail $wrapper]
-} else {
-  load_design 5_4_eco_func.odb [file tail $wrapper]
-}
+load_design $start_odb [file tail $wrapper]
 set_propagated_clock [all_clocks]
 source $::env(MCRX_FLOW)/stage_report.tcl
 source $::env(MCRX_FLOW)/clock_balance.tcl
@@ -95,14 +94,14 @@ proc ::mcrx_extract { odb name } {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
-::mcrx_extract $::env(RESULTS_DIR)/[expr { $pass eq "func" ? "5_route_pre_eco.odb" : "5_4_eco_func.odb" }] 5_4_eco_$pass
+::mcrx_extract $::env(RESULTS_DIR)/$start_odb 5_4_eco_$pass
 ::mcrx_stage_report "eco $pass, start"
 remove_fillers
-if { $pass eq "func" } {
-  set ::layout_before [::mcrx_layout_state]
-} else {
+if { $pass eq "shift" } {
   # the func pass's changes are routed with this pass's, against the routed database both started from
   source $::env(RESULTS_DIR)/5_4_eco_before.tcl
+} else {
+  set ::layout_before [::mcrx_layout_state]
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -247,84 +246,98 @@ if { $pass eq "func" } {
   exit
 }
 
-# early port registers
-::mcrx_balance_port_registers clk {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n} 0.68
-
-# shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
-# the reroute below moves the clock arrivals that this repair sizes against (shift hold went from
-# +0.10 to -0.37 ns in r07, all on scan_en and scan-in paths), so those inputs are repaired here against
-# an arrival earlier than the SDC's, in this session only; rst_n keeps the SDC's arrival, since its delay
-# stages above already set its removal margin, and more would break its func budget
-set_input_delay -clock clk -min -0.5 [get_ports scan_en]
-set_input_delay -clock clk -min -0.3 [get_ports {bra_data[*] bra_frame}]
-# branch B's 0.5 pF board net brings its pins sooner: at -0.3, a trial on r09 still read -0.08 ns fast
-set_input_delay -clock clk -min -0.5 [get_ports {brb_data[*] brb_frame}]
-# rst_n's removal margin is set by the func pass's delay stages alone; hold repair here put three more on
-# its path in that trial, and func recovery then missed
-set_false_path -hold -from [get_ports rst_n]
-repair_timing -hold -hold_margin 0.1 -verbose
-
 # repair_timing leaves a few hold misses (RSZ-0064; a tck-to-clk synchroniser input at -0.94 ns in r08,
 # -2.88 ns once the clock trees had been balanced again in r10), so each endpoint still short gets delay
 # cells at its own pin, one a round, for up to eight rounds (four left ten endpoints short in r10)
-for {set round 1} {$round <= 8} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    set pin [get_property $path endpoint]
-    if { ![get_property $pin is_port] } {
-      lappend short [get_full_name $pin]
-    }
-  }
-  puts "hold delay round $round: [llength [lsort -unique $short]] endpoints"
-  if { [llength $short] == 0 || [llength $short] > 200 } {
-    break
-  }
-  foreach pin [lsort -unique $short] {
-    if { [catch { insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-                    -buffer_name hold_delay -net_name hold_delay_net } message] } {
-      puts "hold delay: $pin left as it is: $message"
-    }
-  }
-}
-# hold cells drive long nets too (two over 300 fF in that trial, at about 1.2 mm of wire): a hold cell of
-# this ECO whose output net spans more than 600 um gets a buf_4 beside it that drives the net; repair_design
-# cannot serve here, since in shift it also takes the clock nets, whose multiplexer is held (RSZ-3006 on
-# core_ddc_clk in a trial)
-set block [ord::get_db_block]
-set long 0
-foreach inst [$block getInsts] {
-  if { [dict exists $::layout_before [$inst getName]] || ![string match hold* [$inst getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    set xs {}
-    set ys {}
-    set loads {}
-    foreach other [$net getITerms] {
-      lassign [[$other getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-      if { [$other isInputSignal] } {
-        lappend loads [::mcrx_eco_sta_pin $other]
+proc ::mcrx_hold_rounds { rounds margin } {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if { ![get_property $pin is_port] } {
+        lappend short [get_full_name $pin]
       }
     }
-    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    if { [llength $loads] == 0 || [ord::dbu_to_microns $span] <= 600 } {
-      continue
+    puts "hold delay round $round: [llength [lsort -unique $short]] endpoints"
+    if { [llength $short] == 0 || [llength $short] > 200 } {
+      break
     }
-    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location -buffer_name hold_drive -net_name hold_drive_net
-    incr long
+    foreach pin [lsort -unique $short] {
+      if { [catch { insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+                      -buffer_name hold_delay -net_name hold_delay_net } message] } {
+        puts "hold delay: $pin left as it is: $message"
+      }
+    }
   }
 }
-puts "eco: $long new cells' long output nets given a buf_4"
+
+if { $pass eq "hold" } {
+  # the route moved the clock arrivals that the shift pass had repaired against (r10: shift hold -0.85 ns
+  # slow and -0.49 ns fast after the route, on the tck-to-clk MBIST synchroniser and the branch capture
+  # flops, and rst_n removal -0.47 ns at the ddc reset synchroniser); here they are read from the
+  # extracted route, so delay cells at the endpoints, with 0.05 ns of margin, mend them where they are.
+  # A removal miss gets its delay at the synchroniser's reset pin, off the path to the reset multiplexer
+  # that the func budget bounds. func shares these paths (the scan inputs) at the same clock.
+  ::mcrx_hold_rounds 8 0.05
+} else {
+  # early port registers
+  ::mcrx_balance_port_registers clk {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n} 0.68
+
+  # shift: test mode clocks the branch domain from clk, so its crossings become capture paths that need hold
+  # the reroute below moves the clock arrivals that this repair sizes against (shift hold went from
+  # +0.10 to -0.37 ns in r07, all on scan_en and scan-in paths), so those inputs are repaired here against
+  # an arrival earlier than the SDC's, in this session only; rst_n keeps the SDC's arrival, since its delay
+  # stages above already set its removal margin, and more would break its func budget
+  set_input_delay -clock clk -min -0.5 [get_ports scan_en]
+  set_input_delay -clock clk -min -0.3 [get_ports {bra_data[*] bra_frame}]
+  # branch B's 0.5 pF board net brings its pins sooner: at -0.3, a trial on r09 still read -0.08 ns fast
+  set_input_delay -clock clk -min -0.5 [get_ports {brb_data[*] brb_frame}]
+  # rst_n's removal margin is set by the func pass's delay stages alone; hold repair here put three more on
+  # its path in that trial, and func recovery then missed
+  set_false_path -hold -from [get_ports rst_n]
+  repair_timing -hold -hold_margin 0.1 -verbose
+  ::mcrx_hold_rounds 8 0.0
+
+  # hold cells drive long nets too (two over 300 fF in that trial, at about 1.2 mm of wire): a hold cell of
+  # this ECO whose output net spans more than 600 um gets a buf_4 beside it that drives the net; repair_design
+  # cannot serve here, since in shift it also takes the clock nets, whose multiplexer is held (RSZ-3006 on
+  # core_ddc_clk in a trial)
+  set block [ord::get_db_block]
+  set long 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $::layout_before [$inst getName]] || ![string match hold* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      set loads {}
+      foreach other [$net getITerms] {
+        lassign [[$other getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if { [$other isInputSignal] } {
+          lappend loads [::mcrx_eco_sta_pin $other]
+        }
+      }
+      set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+      if { [llength $loads] == 0 || [ord::dbu_to_microns $span] <= 600 } {
+        continue
+      }
+      set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location -buffer_name hold_drive -net_name hold_drive_net
+      incr long
+    }
+  }
+  puts "eco: $long new cells' long output nets given a buf_4"
+}
 ::mcrx_legalise_changed $::layout_before
 check_placement -verbose
-::mcrx_stage_report "eco shift, repaired"
+::mcrx_stage_report "eco $pass, repaired"
 
 # only the changed nets are routed again; a reconnection marks each for the incremental global route,
 # which the func pass's changes, made in another session, would otherwise miss
@@ -427,20 +440,21 @@ proc ::mcrx_detailed_route { route_args stem } {
   tee -file $::env(LOG_DIR)/5_4_eco_${stem}_all.log [list detailed_route {*}$route_args]
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-::mcrx_detailed_route $route_args route
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1]
+::mcrx_detailed_route $route_args ${pass}_route
 
 # rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  ::mcrx_detailed_route $route_args antenna$round
+  ::mcrx_detailed_route $route_args ${pass}_antenna$round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${pass}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-::mcrx_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_routed
-::mcrx_stage_report "eco shift, routed"
+set end_odb [dict get {shift 5_4_eco_routed.odb hold 5_route.odb} $pass]
+orfs_write_db $::env(RESULTS_DIR)/$end_odb
+::mcrx_extract $::env(RESULTS_DIR)/$end_odb [file rootname $end_odb]_extracted
+::mcrx_stage_report "eco $pass, routed"
