@@ -278,6 +278,9 @@ if { $pass eq "hold" } {
   # extracted route, so delay cells at the endpoints, with 0.05 ns of margin, mend them where they are.
   # A removal miss gets its delay at the synchroniser's reset pin, off the path to the reset multiplexer
   # that the func budget bounds. func shares these paths (the scan inputs) at the same clock.
+  # the incremental global route leaves the timer's parasitics unset for new cells (EST-0104), so the
+  # estimate and the extraction are read again first
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_hold.spef
   ::mcrx_hold_rounds 8 0.05
 } else {
   # early port registers
