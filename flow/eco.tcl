@@ -346,7 +346,7 @@ check_placement -verbose
 # which the func pass's changes, made in another session, would otherwise miss
 set block [ord::get_db_block]
 set torn 0
-foreach name [::mcrx_changed_nets $::layout_before] {
+foreach name [lsort -unique [concat [::mcrx_changed_nets $::layout_before] [::mcrx_unrouted_nets]]] {
   set net [$block findNet $name]
   if { $net eq "NULL" || [$net isSpecial] } {
     continue
@@ -374,6 +374,20 @@ repair_antennas -iterations 5 -ratio_margin 30
 # routed database, 6 to 12 in a trial on r09's). Each such pin's instance has its nets torn as well and the
 # route runs again, up to three times; after that every signal net is routed again from a fresh global
 # route, as the ECO did before. Each attempt keeps a log of its own.
+# signal nets with two pins or more and no wire
+proc ::mcrx_unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 proc ::mcrx_tear_nets { names } {
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -429,6 +443,13 @@ proc ::mcrx_detailed_route { route_args stem } {
     if { [dict size $nets] == 0 } {
       break
     }
+    # a second incremental global route keeps guides only for the nets that it tears, so the nets that the
+    # stopped attempt left without wires are torn with them (2,398 new hold-cell nets stayed open in r10)
+    set open [::mcrx_unrouted_nets]
+    puts "eco route $stem: [llength $open] nets still without wires torn with them"
+    foreach name $open {
+      dict set nets $name 1
+    }
     ::mcrx_tear_nets [dict keys $nets]
   }
   set torn 0
@@ -452,6 +473,19 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   ::mcrx_detailed_route $route_args ${pass}_antenna$round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${pass}_antennas.log
+
+# no net may be left open: those still without wires are routed once more, and any left then stop the pass
+set open [::mcrx_unrouted_nets]
+if { [llength $open] } {
+  puts "eco: [llength $open] nets without wires after the route, routed again"
+  ::mcrx_tear_nets $open
+  ::mcrx_detailed_route $route_args ${pass}_open
+  set open [::mcrx_unrouted_nets]
+  if { [llength $open] } {
+    error "eco: [llength $open] nets without wires, such as [lrange $open 0 4]"
+  }
+}
+puts "eco: every signal net routed"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
