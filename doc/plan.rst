@@ -92,6 +92,16 @@ The flow builds the trees from this structure:
 - Leaf nets whose register pins exceed the clock-slew limit get a buffer
   beside each far group of pins. Nets that feed a gate or a branch are left
   alone, since a buffer there would move a whole group.
+- The ECO balances both trees again on the routed database, against the
+  extracted wires (``flow/eco_clock.tcl``). Every register clock pin and
+  every SRAM clock pin is a sink. The target is the latency that 99% of
+  ``clk``'s sinks reach at the slow corner (97% of ``ddc_clk``'s). Each cell
+  of the tree gets, as buf_2 stages of about 0.1 ns ahead of its input, the
+  delay that every sink below it still needs, handed out from the root
+  down, so that no sink is pushed past the target and a shared delay sits
+  as high as its sinks allow. Two rounds run, the second against the delay
+  that the first inserted. A register hung on a branch net whose clock pin
+  is over the slew limit gets a buffer of its own beside it.
 
 .. list-table:: Insertion and skew at the register clock pins, run r09, extracted parasitics (ns)
    :header-rows: 1

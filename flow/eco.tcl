@@ -75,6 +75,20 @@ proc ::mcrx_changed_nets { before } {
   return [dict keys $names]
 }
 
+# signal nets with two pins or more and no wire
+proc ::mcrx_unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # extraction reaches the timer only through a SPEF; cells that the repair adds or moves fall back to
 # the placement estimate
 # it runs in a session of its own on the written database, because extract_parasitics rewrites every
@@ -374,20 +388,6 @@ repair_antennas -iterations 5 -ratio_margin 30
 # routed database, 6 to 12 in a trial on r09's). Each such pin's instance has its nets torn as well and the
 # route runs again, up to three times; after that every signal net is routed again from a fresh global
 # route, as the ECO did before. Each attempt keeps a log of its own.
-# signal nets with two pins or more and no wire
-proc ::mcrx_unrouted_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] || [$net getWire] ne "NULL" } {
-      continue
-    }
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-
 proc ::mcrx_tear_nets { names } {
   set block [ord::get_db_block]
   global_route -start_incremental
