@@ -474,12 +474,27 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${pass}_antennas.log
 
-# no net may be left open: those still without wires are routed once more, and any left then stop the pass
+# no net may be left open. Nets new in the session that an incremental route left open got no guides from
+# a later incremental global route either (2,398 hold-cell nets in r10, torn and routed again twice), so
+# open nets send the pass to the full reroute, as DRT-1231 does after three attempts; nets still open then
+# stop the pass
 set open [::mcrx_unrouted_nets]
 if { [llength $open] } {
-  puts "eco: [llength $open] nets without wires after the route, routed again"
-  ::mcrx_tear_nets $open
-  ::mcrx_detailed_route $route_args ${pass}_open
+  set torn 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr torn
+    }
+  }
+  puts "eco: [llength $open] nets without wires after the route; all $torn routed nets routed again"
+  global_route -congestion_iterations 30 -verbose
+  tee -file $::env(LOG_DIR)/5_4_eco_${pass}_open_all.log [list detailed_route {*}$route_args]
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    ::mcrx_detailed_route $route_args ${pass}_open_antenna$round
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${pass}_antennas.log
   set open [::mcrx_unrouted_nets]
   if { [llength $open] } {
     error "eco: [llength $open] nets without wires, such as [lrange $open 0 4]"
