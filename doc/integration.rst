@@ -688,7 +688,10 @@ Known limitations and open items
 
 The design is not signed off. The table holds every open item of run r09,
 each with its figure. The functional limitations of the receiver are listed in
-the design plan, section Known limitations.
+the design plan, section Known limitations. A later ECO run on r09's routed
+database, r10, is described in its run record; the hand-off views and every
+figure of these notes remain those of r09, the last layout through the full
+sign-off.
 
 .. list-table:: Open items, run r09
    :header-rows: 1

@@ -165,6 +165,14 @@ database with extracted parasitics. The ten lockup latches open between
 4.15 and 4.23 ns (``clk``) and 2.81 and 3.14 ns (``ddc_clk``) at the slow
 corner.
 
+The ECO's balancing on the routed database (run r10, read by
+``scripts/clock_report.py`` on the shift pass's routed database, before the
+post-route hold pass) raised the earliest ``clk`` sinks from 2.35 ns (an
+SRAM) and 3.14 ns (registers) to 3.77 ns: ``clk`` skew 0.668 ns slow and
+0.447 ns fast, mean insertion 4.147 and 1.956 ns; ``ddc_clk`` 0.455 and
+0.273 ns. ``clk`` still misses 0.5 ns: the earliest sinks share a leaf with a
+later register, and the balancing pushes no sink past its target.
+
 Modes
 -----
 
@@ -556,12 +564,21 @@ each reset synchroniser and the test multiplexer behind it within the 8 ns
 crossing bound, and it is timed against ``clk`` in ``shift``, where it
 drives every flop's reset through that multiplexer and needs removal margin
 against a clock tree of about 1.9 ns at the fast corner. One netlist serves
-both. Four sg13g2_dlygate4sd3_1 stages follow the pad, inserted by the ECO.
-Each adds about 0.23 ns at the fast corner and 0.63 ns at the slow one. In
-run r08 six stages gave 0.84 ns of fast-corner removal margin in ``shift``
-and 8.34 ns against the 8 ns bound in ``func``, so four stages leave about
-0.35 ns of removal margin and 0.9 ns within the bound. The shift hold repair
-works to the SDC's arrival of ``rst_n`` and adds no stage of its own.
+both. Five sg13g2_dlygate4sd3_1 stages follow the pad, inserted by the
+ECO's func pass and placed at the pad, so that each drives a short wire and
+only the last one the long net into the core; each adds about 0.23 ns at
+the fast corner and 0.63 ns at the slow one. The shift pass's hold repair is
+kept off the ``rst_n`` path, since the stages it added there in a trial
+(three, on top of four) broke the func bound. After the route, the ECO's
+hold pass reads the removal margin in ``shift`` from the extracted wires and,
+where it falls short, puts delay cells at the synchronisers' reset pins,
+off the path to the reset multiplexer that the 8 ns bound also covers.
+In r09, four stages placed without a location drove about 200 fF each, and
+func recovery missed by 1.71 ns. In r10, read on a layout whose route had
+left 2,398 hold-cell nets open (so not a sign-off figure), the five stages at
+the pad and the hold pass gave +1.625 ns of recovery in ``func`` at the slow
+corner and removal of +0.763, +0.395 and +0.210 ns in ``func`` and +0.551,
++0.236 and +0.056 ns in ``shift`` at the slow, typical and fast corners.
 
 Floorplan
 ---------

@@ -20,6 +20,16 @@ OPEN, and DRC has one marker (a Metal2 fill piece under 1 um wide), also
 pending. Every item that fails stands in `signoff/pending` with its figure
 and cause; the open items are listed below and in the run record r09.
 
+A later ECO run, r10 (record `runs/r10_post_route_eco.rst`), took r09's
+routed database through this commit's ECO: the clock trees balanced again
+against the extracted wires, the SRAM clocks with them, `rst_n`'s stages at
+its pad, and a post-route pass for hold and removal. Read on its layout,
+func setup was -0.240 ns on 2 endpoints and hold, recovery and removal were
+met in every mode at every corner, with `clk` skew 0.668 ns; but its route
+left 2,398 hold-cell nets without wires, so none of this is a sign-off
+result, and r09 stays the last signed-off layout. The flow now routes
+every net again when a route leaves nets open, and stops if any remain.
+
 ## Targets and results
 
 Figures are from run r09 (commit ea2eb70) unless the row says otherwise.
@@ -109,8 +119,16 @@ figure and reason):
   `clk` had 0.66 ns; after routing the group means spread from 3.21 to
   4.07 ns, because they were balanced against estimated wires. The same
   spread puts 60 shift port registers beyond 0.75 ns of the mean (0.791 ns)
-  and 12 clock pins over 150 ps at the typical corner (404.5 ps).
-- Setup in `func` and `mbist`: -1.597 ns on 114 endpoints at the slow corner.
+  and 12 clock pins over 150 ps at the typical corner (404.5 ps). The ECO
+  now balances both trees again per tree cell against the extracted wires
+  (third attempt at the structure): on r10's routed database `clk` skew was
+  0.668 ns slow and 0.447 ns fast, `ddc_clk` 0.455 ns, with one shift port
+  register beyond 0.75 ns (0.774 ns) and two lockup-latch clock pins over
+  150 ps (182.6 ps); the earliest sinks share a leaf with a late register,
+  which the balancing does not push past its target.
+- Setup in `func` and `mbist`: -1.597 ns on 114 endpoints at the slow corner
+  (r10, on its open layout: -0.240 ns on 2 endpoints, lane 0's slot RAM data
+  inputs, with the SRAM clocks balanced with the registers).
   The SRAM clocks and the gate copies hang on the macro tree, ahead of the
   registers once the register groups had been padded (a trial ECO on the r09
   routed database measured the SRAM clocks at 2.35 to 3.49 ns against a
@@ -118,25 +136,36 @@ figure and reason):
   lane gate copies miss, with lane tracker paths across the SRAM stack.
 - `rst_n` reaches its reset synchronisers 1.71 ns after its 8 ns bound: the
   ECO placed its four delay stages without a location, so each drives about
-  200 fF of wire.
+  200 fF of wire. The ECO now places five at the pad and mends removal at the
+  synchronisers' reset pins after the route (r10, open layout: recovery
+  +1.625 ns slow, removal +0.056 ns at worst).
 - In `shift`, `scan_en` misses setup by 0.786 ns at two clock-gate and
   synchroniser SCE pins behind delay cells that the hold repair put on its
   tree's trunk, and the branch B capture registers miss hold by up to
-  0.170 ns (fast), since the 0.5 pF board net brings those inputs sooner.
+  0.170 ns (fast), since the 0.5 pF board net brings those inputs sooner
+  (r10, open layout: shift setup +2.299 ns, hold +0.027 ns fast after the
+  ECO's post-route hold pass).
 - Electrical: one slot RAM address pin over the macro's slew limit at every
   corner (0.932 ns against 0.595 ns slow), and three nets over 300 fF
   (329.7 fF at worst), one of them a filter-history read flop's output now
-  that the flop stands at the pins.
-- DRC: one Metal2 fill piece narrower than 1 um (M2Fil.a1), cut by the fill's
-  new clearance to signal wires; every other rule of every deck passes.
+  that the flop stands at the pins (r10, open layout: no slew over, one hold
+  cell's net at 309.7 fF).
+- DRC: one Metal2 fill piece narrower than 1 um (M2Fil.a1): a piece that
+  crossed a fill tile's edge was cut there when the next tile took no
+  pieces. The fill's tiles are now whole numbers of its cutting cells, so
+  no piece crosses one; no DRC has run on a layout filled so yet.
 - Lane 0's tracker is still split across the SRAM stack (1,256 of 2,319
   cells south of it). A region per lane held it in its strip through global
   placement but was read as a fence by the legaliser, and placed timing fell
   to -5.57 ns on 1,795 tracker endpoints (run record r09), so it was taken
   out; the gate copies now keep each gated branch on one side of the stack.
-- The ECO's incremental route stops on pins without access (DRT-1231), and
-  the ECO then routes every net again. The DRT-1010 that forced this before
-  came from the in-session extraction and is gone.
+- The ECO's incremental route stops on pins without access (DRT-1231); it now
+  tears the nets of those pins' instances and routes again, which routed on
+  the second attempt in each pass of r10. But nets that a stopped attempt
+  left open, new in the session, got no guides from the incremental global
+  route that followed, and 2,398 hold-cell nets stayed without wires; the
+  flow now routes every net again when nets stay open (as it does after a
+  third DRT-1231), and the cause is open.
 - Metal fill keeps 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal wires
   of Metal1 to Metal5, the widest spaces that keep the density rules; a
   grounded neighbour at those spaces adds 3.7 to 52.9 aF/um to a minimum wire
@@ -192,8 +221,9 @@ needs and calls it.
 
 Other targets: `make cases` regenerates the bench cases; `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
-`final` and `gds` run the flow to each stage; `make eco` repeats the ECO
-alone on `5_route_pre_eco.odb`; `make signoff` builds the layout and runs
+`final` and `gds` run the flow to each stage; `make eco` repeats the ECO's
+three passes (func, shift, hold) alone on `5_route_pre_eco.odb`, and the
+ECO is a stage of its own, so that an edit to it restarts there; `make signoff` builds the layout and runs
 the sign-off command and every own check; `make views` writes the hand-off
 views into `build/views`; `make mbist-final` simulates MBIST on the final
 netlist; `make ir-map` and `make pad-currents` draw the drop maps and list the
@@ -204,4 +234,5 @@ scripts and SDC that the stage reads, and the stamp of the stage before it),
 so a fresh checkout over a restored `build/` reruns nothing, and an edit
 restarts the flow at the first stage that reads the edited file. An empty
 `build/` rebuilds everything. `make adopt-stamps` takes over a build made
-before the stamps, as built from the current checkout.
+before the stamps, as built from the current checkout; `ADOPT_STAGES`
+limits it to the first stages, as for r10.
