@@ -243,4 +243,94 @@ raise without pushing that register past the target. ``ddc_clk`` rose from
 0.348 to 0.455 ns, with branch B's FIFO ``entry[129]`` now behind its own
 buffer as its latest sink.
 
-SIGNOFF_SECTION
+The final layout: full reroute
+------------------------------
+
+With every signal net routed again from a fresh global route, the hold pass
+ended with every net routed (``eco: every signal net routed``) and read
+``shift`` hold at +0.004 ns slow and -0.038 ns fast. The final stage and the
+GDS followed. For want of time, sign-off ran only the checks that finish in
+a few minutes (DRC, LVS, macros, power, IR, gate simulation, bench,
+coverage, mutants and the RTL proof were not run on this layout; bench,
+coverage and the RTL proof passed in a run from the same checkout, whose
+mutants were not waited for), without ``--record``, against the pending
+list of r09:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, crossings, equiv, antenna, grid, parasitics,
+         corners, exceptions, sdc, constrained, routing
+   FAIL  electrical   25 of 29 items passed
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_core.u_lane[0].u_filter_ram.rdata[41]$_DFF_PN0_/Q 304.5 fF (at most 300)
+   FAIL  slack        58 of 64 items passed
+           fail recovery/func/slow_1p08V_125C: -0.30571 ns, rst_n to u_core.u_clock_reset.u_ddc_chip_reset_sync.sync_meta$_DFF_PN0_/RESET_B; 2 of 13222 endpoints miss
+           fail setup/func/slow_1p08V_125C: -0.60598 ns, u_core.u_lane[0].u_datapath.u_registers.pattern_short[0]$_DFFE_PN0P_/Q
+                to u_core.u_lane[0].u_datapath.u_tracker.candidate_power_a[59]$_DFFE_PN0P_/D; 963 of 27846 endpoints miss, by 136.6 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.035142 ns, u_core.u_capture_b.u_fifo.rd_gray[2]$_DFFE_PN0P_/Q
+                to u_core.u_capture_b.u_fifo.u_rd_gray_sync.sync_meta[2]$_DFF_PN0_/D; 5 of 41050 endpoints miss
+   OPEN  clocks       26 of 30 items passed
+           fail slew/func/typ_1p20V_25C: 266.15 ps (at most 150), scan_lockup_3_3/GATE_N; 8 of 13232 pins over
+           fail port_skew/shift/slow_1p08V_125C/clk: 0.82693 ns (at most 0.75), u_core.u_capture_b.u_fifo.entry[129]$_DFFE_PN0P_/CLK
+   SIGNOFF FAIL mcrx_chip (not signed off): 15 passed; failed: slack, electrical, goals, record; open: clocks
+
+(``goals`` and ``record`` fail because this run had no bench and its setup
+figure is not the recorded one; mbist reads as func.) The own clock report
+on the final layout:
+
+.. code-block:: text
+
+   clk        fast    12772   1.796   1.987   2.266   0.470
+   clk        slow    12772   3.836   4.218   4.510   0.674
+   ddc_clk    fast      364   1.058   1.187   1.366   0.308
+   ddc_clk    slow      364   2.258   2.463   2.766   0.508
+   clk skew at the slow corner 0.674 ns against 0.500 ns: FAIL
+   ddc_clk skew at the slow corner 0.508 ns against 0.500 ns: FAIL
+
+The other own checks were not run on it (make stopped at the clock report),
+but the placement check of the placed database passed.
+
+.. list-table:: r10's final layout against r09 (sign-off timing, ns, slow corner unless named)
+   :header-rows: 1
+
+   * - Figure
+     - r10
+     - r09
+   * - func setup WNS / TNS / endpoints
+     - -0.606 / -136.6 / 963
+     - -1.597 / -33.15 / 114
+   * - func recovery
+     - -0.306 (2 endpoints)
+     - -1.711 (8 endpoints)
+   * - shift setup
+     - met
+     - -0.786
+   * - shift hold, fast
+     - -0.035 (5 endpoints)
+     - -0.170 (6 endpoints)
+   * - SRAM pin slew over its limit
+     - none
+     - one pin, 0.932 ns
+   * - nets over 300 fF
+     - 2 (304.5 fF)
+     - 3 (329.7 fF)
+   * - clock pins over 150 ps, typical
+     - 8 (266.2 ps)
+     - 12 (404.5 ps)
+   * - ``clk`` skew slow / fast (own report)
+     - 0.674 / 0.470
+     - 1.124 / 0.788
+   * - ``ddc_clk`` skew slow / fast
+     - 0.508 / 0.308
+     - 0.348 / 0.245
+
+Reading: the ECO's clock balancing, the SRAM input buffers and the hold
+pass did what they were written for, and the layout read before the hold
+pass's reroute had func setup at -0.240 ns on two endpoints. The full
+reroute of the last pass then moved the timing that the func pass had
+repaired against, as r09's did: 963 endpoints, mostly lane 0's tracker
+(``pattern_short`` to ``candidate_power``), miss by up to 0.606 ns, and
+``rst_n``'s recovery to the ddc reset synchroniser misses by 0.306 ns. The
+ECO therefore needs an incremental route that gives new nets guides, or a
+setup repair after the last route, before its results can stand. r10 is not
+recorded in ``runs/signoff.csv`` and the pending list stays that of r09,
+the last layout through the full sign-off.

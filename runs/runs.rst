@@ -98,3 +98,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - see the record
      - 101,480 cells, 64.7%
+   * - r10
+     - 9e772e4 to 14b0b65 (ECO) on r09's routed database
+     - ECO trial: clock trees balanced on the routed database, post-route hold pass, full reroute; partial sign-off
+     - -0.61 (963 endpoints, lane 0 tracker), sign-off
+     - -136.6
+     - -0.035 fast (shift)
+     - 0
+     - not run
+     - not counted

@@ -27,8 +27,13 @@ its pad, and a post-route pass for hold and removal. Read on its layout,
 func setup was -0.240 ns on 2 endpoints and hold, recovery and removal were
 met in every mode at every corner, with `clk` skew 0.668 ns; but its route
 left 2,398 hold-cell nets without wires, so none of this is a sign-off
-result, and r09 stays the last signed-off layout. The flow now routes
-every net again when a route leaves nets open, and stops if any remain.
+result. The flow now routes every net again when a route leaves nets open,
+and stops if any remain. r10's final layout, routed so, read in a partial
+sign-off (no DRC, LVS, power, IR or gate simulation): func setup -0.606 ns
+on 963 endpoints (the full reroute moved what the func pass had repaired),
+`rst_n` recovery -0.306 ns, shift hold -0.035 ns fast, two nets at 304.5 fF,
+`clk` skew 0.674 ns and `ddc_clk` 0.508 ns. r09 stays the last layout
+through the full sign-off, and its pending list stands.
 
 ## Targets and results
 
