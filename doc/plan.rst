@@ -579,6 +579,10 @@ left 2,398 hold-cell nets open (so not a sign-off figure), the five stages at
 the pad and the hold pass gave +1.625 ns of recovery in ``func`` at the slow
 corner and removal of +0.763, +0.395 and +0.210 ns in ``func`` and +0.551,
 +0.236 and +0.056 ns in ``shift`` at the slow, typical and fast corners.
+After the full reroute that r10's last pass needed, recovery to the ddc
+reset synchroniser read -0.306 ns at the slow corner (partial sign-off of
+r10's final layout), so the stages and the route still have to be closed
+together.
 
 Floorplan
 ---------

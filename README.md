@@ -143,7 +143,8 @@ figure and reason):
   ECO placed its four delay stages without a location, so each drives about
   200 fF of wire. The ECO now places five at the pad and mends removal at the
   synchronisers' reset pins after the route (r10, open layout: recovery
-  +1.625 ns slow, removal +0.056 ns at worst).
+  +1.625 ns slow, removal +0.056 ns at worst; r10's final layout after its
+  full reroute: recovery -0.306 ns on 2 endpoints).
 - In `shift`, `scan_en` misses setup by 0.786 ns at two clock-gate and
   synchroniser SCE pins behind delay cells that the hold repair put on its
   tree's trunk, and the branch B capture registers miss hold by up to
