@@ -411,9 +411,91 @@ proc ::mcrx_tear_nets { names } {
   global_route -end_incremental
 }
 
+# the incremental global route writes no guides to the database, and the detailed router routes a net only
+# inside its guides: a torn net kept the guides of the first route, but a net that the ECO made (a buffer's or
+# hold cell's output) had none and stayed open (r10: 2,398 of the func pass's hold-cell nets had no guides in
+# 5_4_eco_func.odb and no wires after the shift pass). So every net that is to be routed gets fresh guides
+# from a full global route of the current netlist, run in a session of its own on a copy without signal wires,
+# and the routed nets keep their wires.
+proc ::mcrx_fresh_guides { stem } {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] ne "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+      lappend names [$net getName]
+    }
+  }
+  set unguided [llength [lmap name $names { expr { [llength [[$block findNet $name] getGuides]] ? [continue] : 1 } }]]
+  puts "eco guides $stem: [llength $names] nets to route, $unguided of them without guides"
+  if { [llength $names] == 0 } {
+    return
+  }
+  set base $::env(RESULTS_DIR)/5_4_eco_${stem}_guides
+  write_db $base.odb
+  set handle [open $base.nets w]
+  puts $handle [join $names \n]
+  close $handle
+  set handle [open $base.tcl w]
+  puts $handle [string map [list @ODB@ $base.odb @NETS@ $base.nets @OUT@ $base.txt @FASTROUTE@ $::env(FASTROUTE_TCL) \
+    @MIN@ $::env(MIN_ROUTING_LAYER) @MAX@ $::env(MAX_ROUTING_LAYER)] {
+read_db @ODB@
+set ::env(MIN_ROUTING_LAYER) @MIN@
+set ::env(MAX_ROUTING_LAYER) @MAX@
+source @FASTROUTE@
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 30 -allow_congestion -verbose
+set in [open @NETS@ r]
+set out [open @OUT@ w]
+foreach name [split [string trim [read $in]] \n] {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    puts $out [list $name [[$guide getLayer] getName] [expr { $via eq "NULL" ? "-" : [$via getName] }] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+}
+close $out
+close $in
+}]
+  close $handle
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $base.tcl > $base.log 2>@ stderr
+  foreach name $names {
+    foreach guide [[$block findNet $name] getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set tech [ord::get_db_tech]
+  set handle [open $base.txt r]
+  set count 0
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line name layer via x0 y0 x1 y1 term
+    set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] \
+      [$tech findLayer [expr { $via eq "-" ? $layer : $via }]] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $guide setIsConnectedToTerm $term
+    incr count
+  }
+  close $handle
+  set left [lmap name $names { expr { [llength [[$block findNet $name] getGuides]] ? [continue] : $name } }]
+  puts "eco guides $stem: $count guides from a full global route for [llength $names] nets; [llength $left] still without"
+  file delete $base.odb
+  if { [llength $left] } {
+    error "eco guides $stem: [llength $left] nets to route have no guides, such as [lrange $left 0 4]"
+  }
+}
+
 proc ::mcrx_detailed_route { route_args stem } {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    ::mcrx_fresh_guides ${stem}_$attempt
     set log $::env(LOG_DIR)/5_4_eco_${stem}_$attempt.log
     if { ![catch { tee -file $log [list detailed_route {*}$route_args] } message] } {
       puts "eco route $stem: attempt $attempt routed"
