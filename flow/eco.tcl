@@ -382,34 +382,9 @@ foreach name [lsort -unique [concat [::mcrx_changed_nets $::layout_before] [::mc
 puts "eco: $torn of [llength [$block getNets]] nets to route again"
 
 global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
-
-# the incremental route can stop on pins that it finds without access (DRT-1231: 8 pins in a trial on r08's
-# routed database, 6 to 12 in a trial on r09's). Each such pin's instance has its nets torn as well and the
-# route runs again, up to three times; after that every signal net is routed again from a fresh global
-# route, as the ECO did before. Each attempt keeps a log of its own.
-proc ::mcrx_tear_nets { names } {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if { $iterm ne "" } {
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $net setDoNotTouch $held
-    }
-  }
-  global_route -end_incremental
-}
+# no antenna repair here: on a database that holds detailed wires, repair_antennas draws global-route wires for
+# every torn net that still has guides and leaves them in the database (11,687 nets in r11's shift pass), which
+# the detailed router then takes as routed; antennas are repaired after the detailed route instead
 
 # the incremental global route writes no guides to the database, and the detailed router routes a net only
 # inside its guides: a torn net kept the guides of the first route, but a net that the ECO made (a buffer's or
@@ -492,103 +467,137 @@ close $in
   }
 }
 
-proc ::mcrx_detailed_route { route_args stem } {
+# a net is torn by removing its wires; its fresh guides come before the next route
+proc ::mcrx_tear_nets { names } {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    ::mcrx_fresh_guides ${stem}_$attempt
-    set log $::env(LOG_DIR)/5_4_eco_${stem}_$attempt.log
-    if { ![catch { tee -file $log [list detailed_route {*}$route_args] } message] } {
-      puts "eco route $stem: attempt $attempt routed"
-      return
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
-    if { ![string match *DRT-1231* $message] } {
-      error $message
-    }
-    set handle [open $log r]
-    set text [read $handle]
-    close $handle
-    set nets [dict create]
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-      if { $inst eq "NULL" } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && ![$net isSpecial] } {
-          dict set nets [$net getName] 1
-        }
-      }
-    }
-    puts "eco route $stem: attempt $attempt stopped on DRT-1231; [dict size $nets] nets of those pins' instances torn"
-    if { [dict size $nets] == 0 } {
-      break
-    }
-    # a second incremental global route keeps guides only for the nets that it tears, so the nets that the
-    # stopped attempt left without wires are torn with them (2,398 new hold-cell nets stayed open in r10)
-    set open [::mcrx_unrouted_nets]
-    puts "eco route $stem: [llength $open] nets still without wires torn with them"
-    foreach name $open {
-      dict set nets $name 1
-    }
-    ::mcrx_tear_nets [dict keys $nets]
   }
-  set torn 0
+}
+
+# the detailed route runs in a session of its own on a written copy of the database. A route that stops
+# (DRT-1231, a pin that it finds without access: 8 pins in a trial on r08's routed database, 6 to 12 in
+# trials on r09's, the same pins in r10 and r11) leaves that session's database unusable: in r11, the
+# retry's global route after such a stop found every signal net without wires, and the retry became a full
+# reroute that lost the func pass's repair. Here the stopped session is simply dropped; this session's
+# database is still the one before the route, the nets of the named pins' instances are torn in it, and the
+# route runs again, up to three times; then every signal net is routed again from a fresh global route. The
+# routing session also repairs antennas (up to three rounds), places the fillers and writes the result.
+# Each attempt keeps a log of its own.
+proc ::mcrx_route_session { stem route_args end_odb full } {
+  set base $::env(RESULTS_DIR)/5_4_eco_${stem}
+  write_db $base.odb
+  set handle [open $base.tcl w]
+  puts $handle [string map [list @ODB@ $base.odb @END@ $end_odb @ARGS@ $route_args @FULL@ $full \
+    @FASTROUTE@ $::env(FASTROUTE_TCL) @MIN@ $::env(MIN_ROUTING_LAYER) @MAX@ $::env(MAX_ROUTING_LAYER) \
+    @FILL@ $::env(FILL_CELLS) @ANT@ $::env(REPORTS_DIR)/5_4_eco_${stem}_antennas.log] {
+read_db @ODB@
+set block [ord::get_db_block]
+if { @FULL@ } {
+  set ::env(MIN_ROUTING_LAYER) @MIN@
+  set ::env(MAX_ROUTING_LAYER) @MAX@
+  source @FASTROUTE@
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      incr torn
     }
   }
-  puts "eco route $stem: all $torn routed nets routed again"
   global_route -congestion_iterations 30 -verbose
-  tee -file $::env(LOG_DIR)/5_4_eco_${stem}_all.log [list detailed_route {*}$route_args]
 }
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1]
-::mcrx_detailed_route $route_args ${pass}_route
-
+proc route { } {
+  if { [catch { detailed_route @ARGS@ } message] } {
+    puts "eco route session: $message"
+    exit [expr { [string match *DRT-1231* $message] ? 3 : 4 }]
+  }
+}
+route
 # rerouted long nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  ::mcrx_detailed_route $route_args ${pass}_antenna$round
+  route
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${pass}_antennas.log
-
-# no net may be left open. Nets new in the session that an incremental route left open got no guides from
-# a later incremental global route either (2,398 hold-cell nets in r10, torn and routed again twice), so
-# open nets send the pass to the full reroute, as DRT-1231 does after three attempts; nets still open then
-# stop the pass
-set open [::mcrx_unrouted_nets]
+check_antennas -report_file @ANT@
+set open {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+    lappend open [$net getName]
+  }
+}
 if { [llength $open] } {
-  set torn 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr torn
-    }
-  }
-  puts "eco: [llength $open] nets without wires after the route; all $torn routed nets routed again"
-  global_route -congestion_iterations 30 -verbose
-  tee -file $::env(LOG_DIR)/5_4_eco_${pass}_open_all.log [list detailed_route {*}$route_args]
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    ::mcrx_detailed_route $route_args ${pass}_open_antenna$round
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${pass}_antennas.log
-  set open [::mcrx_unrouted_nets]
-  if { [llength $open] } {
-    error "eco: [llength $open] nets without wires, such as [lrange $open 0 4]"
-  }
+  puts "eco route session: [llength $open] nets without wires, such as [lrange $open 0 4]"
+  exit 5
 }
-puts "eco: every signal net routed"
-
-filler_placement $::env(FILL_CELLS)
+puts "eco route session: every signal net routed"
+filler_placement @FILL@
 global_connect
 check_placement -verbose
+write_db @END@
+exit 0
+}]
+  close $handle
+  set code [catch { exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $base.tcl > $base.log 2>@1 }]
+  file delete $base.odb
+  if { !$code } {
+    return 0
+  }
+  set handle [open $base.log r]
+  set text [read $handle]
+  close $handle
+  if { [regexp {eco route session: (.*)} $text -> line] } {
+    puts "eco route $stem: $line"
+  }
+  return [expr { [string match "*DRT-1231*Pin*" $text] ? 3 : 1 }]
+}
 
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1]
 set end_odb [dict get {shift 5_4_eco_routed.odb hold 5_route.odb} $pass]
-orfs_write_db $::env(RESULTS_DIR)/$end_odb
-::mcrx_extract $::env(RESULTS_DIR)/$end_odb [file rootname $end_odb]_extracted
-::mcrx_stage_report "eco $pass, routed"
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+  ::mcrx_fresh_guides ${pass}_route_$attempt
+  set code [::mcrx_route_session ${pass}_route_$attempt $route_args $::env(RESULTS_DIR)/$end_odb 0]
+  if { $code == 0 } {
+    puts "eco route $pass: attempt $attempt routed"
+    set routed 1
+    break
+  }
+  if { $code != 3 } {
+    break
+  }
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_${pass}_route_$attempt.log r]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin }]]
+  foreach pin $pins {
+    # the log gives the names as the database holds them, escaped brackets included
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  puts "eco route $pass: attempt $attempt stopped on DRT-1231 at [llength $pins] pins; [dict size $nets] nets of their instances torn"
+  if { [dict size $nets] == 0 } {
+    break
+  }
+  ::mcrx_tear_nets [dict keys $nets]
+}
+if { !$routed } {
+  puts "eco route $pass: every signal net routed again from a fresh global route"
+  if { [::mcrx_route_session ${pass}_route_all $route_args $::env(RESULTS_DIR)/$end_odb 1] != 0 } {
+    error "eco route $pass: the full reroute did not finish (log 5_4_eco_${pass}_route_all.log)"
+  }
+}
+
+# the routing session wrote the routed database; the next pass (or the final stage and sign-off) reads its
+# timing from there
+puts "eco $pass: $end_odb written"
