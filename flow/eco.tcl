@@ -531,7 +531,7 @@ if { [llength $open] } {
   exit 5
 }
 puts "eco route session: every signal net routed"
-filler_placement @FILL@
+filler_placement {@FILL@}
 global_connect
 check_placement -verbose
 write_db @END@
