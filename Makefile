@@ -213,10 +213,11 @@ check-layers: $(FINAL_ODB)
 	openroad -python -exit scripts/check_layers.py --odb $(FINAL_ODB)
 
 # the whole sign-off from a clean checkout: the layout, the command and the own checks
-# the own checks run even when the command finds open items, and make fails if any of them fails
+# the own checks run even when the command finds open items, each of them even when an earlier one fails (-k;
+# without it, r11's failing clock report kept the later checks from running), and make fails if any of them fails
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES); status=$$?; \
-	$(MAKE) check-place scan-shift clock-report-final fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map || status=1; \
+	$(MAKE) -k check-place scan-shift clock-report-final fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map || status=1; \
 	exit $$status
 
 clean-flow:
