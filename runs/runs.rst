@@ -107,3 +107,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - not counted
+   * - r11
+     - 39ab760 (ECO) on r09's routed database
+     - ECO with fresh guides and the route in a session of its own, GDS; sign-off lost with the machine
+     - -0.011 (1 endpoint, lane 0 tracker), own extraction before the hold pass
+     - --
+     - +0.050 fast (shift), ECO's report
+     - 0
+     - not run
+     - not counted
