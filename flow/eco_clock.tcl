@@ -219,3 +219,134 @@ proc ::mcrx_eco_branch_registers { limit radius } {
   puts "clock branches: $added buffers for registers on branch nets"
   return $added
 }
+
+# the cell at the top of a sink's path up the tree (the pad or multiplexer where the walk stops), and the tree
+# cells on the way, nearest first
+proc ::mcrx_eco_sink_path { iterm } {
+  set cells {}
+  set net [$iterm getNet]
+  set root ""
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [::mcrx_eco_tree_input $inst]
+    if { $input eq "NULL" } {
+      set root [$inst getName]
+      break
+    }
+    lappend cells $inst
+    set net [$input getNet]
+  }
+  return [list $root $cells]
+}
+
+# registers of the clock whose tree starts at the given pad, with their slow-corner latency (SRAMs and latches
+# left out, as the skew report does); in shift, registers of other clocks that reach the clock through the test
+# multiplexers start elsewhere and are left out too
+proc ::mcrx_eco_register_sinks { clock root } {
+  set found [dict create]
+  dict for {iterm latency} [::mcrx_eco_sinks $clock] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    lassign [::mcrx_eco_sink_path $iterm] top cells
+    if { $top eq $root } {
+      dict set found $iterm [list $latency $cells]
+    }
+  }
+  return $found
+}
+
+# after the route, the extracted tree differs from the one that the func pass balanced on estimates: a net that
+# the pass changed was timed on the placement estimate, so stages it put ahead of a cell below such a net can
+# overshoot (r12: lane 0's corr_ram.rdata[0] at 4.81 ns slow behind two stages ahead of its branch buffer, on a
+# 500 fF branch net whose far end reads 0.92 ns of slew, against a register mean of 4.24 ns), and a few
+# registers stay early (29 under 4.05 ns). With the extracted wires read:
+# - late: a register above the high mark loses balancing stages on its path, nearest first, as long as no
+#   register below them falls under the low mark, about step ns a stage
+# - early: the registers under the low mark that share a driving net get one buf_2 of their own beside them,
+#   and a second where they are short by more than 1.5 steps
+# the marks: high is the latency that the given share of the registers reach, low is high less the window
+proc ::mcrx_eco_touch_up_tree { clock root share window step spef } {
+  ::mcrx_eco_parasitics $spef
+  set sinks [::mcrx_eco_register_sinks $clock $root]
+  if { [dict size $sinks] == 0 } {
+    error "clock touch-up: no register of $clock starts at $root"
+  }
+  set times [lsort -real [lmap {iterm value} $sinks { lindex $value 0 }]]
+  set high [lindex $times [expr { int($share * ([llength $times] - 1)) }]]
+  set low [expr { $high - $window }]
+  # sinks below each balancing stage, and their earliest latency
+  set below [dict create]
+  dict for {iterm value} $sinks {
+    lassign $value latency cells
+    foreach inst $cells {
+      if { [string match clock_eco* [$inst getName]] } {
+        dict lappend below [$inst getName] $latency
+      }
+    }
+  }
+  set removed {}
+  set taken [dict create]
+  dict for {iterm value} $sinks {
+    lassign $value latency cells
+    if { $latency <= $high } {
+      continue
+    }
+    set lower 0.0
+    foreach inst $cells {
+      set name [$inst getName]
+      if { $latency - $lower <= $high } {
+        break
+      }
+      if { ![string match clock_eco* $name] || [dict exists $taken $name] } {
+        continue
+      }
+      if { [tcl::mathfunc::min {*}[dict get $below $name]] - $lower - $step < $low } {
+        break
+      }
+      dict set taken $name 1
+      lappend removed $name
+      set lower [expr { $lower + $step }]
+    }
+  }
+  if { [llength $removed] } {
+    # remove_buffers with no argument strips every buffer: only a non-empty list reaches it
+    remove_buffers {*}$removed
+  }
+  # early registers, grouped by the net that drives their clock pins, after the removal
+  ::mcrx_eco_parasitics $spef
+  set sinks [::mcrx_eco_register_sinks $clock $root]
+  set groups [dict create]
+  dict for {iterm value} $sinks {
+    set latency [lindex $value 0]
+    if { $latency < $low } {
+      dict lappend groups [[$iterm getNet] getName] [list $iterm [expr { $low - $latency }]]
+    }
+  }
+  set added 0
+  dict for {net members} $groups {
+    set pins [lmap member $members { ::mcrx_eco_sta_pin [lindex $member 0] }]
+    set need [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+    set xs [lmap member $members { lindex [[[lindex $member 0] getInst] getLocation] 0 }]
+    set ys [lmap member $members { lindex [[[lindex $member 0] getInst] getLocation] 1 }]
+    set x [ord::dbu_to_microns [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+    set stages [expr { $need > 1.5 * $step ? 2 : 1 }]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_late -net_name clock_late_net
+      incr added
+    }
+  }
+  puts [format "clock touch-up %s: %d registers, %.3f to %.3f ns, marks %.3f and %.3f ns; %d stages removed, %d added for %d early registers" \
+          $clock [llength $times] [lindex $times 0] [lindex $times end] $low $high [llength $removed] $added \
+          [tcl::mathop::+ 0 {*}[lmap {net members} $groups { llength $members }]]]
+  ::mcrx_eco_parasitics $spef
+  set after [lsort -real [lmap {iterm value} [::mcrx_eco_register_sinks $clock $root] { lindex $value 0 }]]
+  puts [format "clock touch-up %s: %.3f to %.3f ns after, on estimates for the changed nets" $clock \
+          [lindex $after 0] [lindex $after end]]
+}
