@@ -117,6 +117,14 @@ if { $pass eq "shift" } {
 } else {
   set ::layout_before [::mcrx_layout_state]
 }
+if { $pass eq "hold" } {
+  # clk's tree read on the extracted route (r12, before this: registers 3.960 to 4.809 ns slow, 99.9% under
+  # 4.552 ns): stages that overshot come out, and the earliest registers get a stage, to a window of 0.45 ns
+  # below the latency that 99.9% of them reach; the hold rounds below then see the changed clocks. It runs
+  # before the incremental global route starts, since removing a buffer there stops it on the merged net's
+  # routed pins (GRT-0703); the changed nets are torn and routed with the rest.
+  ::mcrx_eco_touch_up_tree clk u_pad_clk 0.999 0.45 0.1 $::env(RESULTS_DIR)/5_4_eco_hold.spef
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -294,11 +302,6 @@ if { $pass eq "hold" } {
   # that the func budget bounds. func shares these paths (the scan inputs) at the same clock.
   # the incremental global route leaves the timer's parasitics unset for new cells (EST-0104), so the
   # estimate and the extraction are read again first
-  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_hold.spef
-  # clk's tree read on the extracted route (r12, before this: registers 3.960 to 4.809 ns slow, 99.9% under
-  # 4.552 ns): stages that overshot come out, and the earliest registers get a stage, to a window of 0.45 ns
-  # below the latency that 99.9% of them reach; the hold rounds then see the changed clocks
-  ::mcrx_eco_touch_up_tree clk u_pad_clk 0.999 0.45 0.1 $::env(RESULTS_DIR)/5_4_eco_hold.spef
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_hold.spef
   ::mcrx_hold_rounds 8 0.05
 } else {
