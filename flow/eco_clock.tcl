@@ -267,8 +267,8 @@ proc ::mcrx_eco_register_sinks { clock root } {
 # registers stay early (29 under 4.05 ns). With the extracted wires read:
 # - late: a register above the high mark loses balancing stages on its path, nearest first, as long as no
 #   register below them falls under the low mark, about step ns a stage
-# - early: the registers under the low mark that share a driving net get one buf_2 of their own beside them,
-#   and a second where they are short by more than 1.5 steps
+# - early: the registers under the low mark that share a driving net and are short of it by as many steps get
+#   buf_2 stages of their own beside them, enough to reach it (at most three)
 # the marks: high is the latency that the given share of the registers reach, low is high less the window
 proc ::mcrx_eco_touch_up_tree { clock root share window step spef } {
   ::mcrx_eco_parasitics $spef
@@ -287,6 +287,16 @@ proc ::mcrx_eco_touch_up_tree { clock root share window step spef } {
       if { [string match clock_eco* [$inst getName]] } {
         dict lappend below [$inst getName] $latency
       }
+    }
+  }
+  # the early registers with the names of the tree cells above them, taken before any cell is removed; each
+  # needs enough stages to reach the low mark, at most three
+  set candidates {}
+  dict for {iterm value} $sinks {
+    lassign $value latency cells
+    if { $latency < $low } {
+      lappend candidates [list $iterm [expr { min(3, int(ceil(($low - $latency) / $step))) }] \
+                            [lmap inst $cells { $inst getName }]]
     }
   }
   set removed {}
@@ -317,34 +327,73 @@ proc ::mcrx_eco_touch_up_tree { clock root share window step spef } {
     # remove_buffers with no argument strips every buffer: only a non-empty list reaches it
     remove_buffers {*}$removed
   }
-  # early registers, grouped by the net that drives their clock pins, after the removal
-  ::mcrx_eco_parasitics $spef
-  set sinks [::mcrx_eco_register_sinks $clock $root]
+  # early registers, read on the extracted wires before the removal: a register below a removed stage is left
+  # out, since its changed net is timed on the placement estimate, which on such long branch nets read far too
+  # early (a trial raised lane 0's rdata[0] again by two stages after taking out the two ahead of it)
+  set gone [dict create]
+  foreach name $removed {
+    dict set gone $name 1
+  }
+  set early {}
+  foreach item $candidates {
+    lassign $item iterm stages names
+    set touched 0
+    foreach name $names {
+      if { [dict exists $gone $name] } {
+        set touched 1
+        break
+      }
+    }
+    if { !$touched } {
+      lappend early [list $iterm $stages]
+    }
+  }
+  # grouped by the net that drives their clock pins and by the stages they need, and within a group by place
+  # (40 um of the group's first register), so that each new stage drives a short net; a leaf spread over
+  # 200 um behind one buf_2 read 0.45 ns later in that trial
+  set byNet [dict create]
+  foreach item $early {
+    lassign $item iterm stages
+    dict lappend byNet [list [[$iterm getNet] getName] $stages] $iterm
+  }
   set groups [dict create]
-  dict for {iterm value} $sinks {
-    set latency [lindex $value 0]
-    if { $latency < $low } {
-      dict lappend groups [[$iterm getNet] getName] [list $iterm [expr { $low - $latency }]]
+  set count 0
+  dict for {key members} $byNet {
+    set rest $members
+    while { [llength $rest] } {
+      lassign [[lindex $rest 0] getInst] seed
+      lassign [$seed getLocation] sx sy
+      set group {}
+      set left {}
+      foreach member $rest {
+        lassign [[$member getInst] getLocation] x y
+        if { [ord::dbu_to_microns [expr { abs($x - $sx) + abs($y - $sy) }]] <= 40.0 } {
+          lappend group $member
+        } else {
+          lappend left $member
+        }
+      }
+      dict set groups [list {*}$key [incr count]] $group
+      set rest $left
     }
   }
   set added 0
-  dict for {net members} $groups {
-    set pins [lmap member $members { ::mcrx_eco_sta_pin [lindex $member 0] }]
-    set need [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
-    set xs [lmap member $members { lindex [[[lindex $member 0] getInst] getLocation] 0 }]
-    set ys [lmap member $members { lindex [[[lindex $member 0] getInst] getLocation] 1 }]
+  dict for {key members} $groups {
+    set stages [lindex $key 1]
+    set pins [lmap member $members { ::mcrx_eco_sta_pin $member }]
+    set xs [lmap member $members { lindex [[$member getInst] getLocation] 0 }]
+    set ys [lmap member $members { lindex [[$member getInst] getLocation] 1 }]
     set x [ord::dbu_to_microns [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]]
     set y [ord::dbu_to_microns [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
-    set stages [expr { $need > 1.5 * $step ? 2 : 1 }]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
         -buffer_name clock_late -net_name clock_late_net
       incr added
     }
   }
-  puts [format "clock touch-up %s: %d registers, %.3f to %.3f ns, marks %.3f and %.3f ns; %d stages removed, %d added for %d early registers" \
+  puts [format "clock touch-up %s: %d registers, %.3f to %.3f ns, marks %.3f and %.3f ns; %d stages removed, %d added for %d early registers in %d groups" \
           $clock [llength $times] [lindex $times 0] [lindex $times end] $low $high [llength $removed] $added \
-          [tcl::mathop::+ 0 {*}[lmap {net members} $groups { llength $members }]]]
+          [llength $early] [dict size $groups]]
   ::mcrx_eco_parasitics $spef
   set after [lsort -real [lmap {iterm value} [::mcrx_eco_register_sinks $clock $root] { lindex $value 0 }]]
   puts [format "clock touch-up %s: %.3f to %.3f ns after, on estimates for the changed nets" $clock \
