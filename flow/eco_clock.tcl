@@ -312,7 +312,14 @@ proc ::mcrx_eco_touch_up_tree { clock root share window step spef } {
       if { $latency - $lower <= $high } {
         break
       }
-      if { ![string match clock_eco* $name] || [dict exists $taken $name] } {
+      if { ![string match clock_eco* $name] } {
+        continue
+      }
+      # a stage that a later register below it has already taken out counts for this one too (r12's trial
+      # took six stages off the shared chain of one gate copy's tree, one for each of its seven late registers,
+      # and its 245 registers fell from 4.59 to 3.92 ns)
+      if { [dict exists $taken $name] } {
+        set lower [expr { $lower + $step }]
         continue
       }
       if { [tcl::mathfunc::min {*}[dict get $below $name]] - $lower - $step < $low } {
