@@ -212,7 +212,7 @@ is the setup uncertainty of 3% of each functional period and the hold
 uncertainty of 50 ps in the table, so the board's clocks are assumed to stay
 within them.
 
-.. list-table:: Clock trees at the register clock pins, run r09 (extracted
+.. list-table:: Clock trees at the register clock pins, run r13 (extracted
    parasitics, ns)
    :header-rows: 1
 
@@ -224,25 +224,26 @@ within them.
      - Mean insertion, fast
    * - ``clk``
      - 12,772
-     - 1.124
-     - 0.788
-     - 3.532
-     - 1.706
+     - 0.458
+     - 0.632
+     - 4.251
+     - 2.010
    * - ``ddc_clk``
      - 364
-     - 0.348
-     - 0.245
-     - 2.306
-     - 1.119
+     - 0.466
+     - 0.278
+     - 2.171
+     - 1.022
    * - ``tck``
      - 86
-     - 0.422
-     - 0.170
-     - 1.052
-     - 0.474
+     - 0.425
+     - 0.173
+     - 1.037
+     - 0.469
 
 The skew of ``clk`` and ``ddc_clk`` is limited to 0.5 ns at the slow corner,
-which ``clk`` misses (see Known limitations and open items).
+which both meet in run r13; ``clk`` spreads further at the fast corner (see
+Known limitations and open items).
 
 Port timing at the pins
 -----------------------
@@ -318,10 +319,10 @@ edge of ``spi_sck`` at the pin, which at the fastest ``spi_sck`` leaves at
 least 26.7 ns for the board and the master's setup time (interface
 specification, section SPI).
 
-In run r09 every port budget of ``func`` and ``mbist`` is met at every corner,
-the branch input window included, except that of ``rst_n``. In ``shift``,
-``scan_en`` misses its setup budget and the branch B data pins, read back by
-their pads, miss hold. These are listed under Known limitations and open items.
+In run r13 every port budget of every mode is met at every corner, the
+branch input window and ``rst_n``'s 8 ns budget included (output setup
++0.333 ns at the slow corner); one shift port register lies 0.758 ns from
+the ``clk`` mean, which is listed under Known limitations and open items.
 
 Board loads and pads
 --------------------
@@ -686,14 +687,15 @@ Hand-off views
 Known limitations and open items
 --------------------------------
 
-The design is not signed off. The table holds every open item of run r09,
-each with its figure. The functional limitations of the receiver are listed in
-the design plan, section Known limitations. A later ECO run on r09's routed
-database, r10, is described in its run record; the hand-off views and every
-figure of these notes remain those of r09, the last layout through the full
-sign-off.
+The design is not signed off. The table holds every open item of the final
+layout, run r13 (commit e8dc5a1), each with its figure; run r12 (commit
+5caad55, built from an empty build folder) is the last layout through the
+whole sign-off. The functional limitations of the receiver are listed in the
+design plan, section Known limitations. The hand-off views have not been
+written again from r13's layout; ``make views`` writes them from whichever
+layout the build holds.
 
-.. list-table:: Open items, run r09
+.. list-table:: Open items, run r13
    :header-rows: 1
 
    * - Item
@@ -701,104 +703,50 @@ sign-off.
      - Limit
      - Cause
    * - Setup in ``clk``
-     - -1.597 ns on 114 endpoints, slow (``func``, ``mbist``): 22 SRAM
-       address and data inputs, 23 clock gate enables, 58 tracker and 8 slot
-       writer registers, and the three ``rst_n`` paths below
+     - -0.369 ns on 107 endpoints, slow (``func``, ``mbist``), all lane 0 tracker registers fed from ``u_registers.pattern_short``; r12: -0.348 ns on 104
      - 0 ns
-     - The SRAM clocks and the gate copies hang on the macro tree, 0.4 to
-       0.8 ns ahead of the registers, because the tree's group balancing
-       padded the register groups (the ungated tree by 0.55 ns) and not the
-       macros. The tracker paths cross the SRAM stack, with about half of
-       lane 0's tracker south of it.
-   * - ``rst_n`` to the reset multiplexers and synchronisers
-     - 1.548 ns over the budget on three endpoints, and recovery -1.711 ns
-       on eight synchroniser resets, slow (``func``, ``mbist``)
-     - 8 ns, and 0 ns
-     - four delay stages that the ECO put in without a location, each
-       driving about 200 fF of wire (1.5 to 2 ns a stage), and a fifth from
-       the shift hold repair
-   * - Setup from ``scan_en``
-     - -0.786 ns on two endpoints, the scan enables of
-       ``u_core.u_clock_reset.u_tap_chip_reset_sync``, slow (``shift``)
-     - 0 ns
-     - delay cells that the shift hold repair put on the trunk of the
-       ``scan_en`` tree for its 0.5 ns margin, each driving up to 236 fF
-   * - Hold from the branch B data pins
-     - -0.170 ns fast on six endpoints, -0.098 ns typical on two, -0.004 ns
-       slow on one, at ``u_core.u_capture_b.pin_data`` (``shift``)
-     - 0 ns
-     - with the 0.5 pF board net the branch B inputs arrive sooner, and the
-       delay that the shift hold repair added covers the branch A pins but
-       not these
-   * - ``clk`` skew
-     - 1.124 ns slow, 0.788 ns fast
-     - 0.5 ns slow
-     - The register groups were balanced against estimated wires, and after
-       routing their mean insertion spreads from 3.21 to 4.07 ns (slow). The
-       latest sinks are the read-data flops at lane 0's correlator history,
-       at 4.266 ns against a mean of 3.532 ns.
-   * - Skew of shift port registers
-     - 60 registers more than 0.75 ns from the ``clk`` mean, up to 0.791 ns,
-       slow
-     - 0.75 ns
-     - the same spread of the register groups, since ``scan_en`` makes every
-       scanned register a port register
+     - Lane 0's register block and about half of its tracker lie on opposite sides of the lane's SRAM stack, and the ECO repairs setup only before its route.
    * - Register clock pin slew
-     - 12 pins over, up to 404.5 ps at
-       ``u_core.u_capture_b.u_fifo.entry[129]``, typical
+     - 5 pins over, up to 199.89 ps at ``u_core.u_lane[1].u_datapath.u_filter.issue_ring[3]``, typical
      - 150 ps
-     - open for timing closure
-   * - Slew at a slot RAM address pin
-     - 0.932 ns slow, 0.659 ns typical, 0.499 ns fast, at ``A_ADDR[4]`` of
-       ``u_core.u_lane[1].u_slot_ram``
-     - the macro's 0.595, 0.476 and 0.38 ns
-     - open for timing closure
-   * - Slew at the branch B data pads
-     - 2.62 to 2.71 ns slow, 1.37 to 1.44 ns typical, at all eight pad pins
-     - 1.2 ns
-     - the pad cell's three-state disable arc from ``c2p_en``, which its
-       Liberty gives 1.1 to 1.4 ns at typical at any load
-   * - Capacitance of three nets
-     - 329.7 fF at the read-data flop
-       ``u_core.u_lane[0].u_filter_ram.rdata[24]``, 329.2 and 321.7 fF at the
-       hold delay cells ``hold40846`` and ``hold40761``, slow
-     - 300 fF
-     - The read-data flop stands at its SRAM's pins and drives the filter from
-       there, and the design repair did not split its net after the ECO's
-       route. The two hold delay cells are not yet analysed.
+     - not yet analysed
+   * - Skew of shift port registers
+     - ``u_core.u_capture_b.u_fifo.entry[129]`` 0.758 ns from the ``clk`` mean, slow (``shift``)
+     - 0.75 ns
+     - at the end of a ``ddc_clk`` branch net behind its own slew buffer, clocked from ``clk`` through the test multiplexer in ``shift``
+   * - ``clk`` skew at the fast corner
+     - 0.632 ns (0.458 ns slow, which meets the plan's bound)
+     - --
+     - lane 0's correlator-history read flops on a long branch net that the tree step placed south of the SRAM stack
+   * - Sign-off of the final layout
+     - r13 ran design, size, placement, structure, crossings, equivalence, macros, parasitics, electrical, corners, slack, clocks and the SDC checks
+     - --
+     - DRC, LVS, antennas, grid, routing, power, IR, gate simulation, mutants and the bench ran on r12's layout, which differs by the ECO's last pass (244 clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed again)
    * - DRC
-     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at
-       (1296.06, 596.75) um, over the 863 rules of the kit's decks and the
-       density checks
+     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at (738.08, 575.89) um on r12's GDS, over the rules of the kit's decks and the density checks; r13's GDS not run
      - no marker
-     - a Metal2 fill shape that the clearance to signal wires cut into an L,
-       whose inner corners lie less than 1.00 um apart
+     - a fill piece whose inner corners lie 0.9998 um apart on the diagonal; the own fill's width check did not drop it
+   * - Slew at the branch B data pads
+     - 2.62 to 2.71 ns slow, 1.37 to 1.44 ns typical, at all eight pad pins (r09)
+     - 1.2 ns
+     - the pad cell's three-state disable arc from ``c2p_en``, which its Liberty gives 1.1 to 1.4 ns at typical at any load; listed under the sign-off's pad pins, whose slew it does not judge
    * - Markers inside the kit's pad cells
-     - 825 Pad.fR, where a bond pad meets its I/O cell
+     - 825 Pad.fR, where a bond pad meets its I/O cell (r09)
      - --
      - inside the kit's pad cells, not counted by the sign-off
    * - Metal fill coupling
-     - fill kept 1.68, 0.63, 0.84, 1.26 and 1.68 um from signal wires on
-       Metal1 to Metal5, and 0.42 um from supply metal
+     - fill kept 1.68, 0.63, 0.84, 1.26 and 1.68 um from signal wires on Metal1 to Metal5, and 0.42 um from supply metal
      - --
-     - the sign-off parasitics are extracted without fill, so its coupling is
-       not in the slack, and no bound on it has been read on run r09
+     - the sign-off parasitics are extracted without fill, so its coupling is not in the slack; a bound on it was read on run r08 only
    * - ``tck`` in ``shift``
      - timed at 100 ns, but pulsed with every ``clk`` (25 ns) in shift
      - --
-     - chains 3 and 4 end on ``tck`` flops, so the tester pulses ``tck``
-       with ``clk``
-   * - Incremental route of the ECO
-     - stops on DRT-1231, and every net is routed again
-     - --
-     - pins without access, and in a trial on run r08's database, tearing up
-       the nets around them found new ones in each round
+     - chains 3 and 4 end on ``tck`` flops, so the tester pulses ``tck`` with ``clk``
    * - Standard cells
-     - 101,480 placed
+     - 102,355 placed besides fill, decap, antenna diodes, pads and SRAMs (r13)
      - about 30,000 (estimate)
      - mostly flops of the per-carrier and per-stream state (run record r01)
    * - Release 1.0
      - not made
      - --
-     - the sign-off of run r09 fails on slack, electrical and DRC, and its
-       clock check is open
+     - the sign-off of runs r12 and r13 fails on setup in ``func`` and ``mbist``, and its clock check is open

@@ -102,8 +102,18 @@ The flow builds the trees from this structure:
   as high as its sinks allow. Two rounds run, the second against the delay
   that the first inserted. A register hung on a branch net whose clock pin
   is over the slew limit gets a buffer of its own beside it.
+- The func pass times the nets that it changes on the placement estimate,
+  which on a long branch net reads far too early. So the ECO's last pass
+  reads ``clk``'s tree again on the extracted route and touches it up: the
+  high mark is the latency that 99.9% of the registers reach, the low mark
+  0.45 ns below it. A register above the high mark loses balancing stages on
+  its path, nearest first, one for each 0.1 ns over, as long as no register
+  below a removed stage falls under the low mark; registers under the low
+  mark get buf_2 stages of their own, grouped by driving net and within
+  40 um, as many as they need to reach it (at most three). The hold repair
+  follows, against the changed clocks.
 
-.. list-table:: Insertion and skew at the register clock pins, run r09, extracted parasitics (ns)
+.. list-table:: Insertion and skew at the register clock pins, run r13, extracted parasitics (ns)
    :header-rows: 1
 
    * - Clock
@@ -116,62 +126,64 @@ The flow builds the trees from this structure:
    * - ``clk``
      - slow
      - 12,772
-     - 3.141
-     - 3.532
-     - 4.266
-     - 1.124
+     - 4.079
+     - 4.251
+     - 4.536
+     - 0.458
    * - ``clk``
      - fast
      - 12,772
-     - 1.443
-     - 1.706
-     - 2.231
-     - 0.788
+     - 1.855
+     - 2.010
+     - 2.487
+     - 0.632
    * - ``ddc_clk``
      - slow
      - 364
-     - 2.077
-     - 2.306
-     - 2.425
-     - 0.348
+     - 1.985
+     - 2.171
+     - 2.451
+     - 0.466
    * - ``ddc_clk``
      - fast
      - 364
-     - 0.975
-     - 1.119
-     - 1.221
-     - 0.245
+     - 0.905
+     - 1.022
+     - 1.184
+     - 0.278
    * - ``tck``
      - slow
      - 86
-     - 1.041
-     - 1.052
-     - 1.464
-     - 0.422
+     - 1.022
+     - 1.037
+     - 1.447
+     - 0.425
    * - ``tck``
      - fast
      - 86
-     - 0.467
-     - 0.474
-     - 0.638
-     - 0.170
+     - 0.456
+     - 0.469
+     - 0.629
+     - 0.173
 
-``ddc_clk`` meets its bound and ``clk`` does not. After the tree, on the
-placement estimate, the gate groups lay within 0.2 ns of one another and
-``clk`` had 0.66 ns of skew; after routing and the ECO's reroute the group
-means spread from 3.21 to 4.07 ns, since the groups were balanced against
-estimated wires. The balancing therefore has to be repeated on the routed
-database with extracted parasitics. The ten lockup latches open between
-4.15 and 4.23 ns (``clk``) and 2.81 and 3.14 ns (``ddc_clk``) at the slow
-corner.
+Both clocks meet their bound at the slow corner in run r13. The ten lockup
+latches open between 4.99 and 5.02 ns (``clk``) and 2.72 and 2.94 ns
+(``ddc_clk``) at the slow corner.
 
-The ECO's balancing on the routed database (run r10, read by
-``scripts/clock_report.py`` on the shift pass's routed database, before the
-post-route hold pass) raised the earliest ``clk`` sinks from 2.35 ns (an
-SRAM) and 3.14 ns (registers) to 3.77 ns: ``clk`` skew 0.668 ns slow and
-0.447 ns fast, mean insertion 4.147 and 1.956 ns; ``ddc_clk`` 0.455 and
-0.273 ns. ``clk`` still misses 0.5 ns: the earliest sinks share a leaf with a
-later register, and the balancing pushes no sink past its target.
+How the figures came there. In r09, after the tree, on the placement
+estimate, the gate groups lay within 0.2 ns of one another and ``clk`` had
+0.66 ns of skew; after routing the group means spread from 3.21 to 4.07 ns
+(skew 1.124 ns), since the groups were balanced against estimated wires. The
+ECO's balancing on the routed database brought it to 0.668 ns (r10, before
+its hold pass) and 0.824 ns on the final layouts of r11 and r12, whose
+latest register, lane 0's correlator-history ``rdata[0]`` at 4.770 ns, sat
+behind two stages that the func pass had sized on an estimated branch net
+(run record r12). The touch-up on the extracted route took those out and
+raised the earliest registers: 0.458 ns in r13. At the fast corner ``clk``
+reads 0.632 ns in r13 (0.795 ns in r12), its latest register lane 0's
+``rdata[2]`` on the same long branch net, which the tree step placed south
+of the SRAM stack with every load north of it; the plan's bound is at the
+slow corner, and the fast-corner spread is listed as open.
 
 Modes
 -----
@@ -574,15 +586,12 @@ hold pass reads the removal margin in ``shift`` from the extracted wires and,
 where it falls short, puts delay cells at the synchronisers' reset pins,
 off the path to the reset multiplexer that the 8 ns bound also covers.
 In r09, four stages placed without a location drove about 200 fF each, and
-func recovery missed by 1.71 ns. In r10, read on a layout whose route had
-left 2,398 hold-cell nets open (so not a sign-off figure), the five stages at
-the pad and the hold pass gave +1.625 ns of recovery in ``func`` at the slow
-corner and removal of +0.763, +0.395 and +0.210 ns in ``func`` and +0.551,
-+0.236 and +0.056 ns in ``shift`` at the slow, typical and fast corners.
-After the full reroute that r10's last pass needed, recovery to the ddc
-reset synchroniser read -0.306 ns at the slow corner (partial sign-off of
-r10's final layout), so the stages and the route still have to be closed
-together.
+func recovery missed by 1.71 ns. With the five stages at the pad, the ECO's
+incremental route and its hold pass, run r13 reads recovery +1.059 ns in
+``func`` and ``mbist`` at the slow corner (r12: +1.115 ns), and removal
++0.851, +0.458 and +0.241 ns in ``func`` and +1.018, +0.451 and +0.100 ns in
+``shift`` at the slow, typical and fast corners, with ``rst_n`` inside its
+8 ns budget to the reset multiplexers (sign-off timing).
 
 Floorplan
 ---------
@@ -914,6 +923,17 @@ TopMetal2 strap keep 5 um between them.
 
 Results
 ~~~~~~~
+
+Run r12's sign-off (the layout of commit 5caad55 from an empty build
+folder) read a static drop of 4.92 mV on VDD (0.41%) and 5.37 mV on VSS
+(0.45%) at the workload's power, 118.8 mA a net at the pads
+(``scripts/pad_currents.py``, each net's six pads within 1% of its sink
+current), and a worst current density at 1.25 times that current of 71.6%
+of the 70% share on a Metal1 VSS rail at (472.2, 858.1) um, every other layer
+and via under 17% (``scripts/em_check.py``). The tables and pictures below
+are those of run r09, whose grid is the same; they were not drawn again for
+r12, and neither was read on r13, whose last ECO pass added 244 clock
+buffers and 61 delay cells to r12's layout.
 
 The sign-off ir check of run r09 solves each net alone with ideal supplies
 at the feed points listed under Checks, at the workload's power without the

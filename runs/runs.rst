@@ -116,3 +116,21 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - not counted
+   * - r12
+     - 5caad55, from an empty build folder
+     - full run to GDS with fill (2 h 23 min); the whole sign-off with ``--record``, and every own check
+     - -0.348 (104 endpoints, lane 0 tracker), sign-off
+     - -11.09
+     - +0.042 fast (shift); met everywhere
+     - 0
+     - see the record
+     - 102,117 cells
+   * - r13
+     - e8dc5a1 (ECO hold pass) on r12's build
+     - clk touch-up on the extracted route, GDS; sign-off of timing, clocks, electrical and netlist checks
+     - -0.369 (107 endpoints, lane 0 tracker), sign-off
+     - -11.30
+     - +0.040 fast (shift); met everywhere
+     - 0
+     - not run
+     - 102,355 cells, 65.1%

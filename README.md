@@ -9,70 +9,72 @@ samples, filters them to symbols, finds frame sync, and at each slot
 boundary combines the two branches and decides 32 bursts, which it sends out
 on a byte-wide port.
 
-![Routed layout, run r09: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r09_routed.png)
+![Routed layout, run r13: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r13_routed.png)
 
-The design is **not signed off**. The layout of run r09 (flow of commit
-ea2eb70, built from an empty folder) has been through `signoff run` in every
-mode and at every corner, gate simulation included, with DRC as a run of its
-own. That run read FAIL against the pending list written for r08; with this
-commit's list, a repeat of the slack, electrical and clocks checks reads
-OPEN, and DRC has one marker (a Metal2 fill piece under 1 um wide), also
-pending. Every item that fails stands in `signoff/pending` with its figure
-and cause; the open items are listed below and in the run record r09.
+The design is **not signed off**. Two runs of this session stand behind the
+figures below:
 
-A later ECO run, r10 (record `runs/r10_post_route_eco.rst`), took r09's
-routed database through this commit's ECO: the clock trees balanced again
-against the extracted wires, the SRAM clocks with them, `rst_n`'s stages at
-its pad, and a post-route pass for hold and removal. Read on its layout,
-func setup was -0.240 ns on 2 endpoints and hold, recovery and removal were
-met in every mode at every corner, with `clk` skew 0.668 ns; but its route
-left 2,398 hold-cell nets without wires, so none of this is a sign-off
-result. The flow now routes every net again when a route leaves nets open,
-and stops if any remain. r10's final layout, routed so, read in a partial
-sign-off (no DRC, LVS, power, IR or gate simulation): func setup -0.606 ns
-on 963 endpoints (the full reroute moved what the func pass had repaired),
-`rst_n` recovery -0.306 ns, shift hold -0.035 ns fast, two nets at 304.5 fF,
-`clk` skew 0.674 ns and `ddc_clk` 0.508 ns. r09 stays the last layout
-through the full sign-off, and its pending list stands.
+- **r12** built the layout with the flow of commit 5caad55 from an empty
+  build folder (`make gds` in a fresh clone, 2 h 23 min) and ran the whole
+  `signoff run` on it with `--record`, and every own check of `make signoff`
+  beside it. Every mode and corner meets hold, recovery and removal, and
+  every electrical item passes; setup in `func` and `mbist` misses by
+  0.348 ns at the slow corner on 104 of lane 0's tracker registers; the
+  clocks check stays open on six clock pins' slew and one shift port
+  register; the own clock report reads `clk` skew 0.824 ns against 0.5 ns.
+- **r13** is r12's build with the ECO's last pass run again with this
+  commit's flow, which touches up `clk`'s tree on the extracted route, then
+  the final stage and the GDS. `clk` skew falls to 0.458 ns at the slow
+  corner. Its sign-off ran only the timing, clock, electrical and netlist
+  checks (design, size, placement, structure, crossings, equivalence, macros, parasitics, electrical, corners, slack, clocks, SDC and exceptions); DRC, LVS, power, IR and gate simulation were not
+  run on it for want of time, and their figures below are r12's.
+
+Every failing item stands in `signoff/pending` with its figure and cause;
+the open items are listed below and in the run records r12 and r13.
 
 ## Targets and results
 
-Figures are from run r09 (commit ea2eb70) unless the row says otherwise.
+Each row names the run that gave its figure: r12 (commit 5caad55, from an
+empty build folder, full sign-off) or r13 (commit e8dc5a1, partial
+sign-off).
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.6806 ns) | -1.597 ns on 114 endpoints: SRAM inputs, gate enables and tracker paths against a macro tree ahead of the registers; `rst_n` 1.71 ns over its 8 ns bound | r09 |
-| hold | not negative at every corner | met in `func` and `mbist`; -0.170 ns fast in `shift` on 6 branch B capture endpoints | r09 |
-| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r09 |
-| output port | 13 ns into 10 pF against `out_clk` | met at every corner | r09 |
-| JTAG | 40% of `tck` each side | met, tdo included | r09 |
-| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below); -0.786 ns on 2 `scan_en` endpoints | r09 |
+| core clock, slow corner | 115.2 MHz (8.6806 ns) | -0.369 ns on 107 endpoints (TNS -11.30 ns), all lane 0 tracker registers fed from `u_registers.pattern_short` across the SRAM stack; +3.003 ns typical, +4.908 ns fast | r13 (r12: -0.348 ns on 104 endpoints) |
+| hold | not negative at every corner | met in every mode at every corner, worst +0.040 ns fast in `shift` | r13 (r12: met, worst +0.042 ns fast in `shift`) |
+| recovery and removal | not negative | met: recovery +1.059 ns slow (`rst_n` within its 8 ns budget), removal +0.100 ns fast in `shift` | r13 (r12: recovery +1.115 ns slow, removal +0.086 ns fast in `shift`) |
+| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r12, r13 |
+| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+0.333 ns slow) | r12 |
+| JTAG | 40% of `tck` each side | met, tdo included | r12 |
+| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.166 ns slow, hold met | r12 |
 | decision pass | at most 3,500 cycles | 3,475 cycles | bench, workload run |
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles | bench, workload run |
-| cells | about 30,000 (estimate) | 101,480 placed standard cells with `LANES` = 2, buffers and hold buffers included | r09 |
-| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um, 64.7% of the core (65.7% of the core less the keep-out) in cells and SRAMs | r09 |
-| routing | Metal1 to Metal5, clean | router clean, DRC one Metal2 fill marker; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`), the 44 signal ports are TopMetal2 bond pads | r09 |
-| scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r09 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.89 mV), VSS 0.44% (5.32 mV), fed at the twelve core supply pads | r09 |
-| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 67.7% of that share (a Metal1 VSS rail at 472, 858 um), every other layer and via under 17% | r09 |
-| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` skew 1.124 ns slow and 0.788 ns fast, mean insertion 3.53 ns slow; `ddc_clk` 0.348 / 0.245 ns; 12 clock pins over 150 ps (404.5 ps) | r09 |
-| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,127 cycles a run; a stuck data bit fails its macro alone | r09, `make mbist-final` |
+| cells | about 30,000 (estimate) | 102,355 placed standard cells with `LANES` = 2, buffers and hold buffers included | r13 |
+| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.1% of the core in cells and SRAMs | r12, r13 |
+| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of every deck of the kit, density included: one Metal2 fill marker (M2Fil.a1) on r12, not run on r13 | r12, r13 |
+| scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r12, r13 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.92 mV), VSS 0.45% (5.37 mV), fed at the twelve core supply pads | r12 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 71.6% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r12 |
+| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.458 ns slow and 0.632 ns fast; `ddc_clk` 0.466 slow and 0.278 fast ns; 5 clock pins over 150 ps at the typical corner (199.89 ps), one shift port register 0.758 ns from the `clk` mean (0.75 ns) | r13 (r12: `clk` 0.824 / 0.795 ns, `ddc_clk` 0.475 / 0.284 ns, 6 clock pins over 150 ps, worst 199.85 ps) |
+| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 cycles a macro; a stuck data bit fails its macro alone | r12, r13, `make mbist-final` |
 
-WNS / TNS and hold per mode and corner (r09, sign-off timing, ns):
+WNS / TNS and hold per mode and corner (sign-off timing, ns), r13 and r12:
 
-| Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
-|---|---|---|---|---|---|
-| func | slow | -1.597 | -33.15 | 0.288 | 0 |
-| func | typical | 2.358 | 0 | 0.152 | 0 |
-| func | fast | 4.165 | 0 | 0.041 | 0 |
-| shift | slow | -0.786 | -1.49 | -0.004 | -0.004 |
-| shift | typical | 4.367 | 0 | -0.098 | -0.12 |
-| shift | fast | 7.258 | 0 | -0.170 | -0.47 |
-| mbist | slow | -1.597 | -33.15 | 0.288 | 0 |
-| mbist | typical | 2.358 | 0 | 0.152 | 0 |
-| mbist | fast | 4.165 | 0 | 0.041 | 0 |
+| Mode | Corner | Setup WNS | Setup TNS | Hold WNS | r12 setup WNS / TNS | r12 hold WNS |
+|---|---|---|---|---|---|---|
+| func | slow | -0.369 | -11.30 (107) | 0.122 | -0.348 / -11.09 (104) | 0.120 |
+| func | typical | 3.003 | 0 | 0.073 | 3.013 | 0.073 |
+| func | fast | 4.908 | 0 | 0.046 | 4.910 | 0.046 |
+| shift | slow | 2.166 | 0 | 0.122 | 2.166 | 0.120 |
+| shift | typical | 4.434 | 0 | 0.073 | 4.434 | 0.073 |
+| shift | fast | 5.529 | 0 | 0.040 | 5.529 | 0.042 |
+| mbist | slow | -0.369 | -11.30 (107) | 0.122 | -0.348 / -11.09 (104) | 0.120 |
+| mbist | typical | 3.003 | 0 | 0.073 | 3.013 | 0.073 |
+| mbist | fast | 4.908 | 0 | 0.046 | 4.910 | 0.046 |
 
-Recovery at the slow corner in `func` and `mbist`: -1.711 ns, `rst_n` to eight reset synchroniser flops (TNS -12.75 ns).
+Recovery and removal (r13): recovery +1.059 ns slow in `func` and `mbist`,
++4.690 ns in `shift`; removal +0.241 ns fast in `func`, +0.100 ns fast in
+`shift`. Output setup +0.333 ns slow.
 
 The scan shift of the statement of work is 25 MHz, and `shift` times `clk`
 at 25 ns, since `tck` at its 100 ns then shares an edge every four `clk`
@@ -90,16 +92,20 @@ commit: a report, a review finding or a failing test.
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of every unit, the
-testbench with its runs (all pass), coverage, mutants (26 of 30 caught, 19 of 20 in control logic), the three
-SDC files with port budgets at the pins, the fixed outline, pad ring and
-power grid, scan stitching with the forwarded clock's divider feeding its
-chain from its inverted output, clock trees with a gate copy for each compact
-register group, the SRAM read-data flops and data-input drivers at their
-pins, routing, the ECO stage, GDS with seal ring and fill, the hand-off
-views, the MBIST simulation of the final netlist and the integration notes.
-On r09, equivalence (with the gate copies), the RTL proof, crossings, structure, placement, macros, grid, routing, antennas, power, IR drop, corners, parasitics, the SDC checks, goals, LVS and gate simulation (18 items, synthesised and final netlists) pass. The figures of the run are recorded in `runs/signoff.csv`,
-written by `signoff run --record` for every check but DRC, which ran on its
-own.
+testbench with its runs (all pass), coverage, mutants (26 of 30 caught, 19
+of 20 in control logic), the three SDC files with port budgets at the pins,
+the fixed outline, pad ring and power grid, scan stitching with the
+forwarded clock's divider feeding its chain from its inverted output, clock
+trees with a gate copy for each compact register group and a touch-up on
+the extracted route, the SRAM read-data flops and data-input drivers at
+their pins, routing, the ECO stage with its incremental route, GDS with seal
+ring and fill, the hand-off views, the MBIST simulation of the final netlist
+and the integration notes. On r12, equivalence, the RTL proof, crossings,
+structure, placement, macros, grid, routing, antennas, power, IR drop,
+corners, parasitics, electrical, the SDC checks, LVS, mutants and gate
+simulation (18 items, synthesised and final netlists) pass, and hold,
+recovery and removal are met in every mode at every corner. r12's figures
+are recorded in `runs/signoff.csv`, written by `signoff run --record`.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
@@ -111,74 +117,55 @@ clock and corner, failing above the plan's 0.5 ns for `clk` and `ddc_clk`),
 `scripts/em_check.py` (strap and via current density against 70% of the
 LEF's limits at 1.25 times the sign-off currents), `scripts/tm2_spacing.py`
 (TopMetal2 wide-line spacing on the GDS), `scripts/pinout.py` (the pad table
-in `doc/pinout.rst`, regenerated unchanged from r09) and
-`scripts/mbist_final.py`. On r09 every own check passes except the clock
-report (`clk` skew 1.124 ns against 0.5 ns; `ddc_clk` 0.348 ns passes).
+in `doc/pinout.rst`, regenerated unchanged from r13 but for its commit line)
+and `scripts/mbist_final.py`. On r13 the placement check, the clock report
+(`clk` 0.458 ns, `ddc_clk` 0.466 ns), the signal layers, scan shift, TopMetal2
+spacing and MBIST pass; on r12 every own check passes but the clock report
+(`clk` 0.824 ns), and the four-state simulation (of the synthesised netlist,
+the same in both) passes. Current density and the drop maps were read on
+r12 only.
 
 Open (each failing sign-off item stands in `signoff/pending` with its
 figure and reason):
 
-- Clock skew. `clk` has 1.124 ns of skew at the slow corner (r08: 2.03 ns)
-  and `ddc_clk` 0.348 ns, against 0.5 ns for each. After the tree, on the
-  placement estimate, the gate groups lay within 0.2 ns of one another and
-  `clk` had 0.66 ns; after routing the group means spread from 3.21 to
-  4.07 ns, because they were balanced against estimated wires. The same
-  spread puts 60 shift port registers beyond 0.75 ns of the mean (0.791 ns)
-  and 12 clock pins over 150 ps at the typical corner (404.5 ps). The ECO
-  now balances both trees again per tree cell against the extracted wires
-  (third attempt at the structure): on r10's routed database `clk` skew was
-  0.668 ns slow and 0.447 ns fast, `ddc_clk` 0.455 ns, with one shift port
-  register beyond 0.75 ns (0.774 ns) and two lockup-latch clock pins over
-  150 ps (182.6 ps); the earliest sinks share a leaf with a late register,
-  which the balancing does not push past its target.
-- Setup in `func` and `mbist`: -1.597 ns on 114 endpoints at the slow corner
-  (r10, on its open layout: -0.240 ns on 2 endpoints, lane 0's slot RAM data
-  inputs, with the SRAM clocks balanced with the registers).
-  The SRAM clocks and the gate copies hang on the macro tree, ahead of the
-  registers once the register groups had been padded (a trial ECO on the r09
-  routed database measured the SRAM clocks at 2.35 to 3.49 ns against a
-  register mean of 3.90 ns), so register-to-SRAM inputs and the enables of
-  lane gate copies miss, with lane tracker paths across the SRAM stack.
-- `rst_n` reaches its reset synchronisers 1.71 ns after its 8 ns bound: the
-  ECO placed its four delay stages without a location, so each drives about
-  200 fF of wire. The ECO now places five at the pad and mends removal at the
-  synchronisers' reset pins after the route (r10, open layout: recovery
-  +1.625 ns slow, removal +0.056 ns at worst; r10's final layout after its
-  full reroute: recovery -0.306 ns on 2 endpoints).
-- In `shift`, `scan_en` misses setup by 0.786 ns at two clock-gate and
-  synchroniser SCE pins behind delay cells that the hold repair put on its
-  tree's trunk, and the branch B capture registers miss hold by up to
-  0.170 ns (fast), since the 0.5 pF board net brings those inputs sooner
-  (r10, open layout: shift setup +2.299 ns, hold +0.027 ns fast after the
-  ECO's post-route hold pass).
-- Electrical: one slot RAM address pin over the macro's slew limit at every
-  corner (0.932 ns against 0.595 ns slow), and three nets over 300 fF
-  (329.7 fF at worst), one of them a filter-history read flop's output now
-  that the flop stands at the pins (r10, open layout: no slew over, one hold
-  cell's net at 309.7 fF).
-- DRC: one Metal2 fill piece narrower than 1 um (M2Fil.a1): a piece that
-  crossed a fill tile's edge was cut there when the next tile took no
-  pieces. The fill's tiles are now whole numbers of its cutting cells, so
-  no piece crosses one; no DRC has run on a layout filled so yet.
-- Lane 0's tracker is still split across the SRAM stack (1,256 of 2,319
-  cells south of it). A region per lane held it in its strip through global
-  placement but was read as a fence by the legaliser, and placed timing fell
-  to -5.57 ns on 1,795 tracker endpoints (run record r09), so it was taken
-  out; the gate copies now keep each gated branch on one side of the stack.
-- The ECO's incremental route stops on pins without access (DRT-1231); it now
-  tears the nets of those pins' instances and routes again, which routed on
-  the second attempt in each pass of r10. But nets that a stopped attempt
-  left open, new in the session, got no guides from the incremental global
-  route that followed, and 2,398 hold-cell nets stayed without wires; the
-  flow now routes every net again when nets stay open (as it does after a
-  third DRT-1231), and the cause is open.
+- Setup in `func` and `mbist`: -0.369 ns on 107 endpoints at the slow corner
+  (r13; r12 -0.348 ns on 104), every one a lane 0 tracker register fed from
+  `u_registers.pattern_short[*]`. Lane 0's register block and about half of
+  its tracker lie on opposite sides of the lane's SRAM stack (1,256 of 2,319
+  tracker cells south of it), and the ECO repairs setup only before its
+  route: its func pass reached -0.120 ns on its own estimate. A region per
+  lane that held the tracker in its strip was tried in r09 and read as a
+  fence by the legaliser (placed timing -5.57 ns); a setup repair on the
+  extracted route after the ECO's last route, or a copy of the
+  `pattern_short` registers on the tracker's side, has not been tried.
+- Clock-pin slew: five register clock pins over 150 ps at the typical
+  corner, worst 199.89 ps at lane 1's filter `issue_ring[3]` (r13), not yet
+  analysed.
+- One shift port register beyond 0.75 ns of the `clk` mean: branch B's FIFO
+  `entry[129]`, 0.758 ns (r13), at the end of a `ddc_clk` branch net behind
+  its own slew buffer; `shift` clocks it from `clk` through the test
+  multiplexer, so the ECO's `clk` touch-up does not count it.
+- `clk` skew at the fast corner is 0.632 ns (r13), against 0.458 ns at the
+  slow corner, which the plan bounds; its latest register at the fast corner
+  is lane 0's correlator-history `rdata[2]`, on the long branch net that the
+  tree step placed south of the stack (run record r12), not yet analysed.
+- r13's layout has had only the quick part of the sign-off: DRC, LVS,
+  antennas, grid, routing, power, IR, gate simulation, mutants and the bench
+  ran on r12's layout, which differs from r13's by the last ECO pass (244
+  clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed
+  again).
+- DRC: one Metal2 fill piece on r12's GDS (M2Fil.a1 at 738.08, 575.89 um)
+  whose inner corners lie 0.9998 um apart on the diagonal, against 1.00 um;
+  the own fill's width check did not drop it. Every other rule of every deck
+  of the kit, density included, passes on r12. r13's GDS has not been
+  through DRC.
 - Metal fill keeps 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal wires
   of Metal1 to Metal5, the widest spaces that keep the density rules; a
   grounded neighbour at those spaces adds 3.7 to 52.9 aF/um to a minimum wire
   (`scripts/fill_coupling.py`), and the sign-off parasitics still hold no
   fill. The bound with and without it was read on r08's layout only (worst
   register-to-register setup -0.256 ns without, -0.812 ns with the bound on
-  every wire), not on r09.
+  every wire).
 - `shift` times `tck` at 100 ns, while the scan shift simulation pulses it
   with every `clk`, as the two chains that end on `tck` flops need.
 - The cell count is three times the plan's estimate (run record r01).
@@ -189,9 +176,11 @@ figure and reason):
 Release 1.0 has not been made. It needs `make signoff` from a clean
 checkout of the release commit to read SIGNOFF PASS with every own check
 passing, and `signoff run --release` after it; the open items above stand in
-the way. Run r09 was built from an empty build folder with the flow of
-commit ea2eb70, but its stages were started by hand where the Makefile of
-the time judged them by date, so it is not yet that clean-checkout run.
+the way. Run r12 is the nearest to that run so far: a clean clone of commit
+5caad55 with an empty build folder, `make gds`, then the sign-off command
+with `--record` and the own checks of `make signoff`, started by hand; its
+verdict was SIGNOFF FAIL (slack, with clocks open). The design is not signed
+off.
 
 ## Layout of the repository
 
