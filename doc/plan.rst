@@ -930,10 +930,10 @@ folder) read a static drop of 4.92 mV on VDD (0.41%) and 5.37 mV on VSS
 (``scripts/pad_currents.py``, each net's six pads within 1% of its sink
 current), and a worst current density at 1.25 times that current of 71.6%
 of the 70% share on a Metal1 VSS rail at (472.2, 858.1) um, every other layer
-and via under 17% (``scripts/em_check.py``). The tables and pictures below
-are those of run r09, whose grid is the same; they were not drawn again for
-r12, and neither was read on r13, whose last ECO pass added 244 clock
-buffers and 61 delay cells to r12's layout.
+and via under 17% (``scripts/em_check.py``). The two drop maps below are
+r12's; the tables are those of run r09, whose grid is the same, and were not
+drawn again for r12. None of these was read on r13, whose last ECO pass added
+244 clock buffers and 61 delay cells to r12's layout.
 
 The sign-off ir check of run r09 solves each net alone with ideal supplies
 at the feed points listed under Checks, at the workload's power without the
@@ -986,14 +986,15 @@ is worst in the dense quarter, 0.12 mV above the northwest quarter. The VSS pads
 ``u_pad_vss_n0`` (x 1,200 um) and ``u_pad_vss_e0`` at the south end of the
 east edge.
 
-.. figure:: ../runs/r09_ir_vdd.png
+.. figure:: ../runs/r12_ir_vdd.png
 
-   Static drop on VDD, run r09, at the workload's power: 0 to 4.89 mV over
-   the die, supply pads red, no instance grey.
+   Static drop on VDD, run r12, at the workload's power: 0 to 4.92 mV over
+   the die, supply pads red, no instance grey (``scripts/ir_map.py`` on the
+   sign-off's voltage files).
 
-.. figure:: ../runs/r09_ir_vss.png
+.. figure:: ../runs/r12_ir_vss.png
 
-   Static drop on VSS, run r09, at the workload's power: 0 to 5.32 mV.
+   Static drop on VSS, run r12, at the workload's power: 0 to 5.37 mV.
 
 The current that each pad delivers is the sum of the solver's segment
 currents leaving the source shape at its feed point and the pad pins tied to

@@ -52,7 +52,7 @@ Three starts
 
 - First start (commit 36d31b8): the func pass ran and was kept; the shift
   pass's route stopped on ``DRT-1231`` and its retry reached the full
-  reroute, which was stopped by hand. The route session followed.
+  reroute, which was stopped before it finished. The route session followed.
 - Second start (commit 01c5e26): the shift pass routed at the first
   attempt; the session then stopped in ``filler_placement`` with
   ``STA-0565``, since the filler list reached it as several arguments.

@@ -4,7 +4,7 @@ r12: the flow of commit 5caad55 from an empty build folder, and its sign-off
 Run r12 builds the layout with ``make gds`` in a fresh clone of commit
 5caad55 with an empty build folder, at NUM_CORES = 8, and then runs
 ``signoff run signoff/mcrx_chip.toml -j 12 --record`` and the own checks of
-``make signoff`` on it (the two steps of ``make signoff``, started by hand so
+``make signoff`` on it (the two steps of ``make signoff``, run as separate commands so
 that the sign-off could record its figures and run beside the own checks). It
 repeats r11, whose sign-off was lost, and is the first sign-off of the ECO
 with the incremental route.

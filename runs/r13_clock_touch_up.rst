@@ -7,7 +7,7 @@ touches up ``clk``'s tree against the extracted route
 (``::mcrx_eco_touch_up_tree`` in ``flow/eco_clock.tcl``), then the final
 stage and the GDS. The ECO's func and shift passes were not run again: they
 have the same inputs as r12's and repeat exactly (r11 and r12 gave the same
-reports to the last digit), so the hold pass ran by hand on r12's
+reports to the last digit), so the hold pass ran as a single ORFS ``run`` step on r12's
 ``5_4_eco_routed.odb`` in a copy of the build, the stamps were adopted up to
 the ECO (``make adopt-stamps ADOPT_STAGES="synth floorplan place cts grt
 route eco"``) and ``make gds`` built the rest, at NUM_CORES = 8.

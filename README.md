@@ -11,8 +11,7 @@ on a byte-wide port.
 
 ![Routed layout, run r13: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r13_routed.png)
 
-The design is **not signed off**. Two runs of this session stand behind the
-figures below:
+The design is **not signed off**. Two runs stand behind the figures below:
 
 - **r12** built the layout with the flow of commit 5caad55 from an empty
   build folder (`make gds` in a fresh clone, 2 h 23 min) and ran the whole
@@ -49,14 +48,14 @@ sign-off).
 | scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.166 ns slow, hold met | r12 |
 | decision pass | at most 3,500 cycles | 3,475 cycles | bench, workload run |
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles | bench, workload run |
-| cells | about 30,000 (estimate) | 102,355 placed standard cells with `LANES` = 2, buffers and hold buffers included | r13 |
+| cells | about 30,000 (estimate) | 102,355 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r13 |
 | die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.1% of the core in cells and SRAMs | r12, r13 |
 | routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of every deck of the kit, density included: one Metal2 fill marker (M2Fil.a1) on r12, not run on r13 | r12, r13 |
 | scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r12, r13 |
 | static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.92 mV), VSS 0.45% (5.37 mV), fed at the twelve core supply pads | r12 |
 | strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 71.6% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r12 |
-| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.458 ns slow and 0.632 ns fast; `ddc_clk` 0.466 slow and 0.278 fast ns; 5 clock pins over 150 ps at the typical corner (199.89 ps), one shift port register 0.758 ns from the `clk` mean (0.75 ns) | r13 (r12: `clk` 0.824 / 0.795 ns, `ddc_clk` 0.475 / 0.284 ns, 6 clock pins over 150 ps, worst 199.85 ps) |
-| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 cycles a macro; a stuck data bit fails its macro alone | r12, r13, `make mbist-final` |
+| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.458 ns slow and 0.632 ns fast; `ddc_clk` 0.466 ns slow and 0.278 ns fast; 5 clock pins over 150 ps at the typical corner (199.89 ps), one shift port register 0.758 ns from the `clk` mean (0.75 ns) | r13 (r12: `clk` 0.824 / 0.795 ns, `ddc_clk` 0.475 / 0.284 ns, 6 clock pins over 150 ps, worst 199.85 ps) |
+| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r12, r13, `make mbist-final` |
 
 WNS / TNS and hold per mode and corner (sign-off timing, ns), r13 and r12:
 
@@ -178,7 +177,7 @@ checkout of the release commit to read SIGNOFF PASS with every own check
 passing, and `signoff run --release` after it; the open items above stand in
 the way. Run r12 is the nearest to that run so far: a clean clone of commit
 5caad55 with an empty build folder, `make gds`, then the sign-off command
-with `--record` and the own checks of `make signoff`, started by hand; its
+with `--record` and the own checks of `make signoff`, run as separate commands; its
 verdict was SIGNOFF FAIL (slack, with clocks open). The design is not signed
 off.
 
