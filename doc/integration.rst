@@ -719,11 +719,11 @@ layout the build holds.
      - --
      - lane 0's correlator-history read flops on a long branch net that the tree step placed south of the SRAM stack
    * - Sign-off of the final layout
-     - r13 ran design, size, placement, structure, crossings, equivalence, macros, parasitics, electrical, corners, slack, clocks and the SDC checks
+     - r13 ran every check but DRC, LVS, gate simulation, the bench, coverage, the mutants and the RTL proof
      - --
-     - DRC, LVS, antennas, grid, routing, power, IR, gate simulation, mutants and the bench ran on r12's layout, which differs by the ECO's last pass (244 clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed again)
+     - those ran on r12's layout, which differs by the ECO's last pass (244 clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed again)
    * - DRC
-     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at (738.08, 575.89) um on r12's GDS, over the rules of the kit's decks and the density checks; r13's GDS not run
+     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at (738.08, 575.89) um on r12's GDS, in the decks that finished (one part had not); r13's GDS not run
      - no marker
      - a fill piece whose inner corners lie 0.9998 um apart on the diagonal; the own fill's width check did not drop it
    * - Slew at the branch B data pads

@@ -186,5 +186,20 @@ from the sign-off timing, worst per check (ns):
 Reading: the touch-up brings ``clk`` within the plan's 0.5 ns at the slow
 corner, at a cost of 0.021 ns on the worst setup path, whose cause (lane 0's
 tracker across the SRAM stack, and no setup repair after the ECO's route)
-it does not touch. DRC, LVS, IR, gate simulation and the mutants were not
-run on this layout.
+it does not touch.
+
+A second run on the same layout, ``--only antenna,grid,routing,power,ir``,
+then passed every item:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 104 s
+   PASS  grid         11 of 11 items passed, 274 s
+   PASS  routing      5 of 5 items passed, 503 s
+   PASS  power        5 of 5 items passed, 2019 s
+   PASS  ir           2 of 2 items passed, 2215 s
+   VDD: Worstcase IR drop: 4.91e-03 V, Percentage drop : 0.41 %
+   VSS: Worstcase IR drop: 5.39e-03 V, Percentage drop : 0.45 %
+
+DRC, LVS, gate simulation, the bench, coverage, the mutants and the RTL
+proof were not run on r13.

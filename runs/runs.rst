@@ -127,7 +127,7 @@ with ideal clocks before the clock tree, and propagated after it.
      - 102,117 cells
    * - r13
      - e8dc5a1 (ECO hold pass) on r12's build
-     - clk touch-up on the extracted route, GDS; sign-off of timing, clocks, electrical and netlist checks
+     - clk touch-up on the extracted route, GDS; sign-off of every check but DRC, LVS, gate simulation and the RTL-level checks
      - -0.369 (107 endpoints, lane 0 tracker), sign-off
      - -11.30
      - +0.040 fast (shift); met everywhere

@@ -24,9 +24,12 @@ The design is **not signed off**. Two runs stand behind the figures below:
 - **r13** is r12's build with the ECO's last pass run again with this
   commit's flow, which touches up `clk`'s tree on the extracted route, then
   the final stage and the GDS. `clk` skew falls to 0.458 ns at the slow
-  corner. Its sign-off ran only the timing, clock, electrical and netlist
-  checks (design, size, placement, structure, crossings, equivalence, macros, parasitics, electrical, corners, slack, clocks, SDC and exceptions); DRC, LVS, power, IR and gate simulation were not
-  run on it for want of time, and their figures below are r12's.
+  corner. Its sign-off ran every check but DRC, LVS, gate simulation, the
+  bench, coverage, the mutants and the RTL proof (design, size, placement,
+  structure, crossings, equivalence, macros, parasitics, electrical,
+  corners, slack, clocks, SDC, exceptions, antennas, grid, routing, power
+  and IR), in two runs; those left out, which do not finish in the time
+  left, ran on r12's layout and their figures below are r12's.
 
 Every failing item stands in `signoff/pending` with its figure and cause;
 the open items are listed below and in the run records r12 and r13.
@@ -50,9 +53,9 @@ sign-off).
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles | bench, workload run |
 | cells | about 30,000 (estimate) | 102,355 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r13 |
 | die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.1% of the core in cells and SRAMs | r12, r13 |
-| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of every deck of the kit, density included: one Metal2 fill marker (M2Fil.a1) on r12, not run on r13 | r12, r13 |
+| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC on r12: one Metal2 fill marker (M2Fil.a1) in the decks that finished, one deck part unfinished; not run on r13 | r12, r13 |
 | scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r12, r13 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.92 mV), VSS 0.45% (5.37 mV), fed at the twelve core supply pads | r12 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.91 mV), VSS 0.45% (5.39 mV), fed at the twelve core supply pads | r13 (r12: 4.92 and 5.37 mV) |
 | strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 71.6% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r12 |
 | clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.458 ns slow and 0.632 ns fast; `ddc_clk` 0.466 ns slow and 0.278 ns fast; 5 clock pins over 150 ps at the typical corner (199.89 ps), one shift port register 0.758 ns from the `clk` mean (0.75 ns) | r13 (r12: `clk` 0.824 / 0.795 ns, `ddc_clk` 0.475 / 0.284 ns, 6 clock pins over 150 ps, worst 199.85 ps) |
 | MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r12, r13, `make mbist-final` |
@@ -103,8 +106,10 @@ and the integration notes. On r12, equivalence, the RTL proof, crossings,
 structure, placement, macros, grid, routing, antennas, power, IR drop,
 corners, parasitics, electrical, the SDC checks, LVS, mutants and gate
 simulation (18 items, synthesised and final netlists) pass, and hold,
-recovery and removal are met in every mode at every corner. r12's figures
-are recorded in `runs/signoff.csv`, written by `signoff run --record`.
+recovery and removal are met in every mode at every corner. `runs/signoff.csv`
+still holds r09's recorded figures: r12's run with `--record` writes its
+figures when its last check (DRC) ends, which it had not when this was
+written.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
@@ -122,7 +127,7 @@ and `scripts/mbist_final.py`. On r13 the placement check, the clock report
 spacing and MBIST pass; on r12 every own check passes but the clock report
 (`clk` 0.824 ns), and the four-state simulation (of the synthesised netlist,
 the same in both) passes. Current density and the drop maps were read on
-r12 only.
+r12 only; r13's sign-off IR check passes with the same drop.
 
 Open (each failing sign-off item stands in `signoff/pending` with its
 figure and reason):
@@ -148,15 +153,18 @@ figure and reason):
   slow corner, which the plan bounds; its latest register at the fast corner
   is lane 0's correlator-history `rdata[2]`, on the long branch net that the
   tree step placed south of the stack (run record r12), not yet analysed.
-- r13's layout has had only the quick part of the sign-off: DRC, LVS,
-  antennas, grid, routing, power, IR, gate simulation, mutants and the bench
-  ran on r12's layout, which differs from r13's by the last ECO pass (244
-  clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed
-  again).
+- r13's layout has not been through DRC, LVS or gate simulation (nor the
+  bench, coverage, mutants and RTL proof, which do not read the layout):
+  those ran on r12's layout, which differs from r13's by the last ECO pass
+  (244 clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets
+  routed again).
 - DRC: one Metal2 fill piece on r12's GDS (M2Fil.a1 at 738.08, 575.89 um)
   whose inner corners lie 0.9998 um apart on the diagonal, against 1.00 um;
-  the own fill's width check did not drop it. Every other rule of every deck
-  of the kit, density included, passes on r12. r13's GDS has not been
+  the own fill's width check did not drop it. The decks that had finished
+  when this was written (front, back, wells, density and five of the six
+  further parts) found no other marker but the 825 Pad.fR markers inside
+  the kit's pad cells, which the sign-off does not count; the sixth part
+  was still running, so DRC has no verdict on r12. r13's GDS has not been
   through DRC.
 - Metal fill keeps 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal wires
   of Metal1 to Metal5, the widest spaces that keep the density rules; a
@@ -177,9 +185,11 @@ checkout of the release commit to read SIGNOFF PASS with every own check
 passing, and `signoff run --release` after it; the open items above stand in
 the way. Run r12 is the nearest to that run so far: a clean clone of commit
 5caad55 with an empty build folder, `make gds`, then the sign-off command
-with `--record` and the own checks of `make signoff`, run as separate commands; its
-verdict was SIGNOFF FAIL (slack, with clocks open). The design is not signed
-off.
+with `--record` and the own checks of `make signoff`, run as separate
+commands. Its slack check reads FAIL (setup in `func` and `mbist`), its
+clocks check OPEN, and its own clock report FAIL, so it cannot sign off;
+the command's verdict line waits for its last DRC part, which had not ended
+when this was written. The design is not signed off.
 
 ## Layout of the repository
 
