@@ -15,8 +15,7 @@ route eco"``) and ``make gds`` built the rest, at NUM_CORES = 8.
 The cause (run record r12): ``rdata[0]`` of lane 0's correlator history sat
 0.26 ns after any other register, behind two balancing stages that the func
 pass had put ahead of its branch buffer while it read the changed branch net
-on the placement estimate; a few gate-copy trees were late or early for the
-same reason. The touch-up reads the latencies on the extracted route and
+on the placement estimate; the other registers spread from 3.96 to 4.59 ns. The touch-up reads the latencies on the extracted route and
 sets a high mark (the latency that 99.9% of the registers reach) and a low
 mark 0.45 ns below it. Registers above the high mark lose balancing stages
 on their path, and registers under the low mark get buf_2 stages of their
@@ -25,13 +24,13 @@ own, grouped by driving net within 40 um.
 Three trials
 ------------
 
-Each trial ran the hold pass on the same database; the first was stopped by
-``GRT-0703`` when ``remove_buffers`` ran under the incremental global route,
-so the touch-up now runs before it starts.
+Each trial ran the hold pass on the same database. A first start (commit
+523195a) stopped on ``GRT-0703`` when ``remove_buffers`` ran under the
+incremental global route, so the touch-up now runs before it starts.
 
 .. code-block:: text
 
-   trial 1 (523195a..e83c3c2): 8 stages removed, 230 added for 873 early registers
+   trial 1 (e83c3c2): 8 stages removed, 230 added for 873 early registers
       routed: clk 4.068 to 4.727 ns slow, skew 0.659; rdata[0] raised again by two stages
    trial 2 (78863b2): 8 stages removed, 244 added for 627 early registers in 240 groups
       routed: clk 3.923 to 4.493 ns slow, skew 0.570; one gate copy's 245 registers at 3.92 ns
