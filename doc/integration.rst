@@ -723,7 +723,7 @@ layout the build holds.
      - --
      - those ran on r12's layout, which differs by the ECO's last pass (244 clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed again)
    * - DRC
-     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at (738.08, 575.89) um on r12's GDS, in the decks that finished (one part had not); r13's GDS not run
+     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at (738.08, 575.89) um on r12's GDS, over every deck of the kit and the density checks; r13's GDS not run
      - no marker
      - a fill piece whose inner corners lie 0.9998 um apart on the diagonal; the own fill's width check did not drop it
    * - Slew at the branch B data pads

@@ -39,16 +39,20 @@ The whole ``signoff run`` with ``--record``, against the pending list of r09
    OPEN  clocks       26 of 30 items passed
            fail slew/*/typ_1p20V_25C: 199.85 ps (at most 150), u_core.u_lane[1].u_datapath.u_filter.issue_ring[3]$_DFFE_PN0P_/CLK; 6 of 13232 pins over
            fail port_skew/shift/slow_1p08V_125C/clk: 0.7731 ns (at most 0.75), u_core.u_capture_b.u_fifo.entry[129]$_DFFE_PN0P_/CLK at 5.133, mean 4.36
-   DRC (still running when this record was written): the decks front, back, wells, density and
-         five of six further parts finished; the sixth had run for 1 h 45 min
-           M2Fil.a1: 1 marker, edge pair (738.08,575.89)|(737.53,576.725) in mcrx_chip
-           Pad.fR: 825 markers inside the kit's pad cells (as in r09; not counted by the sign-off)
+   OPEN  drc          3 of 4 items passed, 10728 s
+           fail rule/M2Fil.a1: 1 of 'Min. Metal2:filler width = 1.00' at (737.81, 576.31) in mcrx_chip [open: ...]
+           note: not counted: 825 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=153.11 period_ns=8.6806 setup_slack_ns=-0.34827 hold_slack_ns=0.041608 ...
+   SIGNOFF FAIL mcrx_chip (not signed off): 24 passed; failed: slack, electrical; open: drc, clocks;
+         not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The M2Fil.a1 marker is a Metal2 fill piece drawn by ``flow/metal_fill.py``
-whose two inner corners lie 0.9998 um apart on the diagonal, against the
-rule's 1.00 um; the fill's own width check on each tile's pieces did not drop
-it. The run's verdict and its record in ``runs/signoff.csv`` wait for the
-last DRC part, which had not ended when this record was written.
+whose two inner corners lie 0.9998 um apart on the diagonal (edge pair
+(738.08, 575.89) to (737.53, 576.725)), against the rule's 1.00 um; the
+fill's own width check on each tile's pieces did not drop it. Every other
+rule of every deck, density included, passes. ``runs/signoff.csv`` holds
+this run's figures.
 
 The mutants: 26 of 30 caught, the same four survivors as before (lane 1's
 correlator state, a slot-port write mask bit, the loop RAM model's write

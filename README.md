@@ -53,7 +53,7 @@ sign-off).
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles | bench, workload run |
 | cells | about 30,000 (estimate) | 102,355 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r13 |
 | die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.1% of the core in cells and SRAMs | r12, r13 |
-| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC on r12: one Metal2 fill marker (M2Fil.a1) in the decks that finished, one deck part unfinished; not run on r13 | r12, r13 |
+| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of every deck of the kit, density included: one Metal2 fill marker (M2Fil.a1) on r12, not run on r13 | r12, r13 |
 | scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r12, r13 |
 | static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.91 mV), VSS 0.45% (5.39 mV), fed at the twelve core supply pads | r13 (r12: 4.92 and 5.37 mV) |
 | strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 71.6% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r12 |
@@ -106,10 +106,8 @@ and the integration notes. On r12, equivalence, the RTL proof, crossings,
 structure, placement, macros, grid, routing, antennas, power, IR drop,
 corners, parasitics, electrical, the SDC checks, LVS, mutants and gate
 simulation (18 items, synthesised and final netlists) pass, and hold,
-recovery and removal are met in every mode at every corner. `runs/signoff.csv`
-still holds r09's recorded figures: r12's run with `--record` writes its
-figures when its last check (DRC) ends, which it had not when this was
-written.
+recovery and removal are met in every mode at every corner. r12's figures
+are recorded in `runs/signoff.csv`, written by `signoff run --record`.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
@@ -160,12 +158,10 @@ figure and reason):
   routed again).
 - DRC: one Metal2 fill piece on r12's GDS (M2Fil.a1 at 738.08, 575.89 um)
   whose inner corners lie 0.9998 um apart on the diagonal, against 1.00 um;
-  the own fill's width check did not drop it. The decks that had finished
-  when this was written (front, back, wells, density and five of the six
-  further parts) found no other marker but the 825 Pad.fR markers inside
-  the kit's pad cells, which the sign-off does not count; the sixth part
-  was still running, so DRC has no verdict on r12. r13's GDS has not been
-  through DRC.
+  the own fill's width check did not drop it. Every other rule of every
+  deck of the kit, density included, passes on r12 (the 825 Pad.fR markers
+  inside the kit's pad cells are not counted); DRC reads OPEN on this one
+  pending marker. r13's GDS has not been through DRC.
 - Metal fill keeps 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal wires
   of Metal1 to Metal5, the widest spaces that keep the density rules; a
   grounded neighbour at those spaces adds 3.7 to 52.9 aF/um to a minimum wire
@@ -186,10 +182,10 @@ passing, and `signoff run --release` after it; the open items above stand in
 the way. Run r12 is the nearest to that run so far: a clean clone of commit
 5caad55 with an empty build folder, `make gds`, then the sign-off command
 with `--record` and the own checks of `make signoff`, run as separate
-commands. Its slack check reads FAIL (setup in `func` and `mbist`), its
-clocks check OPEN, and its own clock report FAIL, so it cannot sign off;
-the command's verdict line waits for its last DRC part, which had not ended
-when this was written. The design is not signed off.
+commands. Its verdict: `SIGNOFF FAIL mcrx_chip (not signed off): 24 passed;
+failed: slack, electrical; open: drc, clocks` (electrical fails only on
+pending rows of r09 that no longer fail, since removed), and its own clock
+report failed at 0.824 ns. The design is not signed off.
 
 ## Layout of the repository
 
