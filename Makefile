@@ -126,6 +126,7 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MCRX_ECO_PASS=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MCRX_ECO_PASS=shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold MCRX_ECO_PASS=hold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup MCRX_ECO_PASS=setup
 
 $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 	$(ORFS) do-finish
@@ -214,10 +215,16 @@ check-layers: $(FINAL_ODB)
 
 # the whole sign-off from a clean checkout: the layout, the command and the own checks
 # the own checks run even when the command finds open items, each of them even when an earlier one fails (-k;
-# without it, r11's failing clock report kept the later checks from running), and make fails if any of them fails
+# without it, r11's failing clock report kept the later checks from running), and make fails if any of them fails;
+# those that read only the layout run beside the command (its DRC alone took 2 h 59 min in r12), and those that
+# read its current and voltage files after it. SIGNOFF_FLAGS passes --record or --release to the command.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = check-place scan-shift clock-report-final fourstate pinout tm2-spacing check-layers mbist-final
 signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES); status=$$?; \
-	$(MAKE) -k check-place scan-shift clock-report-final fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) > $(WORK)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
+	wait $$own || status=1; cat $(WORK)/own_checks.log; \
+	$(MAKE) -k em-check ir-map || status=1; \
 	exit $$status
 
 clean-flow:

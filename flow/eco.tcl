@@ -1,10 +1,13 @@
-# three passes on the routed database, one session each, since a session holds one mode's SDC:
+# four passes on the routed database, one session each, since a session holds one mode's SDC:
 # func repairs design rules, the clock trees, setup and hold; shift repairs the capture paths' hold and routes
 # what both changed; hold then mends, on the routed and extracted result, the hold and removal misses that the
-# route left, and routes those few nets again
+# route left, and routes those few nets again; setup last reads func on the routed and extracted result, and
+# repairs the clock leaf slew and the setup misses that the routes and the later passes left (r13: -0.369 ns
+# on 107 lane 0 tracker endpoints, behind a hold buffer of the func pass on a shared net, with the func pass's
+# own reading at -0.120 ns), and routes those nets again
 set pass $::env(MCRX_ECO_PASS)
-set sdc_file [expr { $pass eq "func" ? "mcrx_chip.func.sdc" : "mcrx_chip.shift.sdc" }]
-set start_odb [dict get {func 5_route_pre_eco.odb shift 5_4_eco_func.odb hold 5_4_eco_routed.odb} $pass]
+set sdc_file [expr { $pass in {func setup} ? "mcrx_chip.func.sdc" : "mcrx_chip.shift.sdc" }]
+set start_odb [dict get {func 5_route_pre_eco.odb shift 5_4_eco_func.odb hold 5_4_eco_routed.odb setup 5_4_eco_held.odb} $pass]
 
 # the committed SDC, read against the built tree
 set wrapper $::env(RESULTS_DIR)/5_4_eco_$pass.sdc
@@ -103,10 +106,11 @@ proc ::mcrx_extract { odb name } {
   puts $handle "write_spef $::env(RESULTS_DIR)/$name.spef"
   close $handle
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/$name.spef
+}
+if { $pass eq "setup" } {
+  # the corners as sign-off reads them (see ::mcrx_eco_parasitics)
+  set ::mcrx_eco_scale {slow 1.12 fast 0.88}
 }
 ::mcrx_extract $::env(RESULTS_DIR)/$start_odb 5_4_eco_$pass
 ::mcrx_stage_report "eco $pass, start"
@@ -124,6 +128,17 @@ if { $pass eq "hold" } {
   # before the incremental global route starts, since removing a buffer there stops it on the merged net's
   # routed pins (GRT-0703); the changed nets are torn and routed with the rest.
   ::mcrx_eco_touch_up_tree clk u_pad_clk 0.999 0.45 0.1 $::env(RESULTS_DIR)/5_4_eco_hold.spef
+  # shift's port registers, against the mean that the touch-up left: those beyond 0.68 ns of it (the tolerance
+  # of the shift pass's early side) lose stages of their own branches
+  ::mcrx_eco_late_port_registers clk {bra_data[*] bra_frame brb_data[*] brb_frame scan_en rst_n} 0.68 0.1 8 \
+    $::env(RESULTS_DIR)/5_4_eco_hold.spef
+}
+if { $pass eq "setup" } {
+  # a clock leaf net that a later pass tore and the route lengthened (r13: lane 1's filter issue registers
+  # 250 um from their leaf buffer on 0.22 pF of wire, 222 ps slow and 200 ps at the typical corner against
+  # 150 ps) gets a buffer beside its far loads, as in the func pass
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_setup.spef
+  ::mcrx_repair_clock_slew 0.17 100
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -293,7 +308,15 @@ proc ::mcrx_hold_rounds { rounds margin } {
   }
 }
 
-if { $pass eq "hold" } {
+if { $pass eq "setup" } {
+  # setup on the routed and extracted result, read at sign-off's corners: sizing and buffering only, since
+  # removing a buffer could take out a hold cell; the margin covers the nets that this pass tears and routes
+  # again, which it times on the placement estimate. The hold misses that the sizing may leave in func get
+  # delay cells at their endpoints, which delay no other endpoint.
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_setup.spef
+  repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100 -verbose
+  ::mcrx_hold_rounds 4 0.0
+} elseif { $pass eq "hold" } {
   # the route moved the clock arrivals that the shift pass had repaired against (r10: shift hold -0.85 ns
   # slow and -0.49 ns fast after the route, on the tck-to-clk MBIST synchroniser and the branch capture
   # flops, and rst_n removal -0.47 ns at the ddc reset synchroniser); here they are read from the
@@ -561,7 +584,7 @@ exit 0
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1]
-set end_odb [dict get {shift 5_4_eco_routed.odb hold 5_route.odb} $pass]
+set end_odb [dict get {shift 5_4_eco_routed.odb hold 5_4_eco_held.odb setup 5_route.odb} $pass]
 set routed 0
 for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
   ::mcrx_fresh_guides ${pass}_route_$attempt

@@ -4,11 +4,32 @@
 # registers, so the balancing is done again here, one clock buffer at a time, against extracted wires
 
 # the timer reads the routed wires from the SPEF of the routed database; nets that the ECO adds or changes
-# fall back on the placement estimate
+# fall back on the placement estimate. Sign-off reads its extraction (the same rules and via resistances) with
+# the capacitance unit at 1.12 pF at the slow corner and 0.88 pF at the fast one: r13's worst func path read
+# -0.027 ns here and -0.369 ns at sign-off. A pass that sets ::mcrx_eco_scale reads its SPEF so too, through
+# a copy whose *C_UNIT line alone differs; the others read it as extracted, with margins instead.
+set ::mcrx_eco_scale {slow 1 fast 1}
+proc ::mcrx_eco_corner_spef { spef corner } {
+  set scale [dict get $::mcrx_eco_scale $corner]
+  if { $scale == 1 } {
+    return $spef
+  }
+  set copy [file rootname $spef].$corner.spef
+  if { ![file exists $copy] || [file mtime $copy] < [file mtime $spef] } {
+    exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+    set handle [open $copy r]
+    set head [read $handle 2000]
+    close $handle
+    if { ![regexp -line "^\\*C_UNIT $scale PF\$" $head] } {
+      error "eco: no *C_UNIT 1 PF line to scale in $spef"
+    }
+  }
+  return $copy
+}
 proc ::mcrx_eco_parasitics { spef } {
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [::mcrx_eco_corner_spef $spef $corner]
   }
 }
 
@@ -405,4 +426,82 @@ proc ::mcrx_eco_touch_up_tree { clock root share window step spef } {
   set after [lsort -real [lmap {iterm value} [::mcrx_eco_register_sinks $clock $root] { lindex $value 0 }]]
   puts [format "clock touch-up %s: %.3f to %.3f ns after, on estimates for the changed nets" $clock \
           [lindex $after 0] [lindex $after end]]
+}
+
+# a port register later than the clock's mean by more than the tolerance at the slow corner (shift's port skew
+# bound is 0.75 ns; r13: branch B's FIFO entry[129] at 5.127 ns against a mean of 4.369 ns, behind a balancing
+# stage that the func pass put ahead of its own branch buffer, which after the route overshot) loses
+# balancing stages on its path, nearest first, about step ns each, as long as the stage serves at most
+# max_below registers and none of them falls under the mean less the tolerance. Read on the extracted route
+# in the hold pass, before its incremental global route (GRT-0703 on a removed buffer's merged net otherwise).
+proc ::mcrx_eco_late_port_registers { clock ports tolerance step max_below spef } {
+  ::mcrx_eco_parasitics $spef
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set registers [dict create]
+  foreach path [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { ![get_property $pin is_port] } {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if { ![get_property $pin is_port] } {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  # every register below each removable stage, with its latency
+  set sinks [::mcrx_eco_sinks $clock]
+  set below [dict create]
+  set paths [dict create]
+  dict for {iterm latency} $sinks {
+    lassign [::mcrx_eco_sink_path $iterm] top cells
+    dict set paths $iterm $cells
+    foreach inst $cells {
+      if { [regexp {^clock_(eco|port|late)} [$inst getName]] } {
+        dict lappend below [$inst getName] $latency
+      }
+    }
+  }
+  set removed {}
+  set taken [dict create]
+  dict for {iterm latency} $sinks {
+    set register [[$iterm getInst] getName]
+    # the timer's name of the register (the odb name escapes brackets)
+    set full [get_full_name [get_cells -of_objects [::mcrx_eco_sta_pin $iterm]]]
+    if { ![dict exists $registers $full] || $latency <= $mean + $tolerance } {
+      continue
+    }
+    set lower 0.0
+    set names {}
+    foreach inst [dict get $paths $iterm] {
+      set stage [$inst getName]
+      if { $latency - $lower <= $mean + $tolerance } {
+        break
+      }
+      if { ![dict exists $below $stage] } {
+        continue
+      }
+      if { [dict exists $taken $stage] } {
+        set lower [expr { $lower + $step }]
+        continue
+      }
+      set under [dict get $below $stage]
+      if { [llength $under] > $max_below || [tcl::mathfunc::min {*}$under] - $lower - $step < $mean - $tolerance } {
+        break
+      }
+      dict set taken $stage 1
+      lappend removed $stage
+      lappend names $stage
+      set lower [expr { $lower + $step }]
+    }
+    puts [format "late port register %s at %.3f ns, %s mean %.3f ns: stages %s removed" $full $latency $clock $mean \
+            [expr { [llength $names] ? [join $names ,] : "none (none removable)" }]]
+  }
+  if { [llength $removed] } {
+    remove_buffers {*}$removed
+  }
+  puts "late port registers: [llength $removed] stages removed"
+  ::mcrx_eco_parasitics $spef
 }

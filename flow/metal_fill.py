@@ -125,7 +125,10 @@ for name, number in METALS:
     processor.output("pieces", pieces)
 
     # every fill edge stays half a space inside the ground, so that neighbours keep a full space;
-    # a piece that still breaks a space, width or grid rule, or follows a slanted edge, is dropped;
+    # a piece that still breaks a space, width or grid rule, or follows a slanted edge, is dropped; each
+    # marker is taken one unit larger, since a marker between two corners (two inner corners of one piece
+    # 0.9998 um apart diagonally in r12, M2Fil.a1 at 737.8, 576.3) is a pair of points whose polygon has
+    # no area and touches nothing;
     # a square sits square_margin inside its site, so the site may come that much nearer a wire
     processor.queue("""
         var ground = (inside & _tile) - keepout;
@@ -135,7 +138,7 @@ for name, number in METALS:
         var chosen = candidates.inside(ground).not_overlapping(metal.sized(half_space) + wires.sized(site_reach));
         var rest = (ground - block - chosen) & cells;
         var cut = rest.sized(-half_space - half_width).sized(half_width);
-        var faults = cut.space_check(space).polygons + cut.width_check(min_width).polygons
+        var faults = cut.space_check(space).polygons(1) + cut.width_check(min_width).polygons(1)
                      + cut.grid_check(grid, grid).polygons(1) + cut.non_rectilinear;
         var covered = metal.area(_tile.bbox) + chosen.sized(-square_margin).area;
         _output(squares, chosen);
