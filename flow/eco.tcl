@@ -136,9 +136,13 @@ if { $pass eq "hold" } {
 if { $pass eq "setup" } {
   # a clock leaf net that a later pass tore and the route lengthened (r13: lane 1's filter issue registers
   # 250 um from their leaf buffer on 0.22 pF of wire, 222 ps slow and 200 ps at the typical corner against
-  # 150 ps) gets a buffer beside its far loads, as in the func pass
+  # 150 ps) gets a buffer beside its far loads, as in the func pass; so does a register or lockup latch on a
+  # branch net (r14's first sign-off: lane 0's filter partial_last 280 um from its leaf buffer, whose net the
+  # hold pass's touch-up had made a branch with a stage of its own, 182 ps at the typical corner, and
+  # scan_lockup_3_3 at 193 ps)
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_setup.spef
   ::mcrx_repair_clock_slew 0.17 100
+  ::mcrx_eco_branch_registers 0.17 60 {CLK GATE_N}
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental

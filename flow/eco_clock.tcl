@@ -191,8 +191,10 @@ proc ::mcrx_eco_balance_tree { clock target step max_stages { dry 0 } } {
 # a register hung on a branch net, among the clock buffers that it feeds, sees that net's long wire and
 # slew (capture_b's FIFO entry[129] at 438 ps at the typical corner in a trial on r09, against 150 ps),
 # and the leaf slew repair leaves branch nets alone; such registers over the slew limit get a buffer of their
-# own beside them
-proc ::mcrx_eco_branch_registers { limit radius } {
+# own beside them. pins names the clock pins taken (the func pass takes CLK alone; the setup pass the scan
+# lockup latches' GATE_N too: r14's first sign-off read 193 ps at the typical corner on scan_lockup_3_3, 850 um
+# from its branch buffer on a ddc_clk branch net)
+proc ::mcrx_eco_branch_registers { limit radius { pins {CLK} } } {
   set added 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
@@ -207,7 +209,7 @@ proc ::mcrx_eco_branch_registers { limit radius } {
       set inst [$iterm getInst]
       if { [::mcrx_eco_tree_input $inst] ne "NULL" } {
         incr branches
-      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+      } elseif { [[$iterm getMTerm] getName] in $pins } {
         set pin [::mcrx_eco_sta_pin $iterm]
         if { [get_property $pin slew_max] > $limit } {
           set loc [$inst getLocation]
