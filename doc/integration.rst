@@ -212,7 +212,7 @@ is the setup uncertainty of 3% of each functional period and the hold
 uncertainty of 50 ps in the table, so the board's clocks are assumed to stay
 within them.
 
-.. list-table:: Clock trees at the register clock pins, run r13 (extracted
+.. list-table:: Clock trees at the register clock pins, run r14 (extracted
    parasitics, ns)
    :header-rows: 1
 
@@ -224,16 +224,16 @@ within them.
      - Mean insertion, fast
    * - ``clk``
      - 12,772
-     - 0.458
+     - 0.468
      - 0.632
-     - 4.251
+     - 4.252
      - 2.010
    * - ``ddc_clk``
      - 364
-     - 0.466
-     - 0.278
-     - 2.171
-     - 1.022
+     - 0.372
+     - 0.238
+     - 2.174
+     - 1.026
    * - ``tck``
      - 86
      - 0.425
@@ -242,8 +242,9 @@ within them.
      - 0.469
 
 The skew of ``clk`` and ``ddc_clk`` is limited to 0.5 ns at the slow corner,
-which both meet in run r13; ``clk`` spreads further at the fast corner (see
-Known limitations and open items).
+which both meet in run r14; ``clk`` spreads further at the fast corner (see
+Known limitations and open items). No register or latch clock pin exceeds
+150 ps of slew at the typical corner (worst 129.3 ps, sign-off, run r14).
 
 Port timing at the pins
 -----------------------
@@ -319,10 +320,10 @@ edge of ``spi_sck`` at the pin, which at the fastest ``spi_sck`` leaves at
 least 26.7 ns for the board and the master's setup time (interface
 specification, section SPI).
 
-In run r13 every port budget of every mode is met at every corner, the
+In run r14 every port budget of every mode is met at every corner, the
 branch input window and ``rst_n``'s 8 ns budget included (output setup
-+0.333 ns at the slow corner); one shift port register lies 0.758 ns from
-the ``clk`` mean, which is listed under Known limitations and open items.
++0.334 ns at the slow corner), and every register on a port path lies within
+0.75 ns of its clock's mean in every mode (sign-off clocks check).
 
 Board loads and pads
 --------------------
@@ -687,45 +688,32 @@ Hand-off views
 Known limitations and open items
 --------------------------------
 
-The design is not signed off. The table holds every open item of the final
-layout, run r13 (commit e8dc5a1), each with its figure; run r12 (commit
-5caad55, built from an empty build folder) is the last layout through the
-whole sign-off. The functional limitations of the receiver are listed in the
-design plan, section Known limitations. The hand-off views have not been
-written again from r13's layout; ``make views`` writes them from whichever
-layout the build holds.
+Run r14 (flow of commit b7d6304 on r13's build; run record r14) is the
+final layout, and the whole sign-off ran on it: ``SIGNOFF PASS mcrx_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, and every own check passes; release 1.0 is not made. The table
+holds what is still open or thin on it, each with its figure. The functional
+limitations of the receiver are listed in the design plan, section Known
+limitations. The hand-off views were written from r14's layout by
+``make views`` (258 s); they are not committed.
 
-.. list-table:: Open items, run r13
+.. list-table:: Open and thin items, run r14
    :header-rows: 1
 
    * - Item
      - Figure
      - Limit
      - Cause
-   * - Setup in ``clk``
-     - -0.369 ns on 107 endpoints, slow (``func``, ``mbist``), all lane 0 tracker registers fed from ``u_registers.pattern_short``; r12: -0.348 ns on 104
+   * - Release 1.0
+     - not made
+     - --
+     - needs ``make signoff`` from a clean checkout of the release commit (about 2 h 25 min of flow and 3 h of sign-off on this machine), then ``signoff run --release``; r14 was built from r13's build with the last two ECO passes run again
+   * - Hold in ``shift`` at the fast corner
+     - +0.008 ns on branch B's read-pointer synchroniser (``u_rd_gray_sync.sync_meta[4]``), removal of ``rst_n`` at the ddc reset synchroniser +0.049 ns
      - 0 ns
-     - Lane 0's register block and about half of its tracker lie on opposite sides of the lane's SRAM stack, and the ECO repairs setup only before its route.
-   * - Register clock pin slew
-     - 5 pins over, up to 199.89 ps at ``u_core.u_lane[1].u_datapath.u_filter.issue_ring[3]``, typical
-     - 150 ps
-     - not yet analysed
-   * - Skew of shift port registers
-     - ``u_core.u_capture_b.u_fifo.entry[129]`` 0.758 ns from the ``clk`` mean, slow (``shift``)
-     - 0.75 ns
-     - at the end of a ``ddc_clk`` branch net behind its own slew buffer, clocked from ``clk`` through the test multiplexer in ``shift``
+     - met, with little margin: the ECO's hold pass reads the fast corner on the extraction as written, while sign-off takes 0.88 times its capacitance
    * - ``clk`` skew at the fast corner
-     - 0.632 ns (0.458 ns slow, which meets the plan's bound)
+     - 0.632 ns (0.468 ns slow, which meets the plan's bound)
      - --
      - lane 0's correlator-history read flops on a long branch net that the tree step placed south of the SRAM stack
-   * - Sign-off of the final layout
-     - r13 ran every check but DRC, LVS, gate simulation, the bench, coverage, the mutants and the RTL proof
-     - --
-     - those ran on r12's layout, which differs by the ECO's last pass (244 clock buffers added, 3 taken out, 61 hold delay cells, 2,967 nets routed again)
-   * - DRC
-     - one M2Fil.a1 marker (Metal2 fill narrower than 1.00 um) at (738.08, 575.89) um on r12's GDS, over every deck of the kit and the density checks; r13's GDS not run
-     - no marker
-     - a fill piece whose inner corners lie 0.9998 um apart on the diagonal; the own fill's width check did not drop it
    * - Slew at the branch B data pads
      - 2.62 to 2.71 ns slow, 1.37 to 1.44 ns typical, at all eight pad pins (r09)
      - 1.2 ns
@@ -743,10 +731,6 @@ layout the build holds.
      - --
      - chains 3 and 4 end on ``tck`` flops, so the tester pulses ``tck`` with ``clk``
    * - Standard cells
-     - 102,355 placed besides fill, decap, antenna diodes, pads and SRAMs (r13)
+     - 102,358 placed besides fill, decap, antenna diodes, pads and SRAMs (r14)
      - about 30,000 (estimate)
      - mostly flops of the per-carrier and per-stream state (run record r01)
-   * - Release 1.0
-     - not made
-     - --
-     - the sign-off of runs r12 and r13 fails on setup in ``func`` and ``mbist``, and its clock check is open

@@ -103,17 +103,25 @@ The flow builds the trees from this structure:
   that the first inserted. A register hung on a branch net whose clock pin
   is over the slew limit gets a buffer of its own beside it.
 - The func pass times the nets that it changes on the placement estimate,
-  which on a long branch net reads far too early. So the ECO's last pass
+  which on a long branch net reads far too early. So the ECO's hold pass
   reads ``clk``'s tree again on the extracted route and touches it up: the
   high mark is the latency that 99.9% of the registers reach, the low mark
   0.45 ns below it. A register above the high mark loses balancing stages on
   its path, nearest first, one for each 0.1 ns over, as long as no register
   below a removed stage falls under the low mark; registers under the low
   mark get buf_2 stages of their own, grouped by driving net and within
-  40 um, as many as they need to reach it (at most three). The hold repair
+  40 um, as many as they need to reach it (at most three). A register on a
+  ``shift`` port path more than 0.68 ns after ``clk``'s mean there loses
+  balancing stages on its own branch (at most eight registers below a
+  stage, none of them pushed under the mean less 0.68 ns). The hold repair
   follows, against the changed clocks.
+- The ECO's fourth pass reads ``func`` on the routed and extracted result at
+  sign-off's corners (capacitance 1.12 times the extraction slow, 0.88 times
+  fast). A leaf net whose far register pins exceed 0.17 ns of slew gets a
+  buffer beside them, and so does a register or lockup latch hung on a
+  branch net; setup is then repaired by sizing and buffering.
 
-.. list-table:: Insertion and skew at the register clock pins, run r13, extracted parasitics (ns)
+.. list-table:: Insertion and skew at the register clock pins, run r14, extracted parasitics (ns)
    :header-rows: 1
 
    * - Clock
@@ -127,9 +135,9 @@ The flow builds the trees from this structure:
      - slow
      - 12,772
      - 4.079
-     - 4.251
-     - 4.536
-     - 0.458
+     - 4.252
+     - 4.547
+     - 0.468
    * - ``clk``
      - fast
      - 12,772
@@ -141,16 +149,16 @@ The flow builds the trees from this structure:
      - slow
      - 364
      - 1.985
-     - 2.171
-     - 2.451
-     - 0.466
+     - 2.174
+     - 2.357
+     - 0.372
    * - ``ddc_clk``
      - fast
      - 364
      - 0.905
-     - 1.022
-     - 1.184
-     - 0.278
+     - 1.026
+     - 1.143
+     - 0.238
    * - ``tck``
      - slow
      - 86
@@ -166,9 +174,12 @@ The flow builds the trees from this structure:
      - 0.629
      - 0.173
 
-Both clocks meet their bound at the slow corner in run r13. The ten lockup
-latches open between 4.99 and 5.02 ns (``clk``) and 2.72 and 2.94 ns
-(``ddc_clk``) at the slow corner.
+Both clocks meet their bound at the slow corner in run r14 (``clk`` and
+``tck`` as in r13; ``ddc_clk`` fell from 0.466 ns as branch B's FIFO
+``entry[129]`` lost a stage). The ten lockup latches open between 4.99 and
+5.02 ns (``clk``) and 2.82 and 2.97 ns (``ddc_clk``) at the slow corner. No
+register or latch clock pin exceeds 150 ps at the typical corner in r14
+(worst 129.3 ps, sign-off).
 
 How the figures came there. In r09, after the tree, on the placement
 estimate, the gate groups lay within 0.2 ns of one another and ``clk`` had
@@ -179,8 +190,9 @@ its hold pass) and 0.824 ns on the final layouts of r11 and r12, whose
 latest register, lane 0's correlator-history ``rdata[0]`` at 4.770 ns, sat
 behind two stages that the func pass had sized on an estimated branch net
 (run record r12). The touch-up on the extracted route took those out and
-raised the earliest registers: 0.458 ns in r13. At the fast corner ``clk``
-reads 0.632 ns in r13 (0.795 ns in r12), its latest register lane 0's
+raised the earliest registers: 0.458 ns in r13, 0.468 ns in r14 after the
+setup pass's sizing and slew buffers. At the fast corner ``clk``
+reads 0.632 ns in r13 and r14 (0.795 ns in r12), its latest register lane 0's
 ``rdata[2]`` on the same long branch net, which the tree step placed south
 of the SRAM stack with every load north of it; the plan's bound is at the
 slow corner, and the fast-corner spread is listed as open.
@@ -587,11 +599,13 @@ where it falls short, puts delay cells at the synchronisers' reset pins,
 off the path to the reset multiplexer that the 8 ns bound also covers.
 In r09, four stages placed without a location drove about 200 fF each, and
 func recovery missed by 1.71 ns. With the five stages at the pad, the ECO's
-incremental route and its hold pass, run r13 reads recovery +1.059 ns in
-``func`` and ``mbist`` at the slow corner (r12: +1.115 ns), and removal
-+0.851, +0.458 and +0.241 ns in ``func`` and +1.018, +0.451 and +0.100 ns in
-``shift`` at the slow, typical and fast corners, with ``rst_n`` inside its
-8 ns budget to the reset multiplexers (sign-off timing).
+incremental route and its hold pass, run r14 reads recovery +1.066 ns in
+``func`` and ``mbist`` at the slow corner (r13: +1.059 ns, r12: +1.115 ns),
+and removal +0.864, +0.466 and +0.243 ns in ``func`` and +0.962, +0.396 and
++0.049 ns in ``shift`` at the slow, typical and fast corners, with ``rst_n``
+inside its 8 ns budget to the reset multiplexers (sign-off timing). The fast
+shift removal at the ddc reset synchroniser fell from r13's +0.100 ns; it is
+met with little margin.
 
 Floorplan
 ---------
@@ -630,7 +644,9 @@ Keeping each lane's register copies (run r08) brought that to 78,568. Scan,
 the clock trees and repair then raise the utilisation of the core less the
 keep-out from 53% at the floorplan to 65.7% in the final layout of run r09
 (101,480 placed cells of 1,756,689 um2 and the SRAMs, 64.7% of the whole
-core).
+core). In the final layout of run r14, 102,825 placed cells of
+1,777,130 um2 and the SRAMs' 1,030,823 um2 take 65.2% of the whole core
+(sign-off figures).
 
 ``LANES`` is 2. With three lanes the same synthesis script gives 62,753
 cells against 51,933 for two (run record r01), so two lanes lie nearer the
@@ -812,37 +828,39 @@ the window. Power is computed at the typical corner (1.2 V, 25 C) from a
 simulation without cell delays, so glitch power is left out, and the SRAM
 power comes from the kit's typical Liberty.
 
-.. list-table:: Workload power by group, run r09
+.. list-table:: Workload power by group, run r14 (r09 in brackets)
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
    * - Clock network
-     - 72.48
-     - 47.8%
+     - 74.49 (72.48)
+     - 48.4%
    * - Sequential
-     - 53.48
-     - 35.3%
+     - 53.46 (53.48)
+     - 34.8%
    * - Combinational
-     - 6.00
+     - 6.18 (6.00)
      - 4.0%
    * - Macros
-     - 9.07
-     - 6.0%
+     - 9.07 (9.07)
+     - 5.9%
    * - Pads
-     - 10.60
-     - 7.0%
+     - 10.59 (10.60)
+     - 6.9%
    * - Total
-     - 151.63
+     - 153.79 (151.63)
      - 100%
 
-Internal power is 119.19 mW, switching power 32.41 mW and leakage 0.03 mW,
-4,852 nJ over the window. Of the pad power, 6.6 mW is charged to the eight
-branch B data pads, which only receive in ``func`` and carry the 0.5 pF
-board net in the sign-off configuration of r09. The sign-off ir check
-leaves the pads' own current out, so the grid carries 141.0 mW, or
-117.5 mA in each net.
+The groups are the sign-off power check's own (its figures
+``clock_power_mw`` and so on in r14's report). Internal power is 120.79 mW,
+switching power 32.98 mW and leakage 0.03 mW.
+The clock network grew by 2.0 mW over r09 with the ECO's balancing stages.
+Of the pad power, about 6.6 mW is charged to the eight branch B data pads,
+which only receive in ``func`` and carry the 0.5 pF board net (r09). The
+sign-off ir check leaves the pads' own current out, so the grid carries
+143.2 mW, or 119.3 mA in each net (r14; r09: 141.0 mW, 117.5 mA).
 
 Sizes
 ~~~~~
@@ -924,25 +942,23 @@ TopMetal2 strap keep 5 um between them.
 Results
 ~~~~~~~
 
-Run r12's sign-off (the layout of commit 5caad55 from an empty build
-folder) read a static drop of 4.92 mV on VDD (0.41%) and 5.37 mV on VSS
-(0.45%) at the workload's power, 118.8 mA a net at the pads
-(``scripts/pad_currents.py``, each net's six pads within 1% of its sink
-current), and a worst current density at 1.25 times that current of 71.6%
-of the 70% share on a Metal1 VSS rail at (472.2, 858.1) um, every other layer
-and via under 17% (``scripts/em_check.py``). The two drop maps below are
-r12's; the tables are those of run r09, whose grid is the same, and were not
-drawn again for r12. On r13, whose last ECO pass added 244 clock buffers and
-61 delay cells to r12's layout, the sign-off ir check read 4.91 mV (0.41%) on
-VDD and 5.39 mV (0.45%) on VSS; current density was not read on r13.
+Run r14's sign-off (its final layout; run record r14) read a static drop of
+4.91 mV on VDD (0.41%) and 5.38 mV on VSS (0.45%) at the workload's power,
+119.3 mA a net at the pads (``scripts/pad_currents.py``, each net's six pads
+within 1% of its sink current), and a worst current density at 1.25 times
+that current of 72.1% of the 70% share on a Metal1 VSS rail at (472.22,
+858.06) um, every other layer and via under 17% (``scripts/em_check.py``).
+The grid is the same as in r09 and r12, whose figures differ by the current
+alone (r12: 4.92 and 5.37 mV, 118.8 mA, 71.6%; r09: 4.89 and 5.32 mV,
+117.5 mA, 67.7%).
 
-The sign-off ir check of run r09 solves each net alone with ideal supplies
-at the feed points listed under Checks, at the workload's power without the
-pads' own current (141.0 mW). It passed on both nets against its limit of
+The sign-off ir check solves each net alone with ideal supplies at the feed
+points listed under Checks, at the workload's power without the pads' own
+current (143.2 mW in r14). It passed on both nets against its limit of
 1.6%. Static drop scales with current, so the drop at 1.25 times peak is
 1.25 times the solved drop.
 
-.. list-table:: Static drop, run r09
+.. list-table:: Static drop, run r14
    :header-rows: 1
 
    * - Rail
@@ -951,57 +967,58 @@ pads' own current (141.0 mW). It passed on both nets against its limit of
      - Limit at 1.25 times
      - Worst point (um)
    * - VDD
-     - 4.89 mV (0.408%)
-     - 6.12 mV (0.510%)
+     - 4.91 mV (0.41%)
+     - 6.14 mV (0.51%)
      - 24.0 mV (2%)
-     - ``clkbuf_3_6_0_clock_gate_clone_38_gclk`` at 725.04, 2,070.93, in
-       the northwest quarter
+     - 731.52, 2,071.44 (a filler cell's terminal), in the northwest
+       quarter beside lane 0's gate-copy branch buffers
    * - VSS
-     - 5.32 mV (0.444%)
-     - 6.65 mV (0.554%)
+     - 5.38 mV (0.45%)
+     - 6.73 mV (0.56%)
      - 24.0 mV (2%)
-     - ``clkbuf_5_23__f_clock_gate_clone_75_gclk`` at 2,250.00, 1,840.47,
-       in the northeast quarter
+     - 2,242.56, 1,840.86 (a filler cell's terminal), in the northeast
+       quarter
 
-.. list-table:: Worst static drop in each quarter of the core (split at its centre), run r09, at the workload's power
+.. list-table:: Worst static drop in each quarter of the core (split at its centre, 1,403.3 and 1,404.3 um), run r14, at the workload's power
    :header-rows: 1
 
    * - Quarter
      - VDD (mV)
      - VSS (mV)
    * - Northwest
-     - 4.89
-     - 5.20
+     - 4.91
+     - 5.27
    * - Northeast (dense)
-     - 4.57
-     - 5.32
+     - 4.62
+     - 5.38
    * - Southwest
-     - 4.38
-     - 5.05
+     - 4.43
+     - 5.12
    * - Southeast
-     - 4.37
-     - 5.05
+     - 4.42
+     - 5.11
 
-VDD is worst in the northwest quarter, 0.32 mV above the dense quarter. VSS
-is worst in the dense quarter, 0.12 mV above the northwest quarter. The VSS pads nearest to the dense quarter are
-``u_pad_vss_n0`` (x 1,200 um) and ``u_pad_vss_e0`` at the south end of the
-east edge.
+VDD is worst in the northwest quarter, 0.29 mV above the dense quarter. VSS
+is worst in the dense quarter, 0.11 mV above the northwest quarter. The VSS
+pads nearest to the dense quarter are ``u_pad_vss_n0`` (x 1,200 um) and
+``u_pad_vss_e0`` at the south end of the east edge. The quarters were read
+from the sign-off's voltage files of r14 (each terminal by its location).
 
-.. figure:: ../runs/r12_ir_vdd.png
+.. figure:: ../runs/r14_ir_vdd.png
 
-   Static drop on VDD, run r12, at the workload's power: 0 to 4.92 mV over
+   Static drop on VDD, run r14, at the workload's power: 0 to 4.91 mV over
    the die, supply pads red, no instance grey (``scripts/ir_map.py`` on the
    sign-off's voltage files).
 
-.. figure:: ../runs/r12_ir_vss.png
+.. figure:: ../runs/r14_ir_vss.png
 
-   Static drop on VSS, run r12, at the workload's power: 0 to 5.37 mV.
+   Static drop on VSS, run r14, at the workload's power: 0 to 5.38 mV.
 
 The current that each pad delivers is the sum of the solver's segment
 currents leaving the source shape at its feed point and the pad pins tied to
-it. For each net the six sums add up to the net current of 117.5 mA.
+it. For each net the six sums add up to the net current of 119.3 mA.
 
-.. list-table:: Current by supply pad, run r09
+.. list-table:: Current by supply pad, run r14
    :header-rows: 1
 
    * - Pad
@@ -1010,70 +1027,70 @@ it. For each net the six sums add up to the net current of 117.5 mA.
      - 1.25 times (mA)
    * - ``u_pad_vdd_w0``
      - TopMetal2, 11.7 um
-     - 10.54
-     - 13.17
+     - 10.70
+     - 13.37
    * - ``u_pad_vdd_w1``
      - TopMetal2, 30.0 um
-     - 31.35
-     - 39.18
+     - 31.92
+     - 39.90
    * - ``u_pad_vdd_s0``
      - TopMetal2 and TopMetal1, 21.1 um
-     - 6.29
-     - 7.86
+     - 6.38
+     - 7.97
    * - ``u_pad_vdd_s1``
      - TopMetal2 and TopMetal1, 16.8 um
-     - 13.82
-     - 17.28
+     - 14.01
+     - 17.51
    * - ``u_pad_vdd_n0``
      - TopMetal2 and TopMetal1, 30.0 um
-     - 19.14
-     - 23.93
+     - 19.45
+     - 24.32
    * - ``u_pad_vdd_e0``
      - TopMetal2, 30.0 um
-     - 36.40
-     - 45.50
+     - 36.87
+     - 46.09
    * - VDD, all pads
      -
-     - 117.53
-     - 146.91
+     - 119.33
+     - 149.17
    * - ``u_pad_vss_w0``
      - TopMetal2 (pdngen), 13.3 um
-     - 17.05
-     - 21.31
+     - 17.32
+     - 21.65
    * - ``u_pad_vss_w1``
      - TopMetal2 (pdngen), 13.3 um
-     - 34.51
-     - 43.13
+     - 35.10
+     - 43.88
    * - ``u_pad_vss_s0``
      - TopMetal1, 30.0 um
-     - 15.27
-     - 19.08
+     - 15.47
+     - 19.34
    * - ``u_pad_vss_s1``
      - TopMetal1, 16.8 um
-     - 11.11
-     - 13.89
+     - 11.26
+     - 14.07
    * - ``u_pad_vss_n0``
      - TopMetal1, 30.0 um
-     - 26.14
-     - 32.68
+     - 26.55
+     - 33.18
    * - ``u_pad_vss_e0``
      - TopMetal2 (pdngen), 13.3 um
-     - 13.45
-     - 16.81
+     - 13.63
+     - 17.04
    * - VSS, all pads
      -
-     - 117.52
-     - 146.90
+     - 119.33
+     - 149.16
 
 No pad reaches the 52.6 mA that the ring and joins are sized for. The
-largest is ``u_pad_vdd_e0`` at 45.5 mA, the only VDD pad on the east edge and
+largest is ``u_pad_vdd_e0`` at 46.1 mA, the only VDD pad on the east edge and
 the one nearest to the dense quarter.
 
-``scripts/em_check.py`` judged 1,238,828 segments of both nets at 1.25 times
-the solved current. Segments on the pins inside standard cells, pads and
-macros are left to the cells.
+``scripts/em_check.py`` judged 1,252,862 segments of both nets at 1.25 times
+the solved current (r14). Segments on the pins inside standard cells, pads
+and macros are left to the cells.
 
-.. list-table:: Worst current density at 1.25 times the workload current, run r09
+.. list-table:: Worst current density at 1.25 times the workload current, run r14
    :header-rows: 1
 
    * - Layer or cut
@@ -1082,64 +1099,64 @@ macros are left to the cells.
      - Net, size
      - Place (um)
    * - Metal1
-     - 0.474 mA/um
-     - 67.7%
+     - 0.505 mA/um
+     - 72.1%
      - VSS, 0.44 um rail
      - 472.22, 858.06
    * - Metal2
      - 0.044 mA/um
-     - 3.2%
-     - VSS, 0.44 um
-     - 2,447.30, 578.34, via stack under the east VSS ring
+     - 3.1%
+     - VDD, 0.44 um
+     - 2,462.30, 1,277.64, via stack under the east VDD ring
    * - Metal3
-     - 0.205 mA/um
-     - 14.6%
+     - 0.208 mA/um
+     - 14.8%
      - VDD, 18.0 um
      - 2,498.00, 1,194.00, pad rail beside ``u_pad_vdd_e0``
    * - Metal4
-     - 0.205 mA/um
-     - 14.6%
+     - 0.208 mA/um
+     - 14.8%
      - VDD, 15.8 um
      - 2,519.10, 1,194.00, pad rail beside ``u_pad_vdd_e0``
    * - Metal5
-     - 0.205 mA/um
-     - 14.6%
+     - 0.208 mA/um
+     - 14.8%
      - VDD, 18.0 um
      - 2,518.00, 1,194.00, pad rail beside ``u_pad_vdd_e0``
    * - TopMetal1
-     - 1.235 mA/um
-     - 11.8%
+     - 1.253 mA/um
+     - 11.9%
      - VDD, 10.0 um
      - 2,465.78, 1,236.13, east VDD ring at the join of ``u_pad_vdd_e0``
    * - TopMetal2
-     - 1.237 mA/um
-     - 11.0%
+     - 1.255 mA/um
+     - 11.2%
      - VSS, 10.0 um
      - 1,200.78, 2,451.38, north VSS ring at the join of ``u_pad_vss_n0``
    * - Via1 to Via4
-     - 0.017 mA a cut
-     - 6.0%
+     - 0.016 mA a cut
+     - 5.8%
      - VDD, 10 cuts
-     - 687.28, 2,071.44, rail stack under a TopMetal1 strap, 38 um from the
+     - 687.28, 2,071.44, rail stack under a TopMetal1 strap, 44 um from the
        worst VDD drop
    * - TopVia1
-     - 0.161 mA a cut
-     - 16.4%
+     - 0.163 mA a cut
+     - 16.6%
      - VSS, 4 cuts
      - 1,059.28, 370.66, SRAM stripe to strap over ``u_loop_ram``
    * - TopVia2
-     - 0.543 mA a cut
-     - 7.8%
+     - 0.552 mA a cut
+     - 7.9%
      - VSS, 30 cuts
      - 355.78, 1,477.65, join of ``u_pad_vss_w1`` on the TopMetal1 VSS ring
 
-The highest density is on Metal1, in a VSS cell rail at 472.22, 858.06 um,
-where 0.167 mA of the workload current runs along 0.55 um of the rail. Every
-other layer and cut stays under 17% of its limit.
+The highest density is on Metal1, in a VSS cell rail at 472.22, 858.06 um;
+it stays under the 70% share (72.1% of that share is 50.5% of the LEF's
+limit). Every other layer and cut stays under 17% of its limit.
 
 ``scripts/tm2_spacing.py`` found no TopMetal2 line within 5 um of a wide
-line over more than 50 um in the final GDS of run r09 (20,322 TopMetal2
-polygons, 380 of them wider than 5 um).
+line over more than 50 um in the final GDS of run r14 (20,322 TopMetal2
+polygons, 380 of them wider than 5 um; the same in r09).
 
 Checks
 ~~~~~~

@@ -134,3 +134,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - 102,355 cells, 65.1%
+   * - r14
+     - b7d6304 (ECO hold and setup passes) on r13's build; checkout 1714f1e
+     - setup pass at sign-off's corners, late shift port register, branch clock pin buffers, fill fix; GDS; the whole sign-off with ``--record`` and every own check: SIGNOFF PASS
+     - +0.151 (lane 0 slot RAM ``A_DIN[20]``), sign-off
+     - 0
+     - +0.008 fast (shift); met everywhere
+     - 0
+     - clean (825 Pad.fR inside the kit's pad cells, not counted)
+     - 102,358 cells, 65.2%
