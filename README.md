@@ -166,7 +166,9 @@ Open:
 
 Release 1.0 has not been made. It needs `make signoff` from a clean
 checkout of the release commit, with an empty build folder, to read SIGNOFF
-PASS with every own check passing, and `signoff run --release` after it. On
+PASS with every own check passing, and `signoff run --release`, which runs
+every check again (it refuses `--only`); `make signoff
+SIGNOFF_FLAGS=--release` would give both in one run. On
 this machine the flow takes about 2 h 25 min (r12) and the sign-off about
 2 h 25 min (r14, its DRC the longest part), which did not fit in the time
 left after r14. r14 is the nearest run: every check passes on its layout,
