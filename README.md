@@ -158,8 +158,9 @@ Open:
 - `shift` times `tck` at 100 ns, while the scan shift simulation pulses it
   with every `clk`, as the two chains that end on `tck` flops need.
 - The cell count is three times the plan's estimate (run record r01).
-- CI took 35 min 7 s on a clean clone of commit 1714f1e with an empty HOME,
-  on a machine also running r14's sign-off, against about 20 minutes asked.
+- CI (`.ci/run` on a clean clone with an empty HOME) took 25 min 45 s on
+  commit 5b726e2, and 35 min 7 s on 1714f1e while r14's sign-off ran on the
+  same machine, against about 20 minutes asked.
 - The known functional limitations are listed in the design plan.
 
 ## Release 1.0
