@@ -183,7 +183,15 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # continuous integration: model tests, the bench on RTL, the flow through global placement and its checks
-ci: test-model bench place early check-place
+# the bench (its mutants take about 13 minutes) runs beside the flow, which keeps NUM_CORES threads so that its
+# placement is the build's; the two together ask for 15 threads, the machine's cores
+CI_BENCH_JOBS ?= 7
+ci: test-model
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory bench NUM_CORES=$(CI_BENCH_JOBS) > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory place early check-place; status=$$?; \
+	wait $$bench || status=1; echo "--- bench, run beside the flow:"; cat $(BUILD)/ci_bench.log; \
+	exit $$status
 
 # strap and via current density from the sign-off run's current files, and the TopMetal2 wide-line spacing
 SIGNOFF_OUT = build/signoff/$(DESIGN)

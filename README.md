@@ -159,8 +159,10 @@ Open:
   with every `clk`, as the two chains that end on `tck` flops need.
 - The cell count is three times the plan's estimate (run record r01).
 - CI (`.ci/run` on a clean clone with an empty HOME) took 25 min 45 s on
-  commit 5b726e2, and 35 min 7 s on 1714f1e while r14's sign-off ran on the
-  same machine, against about 20 minutes asked.
+  commit 5b726e2, with the bench and the flow one after the other. With the
+  bench beside the flow it took 17 min 7 s, at the lowest priority while
+  the release run's flow used 8 threads on the same machine; the time on an
+  idle machine is not measured yet.
 - The known functional limitations are listed in the design plan.
 
 ## Release 1.0
@@ -205,11 +207,14 @@ Verilator, and Python 3 with numpy and pytest.
 
     make ci
 
-This runs the reference model's tests, `signoff run signoff/mcrx_chip.toml
---only lock,design,bench,coverage,mutants`, the flow through global
-placement, `signoff run --early` on the placed database and the own
-placement check (`scripts/check_placed.py`). `.ci/run` installs what it
-needs and calls it.
+This runs the reference model's tests, then `signoff run
+signoff/mcrx_chip.toml --only lock,design,bench,coverage,mutants` (7 jobs,
+`CI_BENCH_JOBS`) beside the flow through global placement (`NUM_CORES`
+threads, 8 unless set, so that its placement is the build's), `signoff run
+--early` on the placed database and the own placement check
+(`scripts/check_placed.py`); the bench's output follows the flow's, and
+`make ci` fails if either part fails. `.ci/run` installs what it needs and
+calls it.
 
 Other targets: `make cases` regenerates the bench cases; `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
