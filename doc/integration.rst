@@ -688,24 +688,23 @@ Hand-off views
 Known limitations and open items
 --------------------------------
 
-Run r14 (flow of commit b7d6304 on r13's build; run record r14) is the
-final layout, and the whole sign-off ran on it: ``SIGNOFF PASS mcrx_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, and every own check passes; release 1.0 is not made. The table
-holds what is still open or thin on it, each with its figure. The functional
+Release 1.0 is commit b59ba16. Its run, r15 (run record r15), was ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit with
+an empty build folder: ``SIGNOFF PASS mcrx_chip: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, and every own check passes. Its layout is
+that of run r14 to the last element. The table holds what is still open or
+thin on it, each with its figure; none is a failing check. The functional
 limitations of the receiver are listed in the design plan, section Known
-limitations. The hand-off views were written from r14's layout by
-``make views`` (258 s); they are not committed.
+limitations. The hand-off views were written from r15's layout by ``make
+views``; they are not committed.
 
-.. list-table:: Open and thin items, run r14
+.. list-table:: Open and thin items, release 1.0 (run r15)
    :header-rows: 1
 
    * - Item
      - Figure
      - Limit
      - Cause
-   * - Release 1.0
-     - not made
-     - --
-     - needs ``make signoff`` from a clean checkout of the release commit (about 2 h 25 min of flow and 3 h of sign-off on this machine), then ``signoff run --release``; r14 was built from r13's build with the last two ECO passes run again
    * - Hold in ``shift`` at the fast corner
      - +0.008 ns on branch B's read-pointer synchroniser (``u_rd_gray_sync.sync_meta[4]``), removal of ``rst_n`` at the ddc reset synchroniser +0.049 ns
      - 0 ns
@@ -713,11 +712,15 @@ limitations. The hand-off views were written from r14's layout by
    * - ``clk`` skew at the fast corner
      - 0.632 ns (0.468 ns slow, which meets the plan's bound)
      - --
-     - lane 0's correlator-history read flops on a long branch net that the tree step placed south of the SRAM stack
+     - the tree stage ``clkbuf_6_7_0_core_clk_regs`` stands south of lane 0's SRAM stack and its eight loads north of it; its 2,086 um net (0.45 pF, 0.80 ns of slew at the far end, fast) takes 0.42 ns of wire delay, which shrinks less from slow to fast than the buffers do (run record r15)
    * - Slew at the branch B data pads
      - 2.62 to 2.71 ns slow, 1.37 to 1.44 ns typical, at all eight pad pins (r09)
      - 1.2 ns
      - the pad cell's three-state disable arc from ``c2p_en``, which its Liberty gives 1.1 to 1.4 ns at typical at any load; listed under the sign-off's pad pins, whose slew it does not judge
+   * - Extra DRC rules at the release
+     - not run in r15 (the sign-off leaves them out at a release of over 10,000 cells)
+     - --
+     - read clean in r14's full sign-off, on a GDS with the same elements
    * - Markers inside the kit's pad cells
      - 825 Pad.fR, where a bond pad meets its I/O cell (r09)
      - --
@@ -731,6 +734,6 @@ limitations. The hand-off views were written from r14's layout by
      - --
      - chains 3 and 4 end on ``tck`` flops, so the tester pulses ``tck`` with ``clk``
    * - Standard cells
-     - 102,358 placed besides fill, decap, antenna diodes, pads and SRAMs (r14)
+     - 102,358 placed besides fill, decap, antenna diodes, pads and SRAMs (r15)
      - about 30,000 (estimate)
      - mostly flops of the per-carrier and per-stream state (run record r01)

@@ -143,3 +143,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - clean (825 Pad.fR inside the kit's pad cells, not counted)
      - 102,358 cells, 65.2%
+   * - r15
+     - b59ba16 (release 1.0), clean clone, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8``: full flow to GDS (2 h 42 min) and the whole sign-off at the release bars with every own check (1 h 40 min): SIGNOFF PASS, 30 passed; layout equal to r14's
+     - +0.151 (lane 0 slot RAM ``A_DIN[20]``), sign-off
+     - 0
+     - +0.008 fast (shift); met everywhere
+     - 0
+     - clean, main rules (a release leaves out the extra ones; 825 Pad.fR inside the kit's pad cells, not counted)
+     - 102,358 cells, 65.2%

@@ -9,58 +9,57 @@ samples, filters them to symbols, finds frame sync, and at each slot
 boundary combines the two branches and decides 32 bursts, which it sends out
 on a byte-wide port.
 
-![Routed layout, run r14: pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r14_routed.png)
+![Routed layout, run r15 (release 1.0): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r15_routed.png)
 
-The final layout, run r14, is **signed off**: `make signoff
-SIGNOFF_FLAGS=--record` on it read `SIGNOFF PASS mcrx_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, and every own check passes.
-Release 1.0 is not made, since its run, `make signoff` from a clean checkout
-of the release commit, has not been run yet (see Release 1.0). The lock
-check reads not applicable in that run's folder, a clone with no locked copy
-beside it; `signoff lock` in the project's folder, where the locked copy
-sits beside it, read LOCK PASS on this commit's parent. Two runs stand
-behind the figures below:
+The design is **signed off** and **release 1.0 is made**. Run r15 (run
+record r15) is the release run: `make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8` from a clean checkout of the release commit **b59ba16**, with
+an empty build folder, built the whole layout and read `SIGNOFF PASS
+mcrx_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+(lock and record checks included), and every own check passed (make exit
+0). Its layout is r14's to the last element (the same netlist, DEF,
+parasitics and GDS elements), so the figures below are r15's and r14's
+alike:
 
-- **r14** (run record r14) is the final layout: r13's build (itself r12's
-  clean build of commit 5caad55 with the ECO's hold pass run again) with the
-  ECO's hold pass and its new setup pass run with the flow of commit
-  b7d6304, then the final stage and the GDS by `make gds`. `make signoff
-  SIGNOFF_FLAGS=--record` then ran the whole sign-off command and every own
-  check on it, from the checkout of commit 1714f1e (flow as b7d6304), and
-  recorded `runs/signoff.csv`.
-- **r12** built the layout of commit 5caad55 from an empty build folder in
-  a fresh clone (`make gds`, 2 h 23 min) and ran the whole sign-off on it;
-  the flow stages before the ECO's hold pass are the same in r14.
+- **r15** (run record r15) is the release run of commit b59ba16 described
+  above, 4 h 22 min on this machine (2 h 42 min of flow, 1 h 40 min of
+  sign-off).
+- **r14** (run record r14) first assembled that layout from r13's build with
+  the ECO's last two passes run again, and ran the whole sign-off with the
+  kit's extra DRC rules and `--record`, which wrote `runs/signoff.csv`; r15's
+  record check compared its figures with that file and passed.
 
 ## Targets and results
 
-Each row names the run that gave its figure: r14 (flow of commit b7d6304,
-full sign-off) unless another run is named.
+Each row names the run that gave its figure: r15, the release run of
+commit b59ba16, unless another run is named. r14 (flow of commit b7d6304 on
+r13's build) gave every one of these figures too, to the last digit.
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.6806 ns) | met: setup +0.151 ns slow (lane 0's slot RAM `A_DIN[20]`), +3.303 ns typical, +5.060 ns fast; TNS 0 in every mode | r14 (r13: -0.369 ns on 107 lane 0 tracker endpoints) |
-| hold | not negative at every corner | met in every mode at every corner, worst +0.008 ns fast in `shift` (branch B read-pointer synchroniser) | r14 |
-| recovery and removal | not negative | met: recovery +1.066 ns slow (`rst_n` within its 8 ns budget), removal +0.049 ns fast in `shift` | r14 |
-| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r14 |
-| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+0.334 ns slow) | r14 |
-| JTAG | 40% of `tck` each side | met, tdo included | r14 |
-| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.166 ns slow, hold met; the scan shift simulation passes through all eight chains | r14 |
+| core clock, slow corner | 115.2 MHz (8.6806 ns) | met: setup +0.151 ns slow (lane 0's slot RAM `A_DIN[20]`), +3.303 ns typical, +5.060 ns fast; TNS 0 in every mode | r15, b59ba16 (r13: -0.369 ns on 107 lane 0 tracker endpoints) |
+| hold | not negative at every corner | met in every mode at every corner, worst +0.008 ns fast in `shift` (branch B read-pointer synchroniser) | r15, b59ba16 |
+| recovery and removal | not negative | met: recovery +1.066 ns slow (`rst_n` within its 8 ns budget), removal +0.049 ns fast in `shift` | r15, b59ba16 |
+| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r15, b59ba16 |
+| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+0.334 ns slow) | r15, b59ba16 |
+| JTAG | 40% of `tck` each side | met, tdo included | r15, b59ba16 |
+| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.166 ns slow, hold met; the scan shift simulation passes through all eight chains | r15, b59ba16 |
 | decision pass | at most 3,500 cycles | 3,475 cycles | bench, workload run |
 | lane filter | at most 3,000 cycles a sample period | 2,059 cycles | bench, workload run |
-| cells | about 30,000 (estimate) | 102,358 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r14 |
-| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.2% of the core in cells and SRAMs | r14 |
-| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of every deck of the kit (863 rules), density included: clean (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r14 |
-| scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r14 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.91 mV), VSS 0.45% (5.38 mV), fed at the twelve core supply pads | r14 |
-| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 72.1% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r14 |
-| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.468 ns slow and 0.632 ns fast; `ddc_clk` 0.372 ns slow and 0.238 ns fast; worst clock-pin slew 129.3 ps at the typical corner; every port register within 0.75 ns of its clock's mean | r14 |
-| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r14, `make mbist-final` |
-| power | -- | 153.8 mW at the workload's peak window, typical corner | r14 |
+| cells | about 30,000 (estimate) | 102,358 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r15, b59ba16 |
+| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.2% of the core in cells and SRAMs | r15, b59ba16 |
+| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of the kit's decks, density included: clean, its main rules in r15 (a release leaves out the extra ones) and all 863 rules with the extra ones on r14's GDS, which holds the same elements (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r15, b59ba16; extra rules r14 |
+| scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r15, b59ba16 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.91 mV), VSS 0.45% (5.38 mV), fed at the twelve core supply pads | r15, b59ba16 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 72.1% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r15, b59ba16 |
+| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.468 ns slow and 0.632 ns fast; `ddc_clk` 0.372 ns slow and 0.238 ns fast; worst clock-pin slew 129.3 ps at the typical corner; every port register within 0.75 ns of its clock's mean | r15, b59ba16 |
+| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r15, b59ba16, `make mbist-final` |
+| power | -- | 153.8 mW at the workload's peak window, typical corner | r15, b59ba16 |
 
 WNS and hold per mode and corner (sign-off timing, ns; TNS is 0 everywhere),
-r14 and r13:
+r15 (the same as r14 to the last digit) and r13:
 
-| Mode | Corner | Setup WNS | Hold WNS | r13 setup WNS / TNS | r13 hold WNS |
+| Mode | Corner | Setup WNS r15 | Hold WNS r15 | r13 setup WNS / TNS | r13 hold WNS |
 |---|---|---|---|---|---|
 | func | slow | 0.151 | 0.114 | -0.369 / -11.30 (107) | 0.122 |
 | func | typical | 3.303 | 0.066 | 3.003 | 0.073 |
@@ -73,7 +72,7 @@ r14 and r13:
 | mbist | fast | 5.060 | 0.037 | 4.908 | 0.046 |
 
 Setup WNS here is register and macro setup; output setup reads +0.334 ns
-slow. Recovery and removal (r14): recovery +1.066 ns slow in `func` and
+slow. Recovery and removal (r15): recovery +1.066 ns slow in `func` and
 `mbist`, +4.690 ns in `shift`; removal +0.243 ns fast in `func`, +0.049 ns
 fast in `shift`.
 
@@ -101,15 +100,14 @@ trees with a gate copy for each compact register group and a touch-up on
 the extracted route, the SRAM read-data flops and data-input drivers at
 their pins, routing, the ECO stage with its incremental route and its setup
 pass at sign-off's corners, GDS with seal ring and fill, the hand-off views
-(written from r14's layout, not committed), the MBIST simulation of the
-final netlist and the integration notes. On r14 every check of the sign-off command
-passes: design, bench, placement, size, structure, antennas, equivalence,
+(written from r15's layout, not committed), the MBIST simulation of the
+final netlist and the integration notes. In r15, the release run, every
+check of the sign-off command passes at the release bars: lock, design, bench, placement, size, structure, antennas, equivalence,
 grid, parasitics, crossings, electrical, corners, slack, macros, coverage,
 exceptions, clocks, constraints, SDC, power, routing, LVS, IR drop, the RTL
-proof, gate simulation (18 items), mutants, DRC and goals; the pending list
-is empty. r14's
-figures are recorded in `runs/signoff.csv`, written by `signoff run
---record`.
+proof, gate simulation (18 items), mutants, DRC, goals and record; the
+pending list is empty. The recorded figures in `runs/signoff.csv` were
+written by `signoff run --record` on r14, and r15's figures equal them.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
@@ -121,8 +119,8 @@ clock and corner, failing above the plan's 0.5 ns for `clk` and `ddc_clk`),
 `scripts/em_check.py` (strap and via current density against 70% of the
 LEF's limits at 1.25 times the sign-off currents), `scripts/tm2_spacing.py`
 (TopMetal2 wide-line spacing on the GDS), `scripts/pinout.py` (the pad table
-in `doc/pinout.rst`, regenerated from r14 unchanged but for its commit line)
-and `scripts/mbist_final.py`. On r14 every one of them passes: the placement
+in `doc/pinout.rst`, regenerated from r15 unchanged but for its commit line)
+and `scripts/mbist_final.py`. In r15 every one of them passes: the placement
 check (0 misses), the four-state simulation, scan shift through all eight
 chains (13,140 flops), the clock report (`clk` 0.468 ns, `ddc_clk`
 0.372 ns at the slow corner), signal layers, current density (72.1% of the
@@ -130,9 +128,6 @@ chains (13,140 flops), the clock report (`clk` 0.468 ns, `ddc_clk`
 
 Open:
 
-- Release 1.0 is not made (see below): r14 was built from r13's build with
-  the ECO's last two passes run again, not by `make signoff` from a clean
-  checkout.
 - Hold in `shift` at the fast corner is met by +0.008 ns (branch B's
   read-pointer synchroniser, a crossing that `shift` clocks from `clk` at
   both ends) and `rst_n` removal there by +0.049 ns. The ECO's func, shift
@@ -140,10 +135,15 @@ Open:
   setup pass reads sign-off's corners (capacitance 1.12 times slow, 0.88
   times fast), so sign-off's fast corner takes part of the hold pass's
   0.05 ns margin.
-- `clk` skew at the fast corner is 0.632 ns (r14), against 0.468 ns at the
-  slow corner, which the plan bounds; its latest register at the fast corner
-  is lane 0's correlator-history `rdata[2]`, on the long branch net that the
-  tree step placed south of the stack (run record r12), not yet analysed.
+- `clk` skew at the fast corner is 0.632 ns (r15), against 0.468 ns at the
+  slow corner, which the plan bounds. Cause (run record r15): the tree stage
+  `clkbuf_6_7_0_core_clk_regs` stands south of lane 0's SRAM stack while its
+  eight loads stand north of it, so its net crosses the stack (2,086 um,
+  0.45 pF, 0.80 ns of slew at the far end at the fast corner); the wire's
+  0.42 ns shrinks less from slow to fast than the buffers do, so that branch
+  lies furthest above the mean at the fast corner. Moving the stage beside
+  its loads would cure it; it changes the layout, so it was left for a later
+  release.
 - Metal fill keeps 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal wires
   of Metal1 to Metal5, the widest spaces that keep the density rules; a
   grounded neighbour at those spaces adds 3.7 to 52.9 aF/um to a minimum wire
@@ -151,6 +151,9 @@ Open:
   fill. The bound with and without it was read on r08's layout only (worst
   register-to-register setup -0.256 ns without, -0.812 ns with the bound on
   every wire).
+- The kit's extra DRC rules did not run in the release run (the command
+  leaves them out at a release of over 10,000 cells); they read clean on
+  r14's GDS, which holds the same elements.
 - The branch B data pads' own slew (1.37 to 1.44 ns typical, r09) exceeds
   their Liberty's 1.2 ns on the three-state arc; the sign-off does not judge
   pad pins. The 825 Pad.fR markers lie inside the kit's pad cells and are
@@ -167,19 +170,22 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs `make signoff` from a clean
-checkout of the release commit, with an empty build folder, to read SIGNOFF
-PASS with every own check passing, and `signoff run --release`, which runs
-every check again (it refuses `--only`); `make signoff
-SIGNOFF_FLAGS=--release` would give both in one run. On
-this machine the flow takes about 2 h 25 min (r12) and the sign-off about
-2 h 25 min (r14, its DRC the longest part), which did not fit in the time
-left after r14. r14 is the nearest run: every check passes on its layout,
-which `make` builds from commit b7d6304 on, given that the flow repeats
-exactly at a fixed thread count (r11 and r12 gave the same reports to the
-last digit), but it was assembled from r13's build, with the ECO's last two
-passes run as single ORFS `run` steps and the stamps adopted up to the ECO.
-The final layout is signed off by r14; the release is not made.
+Release 1.0 is commit **b59ba16**. Its run, r15 (run record r15), was
+`make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` in a clean clone of that
+commit, beside the locked copy, with `build/` a link to an empty folder: the
+flow from synthesis to the GDS with seal ring and fill (2 h 42 min), then
+`signoff run signoff/mcrx_chip.toml -j 8 --release` with the own checks
+beside and after it (1 h 40 min). Its verdict:
+
+    SIGNOFF PASS mcrx_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and `make signoff` exited 0, every own check passing. Nothing was open: the
+pending list is empty, and the release bars (every check, no `--only`, the
+lock and record checks) were met. At a release of over 10,000 cells the
+command runs the kit's main DRC rules and leaves out the extra ones; those
+read clean on r14's GDS, which holds the same elements. The figures in the
+tables above are r15's. Commits after b59ba16 change the CI target, the
+documents and the records only, not the design, the flow or its inputs.
 
 ## Layout of the repository
 
