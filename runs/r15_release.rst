@@ -265,6 +265,8 @@ None of these is a failing check; each is listed with its figure.
 - ``shift`` times ``tck`` at 100 ns while the scan shift simulation pulses
   it with every ``clk``.
 - The cell count is three times the plan's estimate (run record r01).
-- CI took 25 min 45 s on 5b726e2; commit 2c4c810 runs the bench beside the
-  flow (17 min 7 s at the lowest priority beside this run's flow; not yet
-  measured on an idle machine).
+
+CI, after the release: commit 2c4c810 runs the bench beside the flow
+through placement. ``.ci/run`` on a clean clone of a95d259 with an empty
+HOME then took 8 min 30 s on the idle machine (17 min 7 s at the lowest
+priority beside this run's flow), against 25 min 45 s on 5b726e2.

@@ -161,12 +161,12 @@ Open:
 - `shift` times `tck` at 100 ns, while the scan shift simulation pulses it
   with every `clk`, as the two chains that end on `tck` flops need.
 - The cell count is three times the plan's estimate (run record r01).
-- CI (`.ci/run` on a clean clone with an empty HOME) took 25 min 45 s on
-  commit 5b726e2, with the bench and the flow one after the other. With the
-  bench beside the flow it took 17 min 7 s, at the lowest priority while
-  the release run's flow used 8 threads on the same machine; the time on an
-  idle machine is not measured yet.
 - The known functional limitations are listed in the design plan.
+
+CI (`.ci/run` on a clean clone with an empty HOME) took 8 min 30 s on
+commit a95d259 on an idle machine, with the bench beside the flow (its
+mutants, 503 s, the longest part); 25 min 45 s on commit 5b726e2, with the
+two one after the other.
 
 ## Release 1.0
 
