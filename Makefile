@@ -32,7 +32,7 @@ STAMPS = $(WORK)/stamps
 STAMP = python3 scripts/stamp.py
 SYNTH_INPUTS = $(wildcard design.json) rtl flow/config.mk flow/synth_keep.tcl constraints/$(DESIGN).func.sdc
 PLACE_INPUTS = flow/post_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS = flow/pre_resize.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/stage_report.tcl
+CTS_INPUTS = flow/pre_resize.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/stage_report.tcl flow/clock_sides.tcl
 GRT_INPUTS = flow/post_grt.tcl
 # the detailed route reads no hook of its own, so its stamp follows the flow's own script
 ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl
@@ -151,10 +151,12 @@ CLOCK_REPORT = openroad -python -exit scripts/clock_report.py --sdc constraints/
 clock-report: $(CTS_ODB)
 	$(CLOCK_REPORT) --odb $(CTS_ODB) --out $(WORK)/clock_report_cts.txt
 
-# the plan's skew bounds at the slow corner make the final report fail above them
+# the final report reads the parasitics that the sign-off run extracted and timed with at its slow and fast
+# corners, and fails above the plan's skew bounds at either corner or where a tree net crosses an SRAM
 clock-report-final: $(FINAL_ODB)
-	$(CLOCK_REPORT) --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef $(RESULTS)/6_final.spef \
-		--out $(WORK)/clock_report_final.txt --max-skew clk=0.5 ddc_clk=0.5
+	$(CLOCK_REPORT) --odb $(FINAL_ODB) \
+		--spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+		--out $(WORK)/clock_report_final.txt --max-skew clk=0.5 ddc_clk=0.5 --no-crossing
 
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.txt --work $(WORK)/scan_shift
@@ -225,14 +227,14 @@ check-layers: $(FINAL_ODB)
 # the own checks run even when the command finds open items, each of them even when an earlier one fails (-k;
 # without it, r11's failing clock report kept the later checks from running), and make fails if any of them fails;
 # those that read only the layout run beside the command (its DRC alone took 2 h 59 min in r12), and those that
-# read its current and voltage files after it. SIGNOFF_FLAGS passes --record or --release to the command.
+# read its parasitics, current and voltage files after it. SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-place scan-shift clock-report-final fourstate pinout tm2-spacing check-layers mbist-final
+OWN_CHECKS = check-place scan-shift fourstate pinout tm2-spacing check-layers mbist-final
 signoff: gds
 	$(MAKE) -k $(OWN_CHECKS) > $(WORK)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	wait $$own || status=1; cat $(WORK)/own_checks.log; \
-	$(MAKE) -k em-check ir-map || status=1; \
+	$(MAKE) -k clock-report-final em-check ir-map || status=1; \
 	exit $$status
 
 clean-flow:

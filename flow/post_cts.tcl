@@ -1,5 +1,10 @@
 source $::env(MCRX_FLOW)/stage_report.tcl
 
+# no tree net crosses an SRAM stack; the clock muxes are still free to take new loads here
+source $::env(MCRX_FLOW)/clock_sides.tcl
+::mcrx_clock_sides sg13g2_buf_16 250.0
+detailed_placement
+
 foreach inst $::held_clock_muxes {
   $inst setDoNotTouch 1
 }
