@@ -36,9 +36,10 @@ CTS_INPUTS = flow/pre_resize.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_b
 GRT_INPUTS = flow/post_grt.tcl
 # the detailed route reads no hook of its own, so its stamp follows the flow's own script
 ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_clock.tcl constraints/$(DESIGN).shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_clock.tcl constraints/$(DESIGN).shift.sdc flow/fill_db.sh flow/fill_db.py \
+	flow/fill_rects.py flow/metal_fill.py
 FINAL_INPUTS = flow/post_final.tcl
-GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py flow/metal_fill.py
+GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py
 # every file of flow/ and constraints/ that no later stage claims counts from the floorplan, new ones included
 FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ECO_INPUTS) $(FINAL_INPUTS) \
 	$(GDS_INPUTS),$(wildcard flow/* constraints/*))
@@ -122,11 +123,19 @@ $(PRE_ECO_ODB): $(GRT_ODB) $(STAMPS)/route.sha
 $(ROUTED_ODB): $(PRE_ECO_ODB) $(STAMPS)/eco.sha
 	$(MAKE) eco
 
+# metal fill drawn into a database: $(1) in, $(2) out, both under the results folder
+FILL_DB = DESIGN_NAME=$(DESIGN) flow/fill_db.sh $(RESULTS)/$(1).odb $(RESULTS)/$(2).odb $(WORK)/fill_$(2) $(PLAN) \
+	$(CURDIR)/$(OBJECTS)/klayout.lyt "$$($(call ORFS_VARIABLE,GDSOAS_FILES) | sed -n 's/^GDSOAS_FILES: //p')"
+
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func MCRX_ECO_PASS=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift MCRX_ECO_PASS=shift
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold MCRX_ECO_PASS=hold
+	$(ORFS) do-klayout_tech do-klayout
+	$(call FILL_DB,5_4_eco_held,5_4_eco_filled)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup MCRX_ECO_PASS=setup
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_close MCRX_ECO_PASS=close
+	$(call FILL_DB,5_4_eco_closed,5_route)
 
 $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 	$(ORFS) do-finish

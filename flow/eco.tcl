@@ -1,13 +1,17 @@
-# four passes on the routed database, one session each, since a session holds one mode's SDC:
+# five passes on the routed database, one session each, since a session holds one mode's SDC:
 # func repairs design rules, the clock trees, setup and hold; shift repairs the capture paths' hold and routes
 # what both changed; hold then mends, on the routed and extracted result, the hold and removal misses that the
-# route left, and routes those few nets again; setup last reads func on the routed and extracted result, and
-# repairs the clock leaf slew and the setup misses that the routes and the later passes left (r13: -0.369 ns
-# on 107 lane 0 tracker endpoints, behind a hold buffer of the func pass on a shared net, with the func pass's
-# own reading at -0.120 ns), and routes those nets again
+# route left, and routes those few nets again. The metal fill is then drawn into the database (fill_db.sh), so
+# that the last two passes read its capacitance: setup reads func, and repairs the clock leaf slew, the setup
+# misses that the routes, the later passes and the fill left (r13: -0.369 ns on 107 lane 0 tracker endpoints,
+# behind a hold buffer of the func pass on a shared net, with the func pass's own reading at -0.120 ns) and
+# func hold; close, the last pass that changes cells, repairs hold and removal in shift and in func with
+# 0.05 ns of margin, takes the fill out, and routes what both passes changed; the fill is then drawn again.
+# Every pass reads its extraction at sign-off's corners (see ::mcrx_eco_parasitics).
 set pass $::env(MCRX_ECO_PASS)
 set sdc_file [expr { $pass in {func setup} ? "mcrx_chip.func.sdc" : "mcrx_chip.shift.sdc" }]
-set start_odb [dict get {func 5_route_pre_eco.odb shift 5_4_eco_func.odb hold 5_4_eco_routed.odb setup 5_4_eco_held.odb} $pass]
+set start_odb [dict get {func 5_route_pre_eco.odb shift 5_4_eco_func.odb hold 5_4_eco_routed.odb
+  setup 5_4_eco_filled.odb close 5_4_eco_setup.odb} $pass]
 
 # the committed SDC, read against the built tree
 set wrapper $::env(RESULTS_DIR)/5_4_eco_$pass.sdc
@@ -92,6 +96,28 @@ proc ::mcrx_unrouted_nets {} {
   return $names
 }
 
+# a pass that leaves its changes to the next pass's route legalises them and writes the database
+proc ::mcrx_write_unrouted { pass } {
+  ::mcrx_legalise_changed $::layout_before
+  check_placement -verbose
+  ::mcrx_stage_report "eco $pass, repaired"
+
+  # a changed net keeps wires to pins that it no longer has, which the extraction of the next pass
+  # would write as a net without connections, so they go now and are routed with the next pass's
+  set block [ord::get_db_block]
+  foreach name [::mcrx_changed_nets $::layout_before] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_before.tcl w]
+  puts $handle [list set ::layout_before $::layout_before]
+  close $handle
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$pass.odb
+  exit
+}
+
 # extraction reaches the timer only through a SPEF; cells that the repair adds or moves fall back to
 # the placement estimate
 # it runs in a session of its own on the written database, because extract_parasitics rewrites every
@@ -108,15 +134,14 @@ proc ::mcrx_extract { odb name } {
   exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/$name.spef
 }
-if { $pass eq "setup" } {
-  # the corners as sign-off reads them (see ::mcrx_eco_parasitics)
-  set ::mcrx_eco_scale {slow 1.12 fast 0.88}
-}
+# the corners as sign-off reads them: r15's shift pass read the extraction as written, and its hold repair
+# left +0.008 ns at sign-off's fast corner
+set ::mcrx_eco_scale {slow 1.12 fast 0.88}
 ::mcrx_extract $::env(RESULTS_DIR)/$start_odb 5_4_eco_$pass
 ::mcrx_stage_report "eco $pass, start"
 remove_fillers
-if { $pass eq "shift" } {
-  # the func pass's changes are routed with this pass's, against the routed database both started from
+if { $pass in {shift close} } {
+  # the changes of the pass before are routed with this pass's, against the routed database both started from
   source $::env(RESULTS_DIR)/5_4_eco_before.tcl
 } else {
   set ::layout_before [::mcrx_layout_state]
@@ -143,6 +168,15 @@ if { $pass eq "setup" } {
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_setup.spef
   ::mcrx_repair_clock_slew 0.17 100
   ::mcrx_eco_branch_registers 0.17 60 {CLK GATE_N}
+}
+if { $pass eq "close" } {
+  # the fill goes before the route, so that it neither blocks nor crowds the nets routed again; it is drawn
+  # again on the routed result
+  set fill [[ord::get_db_block] findNet metal_fill]
+  if { $fill eq "NULL" } {
+    error "eco close: $start_odb holds no metal fill"
+  }
+  odb::dbNet_destroy $fill
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -267,24 +301,7 @@ if { $pass eq "func" } {
   # hold margin 0.15: at 0.1, the reroute left SRAM data inputs of a padded SRAM clock at -0.09 ns slow
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_func.spef
   repair_timing -setup_margin 0.3 -hold_margin 0.15 -repair_tns 100 -verbose
-  ::mcrx_legalise_changed $::layout_before
-  check_placement -verbose
-  ::mcrx_stage_report "eco func, repaired"
-
-  # a changed net keeps wires to pins that it no longer has, which the extraction of the next pass
-  # would write as a net without connections, so they go now and are routed with the shift pass's
-  set block [ord::get_db_block]
-  foreach name [::mcrx_changed_nets $::layout_before] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set handle [open $::env(RESULTS_DIR)/5_4_eco_before.tcl w]
-  puts $handle [list set ::layout_before $::layout_before]
-  close $handle
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_func.odb
-  exit
+  ::mcrx_write_unrouted func
 }
 
 # repair_timing leaves a few hold misses (RSZ-0064; a tck-to-clk synchroniser input at -0.94 ns in r08,
@@ -312,14 +329,76 @@ proc ::mcrx_hold_rounds { rounds margin } {
   }
 }
 
+# hold and removal endpoints of the other mode within the margin, read in a session of its own on a written
+# copy of this session's database, with the same extraction at sign-off's corners, and each given a delay cell
+# here; returns the number of endpoints
+proc ::mcrx_other_mode_rounds { sdc_file margin } {
+  set stem 5_4_eco_$::env(MCRX_ECO_PASS).other
+  set handle [open $::env(RESULTS_DIR)/$stem.sdc w]
+  puts $handle "set ::clock_tree_built 1"
+  puts $handle "source [file normalize $::env(MCRX_FLOW)/../constraints/$sdc_file]"
+  close $handle
+  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+  set handle [open $::env(RESULTS_DIR)/$stem.tcl w]
+  puts $handle [string map [list @ODB@ $stem.odb @SDC@ $stem.sdc @SPEF@ $::env(RESULTS_DIR)/5_4_eco_$::env(MCRX_ECO_PASS).spef \
+    @MARGIN@ $margin] {
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design @ODB@ @SDC@
+set_propagated_clock [all_clocks]
+source $::env(MCRX_FLOW)/eco_clock.tcl
+set ::mcrx_eco_scale {slow 1.12 fast 0.88}
+::mcrx_eco_parasitics @SPEF@
+foreach corner {slow fast} {
+  puts [format "other mode %s: setup wns %.3f, hold wns %.3f ns" $corner [sta::worst_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max @MARGIN@] {
+  set pin [get_property $path endpoint]
+  if { ![get_property $pin is_port] } {
+    puts "short endpoint [get_full_name $pin] [format %.3f [get_property $path slack]]"
+  }
+}
+}]
+  close $handle
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(RESULTS_DIR)/$stem.tcl \
+    > $::env(RESULTS_DIR)/$stem.log 2>@1
+  file delete $::env(RESULTS_DIR)/$stem.odb
+  set handle [open $::env(RESULTS_DIR)/$stem.log r]
+  set text [read $handle]
+  close $handle
+  foreach {line} [regexp -all -inline -line {^other mode .*$} $text] {
+    puts "eco $::env(MCRX_ECO_PASS), $sdc_file: $line"
+  }
+  set short [lsort -unique [lmap {line pin} [regexp -all -inline -line {^short endpoint (\S+) \S+$} $text] { set pin }]]
+  puts "eco $::env(MCRX_ECO_PASS), $sdc_file: [llength $short] hold or removal endpoints within $margin ns"
+  foreach pin $short {
+    if { [catch { insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+                    -buffer_name hold_delay -net_name hold_delay_net } message] } {
+      puts "hold delay: $pin left as it is: $message"
+    }
+  }
+  return [llength $short]
+}
+
 if { $pass eq "setup" } {
-  # setup on the routed and extracted result, read at sign-off's corners: sizing and buffering only, since
-  # removing a buffer could take out a hold cell; the margin covers the nets that this pass tears and routes
-  # again, which it times on the placement estimate. The hold misses that the sizing may leave in func get
-  # delay cells at their endpoints, which delay no other endpoint.
+  # setup on the routed, filled and extracted result: sizing and buffering only, since removing a buffer
+  # could take out a hold cell; the margin covers the nets that the close pass tears and routes again, which
+  # this pass times on the placement estimate. The hold misses that the sizing may leave in func get delay
+  # cells at their endpoints, which delay no other endpoint; the close pass routes them.
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_setup.spef
   repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100 -verbose
-  ::mcrx_hold_rounds 4 0.0
+  ::mcrx_hold_rounds 4 0.05
+  ::mcrx_write_unrouted setup
+} elseif { $pass eq "close" } {
+  # hold and removal in shift here and in func from a session of its own, each with the margin that keeps
+  # 0.03 ns at sign-off after the route, rounds until neither mode has an endpoint left within it
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_close.spef
+  for {set round 1} {$round <= 3} {incr round} {
+    ::mcrx_hold_rounds 4 0.05
+    if { [::mcrx_other_mode_rounds mcrx_chip.func.sdc 0.05] == 0 } {
+      break
+    }
+  }
 } elseif { $pass eq "hold" } {
   # the route moved the clock arrivals that the shift pass had repaired against (r10: shift hold -0.85 ns
   # slow and -0.49 ns fast after the route, on the tck-to-clk MBIST synchroniser and the branch capture
@@ -588,7 +667,7 @@ exit 0
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1]
-set end_odb [dict get {shift 5_4_eco_routed.odb hold 5_4_eco_held.odb setup 5_route.odb} $pass]
+set end_odb [dict get {shift 5_4_eco_routed.odb hold 5_4_eco_held.odb close 5_4_eco_closed.odb} $pass]
 set routed 0
 for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
   ::mcrx_fresh_guides ${pass}_route_$attempt

@@ -1,5 +1,6 @@
 #!/bin/bash
-# seal ring, Activ and GatPoly fill and metal fill on the streamed GDS; the database is left as routed
+# seal ring, Activ and GatPoly fill and top metal fill on the streamed GDS; Metal1 to Metal5 fill comes from
+# the database, where the ECO drew it (fill_db.sh)
 set -euo pipefail
 merged=$1
 final=$2
@@ -25,10 +26,6 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$width" -rd height="$
 klayout -n sg13g2 -zz -r "$(dirname "$0")/activ_fill.py" \
   -rd input="$work/sealed.gds" -rd output="$work/activ_fill.gds" 2>&1 | tee "$work/activ_fill.log"
 
-# the kit's metal fill keeps to one lattice and leaves the channels between routed wires empty,
-# so Metal1 to Metal5 are filled here and the kit fills only the top metals
-klayout -n sg13g2 -zz -r "$(dirname "$0")/metal_fill.py" \
-  -rd input="$work/activ_fill.gds" -rd output="$work/metal_fill.gds" 2>&1 | tee "$work/metal_fill.log"
-
+# the kit fills only the top metals
 klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$final" -rd no_activ -rd no_metal \
-  "$work/metal_fill.gds" >"$work/filler.log" 2>&1
+  "$work/activ_fill.gds" >"$work/filler.log" 2>&1
