@@ -86,7 +86,8 @@
       "+test=timeslots",
       "+test=timing",
       "+test=fade",
-      "+test=dpmr"
+      "+test=dpmr",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

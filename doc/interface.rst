@@ -119,6 +119,16 @@ Branch A and branch B send their frames in the same cycles. While the
 reset they take bytes only from the next frame pulse. A frame pulse in the
 middle of a frame restarts the carrier count at 0.
 
+Each port writes its bytes into a 16-byte FIFO that is read in ``clk``.
+Since ``clk`` reads faster than ``ddc_clk`` writes, a FIFO normally holds
+only a few bytes. It fills only if ``clk`` is held while bytes arrive, or if
+one port's frame starts later than the other's, because the data path waits
+for both branches of a carrier. A full FIFO keeps the bytes that it holds,
+which are the oldest, and drops every byte that arrives until one has been
+read. A frame that arrives while ``clk`` is held therefore keeps its first 16
+bytes on each port (carriers 0 to 3) and loses the rest, and the next frame
+pulse is taken as usual. No status bit or interrupt shows dropped bytes.
+
 Output port
 ~~~~~~~~~~~
 

@@ -30,6 +30,7 @@ END = 0x0F
 MARK_CHIP_RESET = 1
 MARK_TAP_RESET = 2
 MARK_MBIST_REFUSED = 3
+MARK_CLOCK_HELD = 4
 
 MARK_TEXT = {
     MARK_CHIP_RESET: "Chip reset. The bench pulses rst_n and waits until STATUS bits 0, 1 and 7 read 0, and sends "
@@ -38,6 +39,10 @@ MARK_TEXT = {
     MARK_TAP_RESET: "TAP reset. The bench pulses trst_n and checks the TAP. The data path is not affected",
     MARK_MBIST_REFUSED: "MBIST request in traffic. The bench requests a run over SPI and over the TAP while the data "
                         "path runs, and both are refused. The model sets MBIST_RESULT bit 15 and nothing else",
+    MARK_CLOCK_HELD: "Frame with clk held. The bench holds clk low, sends the case's next frame on the branch "
+                     "ports and releases clk after its last byte. Each capture FIFO keeps the frame's first 16 "
+                     "bytes (carriers 0 to 3) and drops the rest, so only carriers 0 to 3 may be enabled, and "
+                     "the model takes the frame as sent",
 }
 
 # register fields that the lanes copy, written clear of frames in flight
@@ -220,6 +225,8 @@ class Case:
         elif label == MARK_MBIST_REFUSED:
             self.model.mbist_request()
             self.cycles += 4 * SPI_CYCLES
+        elif label == MARK_CLOCK_HELD:
+            pass
         else:
             self.cycles += 2000
         self.last_frame_command = None
@@ -240,6 +247,18 @@ class Case:
         since = self._since_strobe()
         if self.unchecked and since is not None and since >= STREAM_CYCLES:
             self.settle()
+
+    def frame_clock_held(self, words):
+        """A frame sent with clk held low, of which the data path sees carriers 0 to 3 alone."""
+        if any(self.model.registers.enabled(carrier) for carrier in range(4, 32)):
+            raise ValueError(f"{self.name}: a frame with clk held reaches carriers 0 to 3 only")
+        since = self._since_strobe()
+        if self.unchecked and since is not None and since < STREAM_CYCLES:
+            raise ValueError(f"{self.name}: clk held while a pass or its output stream runs")
+        self.frames.append(np.asarray(words, dtype=np.int64))
+        self.pending.append(words)
+        self.mark(MARK_CLOCK_HELD)
+        self.wait(self.spacing())
 
     def strobe(self, after=50, label=None):
         self._flush()
@@ -696,6 +715,38 @@ def dpmr(case):
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16)))
     for period in range(2, len(lengths)):
         case.play(timeline, frames, period)
+    case.end()
+
+
+@run
+def capture(case):
+    case.summary = (
+        "dPMR on carriers 0 to 3, each with its own sample phase and stronger branch, with FS2 in a period "
+        "of 296 frames after reset. Three frames inside the sync patterns go out while clk is held low, so "
+        "that both capture FIFOs fill and drop the rest of each frame after its first 16 bytes. Only "
+        "carriers 0 to 3 are enabled, so the data path sees those frames as the model does, and the pass "
+        "shows whether every kept word came through unchanged and in its place.")
+    carriers = {0: (3, (12000.0, 5000.0), 70.0), 1: (6, (4000.0, 14000.0), -110.0),
+                2: (9, (15000.0, 9000.0), 40.0), 3: (13, (3500.0, 11000.0), -60.0)}
+    held = (120, 180, 240)
+    timeline = Timeline([296], seed=10001)
+    rng = timeline.rng
+    for carrier, (timing, amplitude, offset_hz) in carriers.items():
+        payload = random_symbols(rng, 2) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 4)
+        timeline.dpmr_transmission(carrier, 0, 4, timing, payload, amplitude=amplitude, offset_hz=offset_hz,
+                                   noise=40.0)
+        case.require(timeline, 0, carrier, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    frames = timeline.frames(carriers, seed=10002)
+    ready(case)
+    case.write(mm.CARRIER_ENABLE, enable_mask(carriers))
+    case.write(mm.CARRIER_DPMR, enable_mask(carriers))
+    program_dpmr_patterns(case)
+    start = 0
+    for index in held:
+        case.play(timeline, frames, 0, start=start, stop=index, strobe=False)
+        case.frame_clock_held(frames[index])
+        start = index + 1
+    case.play(timeline, frames, 0, start=start)
     case.end()
 
 

@@ -138,6 +138,7 @@ module mcrx_tb;
   realtime   clk_origin;
   realtime   ddc_origin;
   bit        ddc_running = 1'b1;
+  bit        clk_running = 1'b1;
 
   // bookkeeping
   longint    cycle = 0;
@@ -1036,6 +1037,40 @@ module mcrx_tb;
   localparam int MARK_CHIP_RESET    = 1;
   localparam int MARK_TAP_RESET     = 2;
   localparam int MARK_MBIST_REFUSED = 3;
+  localparam int MARK_CLOCK_HELD    = 4;
+
+  // The case's next frame goes out while clk is held low, so both capture FIFOs fill and keep the frame's
+  // first 16 bytes. clk restarts just after a falling point of its generator, so that its next rising edge
+  // falls on the usual grid.
+  task automatic frame_with_clock_held();
+    int      started;
+    longint  falling;
+    realtime release_at;
+
+    if ((frame_pointer + 1) * 64 > frame_data.size()) begin
+      fail("frames.hex has no frame for the MARK with clk held");
+      return;
+    end
+    for (int i = 0; i < 64; i++)
+      tx_words[i] = frame_data[frame_pointer * 64 + i];
+    frame_pointer++;
+    while (frame_pending || driver_byte < 128)
+      @(posedge clk);
+
+    @(negedge clk);
+    clk_running = 1'b0;
+    started = frames_started;
+    frame_pending = 1'b1;
+    wait (frames_started != started);
+    wait (driver_byte == 128);
+    #(4 * ddc_period);
+
+    falling = longint'($ceil(($realtime - clk_origin - clk_half) / clk_period));
+    release_at = clk_origin + clk_half + falling * clk_period + clk_half / 4;
+    #(release_at - $realtime);
+    clk_running = 1'b1;
+    note_progress();
+  endtask
 
   task automatic run_mark(input int label);
     $display("[%0.3f ns] MARK %0d", $realtime, label);
@@ -1046,6 +1081,7 @@ module mcrx_tb;
         jtag_access_after_reset("TAP reset at a mark");
       end
       MARK_MBIST_REFUSED: mbist_request_refused("MBIST request at a mark");
+      MARK_CLOCK_HELD: frame_with_clock_held();
       default: fail($sformatf("unknown MARK label %0d", label));
     endcase
   endtask
@@ -1970,7 +2006,8 @@ module mcrx_tb;
         #(clk_origin - clk_half);
         forever begin
           #(clk_half);
-          clk = ~clk;
+          if (clk_running || clk)
+            clk = ~clk;
         end
       end
       begin
@@ -2052,6 +2089,7 @@ module mcrx_tb;
           spi_check(ADDR_BURST_OFFSET, 32'h1, 32'hFFFF_FFFF, "BURST_OFFSET after writing 0");
         end
         "superframe", "timeslots", "timing", "fade": run_sequence(SEQUENCE_SCRIPT);
+        "capture": run_sequence(SEQUENCE_SCRIPT);
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
