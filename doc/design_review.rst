@@ -198,3 +198,60 @@ Second review
      - The request toggle is reset by ``rst_n`` only, and the data path
        stays in reset until any MBIST run has ended.
      - bench run ``mbist``: a ``trst_n`` pulse after a passing run
+
+Equivalent mutants
+------------------
+
+The sign-off's mutants check inverts or sticks one bit of the RTL at a time
+and expects some bench run to fail. A mutant in this table changes no output
+under any input that the interface specification allows, so it is answered
+here by its reasoning and not by a test. The last three change only a clock
+gate's enable or a macro's pins. The testbench sees the chip's pins alone,
+and the sign-off's design check counts a checker bound into a macro or a gate
+cell as reaching inside the design, so these pin rules are not checked in
+simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Place
+     - Change
+     - Why no input shows it
+   * - ``mcrx_slot_port``, ``ram_wmask`` of the decision pass
+       (``pass_req ? '1 : write_wmask``)
+     - bit 42 of the all-ones mask inverted, so a record clear leaves bit 42
+       of the word as it was
+     - The pass clears only record words (words 14 and 15 of a stream's
+       area). These words are written only by the slot writer's records,
+       whose bits 38 to 63 are 0, by the memory clear after every data path
+       reset, and by MBIST, which ends on all-zero words and is followed by
+       that clear. Bit 42 is therefore 0 before every record clear. The pass
+       reads bits 0 to 37 of a record, and no other read addresses words 14
+       and 15, so the bit could not be seen even if it were left set.
+   * - ``mcrx_correlator`` of lane 1, ``active = state != IDLE``
+     - ``state[0]`` stuck at 1 in the comparison, so ``active`` is always 1
+       and lane 1's datapath clock gate never closes
+     - ``active`` drives only the gate's enable. While the lane's units are
+       idle, each register behind the gate holds its value, reloads the
+       value it already has, or changes a value that is read only while its
+       unit works (the correlator's ``term``, summed only in state SUM). The
+       extra clock edges cost power and change no output.
+   * - ``mcrx_sram_64x64`` (loop state), ``A_REN`` driven by ``!write``
+     - stuck at 1, so every loop state write is a write-through
+     - A write-through is an operation of the macro's datasheet and stores
+       the same word as a write. It also puts that word on ``A_DOUT`` and so
+       into the read data flop one edge later. The combiner takes an entry
+       from that flop at the second edge after the macro took the read and
+       at no other time, so the changed flop value is never used.
+   * - ``mcrx_sram_512x64`` (lane 0 filter history), ``mem_enable``
+     - stuck at 1, so ``A_MEN`` is high while nothing is requested, and
+       while the BIST engine owns the macro
+     - The symbol filter drives ``write`` only with a request, so an idle
+       cycle becomes a read, and the filter takes read data from the flop at
+       the second edge after the macro took its own read, which an extra read
+       cannot reach. With ``A_BIST_EN`` high the macro ignores ``A_MEN``. Next
+       to a change of ``A_BIST_EN`` the mutant breaks the datasheet's rule
+       that both enables are low, with a write of zeros from the memory clear
+       that MBIST overwrites or that the clear repeats, which the kit's
+       functional model does not flag.

@@ -56,6 +56,13 @@ Crossings use two-flop synchronisers for single bits, Gray-coded pointers for
 the input FIFOs and qualified data for FIFO words. Each crossing is bounded
 by ``set_max_delay`` of 8 ns.
 
+Each of the wrappers' clock gates is open only while its block has work: the
+discriminator and each lane's datapath from a frame's first sample until the
+lane has finished with it, the combiner during a decision pass, and the output
+port while it streams. While a block is idle, the registers behind its gate
+keep every value that a later result uses, so the gates save power and change
+no result.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -569,6 +576,11 @@ writer's writes and compaction, and on the output buffer the pass's writes
 over the port's reads (they never overlap in normal operation, because the
 pass waits for the port). A lane's own filter-history accesses put the
 sample write first and the filter's read in the next free cycle.
+
+A wrapper uses only the macro's read and write operations. ``A_REN`` is the
+inverse of ``A_WEN``, so a write is never a write-through, and ``A_MEN`` is
+high only in a cycle with a functional request and never while the BIST
+engine owns the macro.
 
 Timing
 ------
