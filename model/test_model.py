@@ -504,6 +504,9 @@ def replay(folder):
                 model.chip_reset()
             elif command & 0xFF == gen_cases.MARK_MBIST_REFUSED:
                 model.mbist_request()
+            elif command & 0xFF == gen_cases.MARK_CLOCK_HELD:
+                model.run_frames(frames[[frame]])
+                frame += 1
         elif opcode == gen_cases.END:
             break
         else:
