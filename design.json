@@ -79,6 +79,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=resets",
       "+test=spi",
       "+test=mbist",

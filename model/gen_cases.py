@@ -1,6 +1,7 @@
 """Writes the bench case files tests/cases/<run>/ from the reference model and the stimulus generator."""
 
 import argparse
+import copy
 import pathlib
 import sys
 import time
@@ -487,6 +488,73 @@ def workload(case):
     case.poll(mm.STATUS, 0x40, 0x0)
     case.end()
 
+
+@run
+def peak(case):
+    rng = np.random.default_rng(1101)
+    offset = 1
+    timings = [int(rng.choice([-4, -2, 0, 2])) for _ in range(32)]
+    timeline = Timeline([until_last_symbol(offset, timings), 2], seed=1102)
+    for carrier in range(32):
+        amplitude = branch_amplitudes(float(rng.uniform(10000, 20000)), float(rng.uniform(-6.0, 6.0)))
+        timeline.dmr_burst(
+            carrier, 0, offset, timings[carrier], sync=dmr_pattern(int(rng.integers(4))), amplitude=amplitude,
+            offset_hz=float(rng.uniform(-100, 100)),
+            start_phase=(float(rng.uniform(0, 6.3)), float(rng.uniform(0, 6.3))))
+        case.require(timeline, 0, carrier, valid=1, found=1, parity=0, errors=0)
+    frames = timeline.frames(range(32), seed=1103)
+    ready(case)
+    case.write(mm.BURST_OFFSET, offset)
+
+    # two copies of the model overwrite the slot buffer at reset, and each carrier's positions 54 to 107 again
+    # once its first half is compacted, because the four-phase store also fills those positions
+    stale = []
+    for fill in (0x55, 0xAA):
+        other = copy.deepcopy(case.model)
+        other.slot[:, :] = fill
+        stale.append((other, fill))
+
+    # the measured pass, with frames arriving under it
+    case.play(timeline, frames, 0)
+    words = case.passes[-1][1]
+    same = np.ones((64, 108), dtype=bool)
+    for other, fill in stale:
+        cleared = [False] * 32
+        for frame in frames[:timeline.lengths[0]]:
+            other.run_frames(frame[None, :])
+            for carrier in range(32):
+                if other.compacted[carrier] and not cleared[carrier]:
+                    other.slot[2 * carrier:2 * carrier + 2, 54:108] = fill
+                    cleared[carrier] = True
+        if not all(cleared):
+            raise ValueError("peak: a first half was not compacted")
+        same &= other.slot[:, :108] == case.model.slot[:, :108]
+        if other.boundary() != words:
+            raise ValueError("peak: the measured pass depends on slot buffer contents from before its data")
+    live = int(same.reshape(32, 2, 108).all(axis=1).sum())
+    if live != 32 * 108:
+        raise ValueError(f"peak: {live} of {32 * 108} positions hold samples of the period")
+    case.play(timeline, frames, 1, strobe=False)
+    case.end()
+
+    sent = sum(1 for carrier in range(32) for symbol in timeline.expected[(0, carrier)] if symbol is not None)
+    weights = [fields["weight"] for fields, _, _ in mm.decode_pass(words)]
+    case.summary = (
+        "Peak load under one decision pass. Every carrier is keyed on both branches with full-deviation random "
+        "4FSK and carries a DMR burst with sync, frames 2,200 clk cycles apart. The branch amplitudes lie "
+        f"between 5,000 and 20,000, within 6 dB of each other, and the weights from {min(weights)} to "
+        f"{max(weights)}. BURST_OFFSET is 1, and the first period runs from reset to one frame past the latest "
+        "burst's last symbol, so every burst is complete at the slot strobe. The timeslot is idle, so the "
+        "first halves go to the four-phase store and are compacted at sync. The pass at that boundary is the "
+        "measured one. Two frames of the bursts' trailing symbols arrive while it runs, so every carrier stays "
+        "keyed and searched for sync, and the run ends once the pass's output stream has been checked. "
+        "The generator checks that every decision comes from the period's own samples. Two copies of the model "
+        "overwrite the slot buffer at reset, and each carrier's positions 54 to 107 again once its first half "
+        "is compacted, because the four-phase store also fills those positions. "
+        f"All {live:,} positions that the pass reads (32 bursts of 108 symbols) end equal in the copies and the "
+        f"model, and the pass gives the same words in all three. {sent:,} of the symbols are sampled after the "
+        "filter history has filled following reset and equal the symbols sent. The first seven or eight of "
+        "each burst are checked against the model alone.")
 
 @run
 def superframe(case):

@@ -1929,6 +1929,138 @@ module mcrx_tb;
     sequence_done();
   end
 
+  // peak power run
+
+  localparam int SEQUENCE_PEAK = 12;
+
+  bit        peak_armed = 1'b0;
+  bit        peak_open = 1'b0;
+  bit        peak_closed = 1'b0;
+  realtime   peak_from = 0;
+  realtime   peak_to = 0;
+  int        peak_frames = 0;
+  bit [31:0] peak_keyed [2];
+
+  // the window runs from the run's first slot strobe to the rise of irq at the end of its pass
+  always @(posedge slot_strobe) begin
+    if (peak_armed && !peak_open && !peak_closed) begin
+      peak_open = 1'b1;
+      peak_from = $realtime;
+      peak_keyed[0] = 32'hFFFF_FFFF;
+      peak_keyed[1] = 32'hFFFF_FFFF;
+    end
+  end
+
+  always @(posedge irq) begin
+    if (peak_open) begin
+      peak_open = 1'b0;
+      peak_closed = 1'b1;
+      peak_to = $realtime;
+    end
+  end
+
+  // idle carriers carry noise of about 20, keyed ones at least 5,000
+  function automatic bit peak_sample_keyed(input bit [31:0] word);
+    int in_phase;
+    int quadrature;
+    in_phase = int'($signed(word[31:16]));
+    quadrature = int'($signed(word[15:0]));
+    return (in_phase < 0 ? -in_phase : in_phase) + (quadrature < 0 ? -quadrature : quadrature) >= 4096;
+  endfunction
+
+  always @(frames_started) begin
+    if (peak_open) begin
+      peak_frames++;
+      for (int c = 0; c < 32; c++) begin
+        if (!peak_sample_keyed(send_words[c]))
+          peak_keyed[0][c] = 1'b0;
+        if (!peak_sample_keyed(send_words[32 + c]))
+          peak_keyed[1][c] = 1'b0;
+      end
+    end
+  end
+
+  task automatic run_peak();
+    bit [31:0] enables;
+    bit [31:0] dpmr;
+    bit [31:0] patterns;
+    bit [31:0] lanes;
+    bit [31:0] header;
+    int        searched;
+    int        patterns_used;
+    int        bursts;
+    int        symbols;
+
+    spi_write(ADDR_IRQ_ENABLE, 32'h1);
+    measure_decision = 1'b1;
+    peak_armed = 1'b1;
+    run_script();
+    measure_decision = 1'b0;
+    peak_armed = 1'b0;
+    if (!peak_closed) begin
+      fail("peak: no pass ended in the run");
+      return;
+    end
+    $display("peak window: slot_strobe at %0.3f ns, irq at %0.3f ns, %0d clk cycles", peak_from, peak_to,
+             decision_max);
+
+    // keyed streams
+    if (peak_frames < 2)
+      fail($sformatf("peak: %0d frames inside the window, fewer than 2", peak_frames));
+    $display("peak window: %0d frames, %0d carriers keyed on branch A and %0d on branch B in every one",
+             peak_frames, $countones(peak_keyed[0]), $countones(peak_keyed[1]));
+    if (peak_keyed[0] != 32'hFFFF_FFFF || peak_keyed[1] != 32'hFFFF_FFFF)
+      fail($sformatf("peak: carriers not keyed in the window, 0x%08h on branch A and 0x%08h on branch B",
+                     ~peak_keyed[0], ~peak_keyed[1]));
+
+    // sync search, and the lanes' work on the window's last frame
+    spi_read(ADDR_CARRIER_ENABLE, enables);
+    spi_read(7'h06, dpmr);
+    spi_read(ADDR_PATTERN_CONTROL, patterns);
+    spi_read(ADDR_LANE_BUSY_LAST, lanes);
+    searched = $countones(enables & ~dpmr);
+    patterns_used = 0;
+    for (int j = 0; j < 4; j++)
+      if (patterns[4 * j] && !patterns[4 * j + 2])
+        patterns_used++;
+    $display("peak window: sync search on %0d DMR carriers with %0d patterns, lanes busy %0d and %0d clk cycles",
+             searched, patterns_used, lanes[11:0], lanes[23:12]);
+    if (searched != 32 || patterns_used != 4)
+      fail($sformatf("peak: sync search on %0d carriers with %0d patterns", searched, patterns_used));
+    if (lanes[11:0] < 2048 || lanes[23:12] < 2048)
+      fail($sformatf("peak: LANE_BUSY_LAST 0x%08h, less than 32 streams of 64 taps in a lane", lanes));
+
+    // decisions of the window's pass
+    bursts = 0;
+    symbols = 0;
+    if (streams_done != 1) begin
+      fail($sformatf("peak: %0d output streams, not 1", streams_done));
+    end else begin
+      for (int c = 0; c < 32; c++) begin
+        header = stream_words[16 * c];
+        if (header[31] && header[30])
+          bursts++;
+        symbols += header[19:13];
+      end
+    end
+    $display("peak window: %0d bursts decided with sync, %0d payload symbols, %0d of %0d passes equal to the model",
+             bursts, symbols, last_checked_stream + 1, expect_commands);
+    if (bursts != 32 || symbols != 32 * 108)
+      fail($sformatf("peak: %0d bursts with sync and %0d symbols decided", bursts, symbols));
+
+    $display("FIGURE peak_from_ns %0d", longint'($floor(peak_from)));
+    $display("FIGURE peak_to_ns %0d", longint'($ceil(peak_to)));
+    $display("FIGURE decision_cycles %0d", decision_max);
+  endtask
+
+  initial forever begin
+    @(sequence_event);
+    if (sequence_request != SEQUENCE_PEAK)
+      continue;
+    run_peak();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -2028,6 +2160,7 @@ module mcrx_tb;
     if (case_loaded) begin
       case (test_name)
         "workload": run_sequence(SEQUENCE_WORKLOAD);
+        "peak": run_sequence(SEQUENCE_PEAK);
         "resets": begin
           run_resets();
           $display("run resets: directed part %0d clk cycles", cycle);
