@@ -794,39 +794,72 @@ current that each pad delivers are listed under Results.
 Peak power
 ~~~~~~~~~~
 
-Peak power is the testbench workload (``+test=workload``) over one decision
-pass. The sign-off power check counts activity from 12,381,000 to
-12,413,000 ns of that run (32,000 ns, 3,686 ``clk`` cycles). The window
-opens just before the second slot strobe of the run at 12,381,258 ns and
-closes after the interrupt at 12,411,419 ns, 3,475 ``clk`` cycles later.
-The activity of run r09 places both edges inside the window (one rising
-edge of ``irq``, one pulse of ``slot_strobe``).
+Peak power is the testbench's peak run (``+test=peak``) over its decision
+pass. The sign-off power check counts activity from the run's slot strobe to
+the rise of ``irq`` at the end of the pass, two times that the run prints as
+``peak_from_ns`` and ``peak_to_ns``. In the RTL bench of commit a56567f they
+are 20,258,578 and 20,288,736 ns (30,158 ns, 3,475 ``clk`` cycles).
 
 The window holds the three loads that the specification names at once:
 
-- Every carrier is keyed on both branches with full-deviation random 4FSK.
-  The DMR bursts of the preceding period run on into the window, and two
-  frames arrive on each branch port inside it.
-- Sync search runs on every carrier. All 32 carriers are enabled, and
+- Every carrier is keyed on both branches with full-deviation random 4FSK,
+  at amplitudes of 5,000 to 20,000 with the two branches within 6 dB of each
+  other. The DMR bursts run on for six symbols past their last, so both
+  frames that arrive inside the window carry 4FSK on all 64 streams.
+- Sync search runs on every carrier. All 32 carriers are enabled in DMR, and
   PATTERN_CONTROL keeps its reset value, so each stream is correlated with
-  the four DMR patterns. Each lane filter is busy up to 2,059 cycles a
-  frame.
-- The decision pass reads both lanes' slot buffers and decides 32 bursts,
-  every carrier with a sync found in the slot, over 3,475 of the window's
-  3,686 cycles.
+  the four DMR patterns. Each lane filter is busy 2,059 cycles a frame.
+- The decision pass decides 32 bursts with sync and takes the whole window.
+  Each of the 3,456 payload symbols is decided from slot-buffer data of the
+  period, the first halves compacted from the four-phase store at sync and
+  the second halves written directly.
 
-Frames come 2,200 ``clk`` cycles apart instead of 3,000, so the lanes do more
-work in the window than they would in operation. The workload falls short
-of the peak in three ways. The period before the strobe ends eight frames
-after the last sync, so the second half of each burst (54 of 108 payload
-symbols) is decided from the cleared slot buffer, and the combining
-multipliers and the decision loop see constant data for about half of the
-pass. Branch B of carrier 5 and branch A of carrier 22 carry noise instead
-of 4FSK, and eight carriers are weak on both branches. The output port
-starts its readout at the interrupt, so only the first 1.6 us of it falls in
-the window. Power is computed at the typical corner (1.2 V, 25 C) from a
-simulation without cell delays, so glitch power is left out, and the SRAM
-power comes from the kit's typical Liberty.
+The bursts lie in the first period after reset, with BURST_OFFSET at 1, and
+the slot strobe comes one frame after the latest burst's last symbol (frame
+1,058). That is the first boundary at which every burst is complete. The run
+ends once the pass's output stream has been checked against the model, so it
+lasts 2.35 million ``clk`` cycles. Frames come 2,200 ``clk`` cycles apart
+instead of 3,000, so the lanes do more work in the window than they would in
+operation.
+
+The run counts what the window holds and fails when a count falls short.
+The case generator checks that the pass reads only data of the period. Two
+copies of the model start from other slot-buffer contents and must give the
+same positions and the same output words.
+
+.. list-table:: Contents of the power window, RTL bench of commit a56567f
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Frames arriving inside the window
+     - 2
+   * - Carriers keyed in both frames, branch A and branch B
+     - 32 and 32
+   * - DMR carriers searched for sync
+     - 32, with 4 patterns each
+   * - Lane filter busy on the last frame, lane 0 and lane 1
+     - 2,059 and 2,059 cycles
+   * - Bursts decided with sync
+     - 32
+   * - Payload symbols decided
+     - 3,456
+   * - Output streams equal to the model's
+     - 1 of 1
+
+The output port starts its readout at the interrupt, after the window. Power
+is computed at the typical corner (1.2 V, 25 C) from a simulation without
+cell delays, so glitch power is left out, and the SRAM power comes from the
+kit's typical Liberty.
+
+The power figures below, and the currents, drops and densities under Sizes
+and Results, come from the earlier window over the workload run's second
+decision pass (``+test=workload``, 12,381,000 to 12,413,000 ns). That window
+falls short of the peak in three ways. Branch B of carrier 5 and branch A of
+carrier 22 carry noise instead of 4FSK, and eight carriers are weak on both
+branches. The period ends eight frames after the last sync, so the second
+half of each burst (54 of 108 payload symbols) is decided from the
+first-half samples that the four-phase store left in positions 54 to 107.
 
 .. list-table:: Workload power by group, run r14 (r09 in brackets)
    :header-rows: 1

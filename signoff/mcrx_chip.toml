@@ -126,13 +126,13 @@ from = ["u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_
 to = ["u_core.u_tap.u_status_sync.sync_meta"]
 reason = "MBIST status bits are levels that hold from the end of a run until the next request, read by tck through two-flop synchronisers"
 
-# workload power over the second decision pass of the workload run: slot strobe at 12,381,258 ns,
-# interrupt 3,475 clk cycles later; the supplies are fed on each core supply pad's join to the ring
+# peak power over the decision pass of the peak run, from its slot strobe to the interrupt at the pass's end,
+# as the run prints them. The supplies are fed on each core supply pad's join to the ring.
 [power]
 mode = "func"
-workload = "test=workload"
-from_ns = 12381000
-to_ns = 12413000
+workload = "test=peak"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [
   ["TopMetal2", 289.00, 411.63], ["TopMetal2", 289.00, 1332.76], ["TopMetal2", 402.94, 289.00],
   ["TopMetal2", 2026.18, 289.00], ["TopMetal2", 650.64, 2515.00], ["TopMetal2", 2515.00, 1257.16],
