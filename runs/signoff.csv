@@ -1,6 +1,8 @@
 name,figure,value
 mcrx_chip,bench_decision_cycles,3475
 mcrx_chip,bench_filter_cycles,2059
+mcrx_chip,bench_peak_from_ns,2.02586e+07
+mcrx_chip,bench_peak_to_ns,2.02887e+07
 mcrx_chip,cell_area_um2,1.77713e+06
 mcrx_chip,core_area_um2,4.30816e+06
 mcrx_chip,die_area_um2,7.87925e+06
