@@ -413,9 +413,10 @@ def workload(case):
         "so that the weights spread from 0 to 256 and the weight divider sees small divisors. BURST_OFFSET "
         "is written 0 and reads 1, and the burst period ends eight frames after the last sync, so the "
         "bursts' second halves are not stored, and their positions are decided from the first-half samples "
-        "that the four-phase store left there. The measured pass runs while frames keep arriving. The run then checks dPMR symbol 0 "
-        "banking under a long pass. Carrier 31 is switched to dPMR while every carrier is disabled, and its "
-        "sample phase stays at 0 because it is enabled only in periods of eight frames, which end before its "
+        "that the four-phase store left there. The measured pass runs while frames keep arriving. The run "
+        "then checks dPMR symbol 0 banking under a long pass. Carrier 31 is switched to dPMR while every "
+        "carrier is disabled, and its sample phase stays at 0 because it is enabled only in periods of eight "
+        "frames, which end before its "
         "first eye-phase renewal. All carriers are enabled again for a boundary, so carriers 0 to 30 are "
         "decided from loop state, and the first frame of the next period comes 100 clk cycles after the "
         "strobe, before the pass reaches carrier 31. The last pass decides carrier 31 alone from the other "
@@ -555,6 +556,7 @@ def peak(case):
         f"model, and the pass gives the same words in all three. {sent:,} of the symbols are sampled after the "
         "filter history has filled following reset and equal the symbols sent. The first seven or eight of "
         "each burst are checked against the model alone.")
+
 
 @run
 def superframe(case):

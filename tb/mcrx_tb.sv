@@ -2043,7 +2043,7 @@ module mcrx_tb;
         symbols += header[19:13];
       end
     end
-    $display("peak window: %0d bursts decided with sync, %0d payload symbols, %0d of %0d passes equal to the model",
+    $display("peak window: %0d bursts decided with sync, %0d payload symbols, %0d of %0d passes checked",
              bursts, symbols, last_checked_stream + 1, expect_commands);
     if (bursts != 32 || symbols != 32 * 108)
       fail($sformatf("peak: %0d bursts with sync and %0d symbols decided", bursts, symbols));
