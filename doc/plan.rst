@@ -797,7 +797,7 @@ Peak power
 Peak power is the testbench's peak run (``+test=peak``) over its decision
 pass. The sign-off power check counts activity from the run's slot strobe to
 the rise of ``irq`` at the end of the pass, two times that the run prints as
-``peak_from_ns`` and ``peak_to_ns``. In the RTL bench of commit a56567f they
+``peak_from_ns`` and ``peak_to_ns``. In the RTL bench of commit 62f1b7d they
 are 20,258,578 and 20,288,736 ns (30,158 ns, 3,475 ``clk`` cycles).
 
 The window holds the three loads that the specification names at once:
@@ -827,7 +827,7 @@ The case generator checks that the pass reads only data of the period. Two
 copies of the model start from other slot-buffer contents and must give the
 same positions and the same output words.
 
-.. list-table:: Contents of the power window, RTL bench of commit a56567f
+.. list-table:: Contents of the power window, RTL bench of commit 62f1b7d
    :header-rows: 1
 
    * - Item
