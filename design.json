@@ -79,6 +79,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=resets",
       "+test=spi",
       "+test=mbist",
@@ -86,7 +87,8 @@
       "+test=timeslots",
       "+test=timing",
       "+test=fade",
-      "+test=dpmr"
+      "+test=dpmr",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,7 @@
 """Writes the bench case files tests/cases/<run>/ from the reference model and the stimulus generator."""
 
 import argparse
+import copy
 import pathlib
 import sys
 import time
@@ -30,6 +31,7 @@ END = 0x0F
 MARK_CHIP_RESET = 1
 MARK_TAP_RESET = 2
 MARK_MBIST_REFUSED = 3
+MARK_CLOCK_HELD = 4
 
 MARK_TEXT = {
     MARK_CHIP_RESET: "Chip reset. The bench pulses rst_n and waits until STATUS bits 0, 1 and 7 read 0, and sends "
@@ -38,6 +40,10 @@ MARK_TEXT = {
     MARK_TAP_RESET: "TAP reset. The bench pulses trst_n and checks the TAP. The data path is not affected",
     MARK_MBIST_REFUSED: "MBIST request in traffic. The bench requests a run over SPI and over the TAP while the data "
                         "path runs, and both are refused. The model sets MBIST_RESULT bit 15 and nothing else",
+    MARK_CLOCK_HELD: "Frame with clk held. The bench holds clk low, sends the case's next frame on the branch "
+                     "ports and releases clk after its last byte. Each capture FIFO keeps the frame's first 16 "
+                     "bytes (carriers 0 to 3) and drops the rest, so only carriers 0 to 3 may be enabled, and "
+                     "the model takes the frame as sent",
 }
 
 # register fields that the lanes copy, written clear of frames in flight
@@ -220,6 +226,8 @@ class Case:
         elif label == MARK_MBIST_REFUSED:
             self.model.mbist_request()
             self.cycles += 4 * SPI_CYCLES
+        elif label == MARK_CLOCK_HELD:
+            pass
         else:
             self.cycles += 2000
         self.last_frame_command = None
@@ -240,6 +248,18 @@ class Case:
         since = self._since_strobe()
         if self.unchecked and since is not None and since >= STREAM_CYCLES:
             self.settle()
+
+    def frame_clock_held(self, words):
+        """A frame sent with clk held low, of which the data path sees carriers 0 to 3 alone."""
+        if any(self.model.registers.enabled(carrier) for carrier in range(4, 32)):
+            raise ValueError(f"{self.name}: a frame with clk held reaches carriers 0 to 3 only")
+        since = self._since_strobe()
+        if self.unchecked and since is not None and since < STREAM_CYCLES:
+            raise ValueError(f"{self.name}: clk held while a pass or its output stream runs")
+        self.frames.append(np.asarray(words, dtype=np.int64))
+        self.pending.append(words)
+        self.mark(MARK_CLOCK_HELD)
+        self.wait(self.spacing())
 
     def strobe(self, after=50, label=None):
         self._flush()
@@ -411,10 +431,11 @@ def workload(case):
         "of carrier 22 are so weak that their power reads 0, and eight carriers are weak on both branches, "
         "so that the weights spread from 0 to 256 and the weight divider sees small divisors. BURST_OFFSET "
         "is written 0 and reads 1, and the burst period ends eight frames after the last sync, so the "
-        "bursts' second halves are not stored and their positions are decided from the cleared "
-        "slot buffer. The measured pass runs while frames keep arriving. The run then checks dPMR symbol 0 "
-        "banking under a long pass. Carrier 31 is switched to dPMR while every carrier is disabled, and its "
-        "sample phase stays at 0 because it is enabled only in periods of eight frames, which end before its "
+        "bursts' second halves are not stored, and their positions are decided from the first-half samples "
+        "that the four-phase store left there. The measured pass runs while frames keep arriving. The run "
+        "then checks dPMR symbol 0 banking under a long pass. Carrier 31 is switched to dPMR while every "
+        "carrier is disabled, and its sample phase stays at 0 because it is enabled only in periods of eight "
+        "frames, which end before its "
         "first eye-phase renewal. All carriers are enabled again for a boundary, so carriers 0 to 30 are "
         "decided from loop state, and the first frame of the next period comes 100 clk cycles after the "
         "strobe, before the pass reaches carrier 31. The last pass decides carrier 31 alone from the other "
@@ -486,6 +507,74 @@ def workload(case):
     case.play(timeline, frames, 4, start=3)
     case.poll(mm.STATUS, 0x40, 0x0)
     case.end()
+
+
+@run
+def peak(case):
+    rng = np.random.default_rng(1101)
+    offset = 1
+    timings = [int(rng.choice([-4, -2, 0, 2])) for _ in range(32)]
+    timeline = Timeline([until_last_symbol(offset, timings), 2], seed=1102)
+    for carrier in range(32):
+        amplitude = branch_amplitudes(float(rng.uniform(10000, 20000)), float(rng.uniform(-6.0, 6.0)))
+        timeline.dmr_burst(
+            carrier, 0, offset, timings[carrier], sync=dmr_pattern(int(rng.integers(4))), amplitude=amplitude,
+            offset_hz=float(rng.uniform(-100, 100)),
+            start_phase=(float(rng.uniform(0, 6.3)), float(rng.uniform(0, 6.3))))
+        case.require(timeline, 0, carrier, valid=1, found=1, parity=0, errors=0)
+    frames = timeline.frames(range(32), seed=1103)
+    ready(case)
+    case.write(mm.BURST_OFFSET, offset)
+
+    # two copies of the model overwrite the slot buffer at reset, and each carrier's positions 54 to 107 again
+    # once its first half is compacted, because the four-phase store also fills those positions
+    stale = []
+    for fill in (0x55, 0xAA):
+        other = copy.deepcopy(case.model)
+        other.slot[:, :] = fill
+        stale.append((other, fill))
+
+    # the measured pass, with frames arriving under it
+    case.play(timeline, frames, 0)
+    words = case.passes[-1][1]
+    same = np.ones((64, 108), dtype=bool)
+    for other, fill in stale:
+        cleared = [False] * 32
+        for frame in frames[:timeline.lengths[0]]:
+            other.run_frames(frame[None, :])
+            for carrier in range(32):
+                if other.compacted[carrier] and not cleared[carrier]:
+                    other.slot[2 * carrier:2 * carrier + 2, 54:108] = fill
+                    cleared[carrier] = True
+        if not all(cleared):
+            raise ValueError("peak: a first half was not compacted")
+        same &= other.slot[:, :108] == case.model.slot[:, :108]
+        if other.boundary() != words:
+            raise ValueError("peak: the measured pass depends on slot buffer contents from before its data")
+    live = int(same.reshape(32, 2, 108).all(axis=1).sum())
+    if live != 32 * 108:
+        raise ValueError(f"peak: {live} of {32 * 108} positions hold samples of the period")
+    case.play(timeline, frames, 1, strobe=False)
+    case.end()
+
+    sent = sum(1 for carrier in range(32) for symbol in timeline.expected[(0, carrier)] if symbol is not None)
+    weights = [fields["weight"] for fields, _, _ in mm.decode_pass(words)]
+    case.summary = (
+        "Peak load under one decision pass. Every carrier is keyed on both branches with full-deviation random "
+        "4FSK and carries a DMR burst with sync, frames 2,200 clk cycles apart. The branch amplitudes lie "
+        f"between 5,000 and 20,000, within 6 dB of each other, and the weights from {min(weights)} to "
+        f"{max(weights)}. BURST_OFFSET is 1, and the first period runs from reset to one frame past the latest "
+        "burst's last symbol, so every burst is complete at the slot strobe. The timeslot is idle, so the "
+        "first halves go to the four-phase store and are compacted at sync. The pass at that boundary is the "
+        "measured one. Two frames of the bursts' trailing symbols arrive while it runs, so every carrier stays "
+        "keyed and searched for sync, and the run ends once the pass's output stream has been checked. "
+        "The generator checks that every decision comes from the period's own samples. Two copies of the model "
+        "overwrite the slot buffer at reset, and each carrier's positions 54 to 107 again once its first half "
+        "is compacted, because the four-phase store also fills those positions. "
+        f"All {live:,} positions that the pass reads (32 bursts of 108 symbols) end equal in the copies and the "
+        f"model, and the pass gives the same words in all three. {sent:,} of the symbols are sampled after the "
+        "filter history has filled following reset and equal the symbols sent. The first seven or eight of "
+        "each burst are checked against the model alone.")
 
 
 @run
@@ -696,6 +785,38 @@ def dpmr(case):
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16)))
     for period in range(2, len(lengths)):
         case.play(timeline, frames, period)
+    case.end()
+
+
+@run
+def capture(case):
+    case.summary = (
+        "dPMR on carriers 0 to 3, each with its own sample phase and stronger branch, with FS2 in a period "
+        "of 296 frames after reset. Three frames inside the sync patterns go out while clk is held low, so "
+        "that both capture FIFOs fill and drop the rest of each frame after its first 16 bytes. Only "
+        "carriers 0 to 3 are enabled, so the data path sees those frames as the model does, and the pass "
+        "shows whether every kept word came through unchanged and in its place.")
+    carriers = {0: (3, (12000.0, 5000.0), 70.0), 1: (6, (4000.0, 14000.0), -110.0),
+                2: (9, (15000.0, 9000.0), 40.0), 3: (13, (3500.0, 11000.0), -60.0)}
+    held = (120, 180, 240)
+    timeline = Timeline([296], seed=10001)
+    rng = timeline.rng
+    for carrier, (timing, amplitude, offset_hz) in carriers.items():
+        payload = random_symbols(rng, 2) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 4)
+        timeline.dpmr_transmission(carrier, 0, 4, timing, payload, amplitude=amplitude, offset_hz=offset_hz,
+                                   noise=40.0)
+        case.require(timeline, 0, carrier, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    frames = timeline.frames(carriers, seed=10002)
+    ready(case)
+    case.write(mm.CARRIER_ENABLE, enable_mask(carriers))
+    case.write(mm.CARRIER_DPMR, enable_mask(carriers))
+    program_dpmr_patterns(case)
+    start = 0
+    for index in held:
+        case.play(timeline, frames, 0, start=start, stop=index, strobe=False)
+        case.frame_clock_held(frames[index])
+        start = index + 1
+    case.play(timeline, frames, 0, start=start)
     case.end()
 
 

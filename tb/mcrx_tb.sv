@@ -138,6 +138,7 @@ module mcrx_tb;
   realtime   clk_origin;
   realtime   ddc_origin;
   bit        ddc_running = 1'b1;
+  bit        clk_running = 1'b1;
 
   // bookkeeping
   longint    cycle = 0;
@@ -1036,6 +1037,40 @@ module mcrx_tb;
   localparam int MARK_CHIP_RESET    = 1;
   localparam int MARK_TAP_RESET     = 2;
   localparam int MARK_MBIST_REFUSED = 3;
+  localparam int MARK_CLOCK_HELD    = 4;
+
+  // The case's next frame goes out while clk is held low, so both capture FIFOs fill and keep the frame's
+  // first 16 bytes. clk restarts just after a falling point of its generator, so that its next rising edge
+  // falls on the usual grid.
+  task automatic frame_with_clock_held();
+    int      started;
+    longint  falling;
+    realtime release_at;
+
+    if ((frame_pointer + 1) * 64 > frame_data.size()) begin
+      fail("frames.hex has no frame for the MARK with clk held");
+      return;
+    end
+    for (int i = 0; i < 64; i++)
+      tx_words[i] = frame_data[frame_pointer * 64 + i];
+    frame_pointer++;
+    while (frame_pending || driver_byte < 128)
+      @(posedge clk);
+
+    @(negedge clk);
+    clk_running = 1'b0;
+    started = frames_started;
+    frame_pending = 1'b1;
+    wait (frames_started != started);
+    wait (driver_byte == 128);
+    #(4 * ddc_period);
+
+    falling = longint'($ceil(($realtime - clk_origin - clk_half) / clk_period));
+    release_at = clk_origin + clk_half + falling * clk_period + clk_half / 4;
+    #(release_at - $realtime);
+    clk_running = 1'b1;
+    note_progress();
+  endtask
 
   task automatic run_mark(input int label);
     $display("[%0.3f ns] MARK %0d", $realtime, label);
@@ -1046,6 +1081,7 @@ module mcrx_tb;
         jtag_access_after_reset("TAP reset at a mark");
       end
       MARK_MBIST_REFUSED: mbist_request_refused("MBIST request at a mark");
+      MARK_CLOCK_HELD: frame_with_clock_held();
       default: fail($sformatf("unknown MARK label %0d", label));
     endcase
   endtask
@@ -1929,6 +1965,138 @@ module mcrx_tb;
     sequence_done();
   end
 
+  // peak power run
+
+  localparam int SEQUENCE_PEAK = 12;
+
+  bit        peak_armed = 1'b0;
+  bit        peak_open = 1'b0;
+  bit        peak_closed = 1'b0;
+  realtime   peak_from = 0;
+  realtime   peak_to = 0;
+  int        peak_frames = 0;
+  bit [31:0] peak_keyed [2];
+
+  // the window runs from the run's first slot strobe to the rise of irq at the end of its pass
+  always @(posedge slot_strobe) begin
+    if (peak_armed && !peak_open && !peak_closed) begin
+      peak_open = 1'b1;
+      peak_from = $realtime;
+      peak_keyed[0] = 32'hFFFF_FFFF;
+      peak_keyed[1] = 32'hFFFF_FFFF;
+    end
+  end
+
+  always @(posedge irq) begin
+    if (peak_open) begin
+      peak_open = 1'b0;
+      peak_closed = 1'b1;
+      peak_to = $realtime;
+    end
+  end
+
+  // idle carriers carry noise of about 20, keyed ones at least 5,000
+  function automatic bit peak_sample_keyed(input bit [31:0] word);
+    int in_phase;
+    int quadrature;
+    in_phase = int'($signed(word[31:16]));
+    quadrature = int'($signed(word[15:0]));
+    return (in_phase < 0 ? -in_phase : in_phase) + (quadrature < 0 ? -quadrature : quadrature) >= 4096;
+  endfunction
+
+  always @(frames_started) begin
+    if (peak_open) begin
+      peak_frames++;
+      for (int c = 0; c < 32; c++) begin
+        if (!peak_sample_keyed(send_words[c]))
+          peak_keyed[0][c] = 1'b0;
+        if (!peak_sample_keyed(send_words[32 + c]))
+          peak_keyed[1][c] = 1'b0;
+      end
+    end
+  end
+
+  task automatic run_peak();
+    bit [31:0] enables;
+    bit [31:0] dpmr;
+    bit [31:0] patterns;
+    bit [31:0] lanes;
+    bit [31:0] header;
+    int        searched;
+    int        patterns_used;
+    int        bursts;
+    int        symbols;
+
+    spi_write(ADDR_IRQ_ENABLE, 32'h1);
+    measure_decision = 1'b1;
+    peak_armed = 1'b1;
+    run_script();
+    measure_decision = 1'b0;
+    peak_armed = 1'b0;
+    if (!peak_closed) begin
+      fail("peak: no pass ended in the run");
+      return;
+    end
+    $display("peak window: slot_strobe at %0.3f ns, irq at %0.3f ns, %0d clk cycles", peak_from, peak_to,
+             decision_max);
+
+    // keyed streams
+    if (peak_frames < 2)
+      fail($sformatf("peak: %0d frames inside the window, fewer than 2", peak_frames));
+    $display("peak window: %0d frames, %0d carriers keyed on branch A and %0d on branch B in every one",
+             peak_frames, $countones(peak_keyed[0]), $countones(peak_keyed[1]));
+    if (peak_keyed[0] != 32'hFFFF_FFFF || peak_keyed[1] != 32'hFFFF_FFFF)
+      fail($sformatf("peak: carriers not keyed in the window, 0x%08h on branch A and 0x%08h on branch B",
+                     ~peak_keyed[0], ~peak_keyed[1]));
+
+    // sync search, and the lanes' work on the window's last frame
+    spi_read(ADDR_CARRIER_ENABLE, enables);
+    spi_read(7'h06, dpmr);
+    spi_read(ADDR_PATTERN_CONTROL, patterns);
+    spi_read(ADDR_LANE_BUSY_LAST, lanes);
+    searched = $countones(enables & ~dpmr);
+    patterns_used = 0;
+    for (int j = 0; j < 4; j++)
+      if (patterns[4 * j] && !patterns[4 * j + 2])
+        patterns_used++;
+    $display("peak window: sync search on %0d DMR carriers with %0d patterns, lanes busy %0d and %0d clk cycles",
+             searched, patterns_used, lanes[11:0], lanes[23:12]);
+    if (searched != 32 || patterns_used != 4)
+      fail($sformatf("peak: sync search on %0d carriers with %0d patterns", searched, patterns_used));
+    if (lanes[11:0] < 2048 || lanes[23:12] < 2048)
+      fail($sformatf("peak: LANE_BUSY_LAST 0x%08h, less than 32 streams of 64 taps in a lane", lanes));
+
+    // decisions of the window's pass
+    bursts = 0;
+    symbols = 0;
+    if (streams_done != 1) begin
+      fail($sformatf("peak: %0d output streams, not 1", streams_done));
+    end else begin
+      for (int c = 0; c < 32; c++) begin
+        header = stream_words[16 * c];
+        if (header[31] && header[30])
+          bursts++;
+        symbols += header[19:13];
+      end
+    end
+    $display("peak window: %0d bursts decided with sync, %0d payload symbols, %0d of %0d passes checked",
+             bursts, symbols, last_checked_stream + 1, expect_commands);
+    if (bursts != 32 || symbols != 32 * 108)
+      fail($sformatf("peak: %0d bursts with sync and %0d symbols decided", bursts, symbols));
+
+    $display("FIGURE peak_from_ns %0d", longint'($floor(peak_from)));
+    $display("FIGURE peak_to_ns %0d", longint'($ceil(peak_to)));
+    $display("FIGURE decision_cycles %0d", decision_max);
+  endtask
+
+  initial forever begin
+    @(sequence_event);
+    if (sequence_request != SEQUENCE_PEAK)
+      continue;
+    run_peak();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -1970,7 +2138,8 @@ module mcrx_tb;
         #(clk_origin - clk_half);
         forever begin
           #(clk_half);
-          clk = ~clk;
+          if (clk_running || clk)
+            clk = ~clk;
         end
       end
       begin
@@ -2028,6 +2197,7 @@ module mcrx_tb;
     if (case_loaded) begin
       case (test_name)
         "workload": run_sequence(SEQUENCE_WORKLOAD);
+        "peak": run_sequence(SEQUENCE_PEAK);
         "resets": begin
           run_resets();
           $display("run resets: directed part %0d clk cycles", cycle);
@@ -2052,6 +2222,7 @@ module mcrx_tb;
           spi_check(ADDR_BURST_OFFSET, 32'h1, 32'hFFFF_FFFF, "BURST_OFFSET after writing 0");
         end
         "superframe", "timeslots", "timing", "fade": run_sequence(SEQUENCE_SCRIPT);
+        "capture": run_sequence(SEQUENCE_SCRIPT);
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
