@@ -94,6 +94,8 @@ proc scan_domain { inst } {
         regsub {^u_pad_} $root {} root
       } elseif { $root eq "u_core.u_clock_reset.u_ddc_clock_mux.u_cell" } {
         set root ddc_clk_int
+      } elseif { $root eq "u_core.u_clock_reset.u_tap_clock_mux.u_cell" } {
+        set root tck_int
       }
       return [expr {$inverted ? "$root:fall" : $root}]
     }
@@ -119,9 +121,10 @@ set domains [dict create]
 foreach flop $flops {
   dict incr domains [lindex $flop 3]
 }
+# every chain flop takes clk in test mode, directly or through a test clock mux, so that tck is held in shift
 dict for {domain count} $domains {
   puts "scan: $count flops on $domain"
-  if { ![regexp {^(clk|ddc_clk_int|tck)$} $domain] } {
+  if { ![regexp {^(clk|ddc_clk_int|tck_int)$} $domain] } {
     utl::error FLW 912 "scan: flops on $domain, which has no place in a chain"
   }
 }
@@ -171,9 +174,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   puts "scan: chain $k borrows [[lindex $moved 0] getName] from chain $j"
 }
 
-# inside a strip: the branch clock first, since scan in arrives on its pins, and tck last, so that it never follows
-# the branch clock, with which it has no timing relation; each domain runs in 20 um bands from south to north
-set domain_order {ddc_clk_int clk tck}
+# inside a strip: the branch clock first, since scan in arrives on its pins, then clk, and the TAP resets last,
+# each domain in 20 um bands from south to north
+set domain_order {ddc_clk_int clk tck_int}
 set ordered {}
 foreach chain $chains {
   set segments {}

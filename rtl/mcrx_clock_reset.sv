@@ -29,6 +29,7 @@ module mcrx_clock_reset
   logic ddc_request_seen;
   logic ddc_acknowledged;
   logic tap_reset_n;
+  logic tck_int;
 
   // test clock mux
   mcrx_clock_mux u_ddc_clock_mux (
@@ -114,18 +115,27 @@ module mcrx_clock_reset
   // pending until the branch side has acknowledged the requested state
   assign soft_pending = soft_reset ? ddc_acknowledged : (!ddc_acknowledged || !ddc_run);
 
-  // TAP resets on tck
+  // TAP resets on tck, or on clk in test mode
+  // test mode switches these synchronisers to clk, as it does the branch domain, so that the chains that
+  // hold them shift with tck held
+  mcrx_clock_mux u_tap_clock_mux (
+    .clk0(tck),
+    .clk1(clk),
+    .select(test_mode),
+    .clk_out(tck_int)
+  );
+
   assign tap_reset_n = trst_n && rst_n;
 
   mcrx_reset_sync u_tap_reset_sync (
-    .clk(tck),
+    .clk(tck_int),
     .rst_n(tap_reset_n),
     .test_mode(test_mode),
     .rst_out_n(rst_tck_n)
   );
 
   mcrx_reset_sync u_tap_chip_reset_sync (
-    .clk(tck),
+    .clk(tck_int),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .rst_out_n(rst_tck_chip_n)
