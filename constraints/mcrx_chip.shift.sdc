@@ -2,8 +2,8 @@
 
 # clocks
 create_clock -name clk -period 25.0 [get_ports clk]
-# the chains pass through the tck-domain reset synchronisers, so tck runs with clk, once every four
-# clk periods; at a shorter tck the falling-edge tdo flop cannot reach its pad within 40% of tck
+# tck is held in shift, since test mode clocks every chain flop from clk, the TAP reset synchronisers included
+# the TAP itself stays off the chains and keeps its JTAG period and budgets here
 create_clock -name tck -period 100.0 [get_ports tck]
 create_generated_clock -name out_clk -source [get_ports clk] -divide_by 4 [get_ports out_clk]
 
@@ -12,7 +12,8 @@ set_clock_uncertainty -setup 3.0 [get_clocks tck]
 set_clock_uncertainty -setup 4.8 [get_clocks out_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# test mode selects clk for the branch clock domain and bypasses the reset synchronisers
+# test mode selects clk for the branch clock domain and the TAP reset synchronisers, and bypasses every reset
+# synchroniser
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

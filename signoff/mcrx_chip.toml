@@ -81,12 +81,6 @@ from = ["rst_n", "trst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronisers so that the tester drives every reset directly; both resets stay inactive through shift and capture"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_clock_reset.u_tap_chip_reset_sync.sync_out", "u_core.u_clock_reset.u_tap_reset_sync.sync_out"]
-modes = ["shift"]
-reason = "last flop of a scan chain, whose output reaches the branch B pad and, through the pad's input, the branch B capture register only in test mode"
-
 # asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
