@@ -47,6 +47,7 @@ def run(command, log):
 def read_chains(path):
     lengths = [0] * CHAINS
     inversions = [0] * CHAINS
+    elements = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
@@ -55,6 +56,7 @@ def read_chains(path):
             if len(fields) not in (4, 5) or (len(fields) == 5 and fields[4] != "inverted"):
                 fail(f"{path}: unparsed line: {line.strip()}")
             chain, position = int(fields[0]), fields[1]
+            elements.append((chain, fields[2], "GATE_N" if position == "-" else "CLK"))
             if position != "-":
                 if int(position) != lengths[chain]:
                     fail(f"{path}: chain {chain} skips from {lengths[chain]} to {position}")
@@ -63,7 +65,126 @@ def read_chains(path):
                 inversions[chain] += 1
     if min(lengths) == 0:
         fail(f"{path}: an empty chain among {lengths}")
-    return lengths, inversions
+    return lengths, inversions, elements
+
+
+def read_outputs(paths):
+    outputs = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule", text, re.S | re.M):
+            pins = set()
+            for names in re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?([^;]+);", body, re.M):
+                pins |= {pin.strip() for pin in names.split(",")}
+            outputs[name] = pins
+    return outputs
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+def read_instances(netlist):
+    with open(netlist) as handle:
+        text = handle.read()
+    match = re.search(r"^module\s+mcrx_chip\b.*?;(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        fail(f"{netlist} holds no module mcrx_chip")
+    instances = {}
+    aliases = {}
+    for statement in match.group(1).split(";"):
+        statement = statement.strip()
+        found = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        if found and found.group(1) not in ("input", "output", "inout", "wire", "assign"):
+            pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", found.group(3))}
+            instances[net_name(found.group(2))] = (found.group(1), pins)
+            continue
+        found = re.match(r"assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$", statement)
+        if found:
+            aliases[net_name(found.group(1))] = net_name(found.group(2))
+    return instances, aliases
+
+
+# every chain flop and lockup latch must be clocked by clk in test mode, since tck is held through shift
+# the trace passes buffers, inverters, clock gates and clock muxes, whose select is read with test_mode at 1
+def check_clocks(netlist, elements, models):
+    instances, aliases = read_instances(netlist)
+    outputs = read_outputs(models)
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in outputs.get(cell, ()) or (cell.startswith("sg13g2_IOPad") and pin == "p2c"):
+                drivers[net] = (name, cell, pins)
+
+    def driver(net):
+        for _ in range(100):
+            if net not in aliases:
+                break
+            net = aliases[net]
+        return drivers.get(net)
+
+    def value(net):
+        inverted = 0
+        for _ in range(100):
+            if net in ("1'b0", "1'b1"):
+                return int(net[-1]) ^ inverted
+            found = driver(net)
+            if found is None:
+                return None
+            name, cell, pins = found
+            if cell.startswith("sg13g2_IOPad"):
+                return 1 ^ inverted if pins.get("pad") == "test_mode" else None
+            if re.match(r"sg13g2_(buf|dlygate|clkbuf)", cell):
+                net = pins.get("A")
+            elif re.match(r"sg13g2_(inv|clkinv)", cell):
+                net = pins.get("A")
+                inverted ^= 1
+            elif cell == "sg13g2_tiehi":
+                return 1 ^ inverted
+            elif cell == "sg13g2_tielo":
+                return 0 ^ inverted
+            else:
+                return None
+        return None
+
+    def root(net):
+        for _ in range(1000):
+            found = driver(net)
+            if found is None:
+                return f"undriven net {net}"
+            name, cell, pins = found
+            if cell.startswith("sg13g2_IOPad"):
+                return pins.get("pad")
+            if re.match(r"sg13g2_(buf|dlygate|clkbuf|inv|clkinv)", cell):
+                net = pins.get("A")
+            elif re.match(r"sg13g2_s?lgcp", cell):
+                net = pins.get("CLK")
+            elif re.match(r"sg13g2_mux2", cell):
+                select = value(pins.get("S"))
+                if select is None:
+                    return f"clock mux {name} with a select that test mode does not set"
+                net = pins.get("A1" if select else "A0")
+            else:
+                return f"{cell} {name}"
+        return f"a loop from {net}"
+
+    roots = {}
+    wrong = []
+    for chain, name, pin in elements:
+        # the stitching report keeps the database's escaped brackets
+        name = name.replace("\\[", "[").replace("\\]", "]")
+        if name not in instances:
+            fail(f"{netlist} holds no instance {name} of chain {chain}")
+        found = root(instances[name][1].get(pin))
+        roots[found] = roots.get(found, 0) + 1
+        if found != "clk":
+            wrong.append(f"chain {chain}: {name} is clocked by {found}")
+    print(f"scan_shift: clocks of chain flops and lockup latches in test mode: {roots}")
+    if wrong:
+        for line in wrong[:20]:
+            print(line)
+        fail(f"{len(wrong)} chain elements are not clocked by clk in test mode, and tck is held in shift")
 
 
 def chip_ports(netlist):
@@ -98,6 +219,7 @@ def testbench(ports, cycles, folder):
     for name, (direction, width) in ports.items():
         if direction == "input":
             lines.append(f"    {name} = 0;")
+    # clk alone is pulsed, and tck keeps the 0 that every input starts at
     lines += [
         "    test_mode = 1; scan_en = 1; rst_n = 1; trst_n = 1;",
         "    #20;",
@@ -105,9 +227,9 @@ def testbench(ports, cycles, folder):
         "      bra_data = pattern[cycle];",
         "      #10;",
         '      $fwrite(out, "%b\\n", brb_data);',
-        "      clk = 1; tck = 1;",
+        "      clk = 1;",
         "      #10;",
-        "      clk = 0; tck = 0;",
+        "      clk = 0;",
         "    end",
         "    $fclose(out);",
         "    $finish;",
@@ -131,7 +253,7 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     folder = os.path.abspath(options.work)
 
-    lengths, inversions = read_chains(options.chains)
+    lengths, inversions, elements = read_chains(options.chains)
     cycles = max(lengths) + EXTRA_CYCLES
     print(f"scan_shift: chain lengths from {options.chains}: {lengths}")
 
@@ -141,6 +263,7 @@ def main():
     run(["yosys", "-q", "-p", script], f"{folder}/models.log")
     with open(f"{folder}/own_models.v", "w") as handle:
         handle.write(OWN_MODELS)
+    check_clocks(options.netlist, elements, [f"{folder}/cells.v", f"{folder}/own_models.v", IO_MODELS])
 
     generator = random.Random(options.seed)
     pattern = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(CHAINS)]
