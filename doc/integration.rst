@@ -379,7 +379,7 @@ Test interface
    * - ``shift``
      - 1
      - 1 to shift, 0 to capture
-     - ``clk`` for the branch and core domains, ``tck`` for its own
+     - ``clk`` for every scanned flop, ``tck`` held
    * - ``mbist``
      - 0
      - 0
@@ -391,13 +391,15 @@ Scan
 Full scan replaces every flop outside the TAP by a scan flop. The flops are
 stitched by location into eight chains of about equal length, chain ``k``
 from ``bra_data[k]`` to ``brb_data[k]``. In a chain the branch clock domain
-comes first, then ``clk``, then ``tck``. A lockup latch (sg13g2_dllrq_1, named
-``scan_lockup_*``) joins each change of domain and is open while the
-launching clock is low. ``test_mode`` selects ``clk`` for the branch clock
-domain and drives the resets straight from ``rst_n`` and ``trst_n``, past
-their synchronisers. ``scan_en`` opens every clock gate.
+comes first, then ``clk``, then the TAP's two reset synchronisers. A lockup
+latch (sg13g2_dllrq_1, named ``scan_lockup_*``) joins each change of domain
+and is open while the launching clock is low. ``test_mode`` selects ``clk``
+for the branch clock domain (``u_ddc_clock_mux``) and for the TAP's reset
+synchronisers (``u_tap_clock_mux``), so every chain flop shifts on ``clk``.
+It also drives the resets straight from ``rst_n`` and ``trst_n``, past their
+synchronisers. ``scan_en`` opens every clock gate.
 
-.. list-table:: Scan chains, run r09
+.. list-table:: Scan chains, placement of commit 23c5d09
    :header-rows: 1
 
    * - Chain
@@ -406,7 +408,7 @@ their synchronisers. ``scan_en`` opens every clock gate.
      - Flops
      - Branch clock domain
      - ``clk``
-     - ``tck``
+     - TAP reset synchronisers
      - Lockup latches
    * - 0
      - ``bra_data[0]``
@@ -420,33 +422,33 @@ their synchronisers. ``scan_en`` opens every clock gate.
      - ``bra_data[1]``
      - ``brb_data[1]``
      - 1,643
-     - 36
-     - 1,607
+     - 65
+     - 1,578
      - 0
      - 1
    * - 2
      - ``bra_data[2]``
      - ``brb_data[2]``
-     - 1,640
-     - 141
-     - 1,499
+     - 1,642
+     - 109
+     - 1,533
      - 0
      - 1
    * - 3
      - ``bra_data[3]``
      - ``brb_data[3]``
-     - 1,641
+     - 1,642
      - 3
-     - 1,636
-     - 2
-     - 2
+     - 1,639
+     - 0
+     - 1
    * - 4
      - ``bra_data[4]``
      - ``brb_data[4]``
-     - 1,643
-     - 1
      - 1,640
-     - 2
+     - 4
+     - 1,632
+     - 4
      - 2
    * - 5
      - ``bra_data[5]``
@@ -479,14 +481,17 @@ their synchronisers. ``scan_en`` opens every clock gate.
      - 364
      - 12,772
      - 4
-     - 10
+     - 9
 
-Chains 3 and 4 end on the two reset synchronisers of the ``tck`` domain
-(``u_tap_chip_reset_sync`` and ``u_tap_reset_sync``). The TAP itself is not
-scanned. Chains are stitched by location after placement, so the order of the
-flops is read from the stitching report of each run (``scan_chains.txt``
-beside the final netlist). The forwarded clock's divider
-(``u_core.u_output.clock_high``, chain 7 in r09) passes its chain on from its
+A chain that holds flops of the TAP's reset synchronisers (``u_tap_reset_sync``
+and ``u_tap_chip_reset_sync``) ends on one of them, and never on a first stage
+(``sync_meta``). In the placement above all four are in chain 4, which ends
+on ``u_tap_chip_reset_sync.sync_out``, and every other chain ends on a
+``clk`` flop. The TAP itself is not scanned. Chains are stitched by location
+after placement, so the order of the flops is read from the stitching report
+of each run (``scan_chains.txt`` beside the final netlist). The forwarded
+clock's divider (``u_core.u_output.clock_high``, chain 7 in r09) passes its
+chain on from its
 inverted output, so that the forwarded clock's net carries no scan load; the
 report marks it ``inverted``, and the bits behind it in that chain come out
 inverted.
@@ -511,12 +516,18 @@ The shift constraints give the tester 40% of the ``clk`` period on each side:
      - 0 ns output delay
 
 Through shift and capture the tester holds ``test_mode``, ``rst_n`` and
-``trst_n`` at 1. It pulses ``clk`` in every shift cycle, and ``tck`` with it,
-because chains 3 and 4 end on ``tck`` flops. ``ddc_clk`` is not needed. The
-tester does not drive ``brb_data``, since the pads drive it while
-``test_mode`` is high. The project's scan-shift simulation of the final
-netlist holds every other input at 0 and pulses ``clk`` and ``tck`` together,
-and it passes on all eight chains (13,140 flops) in run r09.
+``trst_n`` at 1 and pulses ``clk`` once in every shift cycle. ``tck`` is held
+still, since no chain flop is clocked by it in test mode, and ``ddc_clk`` is
+not needed. The tester does not drive ``brb_data``, since the pads drive it
+while ``test_mode`` is high. The shift constraints still time ``tck`` at
+100 ns with its JTAG budgets, for the TAP alone.
+
+The project's scan-shift simulation (``make scan-shift``) holds every other
+input at 0, ``tck`` included, and pulses ``clk`` alone. It first traces the
+clock of every chain flop and lockup latch to its pad with ``test_mode`` at
+1, and fails if any of them is not ``clk``. On the placed netlist of commit
+23c5d09 all eight chains (13,140 flops) return their pattern after exactly
+their length.
 
 MBIST
 ~~~~~
@@ -729,10 +740,6 @@ views``; they are not committed.
      - fill kept 1.68, 0.63, 0.84, 1.26 and 1.68 um from signal wires on Metal1 to Metal5, and 0.42 um from supply metal
      - --
      - the sign-off parasitics are extracted without fill, so its coupling is not in the slack; a bound on it was read on run r08 only
-   * - ``tck`` in ``shift``
-     - timed at 100 ns, but pulsed with every ``clk`` (25 ns) in shift
-     - --
-     - chains 3 and 4 end on ``tck`` flops, so the tester pulses ``tck`` with ``clk``
    * - Standard cells
      - 102,358 placed besides fill, decap, antenna diodes, pads and SRAMs (r15)
      - about 30,000 (estimate)

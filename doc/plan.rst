@@ -214,8 +214,8 @@ Modes
    * - ``shift``
      - 1
      - free (shift and capture both timed)
-     - ``clk`` at 25 ns drives every scanned flop through the test clock
-       muxes; ``tck``
+     - ``clk`` at 25 ns drives every scanned flop, through the test clock
+       muxes where needed; ``tck`` is held
    * - ``mbist``
      - 0
      - 0
@@ -230,13 +230,15 @@ join chain sections of different clock domains, and no chain ends on the
 first stage of a synchroniser.
 
 The statement of work asks for scan shift at 25 MHz (40 ns), and the
-constraints time ``clk`` at 25 ns in ``shift``, with ``tck`` at its JTAG
-period of 100 ns. The two clocks' edges then coincide every four ``clk``
-periods, which the crossings between them in the chains need, and every
-shift and capture path that meets 25 ns also meets 40 ns. Two chains end on
-the ``tck``-domain reset synchronisers, which shift only when ``tck``
-pulses, so the scan shift simulation pulses ``tck`` with every ``clk``. The
-shift constraints do not time ``tck`` at that rate.
+constraints time ``clk`` at 25 ns in ``shift``, so every shift and capture
+path that meets 25 ns also meets 40 ns. Test mode clocks the TAP's two reset
+synchronisers from ``clk`` through a test clock mux of their own
+(``u_tap_clock_mux``), as it does the branch clock domain, so no chain flop
+is clocked by ``tck`` and ``tck`` is held through shift and capture. The
+shift constraints keep ``tck`` at its JTAG period of 100 ns with its port
+budgets, which the specification requires in every mode. Timing ``tck`` at
+the shift rate instead would not meet them, because the falling-edge
+``tdo`` flop cannot reach its pad within 40% of a 25 ns period.
 
 Data flow
 ---------

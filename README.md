@@ -77,17 +77,19 @@ slow. Recovery and removal (r15): recovery +1.066 ns slow in `func` and
 fast in `shift`.
 
 The scan shift of the statement of work is 25 MHz, and `shift` times `clk`
-at 25 ns, since `tck` at its 100 ns then shares an edge every four `clk`
-periods, which the crossings between them in the chains need; every path
-that meets 25 ns also meets 40 ns. The plan's section Modes gives the
-reasons.
+at 25 ns, so every path that meets 25 ns also meets 40 ns. Since commit
+23c5d09 every chain flop shifts on `clk`, and `tck` is held in shift while
+the constraints keep it at 100 ns for the TAP. The plan's section Modes gives
+the reasons.
 
 ## RTL freeze
 
-The RTL is frozen from commit b136cc4. No later change has touched `rtl/`:
-every fix since then is in the flow, the constraints, the bench or the
-sign-off configuration. A later change to `rtl/` must name its reason in its
-commit: a report, a review finding or a failing test.
+The RTL is frozen from commit b136cc4. Until release 1.0 no later change
+touched `rtl/`, and every fix was in the flow, the constraints, the bench or
+the sign-off configuration. Commit 23c5d09 adds a test clock mux for the
+TAP's reset synchronisers, for design review finding 13 (timing `tck` at the
+shift rate cannot meet the locked limits). A later change to `rtl/` must name
+its reason in its commit: a report, a review finding or a failing test.
 
 ## Closed and open
 
@@ -158,8 +160,10 @@ Open:
   their Liberty's 1.2 ns on the three-state arc; the sign-off does not judge
   pad pins. The 825 Pad.fR markers lie inside the kit's pad cells and are
   not counted.
-- `shift` times `tck` at 100 ns, while the scan shift simulation pulses it
-  with every `clk`, as the two chains that end on `tck` flops need.
+- Release 1.0 times `tck` at 100 ns in `shift`, while its scan shift pulses
+  `tck` with every `clk`, as its two chains that end on `tck` flops need.
+  Commit 23c5d09 clocks those flops from `clk` in test mode, and the layout
+  has not been built from it yet.
 - The cell count is three times the plan's estimate (run record r01).
 - The known functional limitations are listed in the design plan.
 
