@@ -138,6 +138,8 @@ module mcrx_tb;
   realtime   clk_origin;
   realtime   ddc_origin;
   bit        ddc_running = 1'b1;
+  bit        tck_running = 1'b1;
+  bit        clk_running = 1'b1;
 
   // bookkeeping
   longint    cycle = 0;
@@ -723,11 +725,19 @@ module mcrx_tb;
     end
   endtask
 
+  // tck paces the master while clk is stopped
+  task automatic jtag_wait();
+    if (clk_running)
+      @(posedge clk);
+    else
+      @(posedge tck);
+  endtask
+
   task automatic jtag_run(input bit [63:0] tms_bits, input bit [63:0] tdi_bits, input int length,
                           output bit [63:0] tdo_bits);
     int served;
     while (jtag_lock_taken)
-      @(posedge clk);
+      jtag_wait();
     jtag_lock_taken = 1'b1;
     jtag_tms_bits = tms_bits;
     jtag_tdi_bits = tdi_bits;
@@ -735,7 +745,7 @@ module mcrx_tb;
     served = jtag_served;
     -> jtag_event;
     while (jtag_served == served)
-      @(posedge clk);
+      jtag_wait();
     tdo_bits = jtag_tdo_bits;
     jtag_lock_taken = 1'b0;
     note_progress();
@@ -1532,6 +1542,39 @@ module mcrx_tb;
     end
   endtask
 
+  // rst_n in test mode with tck stopped low. Test mode clocks the TAP's reset synchronisers from clk, so they are
+  // released before test mode ends, and the TAP must take the first tck edge after it.
+  task automatic tap_reset_test_mode();
+    wait_frames_sent();
+    @(negedge tck);
+    tck_running = 1'b0;
+    test_mode = 1'b1;
+    pulse_rst_n(300.0);
+    wait_clk(4);
+    test_mode = 1'b0;
+    wait_clk(1);
+    tck_running = 1'b1;
+    jtag_check_idcode_after_reset("TAP after rst_n in test mode with tck stopped");
+    wait_ready("ready after rst_n in test mode");
+  endtask
+
+  // rst_n in test mode with clk stopped low. Test mode takes the TAP's resets from the pins, so an MBIST request
+  // over JTAG counts while clk is stopped, and it is refused once clk runs again.
+  task automatic tap_request_test_mode();
+    wait_frames_sent();
+    test_mode = 1'b1;
+    @(negedge clk);
+    clk_running = 1'b0;
+    pulse_rst_n(300.0);
+    jtag_mbist_start();
+    clk_running = 1'b1;
+    wait_clk(40);
+    test_mode = 1'b0;
+    spi_check(ADDR_MBIST_RESULT, MBIST_REFUSED, MBIST_REFUSED,
+              "MBIST request over JTAG in test mode with clk stopped");
+    wait_ready("ready after rst_n in test mode with clk stopped");
+  endtask
+
   // starts a pass and waits until its stream is running
   task automatic stream_in_progress(input string what, output int streams_before);
     longint start;
@@ -1682,10 +1725,11 @@ module mcrx_tb;
 
   task automatic run_resets();
     longint start;
-    string  names [7] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
+    string  names [9] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
                           "soft reset in each cycle of a frame", "soft reset with ddc_clk stopped",
-                          "each reset alone in traffic", "resets together", "rst_n with ddc_clk stopped"};
-    for (int i = 0; i < 7; i++) begin
+                          "each reset alone in traffic", "resets together", "rst_n with ddc_clk stopped",
+                          "rst_n in test mode with tck stopped", "rst_n in test mode with clk stopped"};
+    for (int i = 0; i < 9; i++) begin
       start = cycle;
       run_sequence(SEQUENCE_RESET_IN_FRAME + i);
       $display("run resets: %s, %0d clk cycles", names[i], cycle - start);
@@ -1822,6 +1866,8 @@ module mcrx_tb;
   localparam int SEQUENCE_RESETS_IN_TRAFFIC  = 9;
   localparam int SEQUENCE_RESETS_TOGETHER    = 10;
   localparam int SEQUENCE_RESET_DDC_STOPPED  = 11;
+  localparam int SEQUENCE_TAP_TEST_MODE      = 12;
+  localparam int SEQUENCE_REQUEST_TEST_MODE  = 13;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -1929,6 +1975,22 @@ module mcrx_tb;
     sequence_done();
   end
 
+  initial forever begin
+    @(sequence_event);
+    if (sequence_request != SEQUENCE_TAP_TEST_MODE)
+      continue;
+    tap_reset_test_mode();
+    sequence_done();
+  end
+
+  initial forever begin
+    @(sequence_event);
+    if (sequence_request != SEQUENCE_REQUEST_TEST_MODE)
+      continue;
+    tap_request_test_mode();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -1970,7 +2032,8 @@ module mcrx_tb;
         #(clk_origin - clk_half);
         forever begin
           #(clk_half);
-          clk = ~clk;
+          if (clk_running || clk)
+            clk = ~clk;
         end
       end
       begin
@@ -1985,7 +2048,8 @@ module mcrx_tb;
         #($urandom_range(0, 100));
         forever begin
           #(tck_period / 2);
-          tck = ~tck;
+          if (tck_running || tck)
+            tck = ~tck;
         end
       end
       branch_driver();
