@@ -199,6 +199,70 @@ Second review
        stays in reset until any MBIST run has ended.
      - bench run ``mbist``: a ``trst_n`` pulse after a passing run
 
+Review for release 1.1
+----------------------
+
+Release 1.0 signed off, and the plan then took up what its sign-off does not
+judge: metal fill in the timing, one scan shift waveform, clock skew at the
+fast corner, margins at sign-off's corners, the peak power window and the
+hand-off timing models. A reading of those decisions against the released
+files and the locked limits found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Timing ``tck`` at the shift rate cannot meet the locked limits. They
+       hold ``tck`` to 100 ns and ``tdo`` to 40% of it in every mode, and
+       ``tdo``, launched on the falling edge, has +0.334 ns at 100 ns (r15).
+     - serious
+     - No chain flop is clocked by ``tck`` in shift. The TAP's reset
+       synchronisers take ``clk`` through a test clock mux in test mode, and
+       ``tck`` is held in shift while keeping its 100 ns and port budgets.
+     - the shift constraints with ``tck`` at 100 ns; ``make scan-shift``,
+       which holds ``tck`` and fails on a chain element that test mode does
+       not clock from ``clk``; the integration notes' tester waveform
+   * - 14
+     - The fill was drawn on the GDS after the ECO, so no ECO pass could
+       repair what it costs, and the last pass read only ``func`` and
+       repaired hold to 0.
+     - serious
+     - The fill is drawn into the database before the ECO's setup pass, and
+       the close pass, the last to change cells, repairs hold and removal in
+       ``func`` and ``shift`` at sign-off's corners with 0.05 ns of margin.
+     - run record r17 (worst paths with and without the fill); sign-off
+       hold and removal of at least 0.03 ns
+   * - 15
+     - The final clock report read the nominal SPEF for both corners, so
+       the 0.5 ns bound was judged on other parasitics than sign-off's.
+     - moderate
+     - The report reads the slow and fast SPEF that sign-off extracts and
+       times with, and bounds both corners.
+     - ``make clock-report-final`` in the release run
+   * - 16
+     - The hand-off Liberty is written without the board's driver, so a
+       plain comparison with sign-off at the pins differs by design.
+     - moderate
+     - Each model is read under sign-off's driver, slew and loads per corner
+       and compared with the flat timing; the integration notes state the
+       convention.
+     - ``make views-check``, one table per corner
+   * - 17
+     - ``--release`` does not record, and the record check holds a run
+       within 2% of the committed figures, so a release run with new power
+       and slack fails against release 1.0's file.
+     - moderate
+     - The figures are recorded on a full run of the final layout and
+       committed, and the release run is made from a clean checkout of that
+       commit.
+     - the release run's record check
+
 Equivalent mutants
 ------------------
 

@@ -67,7 +67,8 @@ Clock trees
 ~~~~~~~~~~~
 
 Skew between edge-triggered registers is bounded at 0.5 ns for ``clk`` and
-for ``ddc_clk`` at the slow corner. For ``clk`` the period of 8.68 ns less
+for ``ddc_clk`` at the slow and at the fast corner, on the parasitics that
+sign-off extracts and times with. For ``clk`` the period of 8.68 ns less
 its 0.26 ns setup uncertainty leaves 8.42 ns, of which the logic, flop delay
 and setup take about 7.5 ns (section Timing), so 0.5 ns of skew keeps about
 0.4 ns of margin on a path that launches late and captures early. On the
@@ -79,8 +80,10 @@ total spread of 0.5 ns keeps. For ``ddc_clk`` the branch input window leaves
 same bound keeps. ``tck`` needs no bound beyond its timing checks. The lockup
 latches open on the falling edge, half a period from the flops, and are
 reported apart from the skew. ``scripts/clock_report.py`` measures every
-register clock pin at both corners on the final layout and fails above
-these bounds.
+register clock pin at both corners on the final layout, with sign-off's own
+slow and fast SPEF, and fails above these bounds. It also lists the worst
+slew at an input of each tree's own cells, and fails where a tree net's
+wires run over an SRAM.
 
 The flow builds the trees from this structure:
 
@@ -88,10 +91,23 @@ The flow builds the trees from this structure:
   the wrappers' clock gates (discriminator, each lane's datapath, the
   combiner, the output port). Before the tree is built, each gate gets one
   copy for every compact group of its registers (at most 256 within
-  400 um, split at the median along the longer side), placed at the group's
+  400 um, split at the median along the longer side, and first at any SRAM
+  that the group's registers lie on both sides of), placed at the group's
   centre, so that no gated branch crosses an SRAM stack. The tree builder
   hangs the gate copies on the macro tree with the SRAM clocks, clustered
   like registers.
+- The tree builder splits the core by halves and puts branch points where
+  the halves' centres fall, which can be on the far side of an SRAM stack
+  from the loads (r15: ``clkbuf_6_7_0_core_clk_regs``, south of lane 0's
+  stack with its eight loads north of it). The stacks' heights cut the core
+  into bands, joined by the channel between the stacks
+  (``flow/clock_sides.tcl``). A tree cell whose registers all lie in one band
+  is placed among its loads in that band. A cell that serves several bands
+  is placed in the channel, level with its loads, and drives the loads of a
+  band more than 250 um away through one buffer placed among them. A chain
+  of single-load repeaters is spread along an L-shaped path that meets no
+  SRAM. So a path leaves the channel once, and every tree net reaches its
+  loads around the SRAMs.
 - After the tree, every group whose mean arrival lies more than 0.15 ns
   before the target gets buf_2 stages of about 0.1 ns each ahead of its gate,
   or ahead of the register tree's root for the ungated registers. The target
@@ -122,11 +138,16 @@ The flow builds the trees from this structure:
   balancing stages on its own branch (at most eight registers below a
   stage, none of them pushed under the mean less 0.68 ns). The hold repair
   follows, against the changed clocks.
-- The ECO's fourth pass reads ``func`` on the routed and extracted result at
-  sign-off's corners (capacitance 1.12 times the extraction slow, 0.88 times
-  fast). A leaf net whose far register pins exceed 0.17 ns of slew gets a
-  buffer beside them, and so does a register or lockup latch hung on a
-  branch net; setup is then repaired by sizing and buffering.
+- Every ECO pass reads its extraction at sign-off's corners (capacitance
+  1.12 times the extraction slow, 0.88 times fast). Before the setup pass the
+  metal fill is drawn into the database (section Metal fill), so that the
+  last two passes read its capacitance. The setup pass reads ``func``: a leaf
+  net whose far register pins exceed 0.17 ns of slew gets a buffer beside
+  them, and so does a register or lockup latch hung on a branch net; setup
+  is then repaired by sizing and buffering, and ``func`` hold to 0.05 ns.
+  The close pass, the last to change cells, repairs hold and removal in
+  ``shift`` and then in ``func`` to 0.05 ns, takes the fill out, routes what
+  both passes changed, and the fill is drawn again on the result.
 
 .. list-table:: Insertion and skew at the register clock pins, run r14, extracted parasitics (ns)
    :header-rows: 1
@@ -695,6 +716,24 @@ lane's port widths: 68 at the top of the channel and 482 at its bottom
 global-route reduction, so 42% of the bottom segment is used. At the plan's
 150 um channel (374 tracks) the bottom segment would not fit; it fits
 because the larger core widens the channel.
+
+Metal fill
+~~~~~~~~~~
+
+Metal1 to Metal5 are filled to the kit's density rules by
+``flow/metal_fill.py``: 1.6 um squares on open ground and pieces cut to fit
+between wires, kept 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal
+wires of Metal1 to Metal5 and 0.42 um from supply and macro metal. The fill
+is drawn into the routed database as the wires of a ground net of its own,
+``metal_fill``, by ``flow/fill_db.sh``, which streams the database with its
+seal ring, draws the fill and writes its rectangles back. Extraction takes
+a ground net's wires as ground, so the ECO's last two passes and sign-off
+time every net with the capacitance of the fill beside it, taken as
+grounded, which is the larger of the grounded and floating cases for setup.
+Power grid analysis reads only ``VDD`` and ``VSS``, and the fill has no pin
+for LVS to compare. The GDS takes the fill from the database on the metals'
+drawing layers. The fill is drawn before the ECO's setup pass, taken out for
+the close pass's route, and drawn again on the routed result.
 
 Pads
 ----

@@ -49,8 +49,9 @@ def blocking(driver, load, macros):
     return first | second if first and second else set()
 
 
-# length in um of each clock net's routed wires inside an SRAM outline, or, for an unrouted net, the SRAMs
-# that stand in both L-shaped paths from its driver to one of its loads
+# each clock net whose routed wires run inside an SRAM outline (length in um), or whose driver reaches one of
+# its loads only over an SRAM, since both L-shaped paths between their pins meet one; such a net either crosses
+# the SRAM or is routed around it
 def sram_crossings(block, clock_nets):
     dbu = block.getDbUnitsPerMicron()
     inside = int(INSIDE * dbu)
@@ -64,9 +65,9 @@ def sram_crossings(block, clock_nets):
         fail("the database holds no SRAM")
     found = {}
     for net in clock_nets:
-        wire = net.getWire()
         length = 0.0
         names = set()
+        wire = net.getWire()
         if wire is not None:
             decoder = Decoder()
             decoder.begin(wire)
@@ -87,19 +88,19 @@ def sram_crossings(block, clock_nets):
                                 names.add(name)
                     last = point
                 opcode = decoder.next()
-        else:
-            driver = None
-            loads = []
-            for iterm in net.getITerms():
-                if iterm.getIoType() == "OUTPUT":
-                    driver = pin_point(iterm)
-                elif iterm.getIoType() == "INPUT":
-                    loads.append(pin_point(iterm))
-            if driver is not None:
-                for load in loads:
-                    names.update(blocking(driver, load, macros))
-        if names:
-            found[net.getName()] = (length, sorted(names))
+        driver = None
+        loads = []
+        for iterm in net.getITerms():
+            if iterm.getIoType() == "OUTPUT":
+                driver = pin_point(iterm)
+            elif iterm.getIoType() == "INPUT":
+                loads.append(pin_point(iterm))
+        around = set()
+        if driver is not None:
+            for load in loads:
+                around.update(blocking(driver, load, macros))
+        if names or around:
+            found[net.getName()] = (length, sorted(names), sorted(around - names))
     return found
 
 
@@ -249,8 +250,13 @@ def main():
 
     crossings = sram_crossings(block, clock_nets)
     lines.append(f"clock nets over an SRAM: {len(crossings)} of {len(clock_nets)}")
-    for name, (length, macros) in sorted(crossings.items(), key=lambda item: -item[1][0]):
-        lines.append(f"  {name}: {length:.1f} um inside {', '.join(macros)}")
+    for name, (length, over, around) in sorted(crossings.items(), key=lambda item: -item[1][0]):
+        parts = []
+        if over:
+            parts.append(f"{length:.1f} um of wire inside {', '.join(over)}")
+        if around:
+            parts.append(f"a load beyond {', '.join(around)}")
+        lines.append(f"  {name}: {'; '.join(parts)}")
 
     failures = []
     for clock, limit in sorted(limits.items()):
