@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(EC
 STAGES = synth floorplan place cts grt route eco final gds
 
 # eco reruns the ECO alone on 5_route_pre_eco.odb
-.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views pad-currents cases test-model bench ci signoff clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views views-check pad-currents cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -208,6 +208,13 @@ mbist-final: $(FINAL_NETLIST)
 # hand-off views of the final layout
 views: $(FINAL_GDS)
 	scripts/views.sh $(RESULTS) $(BUILD)/views
+
+# each timing model against the flat timing of the final layout at its corner, on the views that make views wrote
+# it has no prerequisite, so that it never starts the flow; each session holds one thread
+VIEWS_CHECK_JOBS ?= 3
+views-check:
+	python3 scripts/views_check.py --results $(RESULTS) --views $(BUILD)/views --out $(WORK)/views_check \
+		--jobs $(VIEWS_CHECK_JOBS)
 
 # static drop map of each rail from the sign-off run's voltage files
 ir-map:

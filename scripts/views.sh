@@ -118,6 +118,8 @@ while read -r kind name role extra; do
     VIEWS_CORNER=$name VIEWS_LIBS="${libs[*]} $extra" VIEWS_SDC="$main_sdc" VIEWS_SPEF="$out/$design.$name.spef" \
     openroad -no_splash -no_init -threads $threads -exit "$root/scripts/views.tcl" 2>&1 \
     | tee "$out/logs/model_$name.log" || fail "timing model at $name failed, see $out/logs/model_$name.log"
+  python3 "$root/scripts/views_lib.py" "$out/$design.$name.lib" "$work/$name.paths" \
+    || fail "setup and hold at $name could not be set"
   corners+=("$name")
 done < "$work/setup.txt"
 [ ${#corners[@]} -gt 0 ] || fail "no [[corner]] in signoff/$design.toml"

@@ -315,6 +315,33 @@ proc model_view {} {
   read_spef $::env(VIEWS_SPEF)
 
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/$design.$corner.lib
+
+  # write_timing_model sets the derates aside, and it takes the clock latency off paths that
+  # set_max_delay -ignore_clock_latency times without it. The paths from each input are written here, with
+  # the constraints back in place, and views_lib.py sets the setup and hold values from them.
+  set file [open $::env(VIEWS_WORK)/$corner.paths w]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    set sources [lmap pin [get_property $clock sources] {get_name $pin}]
+    lappend clock_ports {*}$sources
+    puts $file "### clock [get_name $clock]"
+    puts $file "{\"sources\": \[[join [lmap name $sources {format {"%s"} $name}] {, }]\]}"
+  }
+  foreach port [all_inputs] {
+    if { [get_name $port] in $clock_ports } {
+      continue
+    }
+    foreach transition {rise fall} {
+      foreach delay {max min} {
+        sta::redirect_string_begin
+        report_checks -${transition}_from $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
+          -format json
+        puts $file "### from [get_name $port] $transition $delay"
+        puts $file [sta::redirect_string_end]
+      }
+    }
+  }
+  close $file
 }
 
 # every model reads back cleanly, with a pin for each port
