@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_paths.tcl]
+
 set design $::env(VIEWS_DESIGN)
 set results $::env(VIEWS_RESULTS)
 set out $::env(VIEWS_OUT)
@@ -320,25 +322,15 @@ proc model_view {} {
   # set_max_delay -ignore_clock_latency times without it. The paths from each input are written here, with
   # the constraints back in place, and views_lib.py sets the setup and hold values from them.
   set file [open $::env(VIEWS_WORK)/$corner.paths w]
-  set clock_ports {}
   foreach clock [all_clocks] {
-    set sources [lmap pin [get_property $clock sources] {get_name $pin}]
-    lappend clock_ports {*}$sources
-    puts $file "### clock [get_name $clock]"
-    puts $file "{\"sources\": \[[join [lmap name $sources {format {"%s"} $name}] {, }]\]}"
-  }
-  foreach port [all_inputs] {
-    if { [get_name $port] in $clock_ports } {
-      continue
+    foreach source [get_property $clock sources] {
+      port_record $file [dict create kind source clock [get_name $clock] port [get_name $source]]
     }
-    foreach transition {rise fall} {
-      foreach delay {max min} {
-        sta::redirect_string_begin
-        report_checks -${transition}_from $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
-          -format json
-        puts $file "### from [get_name $port] $transition $delay"
-        puts $file [sta::redirect_string_end]
-      }
+  }
+  set clocks [clock_ports]
+  foreach port [all_inputs] {
+    if { [get_name $port] ni $clocks } {
+      input_paths $file $port
     }
   }
   close $file

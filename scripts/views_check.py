@@ -9,7 +9,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-from views_lib import input_figure, output_figure, read_reports
+from views_lib import read_records
 
 DESIGN = "mcrx_chip"
 ROOT = Path(__file__).resolve().parent.parent
@@ -84,24 +84,20 @@ def port_figures(path):
         key = (port, quantity)
         values[key] = worst(values[key], value) if key in values else value
 
-    for header, report in read_reports(path):
-        kind, port, transition, delay = header
-        if kind == "clock":
-            latencies = [value * 1e9 for value in report["latencies"]]
-            if latencies and delay == "max":
-                merge(port, "clock to output min", min(latencies), min)
-            elif latencies:
-                merge(port, "clock to output max", max(latencies), max)
-            continue
-        for check in report.get("checks", []):
-            if kind == "from" and check["type"] != "output_delay" and check.get("target_clock"):
-                quantity = "input setup" if delay == "max" else "input hold"
-                merge(port, quantity, input_figure(check, delay), max)
-            elif kind == "to" and delay == "max":
-                merge(port, "clock to output max", output_figure(check), max)
-                merge(port, f"late {transition}", output_figure(check), max)
-            elif kind == "to":
-                merge(port, "clock to output min", output_figure(check), min)
+    for record in read_records(path):
+        port, value = record["port"], record["value"]
+        if record["kind"] == "clock" and record["delay"] == "max":
+            merge(port, "clock to output min", value, min)
+        elif record["kind"] == "clock":
+            merge(port, "clock to output max", value, max)
+        elif record["kind"] == "input":
+            quantity = "input setup" if record["delay"] == "max" else "input hold"
+            merge(port, quantity, value, max)
+        elif record["delay"] == "max":
+            merge(port, "clock to output max", value, max)
+            merge(port, f"late {record['transition']}", value, max)
+        else:
+            merge(port, "clock to output min", value, min)
     return values
 
 

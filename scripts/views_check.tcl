@@ -40,66 +40,21 @@ proc write_wrapper {master_name top path} {
   close $file
 }
 
-proc capture {file header script} {
-  sta::redirect_string_begin
-  uplevel 1 $script
-  set text [sta::redirect_string_end]
-  puts $file "### $header"
-  puts $file $text
-}
+source [file join [file dirname [info script]] port_paths.tcl]
 
-# paths of every signal port, as JSON reports for the comparison
 proc report_ports {path} {
   set file [open $path w]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_name $source]
-    }
-  }
+  set clocks [clock_ports]
   foreach port [get_ports *] {
-    set name [get_name $port]
     set direction [get_property $port direction]
-    if { $direction ne "output" && [lsearch -exact $clock_ports $name] < 0 } {
-      foreach delay {max min} {
-        capture $file "from $name both $delay" {
-          report_checks -from $port -path_delay $delay -group_path_count 100 -endpoint_path_count 4 \
-            -format json
-        }
-      }
+    if { $direction ne "output" && [get_name $port] ni $clocks } {
+      input_paths $file $port
     }
     if { $direction ne "input" } {
-      foreach transition {rise fall} {
-        foreach delay {max min} {
-          capture $file "to $name $transition $delay" {
-            report_checks -${transition}_to $port -path_delay $delay -group_path_count 8 -endpoint_path_count 8 \
-              -format json
-          }
-        }
-      }
+      output_paths $file $port
     }
   }
-
-  # arrival of each generated clock at its output pin, early from setup ends and late from hold ends
-  foreach clock [all_clocks] {
-    if { ![get_property $clock is_generated] } {
-      continue
-    }
-    set clock_name [get_name $clock]
-    foreach delay {max min} {
-      set latencies {}
-      set ends [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
-      foreach path_end $ends {
-        if { [$path_end target_clk] ne "NULL" && [get_name [$path_end target_clk]] eq $clock_name } {
-          lappend latencies [$path_end target_clk_delay]
-        }
-      }
-      foreach source [get_property $clock sources] {
-        puts $file "### clock [get_name $source] rise $delay"
-        puts $file "{\"latencies\": \[[join $latencies {, }]\]}"
-      }
-    }
-  }
+  generated_clock_paths $file
   close $file
 }
 

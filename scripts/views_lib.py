@@ -6,67 +6,27 @@ import sys
 from pathlib import Path
 
 
-def read_reports(path):
-    """The JSON reports of a file, each after a line '### words'."""
-    records = []
-    header = None
-    lines = []
-    for line in Path(path).read_text().splitlines() + ["### end"]:
-        if line.startswith("### "):
-            if header is not None and "".join(lines).strip():
-                records.append((header.split(), json.loads("\n".join(lines))))
-            header = line[4:]
-            lines = []
-        else:
-            lines.append(line)
-    return records
-
-
-def input_figure(check, delay):
-    """Setup (max) or hold (min) at the pins in ns, against the clock's edge at its own pin.
-
-    Arrivals in a report leave out the edge's time. Every set_max_delay of the constraints ignores clock
-    latency, so a path that one times counts from the edge itself."""
-    source = check["source_path"]
-    data = (source[-1]["arrival"] - source[0]["arrival"]) * 1e9
-    target = check.get("target_clock_path", [])
-    latency = target[-1]["arrival"] * 1e9 if target and check["type"] != "path_delay" else 0.0
-    margin = check["margin"] * 1e9
-    crpr = check["crpr"] * 1e9
-    if delay == "max":
-        return data - latency - crpr + margin
-    return latency + crpr + margin - data
-
-
-def output_figure(check):
-    """Clock to output in ns, from the launching edge at the clock pin."""
-    launch = check.get("source_clock_path", [])
-    start = launch[0]["arrival"] if launch else 0.0
-    return (check["source_path"][-1]["arrival"] - start) * 1e9
+def read_records(path):
+    """The figures that port_paths.tcl wrote, one JSON object a line."""
+    return [json.loads(line) for line in Path(path).read_text().splitlines() if line.strip()]
 
 
 def check_values(path):
     """Worst setup and hold of each input, by clock port, clock edge and data transition."""
+    records = read_records(path)
     sources = {}
+    for record in records:
+        if record["kind"] == "source":
+            sources.setdefault(record["clock"], []).append(record["port"])
     values = {}
-    for header, report in read_reports(path):
-        if header[0] == "clock":
-            sources[header[1]] = report["sources"]
+    for record in records:
+        if record["kind"] != "input":
             continue
-        _, port, transition, delay = header
-        role = "setup" if delay == "max" else "hold"
-        for check in report.get("checks", []):
-            if check["type"] == "output_delay":
-                continue
-            # ends without a clock, such as an antenna diode's pin, give the model no arc
-            clock = check.get("target_clock")
-            if clock is None:
-                continue
-            edge = "rising" if check["target_clock_edge"] == "rise" else "falling"
-            for source in sources[clock]:
-                key = (port, source, edge, role, transition)
-                value = input_figure(check, delay)
-                values[key] = max(values.get(key, value), value)
+        role = "setup" if record["delay"] == "max" else "hold"
+        edge = "rising" if record["edge"] == "rise" else "falling"
+        for source in sources[record["clock"]]:
+            key = (record["port"], source, edge, role, record["transition"])
+            values[key] = max(values.get(key, record["value"]), record["value"])
     return values
 
 
