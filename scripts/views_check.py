@@ -40,6 +40,10 @@ def group_of(port):
     return "other"
 
 
+def group_clock(port):
+    return {name: clock for name, clock, _ in GROUPS}.get(group_of(port))
+
+
 def flow_variables(names):
     command = ["make", "--no-print-directory", "-s", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
                f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"WORK_HOME={os.environ.get('TMPDIR', '/tmp')}"]
@@ -77,8 +81,9 @@ def run_session(name, environment, log):
 
 
 def port_figures(path):
-    """Worst figure of each port and quantity, in ns, at the pins."""
+    """Worst figure of each port and quantity, in ns, at the pins, and the figures against a wrong clock."""
     values = {}
+    wrong = []
 
     def merge(port, quantity, value, worst):
         key = (port, quantity)
@@ -86,6 +91,8 @@ def port_figures(path):
 
     for record in read_records(path):
         port, value = record["port"], record["value"]
+        if record.get("clock") and group_clock(port) and record["clock"] != group_clock(port):
+            wrong.append(f"{port} {record['kind']} {record['delay']} against {record['clock']}")
         if record["kind"] == "clock" and record["delay"] == "max":
             merge(port, "clock to output min", value, min)
         elif record["kind"] == "clock":
@@ -98,7 +105,7 @@ def port_figures(path):
             merge(port, f"late {record['transition']}", value, max)
         else:
             merge(port, "clock to output min", value, min)
-    return values
+    return values, sorted(set(wrong))
 
 
 def single_table(flat_free, port):
@@ -111,12 +118,11 @@ def single_table(flat_free, port):
 
 
 def compare(corner, results, out):
-    flat, model = results["flat"], results["model"]
-    flat_free, model_free = results["flat_free"], results["model_free"]
+    flat, model, flat_free, model_free = (results[kind][0] for kind in ("flat", "model", "flat_free", "model_free"))
     ports = sorted({port for port, _ in flat} | {port for port, _ in model})
     order = [name for name, _, _ in GROUPS] + ["other"]
     rows = {}
-    failures = []
+    failures = [f"{corner}: {kind} times {text}" for kind in results for text in results[kind][1]]
     for port in ports:
         for quantity in QUANTITIES:
             key = (port, quantity)
@@ -221,7 +227,7 @@ def main():
                   for kind in ("flat", "flat_free", "model", "model_free")}
         failures += compare(corner, values, out)
     if failures:
-        sys.exit(f"views-check: FAIL, {failures} rows")
+        sys.exit(f"views-check: FAIL, {failures} findings")
     print("views-check: PASS")
 
 
