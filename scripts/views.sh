@@ -150,7 +150,10 @@ done)
 
 The platform has extraction rules for one corner only, so the slow and fast SPEF are the nominal extraction with its capacitance 1.12 and 0.88 times, as the sign-off timing reads them; resistance is nominal at every corner.
 The timing models leave out the constraints' set_driving_cell, because write_timing_model would add the driver's delay to every arc.
-write_timing_model gives an inout port no arcs, so brb_data is an input in the models, as its pads are in the functional mode.
+Every arc starts at the pin with an ideal edge, so the board's driver has to be set again where a model is read.
+Setup and hold values come from the derated paths of the model's own session, and an asynchronous input's setup counts from the clock's edge at its pin, as set_max_delay -ignore_clock_latency times it.
+Each delay arc has one table, the late arrival, so the early clock to output of a model is the late one derated.
+write_timing_model gives an inout port no arcs, so brb_data is timed as an input, as its pads are in the functional mode, and keeps the direction inout.
 The abstract and the netlists keep it inout.
 The supply ports appear in the models as inputs without arcs.
 The forwarded clock out_clk is timed from clk, like out_data and out_valid, because a clock generated on the port itself would be related to that port.

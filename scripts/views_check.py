@@ -29,7 +29,8 @@ QUANTITIES = ["input setup", "input hold", "clock to output max", "clock to outp
 EARLY = 0.95
 LATE = 1.05
 
-TOLERANCE_NS = 0.005
+# a model stores each value to 0.01 ps, so that a figure read from it is within 0.01 ps of its session's
+TOLERANCE_NS = 0.001
 
 
 def group_of(port):
@@ -220,7 +221,7 @@ def main():
 
     print("views-check: diff is model minus flat, driver the share of the board's driver, table the share of the "
           "model's one table an arc, and rest what is left at the worst port, which fails beyond "
-          f"{TOLERANCE_NS * 1000:.0f} ps\n")
+          f"{TOLERANCE_NS * 1000:g} ps\n")
     failures = 0
     for corner in corners:
         values = {kind: port_figures(sessions[(corner, kind)]["CHECK_OUT"])
