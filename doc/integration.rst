@@ -685,6 +685,314 @@ Hand-off views
      - constraints of the mode, its files joined in the order that the
        sign-off reads them
 
+Timing models
+~~~~~~~~~~~~~
+
+Each model is the cell ``mcrx_chip`` of the library ``mcrx_chip_<corner>``,
+written by OpenROAD's ``write_timing_model`` from the final layout. Its
+session loads the libraries and the SPEF of that corner alone, because with
+several corners loaded the fast view takes the slow corner's delays. The
+session reads the ``func`` constraints with every clock propagated.
+
+The constraints' ``set_driving_cell`` is left out of that session. With it,
+``write_timing_model`` adds the driver's delay into the pad to every arc of a
+port, the clock ports included, and a top that states the board's driver
+again counts it twice. Every arc of a model therefore starts at the pin with
+an ideal edge, and an integrator must add back the board's driver at each
+input. Its delay into the pin capacitance of the model (0.244 pF on the
+sg13g2_IOPadIn pins, 0.292 pF on ``brb_data``) is added by the timer when the
+top states the same ``set_driving_cell -lib_cell sg13g2_buf_4`` as the
+``func`` constraints. Its slew also lengthens the I/O cell's own delay, which
+the model's scalar arcs cannot show. That share is the driver column of the
+comparison below, and it must be added by hand. At the slow corner the models
+read setup up to 0.155 ns and clock to output up to 0.122 ns
+shorter than the layout.
+
+``out_clk`` is timed from ``clk``. The generated clock on the ``out_clk`` pin
+is deleted before the model is written, because a clock generated on an
+output port would otherwise be timed from that port itself. ``out_clk``,
+``out_data`` and ``out_valid`` therefore all have clock-to-output arcs from
+the rising edge of ``clk``. At the top, ``out_clk`` is declared again on the
+model's pin with the ``create_generated_clock`` line of the ``func``
+constraints, and the timer traces its latency through the model's ``clk`` to
+``out_clk`` arc, so the output budget is checked against ``out_clk`` at its
+pin as at sign-off.
+
+``write_timing_model`` sets the constraints' derates aside while it writes, so
+that its setup and hold values carry no on-chip variation, and a top does not
+derate check arcs. It also subtracts the clock latency from paths that
+``set_max_delay -ignore_clock_latency`` times without it. The model session
+therefore writes the paths from every input again with the constraints back
+in place, and ``scripts/views_lib.py`` sets each setup and hold value from
+them, the worst path for each clock edge and data transition. An
+asynchronous input's setup is then its delay from the pin to the synchroniser
+flop with that flop's setup, counted from the clock's edge at its pin. The
+delay arcs are written without derates and take those of the top.
+
+``write_timing_model`` writes one table for each delay arc, from the late
+arrival. The model's early clock to output is that table with the early
+derate, which is later than the layout's early arrival by the table column
+of the comparison below. A receiver's hold check on ``out_data``,
+``out_valid`` and ``tdo`` must take that share off.
+
+The pins of a model are those of the die. ``brb_data`` is timed as an input,
+as its pads are in ``func``, and keeps the direction inout. ``test_mode`` and
+``scan_en`` have no arcs, since ``func`` holds them at 0, and the supply pins
+are inputs without arcs. ``clk``, ``ddc_clk`` and ``tck`` carry clock tree
+path arcs with their insertion delays.
+
+Comparison with the flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check``, run after ``make views``, compares each model with the
+flat timing of the final layout. For each corner it runs four OpenROAD
+sessions of one thread, three at a time. Two read the corner's libraries,
+``6_final.odb`` and the corner's SPEF from ``build/views``. The other two read
+a wrapper netlist whose only instance is the model. Each pair reads the
+``func`` constraints once as committed and once without
+``set_driving_cell``. Figures are taken at the pins, at every port, and the
+worst of each port group is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Clock
+   * - branch
+     - ``bra_data[7:0]``, ``bra_frame``, ``brb_data[7:0]``, ``brb_frame``
+     - ``ddc_clk``
+   * - ``out_data``, ``out_valid``
+     - ``out_data[7:0]``, ``out_valid``
+     - ``clk``
+   * - ``out_clk``
+     - ``out_clk``
+     - ``clk``
+   * - JTAG
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+   * - asynchronous
+     - ``rst_n``, ``trst_n``, ``slot_strobe``, ``spi_sck``, ``spi_cs_n``,
+       ``spi_mosi``, ``irq``, ``spi_miso``
+     - each synchroniser's or register's own
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - input setup
+     - time before the clock's edge at its pin by which the data must be at
+       its pin, clock uncertainty left out
+   * - input hold
+     - time after that edge for which the data must stay
+   * - clock to output max, min
+     - late and early arrival at the pin from the launching edge at the
+       clock pin, and for ``out_clk`` its latency as a generated clock
+
+The model may differ from the layout by two computed shares. The driver share
+of a figure is what the board's driver adds to the model less what it adds
+to the layout, each taken from its pair of sessions. The table share is the
+late clock to output of the layout without the driver, scaled by 0.95 / 1.05,
+less its early clock to output. What is left at each port, the model without
+the driver against the layout without the driver after the table share, must
+be within 1 ps. A model stores its values to 0.01 ps, and the largest rest
+in run r16 was 0.011 ps, while the smallest error that a wrong model
+showed there was 44 ps. A figure timed against another clock than its
+group's, or found on one side only, also fails the check.
+
+Results
+~~~~~~~
+
+The figures below are from run r16, routed layout of release 1.0 rebuilt,
+before its ECO passes, with the views and the check of this section. Every
+port passes at every corner.
+
+.. list-table:: Flat and model figures at the pins, run r16 (ns, flat / model)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - branch
+     - input setup
+     - 1.809 / 1.654
+     - 1.038 / 0.919
+     - 0.629 / 0.533
+   * - branch
+     - input hold
+     - 0.916 / 0.864
+     - 0.603 / 0.573
+     - 0.429 / 0.411
+   * - ``out_data``, ``out_valid``
+     - clock to output max
+     - 10.867 / 10.847
+     - 6.857 / 6.854
+     - 4.734 / 4.733
+   * - ``out_data``, ``out_valid``
+     - clock to output min
+     - 8.351 / 8.409
+     - 5.153 / 5.199
+     - 3.548 / 3.580
+   * - ``out_clk``
+     - clock to output max
+     - 9.207 / 9.186
+     - 5.722 / 5.718
+     - 3.944 / 3.944
+   * - ``out_clk``
+     - clock to output min
+     - 8.265 / 8.312
+     - 5.136 / 5.174
+     - 3.541 / 3.568
+   * - JTAG
+     - input setup
+     - 2.829 / 2.675
+     - 1.733 / 1.615
+     - 1.138 / 1.042
+   * - JTAG
+     - input hold
+     - -0.529 / -0.585
+     - -0.304 / -0.336
+     - -0.180 / -0.199
+   * - JTAG
+     - clock to output max
+     - 6.947 / 6.825
+     - 4.302 / 4.211
+     - 2.972 / 2.893
+   * - JTAG
+     - clock to output min
+     - 5.983 / 5.932
+     - 3.513 / 3.466
+     - 2.333 / 2.288
+   * - asynchronous
+     - input setup
+     - 2.817 / 2.797
+     - 1.680 / 1.676
+     - 1.031 / 1.029
+   * - asynchronous
+     - clock to output max
+     - 10.755 / 10.735
+     - 6.697 / 6.693
+     - 4.584 / 4.583
+
+.. list-table:: Computed shares of model minus flat, run r16 (ns, driver or driver + table)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - branch
+     - input setup
+     - -0.155
+     - -0.119
+     - -0.096
+   * - branch
+     - input hold
+     - -0.051
+     - -0.030
+     - -0.018
+   * - ``out_data``, ``out_valid``
+     - clock to output max
+     - -0.021
+     - -0.004
+     - 0.000
+   * - ``out_data``, ``out_valid``
+     - clock to output min
+     - 0.033 + 0.025
+     - 0.028 + 0.018
+     - 0.018 + 0.014
+   * - ``out_clk``
+     - clock to output max
+     - -0.021
+     - -0.004
+     - 0.000
+   * - ``out_clk``
+     - clock to output min
+     - 0.033 + 0.014
+     - 0.028 + 0.011
+     - 0.018 + 0.009
+   * - JTAG
+     - input setup
+     - -0.154
+     - -0.118
+     - -0.096
+   * - JTAG
+     - input hold
+     - -0.055
+     - -0.032
+     - -0.019
+   * - JTAG
+     - clock to output max
+     - -0.122
+     - -0.091
+     - -0.078
+   * - JTAG
+     - clock to output min
+     - -0.054 + 0.003
+     - -0.051 + 0.004
+     - -0.050 + 0.004
+   * - asynchronous
+     - input setup
+     - -0.020
+     - -0.004
+     - -0.001
+   * - asynchronous
+     - clock to output max
+     - -0.021
+     - -0.004
+     - 0.000
+
+Before this correction the models took their setup and hold values straight
+from ``write_timing_model``. ``make views-check`` then failed at 138 port
+figures. The setup and hold of the clocked inputs were short by their
+paths' on-chip variation, and the setup of the asynchronous inputs by their
+synchroniser's clock latency, up to 3.444 ns (``slot_strobe``, slow). The
+clock-to-output arcs matched already.
+
+.. list-table:: Worst rest at a port before and after the correction, run r16 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - branch
+     - input setup
+     - -0.244
+     - 0.000
+     - -0.099
+     - 0.000
+   * - branch
+     - input hold
+     - -0.204
+     - 0.000
+     - -0.087
+     - 0.000
+   * - JTAG
+     - input setup
+     - -0.193
+     - 0.000
+     - -0.079
+     - 0.000
+   * - JTAG
+     - input hold
+     - -0.130
+     - 0.000
+     - -0.055
+     - 0.000
+   * - asynchronous
+     - input setup
+     - -3.444
+     - 0.000
+     - -1.637
+     - 0.000
+
 Known limitations and open items
 --------------------------------
 
