@@ -1,6 +1,6 @@
-set out $::env(CHECK_OUT)
+source [file join [file dirname [info script]] port_paths.tcl]
 
-# every port of the top, so that the model's wrapper has the chip's pin list
+# a top with the die's pins and the model as its only instance
 proc write_wrapper {master_name top path} {
   set master [[ord::get_db] findMaster $master_name]
   if { $master eq "NULL" } {
@@ -40,8 +40,6 @@ proc write_wrapper {master_name top path} {
   close $file
 }
 
-source [file join [file dirname [info script]] port_paths.tcl]
-
 proc report_ports {path} {
   set file [open $path w]
   set clocks [clock_ports]
@@ -69,12 +67,13 @@ switch $::env(CHECK_STEP) {
     read_spef $::env(CHECK_SPEF)
   }
   model {
+    # the abstract gives the model cell its LEF macro
     read_lef $::env(CHECK_TECH_LEF)
     read_lef $::env(CHECK_LEF)
     foreach lib $::env(CHECK_LIBS) {
       read_liberty $lib
     }
-    set wrapper [file rootname $out].v
+    set wrapper [file rootname $::env(CHECK_OUT)].v
     write_wrapper $::env(CHECK_CELL) board $wrapper
     read_verilog $wrapper
     link_design board
@@ -86,4 +85,4 @@ switch $::env(CHECK_STEP) {
   }
 }
 
-report_ports $out
+report_ports $::env(CHECK_OUT)
