@@ -696,17 +696,18 @@ session reads the ``func`` constraints with every clock propagated.
 
 The constraints' ``set_driving_cell`` is left out of that session. With it,
 ``write_timing_model`` adds the driver's delay into the pad to every arc of a
-port, the clock ports included, and a top that states the board's driver
-again counts it twice. Every arc of a model therefore starts at the pin with
-an ideal edge, and an integrator must add back the board's driver at each
-input. Its delay into the pin capacitance of the model (0.244 pF on the
-sg13g2_IOPadIn pins, 0.292 pF on ``brb_data``) is added by the timer when the
-top states the same ``set_driving_cell -lib_cell sg13g2_buf_4`` as the
-``func`` constraints. Its slew also lengthens the I/O cell's own delay, which
-the model's scalar arcs cannot show. That share is the driver column of the
-comparison below, and it must be added by hand. At the slow corner the models
-read setup up to 0.155 ns and clock to output up to 0.122 ns
-shorter than the layout.
+port, the clock ports included, and a top that states the board's driver again
+counts it twice. Every arc of a model therefore starts at the pin with an
+ideal edge, and an integrator must add back the board's driver at each input.
+Its delay into the pin capacitance of the model (0.240 to 0.244 pF on the
+sg13g2_IOPadIn pins, 0.278 to 0.292 pF on ``brb_data``) is added by the timer
+when the top states the same ``set_driving_cell -lib_cell sg13g2_buf_4`` as
+the ``func`` constraints. Its slew also lengthens the I/O cell's own delay,
+which the model's scalar arcs cannot show. That share is the driver column of
+the comparison below, and it must be added by hand. At the slow corner the
+models read setup 0.659 to 0.660 ns short on ``brb_data``, whose driver also
+carries the 0.5 pF board net, up to 0.157 ns short on the other inputs, and
+clock to output up to 0.122 ns short.
 
 ``out_clk`` is timed from ``clk``. The generated clock on the ``out_clk`` pin
 is deleted before the model is written, because a clock generated on an
@@ -797,16 +798,15 @@ late clock to output of the layout without the driver, scaled by 0.95 / 1.05,
 less its early clock to output. What is left at each port, the model without
 the driver against the layout without the driver after the table share, must
 be within 1 ps. A model stores its values to 0.01 ps, and the largest rest
-in run r16 was 0.011 ps, while the smallest error that a wrong model
-showed there was 44 ps. A figure timed against another clock than its
+in run r16 was 0.007 ps, while the smallest error that a wrong model
+showed there was 46 ps. A figure timed against another clock than its
 group's, or found on one side only, also fails the check.
 
 Results
 ~~~~~~~
 
-The figures below are from run r16, routed layout of release 1.0 rebuilt,
-before its ECO passes, with the views and the check of this section. Every
-port passes at every corner.
+The figures below are from run r16, layout of release 1.0 rebuilt, with the
+views and the check of this section. Every port passes at every corner.
 
 .. list-table:: Flat and model figures at the pins, run r16 (ns, flat / model)
    :header-rows: 1
@@ -818,64 +818,64 @@ port passes at every corner.
      - Fast
    * - branch
      - input setup
-     - 1.809 / 1.654
-     - 1.038 / 0.919
-     - 0.629 / 0.533
+     - 7.155 / 6.495
+     - 4.348 / 3.929
+     - 2.829 / 2.534
    * - branch
      - input hold
-     - 0.916 / 0.864
-     - 0.603 / 0.573
-     - 0.429 / 0.411
+     - -3.342 / -3.396
+     - -2.009 / -2.040
+     - -1.278 / -1.296
    * - ``out_data``, ``out_valid``
      - clock to output max
-     - 10.867 / 10.847
-     - 6.857 / 6.854
-     - 4.734 / 4.733
+     - 11.244 / 11.223
+     - 7.097 / 7.093
+     - 4.889 / 4.888
    * - ``out_data``, ``out_valid``
      - clock to output min
-     - 8.351 / 8.409
-     - 5.153 / 5.199
-     - 3.548 / 3.580
+     - 8.526 / 8.584
+     - 5.272 / 5.318
+     - 3.632 / 3.664
    * - ``out_clk``
      - clock to output max
-     - 9.207 / 9.186
-     - 5.722 / 5.718
-     - 3.944 / 3.944
+     - 10.171 / 10.151
+     - 6.330 / 6.327
+     - 4.357 / 4.356
    * - ``out_clk``
      - clock to output min
-     - 8.265 / 8.312
-     - 5.136 / 5.174
-     - 3.541 / 3.568
+     - 9.139 / 9.184
+     - 5.686 / 5.724
+     - 3.914 / 3.941
    * - JTAG
      - input setup
-     - 2.829 / 2.675
-     - 1.733 / 1.615
-     - 1.138 / 1.042
+     - 3.255 / 3.100
+     - 1.997 / 1.879
+     - 1.293 / 1.197
    * - JTAG
      - input hold
-     - -0.529 / -0.585
-     - -0.304 / -0.336
-     - -0.180 / -0.199
+     - -0.581 / -0.637
+     - -0.331 / -0.363
+     - -0.193 / -0.211
    * - JTAG
      - clock to output max
-     - 6.947 / 6.825
-     - 4.302 / 4.211
-     - 2.972 / 2.893
+     - 6.666 / 6.545
+     - 4.121 / 4.031
+     - 2.850 / 2.772
    * - JTAG
      - clock to output min
-     - 5.983 / 5.932
-     - 3.513 / 3.466
-     - 2.333 / 2.288
+     - 5.730 / 5.678
+     - 3.351 / 3.304
+     - 2.224 / 2.178
    * - asynchronous
      - input setup
-     - 2.817 / 2.797
-     - 1.680 / 1.676
-     - 1.031 / 1.029
+     - 6.934 / 6.920
+     - 4.216 / 4.213
+     - 2.691 / 2.689
    * - asynchronous
      - clock to output max
-     - 10.755 / 10.735
-     - 6.697 / 6.693
-     - 4.584 / 4.583
+     - 10.418 / 10.397
+     - 6.503 / 6.499
+     - 4.523 / 4.522
 
 .. list-table:: Computed shares of model minus flat, run r16 (ns, driver or driver + table)
    :header-rows: 1
@@ -887,43 +887,43 @@ port passes at every corner.
      - Fast
    * - branch
      - input setup
-     - -0.155
-     - -0.119
-     - -0.096
+     - -0.660
+     - -0.419
+     - -0.294
    * - branch
      - input hold
-     - -0.051
-     - -0.030
-     - -0.018
+     - -0.054
+     - -0.031
+     - -0.019
    * - ``out_data``, ``out_valid``
      - clock to output max
      - -0.021
-     - -0.004
-     - 0.000
+     - -0.003
+     - -0.001
    * - ``out_data``, ``out_valid``
      - clock to output min
      - 0.033 + 0.025
      - 0.028 + 0.018
-     - 0.018 + 0.014
+     - 0.017 + 0.014
    * - ``out_clk``
      - clock to output max
      - -0.021
-     - -0.004
-     - 0.000
+     - -0.003
+     - -0.001
    * - ``out_clk``
      - clock to output min
-     - 0.033 + 0.014
-     - 0.028 + 0.011
-     - 0.018 + 0.009
+     - 0.033 + 0.012
+     - 0.028 + 0.010
+     - 0.017 + 0.009
    * - JTAG
      - input setup
-     - -0.154
+     - -0.155
      - -0.118
      - -0.096
    * - JTAG
      - input hold
      - -0.055
-     - -0.032
+     - -0.031
      - -0.019
    * - JTAG
      - clock to output max
@@ -937,21 +937,25 @@ port passes at every corner.
      - -0.050 + 0.004
    * - asynchronous
      - input setup
-     - -0.020
-     - -0.004
-     - -0.001
+     - -0.014
+     - -0.003
+     - -0.002
    * - asynchronous
      - clock to output max
      - -0.021
-     - -0.004
-     - 0.000
+     - -0.003
+     - -0.001
 
 Before this correction the models took their setup and hold values straight
 from ``write_timing_model``. ``make views-check`` then failed at 138 port
 figures. The setup and hold of the clocked inputs were short by their
 paths' on-chip variation, and the setup of the asynchronous inputs by their
-synchroniser's clock latency, up to 3.444 ns (``slot_strobe``, slow). The
+synchroniser's clock latency, up to 4.347 ns (``slot_strobe``, slow). The
 clock-to-output arcs matched already.
+
+A model written with the board's driver left in, as a test of the check,
+fails it at 70 port figures at the slow corner, by 82 to 1,181 ps. Its clock
+to output is 0.297 ns late on every output, the driver's delay at ``clk``.
 
 .. list-table:: Worst rest at a port before and after the correction, run r16 (ns)
    :header-rows: 1
@@ -964,33 +968,33 @@ clock-to-output arcs matched already.
      - Fast, after
    * - branch
      - input setup
-     - -0.244
+     - -0.467
      - 0.000
-     - -0.099
+     - -0.197
      - 0.000
    * - branch
      - input hold
-     - -0.204
+     - -0.422
+     - 0.000
+     - -0.183
+     - 0.000
+   * - JTAG
+     - input setup
+     - -0.214
      - 0.000
      - -0.087
      - 0.000
    * - JTAG
-     - input setup
-     - -0.193
-     - 0.000
-     - -0.079
-     - 0.000
-   * - JTAG
      - input hold
-     - -0.130
+     - -0.129
      - 0.000
-     - -0.055
+     - -0.054
      - 0.000
    * - asynchronous
      - input setup
-     - -3.444
+     - -4.347
      - 0.000
-     - -1.637
+     - -2.002
      - 0.000
 
 Known limitations and open items
