@@ -29,7 +29,7 @@ QUANTITIES = ["input setup", "input hold", "clock to output max", "clock to outp
 EARLY = 0.95
 LATE = 1.05
 
-# a model stores each value to 0.01 ps, so that a figure read from it is within 0.01 ps of its session's
+# models round their values to 0.01 ps, and every wrong model tried was 46 ps off or more
 TOLERANCE_NS = 0.001
 
 
