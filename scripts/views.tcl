@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_paths.tcl]
+
 set design $::env(VIEWS_DESIGN)
 set results $::env(VIEWS_RESULTS)
 set out $::env(VIEWS_OUT)
@@ -315,6 +317,23 @@ proc model_view {} {
   read_spef $::env(VIEWS_SPEF)
 
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/$design.$corner.lib
+
+  # write_timing_model sets the derates aside, and it takes the clock latency off paths that
+  # set_max_delay -ignore_clock_latency times without it. The paths from each input are written here, with
+  # the constraints back in place, and views_lib.py sets the setup and hold values from them.
+  set file [open $::env(VIEWS_WORK)/$corner.paths w]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      port_record $file [dict create kind source clock [get_name $clock] port [get_name $source]]
+    }
+  }
+  set clocks [clock_ports]
+  foreach port [all_inputs] {
+    if { [get_name $port] ni $clocks } {
+      input_paths $file $port
+    }
+  }
+  close $file
 }
 
 # every model reads back cleanly, with a pin for each port
