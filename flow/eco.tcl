@@ -483,12 +483,17 @@ foreach name [lsort -unique [concat [::mcrx_changed_nets $::layout_before] [::mc
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
+  # a held instance (a test clock mux) refuses the reconnection, so it is released for it
   set iterm [lindex [$net getITerms] 0]
   if { $iterm ne "" } {
     set held [$net isDoNotTouch]
+    set inst [$iterm getInst]
+    set inst_held [$inst isDoNotTouch]
     $net setDoNotTouch 0
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $inst_held
     $net setDoNotTouch $held
   }
   incr torn
