@@ -152,3 +152,21 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - clean, main rules (a release leaves out the extra ones; 825 Pad.fR inside the kit's pad cells, not counted)
      - 102,358 cells, 65.2%
+   * - r16
+     - 0a85f8d (release 1.0's flow), empty build folder
+     - GDS; release 1.0 rebuilt on this machine, then the trials of the clock report's new checks, the tree construction, the fill in the database and the hand-off view check on its layout
+     - +0.130 (the ECO's setup pass at sign-off's corners; r15's sign-off read +0.151)
+     - 0
+     - met in the ECO
+     - 0
+     - not run
+     - the clock report equals r15's to the last digit
+   * - r17
+     - 97aead7, ECO from the shift pass on 8f0adbb, empty build folder
+     - first build of the release 1.1 design; stopped in the ECO at the end of the session
+     - -0.495 after the ECO's func pass at sign-off's corners (lane trackers)
+     - -101.58
+     - see the record
+     - 0
+     - not run
+     - 159,308 cells at synthesis

@@ -1,0 +1,99 @@
+r17: first build of the release 1.1 design
+==========================================
+
+Run r17 builds the release 1.1 design from an empty build folder: commit
+97aead7 (the tree construction, the fill in the database, the close pass,
+the ECO's reading at sign-off's corners, and the TAP's test clock mux) with
+``make gds NUM_CORES=8``, and from the ECO's shift pass on the flow of commit
+8f0adbb. It ran beside r16 and other jobs, so its times are not a measure.
+It was stopped at the end of the working session before the layout was
+complete; what it reached is below.
+
+Synthesis and scan
+------------------
+
+The test clock mux changes one instance, but the synthesised netlist
+differs throughout: 159,308 cells before the buffers are taken out, against
+158,878 in r16. Scan stitched 13,140 flops in eight chains of 1,640 to
+1,644, with 364 flops on the branch clock, 12,772 on ``clk`` and the TAP's
+four reset synchroniser flops on ``tck_int``, which test mode takes from
+``clk``; no chain flop is clocked by ``tck``, and 9 lockup latches join the
+changes of domain.
+
+Tree
+----
+
+.. code-block:: text
+
+   clock sides: channel 1157.76 to 1648.48 um, 3 stack heights, 489 cells moved, 25 band buffers added,
+     183 repeaters spread, 1 nets still over an SRAM: core_tck
+
+Clock report of the tree step's database (placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew slow (ns)
+     - Skew fast (ns)
+   * - ``clk``
+     - 0.585
+     - 0.368
+   * - ``ddc_clk``
+     - 0.834
+     - 0.545
+   * - ``tck``
+     - 0.712
+     - 0.302
+
+``ddc_clk``'s latest register, branch A's FIFO ``entry[79]``, lies 0.61 ns
+after the earliest at the slow corner; the ECO balances both trees again on
+the routed database.
+
+Setup
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``func``, slow corner)
+     - r16 WNS / TNS (ns)
+     - r17 WNS / TNS (ns)
+   * - tree step, after its repair
+     - +0.073 / 0
+     - -1.082 / -1,454.56
+   * - global route
+     - -0.215 / -0.22
+     - -0.564 / -53.45
+   * - ECO func pass, start
+     - -2.000 / -31.04 (extraction as written)
+     - -1.950 / -1,269.15 (sign-off's corners)
+   * - ECO func pass, repaired
+     - -0.120 / -0.12
+     - -0.495 / -101.58
+
+The misses are in the two lanes' timing trackers (2,567 endpoints after
+the tree step, 1,648 of them in lane 0), from the lane's pattern registers
+to the DMR offsets. The tree does not cause them: the worst path's capturing clock is 0.49 ns
+earlier than its launching clock, about as in r16 (0.4 ns), and the tree
+construction on r16's placement left +0.044 ns. Its data path is
+1.57 ns longer than r16's (arrival 12.55 against 10.98 ns): two
+``sg13g2_a22oi_1`` gates of the new netlist drive long nets at 1.31 and
+1.24 ns each, and the tree step's repair, which may only size within a
+footprint, moved the worst path by 0.04 ns.
+
+ECO
+---
+
+The shift pass first stopped on ODB-0370: a torn net's first pin lay on the
+new test clock mux, which the flow holds, and the reconnection that marks
+the net for the incremental route was refused. Commit 8f0adbb releases such
+an instance for the reconnection, and the ECO was run again from the shift
+pass.
+
+Not reached
+-----------
+
+The fill, setup and close passes, the final stage, the GDS, the clock
+report on sign-off's parasitics, the hand-off views and the sign-off were
+not run on r17.

@@ -29,6 +29,12 @@ alike:
   kit's extra DRC rules and `--record`, which wrote `runs/signoff.csv`; r15's
   record check compared its figures with that file and passed.
 
+Release 1.1, which takes up the weaknesses that release 1.0's sign-off does
+not judge, is **in preparation and not signed off**: its design, flow and
+bench changes are committed (section Release 1.1 work), and its layout has
+not yet been built through the sign-off. Every figure below is release
+1.0's.
+
 ## Targets and results
 
 Each row names the run that gave its figure: r15, the release run of
@@ -115,8 +121,12 @@ Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
 `scripts/fourstate.sh` (no control output unknown after reset, with
 `trst_n` held high), `scripts/scan_shift.py` (a pattern through every chain
-of the final netlist), `scripts/clock_report.py` (skew and insertion per
-clock and corner, failing above the plan's 0.5 ns for `clk` and `ddc_clk`),
+of the final netlist, with `tck` held), `scripts/clock_report.py` (skew and
+insertion per clock and corner on sign-off's slow and fast parasitics,
+failing above the plan's 0.5 ns for `clk` and `ddc_clk` at either corner and
+on a tree net whose loads lie past an SRAM; it fails on r16, the rebuild of
+release 1.0), `scripts/views_check.py` (each hand-off timing model against
+the flat timing at the pins, per corner),
 `scripts/check_layers.py` (signal wires and vias on Metal1 to Metal5),
 `scripts/em_check.py` (strap and via current density against 70% of the
 LEF's limits at 1.25 times the sign-off currents), `scripts/tm2_spacing.py`
@@ -171,6 +181,28 @@ CI (`.ci/run` on a clean clone with an empty HOME) took 8 min 30 s on
 commit a95d259 on an idle machine, with the bench beside the flow (its
 mutants, 503 s, the longest part); 25 min 45 s on commit 5b726e2, with the
 two one after the other.
+
+## Release 1.1 work
+
+Release 1.1 answers six weaknesses of release 1.0 that its sign-off does
+not judge, each decided in the plan and reviewed (design review table,
+findings 13 to 17). State at commit of this text:
+
+| Item | Change | State |
+|---|---|---|
+| Metal fill in the sign-off timing | the fill is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass, so that the ECO's and sign-off's extractions hold it; the close pass repairs after it, the fill is drawn again on the routed result, and the GDS takes it from the database | built; on r16's routed database the fill raised the total capacitance by 5.4% and cost 0.41 ns of setup before repair (run record r16); not yet through a sign-off |
+| One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | built; chains of 13,140 flops with no `tck` flop (integration notes, section Scan); not yet through a sign-off |
+| `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the final clock report reads sign-off's slow and fast SPEF, bounds both corners at 0.5 ns, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | on r16's placement, after the tree step: `clk` 0.617 / 0.364 ns slow / fast against 0.657 / 0.506, tree nets past an SRAM 68 to 1 (the clock pad's net); the final figures need the release 1.1 layout |
+| Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns | built; not yet through a sign-off |
+| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | bench passes; power, drop, current density and pad currents at the new window not yet read |
+| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models now carry the derates, and the asynchronous inputs' arcs keep their clock latency | passes at every corner on r16's layout (integration notes, section Hand-off views) |
+
+The bench gained the `peak`, `capture` and test-mode reset runs: the sum of
+its runs, one after another on this machine, went from 59.6 s (release 1.0)
+to 91.5 s (run record r16), over the 45 s aimed at. The mutant survivors of
+release 1.0's run are answered by the `capture` run (survivor 93) and by the
+review table (survivors 1, 4, 11 and 24, which no allowed input tells
+apart; design review, section Equivalent mutants).
 
 ## Release 1.0
 
