@@ -388,6 +388,11 @@ Test interface
 Scan
 ~~~~
 
+This section describes the design from commit 23c5d09 on, which release 1.1
+will carry. In release 1.0 (commit b59ba16) the TAP's reset synchronisers
+are clocked by ``tck`` in test mode too, chains 3 and 4 end on them, and its
+tester pulses ``tck`` with every ``clk`` in shift.
+
 Full scan replaces every flop outside the TAP by a scan flop. The flops are
 stitched by location into eight chains of about equal length, chain ``k``
 from ``bra_data[k]`` to ``brb_data[k]``. In a chain the branch clock domain
@@ -399,7 +404,7 @@ synchronisers (``u_tap_clock_mux``), so every chain flop shifts on ``clk``.
 It also drives the resets straight from ``rst_n`` and ``trst_n``, past their
 synchronisers. ``scan_en`` opens every clock gate.
 
-.. list-table:: Scan chains, placement of commit 23c5d09
+.. list-table:: Scan chains, run r17 (commit 97aead7), the same as at the placement of commit 23c5d09
    :header-rows: 1
 
    * - Chain

@@ -100,8 +100,10 @@ its reason in its commit: a report, a review finding or a failing test.
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of every unit, the
-testbench with its runs (all pass), coverage, mutants (26 of 30 caught, 19
-of 20 in control logic), the three SDC files with port budgets at the pins,
+testbench with its runs (all pass), coverage, mutants (26 of 30 caught and
+20 of 20 in control logic in the mutant run of commit 8f0adbb's bench,
+`signoff run --only lock,design,bench,coverage,mutants`; 26 and 19 in
+release 1.0's run r15), the three SDC files with port budgets at the pins,
 the fixed outline, pad ring and power grid, scan stitching with the
 forwarded clock's divider feeding its chain from its inverted output, clock
 trees with a gate copy for each compact register group and a touch-up on
