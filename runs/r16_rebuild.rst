@@ -123,6 +123,37 @@ Hand-off views
 ``make views-check`` was first run on r16's final layout; its tables are in
 the integration notes, section Hand-off views.
 
+Peak power window
+-----------------
+
+``signoff run --only power,ir`` on r16's final layout with the bench and
+configuration of commit e128b73, whose power window is the ``peak`` run's
+decision pass (20,258,578 to 20,288,736 ns), and the current density check
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15, workload window
+     - r16, peak window
+   * - power, typical corner (mW)
+     - 153.79
+     - 156.50 (internal 123.32, switching 33.15, clock 75.72, pads 10.62)
+   * - static drop VDD
+     - 0.41% (4.91 mV)
+     - 0.416% (4.99 mV)
+   * - static drop VSS
+     - 0.45% (5.38 mV)
+     - 0.456% (5.47 mV), limit 1.6%
+   * - worst current density at 1.25 times the current
+     - 72.1% of the 70% share
+     - 73.0% of the 70% share (Metal1 VSS rail at 472.22, 858.06 um)
+
+Both goals hold at the peak window. The power check ran the peak run twice
+on the final netlist, once to find the window and once to count its
+activity, about 47 min each, so it took 100 min.
+
 Bench time
 ----------
 

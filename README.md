@@ -196,7 +196,7 @@ findings 13 to 17). State at commit of this text:
 | One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | built; chains of 13,140 flops with no `tck` flop (integration notes, section Scan); not yet through a sign-off |
 | `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the final clock report reads sign-off's slow and fast SPEF, bounds both corners at 0.5 ns, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | on r16's placement, after the tree step: `clk` 0.617 / 0.364 ns slow / fast against 0.657 / 0.506, tree nets past an SRAM 68 to 1 (the clock pad's net); the final figures need the release 1.1 layout |
 | Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns | built; not yet through a sign-off |
-| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | bench passes; power, drop, current density and pad currents at the new window not yet read |
+| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | bench passes; on r16's layout (release 1.0 rebuilt) the peak window reads 156.5 mW (153.8 mW at the workload window), static drop 0.416% VDD and 0.456% VSS, worst current density 73.0% of the 70% share, so both goals hold (run record r16); pad currents and the plan's grid tables at the new window not yet brought over |
 | Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models now carry the derates, and the asynchronous inputs' arcs keep their clock latency | passes at every corner on r16's layout (integration notes, section Hand-off views) |
 
 The bench gained the `peak`, `capture` and test-mode reset runs: the sum of
