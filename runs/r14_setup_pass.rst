@@ -251,7 +251,7 @@ list:
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the run's folder, so nothing was compared)
    SIGNOFF PASS mcrx_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The lock reads not applicable because the run's folder (a clone outside the
