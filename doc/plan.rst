@@ -905,48 +905,52 @@ is computed at the typical corner (1.2 V, 25 C) from a simulation without
 cell delays, so glitch power is left out, and the SRAM power comes from the
 kit's typical Liberty.
 
-The power figures below, and the currents, drops and densities under Sizes
-and Results, come from the earlier window over the workload run's second
-decision pass (``+test=workload``, 12,381,000 to 12,413,000 ns). That window
-falls short of the peak in three ways. Branch B of carrier 5 and branch A of
-carrier 22 carry noise instead of 4FSK, and eight carriers are weak on both
-branches. The period ends eight frames after the last sync, so the second
-half of each burst (54 of 108 payload symbols) is decided from the
-first-half samples that the four-phase store left in positions 54 to 107.
+On run r16 (release 1.0's layout rebuilt) the peak window reads 156.50 mW,
+against 153.79 mW for the earlier window over the workload run's second
+decision pass (``+test=workload``, 12,381,000 to 12,413,000 ns, run r14).
+That window falls short of the peak in three ways. Branch B of carrier 5
+and branch A of carrier 22 carry noise instead of 4FSK, eight carriers are
+weak on both branches, and the second half of each burst (54 of 108 payload
+symbols) is decided from the first-half samples that the four-phase store
+left in positions 54 to 107. The difference is small, because the lanes'
+filters and the clock tree, which take most of the power, work alike in
+both windows.
 
-.. list-table:: Workload power by group, run r14 (r09 in brackets)
+.. list-table:: Power by group, peak window on run r16 (workload window on run r14)
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
    * - Clock network
-     - 74.49 (72.48)
+     - 75.72 (74.49)
      - 48.4%
    * - Sequential
-     - 53.46 (53.48)
+     - 54.53 (53.46)
      - 34.8%
    * - Combinational
-     - 6.18 (6.00)
+     - 6.31 (6.18)
      - 4.0%
    * - Macros
-     - 9.07 (9.07)
-     - 5.9%
+     - 9.33 (9.07)
+     - 6.0%
    * - Pads
-     - 10.59 (10.60)
-     - 6.9%
+     - 10.62 (10.59)
+     - 6.8%
    * - Total
-     - 153.79 (151.63)
+     - 156.50 (153.79)
      - 100%
 
 The groups are the sign-off power check's own (its figures
-``clock_power_mw`` and so on in r14's report). Internal power is 120.79 mW,
-switching power 32.98 mW and leakage 0.03 mW.
-The clock network grew by 2.0 mW over r09 with the ECO's balancing stages.
-Of the pad power, about 6.6 mW is charged to the eight branch B data pads,
-which only receive in ``func`` and carry the 0.5 pF board net (r09). The
-sign-off ir check leaves the pads' own current out, so the grid carries
-143.2 mW, or 119.3 mA in each net (r14; r09: 141.0 mW, 117.5 mA).
+``clock_power_mw`` and so on). At the peak window internal power is
+123.32 mW, switching power 33.15 mW and leakage 0.03 mW. Of the pad power,
+about 6.6 mW is charged to the eight branch B data pads, which only receive
+in ``func`` and carry the 0.5 pF board net (r09). The sign-off ir check
+leaves the pads' own current out. At the peak window on r16 the static drop
+is 0.416% on VDD (4.99 mV) and 0.456% on VSS (5.47 mV), and the worst
+current density at 1.25 times the current is 73.0% of the 70% share (run
+record r16); both goals hold. The currents, drops and densities under Sizes
+and Results are still r14's at the workload window.
 
 Sizes
 ~~~~~
