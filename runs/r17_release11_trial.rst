@@ -85,15 +85,44 @@ footprint, moved the worst path by 0.04 ns.
 ECO
 ---
 
-The shift pass first stopped on ODB-0370: a torn net's first pin lay on the
-new test clock mux, which the flow holds, and the reconnection that marks
-the net for the incremental route was refused. Commit 8f0adbb releases such
-an instance for the reconnection, and the ECO was run again from the shift
-pass.
+Every pass now reads its extraction at sign-off's corners. The shift pass
+first stopped on ODB-0370: a torn net's first pin lay on the new test clock
+mux, which the flow holds, and the reconnection that marks the net for the
+incremental route was refused. Commit 8f0adbb releases such an instance for
+the reconnection, and the ECO was run again from the shift pass, on the
+func pass's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Setup WNS / TNS slow (ns)
+     - Hold WNS slow / fast (ns)
+   * - func, start
+     - -1.950 / -1,269.15
+     - +0.082 / +0.007
+   * - func, repaired
+     - -0.495 / -101.58
+     - +0.169 / +0.150
+   * - shift, start (``shift`` constraints)
+     - +0.143 / 0
+     - -2.937 / -1.332
+   * - shift, repaired, before its route
+     - +0.143 / 0
+     - +0.068 / -0.034
+
+The shift pass's hold repair left five endpoints for its delay-cell rounds,
+which ended with none, and routed 18,059 of 101,058 nets again in one
+attempt.
 
 Not reached
 -----------
 
-The fill, setup and close passes, the final stage, the GDS, the clock
-report on sign-off's parasitics, the hand-off views and the sign-off were
-not run on r17.
+The hold, setup and close passes, both fill steps, the final stage, the
+GDS, the clock report on sign-off's parasitics, the hand-off views and the
+sign-off did not run to their end on r17 before the session stopped: the
+passes after the shift pass were started late, since the hand-run sequence
+that resumed the ECO changed folder once and skipped them. So r17 has no
+figure with the fill, no skew on routed wires and no sign-off verdict. The
+comparison of the fill's cost on one netlist, the setup pass's start
+against the hold pass's end, is for the next run.

@@ -163,7 +163,7 @@ with ideal clocks before the clock tree, and propagated after it.
      - the clock report equals r15's to the last digit
    * - r17
      - 97aead7, ECO from the shift pass on 8f0adbb, empty build folder
-     - first build of the release 1.1 design; stopped in the ECO at the end of the session
+     - first build of the release 1.1 design through the ECO's shift pass; the later passes, the GDS and the sign-off not reached
      - -0.495 after the ECO's func pass at sign-off's corners (lane trackers)
      - -101.58
      - see the record

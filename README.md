@@ -199,6 +199,15 @@ findings 13 to 17). State at commit of this text:
 | Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | bench passes; on r16's layout (release 1.0 rebuilt) the peak window reads 156.5 mW (153.8 mW at the workload window), static drop 0.416% VDD and 0.456% VSS, worst current density 73.0% of the 70% share, so both goals hold (run record r16); pad currents and the plan's grid tables at the new window not yet brought over |
 | Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models now carry the derates, and the asynchronous inputs' arcs keep their clock latency | passes at every corner on r16's layout (integration notes, section Hand-off views) |
 
+Run r17 (run record r17), the first build of the release 1.1 design from an
+empty build folder, reached the ECO's shift pass. Its netlist, synthesised
+anew with the test clock mux, misses setup in both lanes' timing trackers:
+-1.082 ns after the tree step, where r16 met it, and -0.495 ns (TNS
+-101.6 ns) after the ECO's func pass at sign-off's corners. The worst path's
+data is 1.57 ns slower than r16's, through two `sg13g2_a22oi_1` gates that
+drive long nets; the tree is not the cause. This must be closed before the
+run that records the release 1.1 figures and the release run.
+
 The bench gained the `peak`, `capture` and test-mode reset runs: the sum of
 its runs, one after another on this machine, went from 59.6 s (release 1.0)
 to 91.5 s (run record r16), over the 45 s aimed at. The mutant survivors of
