@@ -110,16 +110,23 @@ func pass's database.
    * - shift, repaired, before its route
      - +0.143 / 0
      - +0.068 / -0.034
+   * - hold, start (``shift`` constraints, routed)
+     - +0.071 / 0
+     - -0.279 / -0.159
+   * - hold, repaired, before its route
+     - +0.071 / 0
+     - +0.129 / +0.052
 
 The shift pass's hold repair left five endpoints for its delay-cell rounds,
 which ended with none, and routed 18,059 of 101,058 nets again in one
-attempt.
+attempt. The hold pass, on the routed and extracted result, gave 33
+endpoints a delay cell in its first round and none were left in the second.
 
 Not reached
 -----------
 
-The hold, setup and close passes, both fill steps, the final stage, the
-GDS, the clock report on sign-off's parasitics, the hand-off views and the
+The hold pass's route, the setup and close passes, both fill steps, the
+final stage, the GDS, the clock report on sign-off's parasitics, the hand-off views and the
 sign-off did not run to their end on r17 before the session stopped: the
 passes after the shift pass were started late, since the hand-run sequence
 that resumed the ECO changed folder once and skipped them. So r17 has no
