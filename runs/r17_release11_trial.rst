@@ -116,20 +116,27 @@ func pass's database.
    * - hold, repaired, before its route
      - +0.071 / 0
      - +0.129 / +0.052
+   * - setup, start (``func``, routed, with the fill)
+     - -0.159 / -0.21
+     - +0.144 / +0.050
 
 The shift pass's hold repair left five endpoints for its delay-cell rounds,
 which ended with none, and routed 18,059 of 101,058 nets again in one
 attempt. The hold pass, on the routed and extracted result, gave 33
-endpoints a delay cell in its first round and none were left in the second.
+endpoints a delay cell in its first round and none were left in the second. The fill was then drawn into the routed database (250,039, 544,621,
+272,038, 336,507 and 431,674 rectangles on Metal1 to Metal5), and the setup
+pass read ``func`` with it at -0.159 ns (TNS -0.21 ns). That figure and the
+func pass's -0.495 ns are not one netlist with and without the fill: the
+func pass times the nets that it changed on the placement estimate, and the
+shift and hold passes' routes came between. The comparison on one netlist
+is still to be made.
 
 Not reached
 -----------
 
-The hold pass's route, the setup and close passes, both fill steps, the
-final stage, the GDS, the clock report on sign-off's parasitics, the hand-off views and the
+The setup pass's repair, the close pass, the second fill step, the final
+stage, the GDS, the clock report on sign-off's parasitics, the hand-off views and the
 sign-off did not run to their end on r17 before the session stopped: the
 passes after the shift pass were started late, since the hand-run sequence
 that resumed the ECO changed folder once and skipped them. So r17 has no
-figure with the fill, no skew on routed wires and no sign-off verdict. The
-comparison of the fill's cost on one netlist, the setup pass's start
-against the hold pass's end, is for the next run.
+skew on routed wires and no sign-off verdict.

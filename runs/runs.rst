@@ -163,9 +163,9 @@ with ideal clocks before the clock tree, and propagated after it.
      - the clock report equals r15's to the last digit
    * - r17
      - 97aead7, ECO from the shift pass on 8f0adbb, empty build folder
-     - first build of the release 1.1 design through the ECO's shift pass; the later passes, the GDS and the sign-off not reached
-     - -0.495 after the ECO's func pass at sign-off's corners (lane trackers)
-     - -101.58
+     - first build of the release 1.1 design to the start of the ECO's setup pass, with the fill in the database; the close pass, the GDS and the sign-off not reached
+     - -0.159 at the setup pass's start, with the fill, at sign-off's corners (-0.495 after the func pass; lane trackers)
+     - -0.21
      - see the record
      - 0
      - not run

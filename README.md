@@ -200,7 +200,9 @@ findings 13 to 17). State at commit of this text:
 | Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models now carry the derates, and the asynchronous inputs' arcs keep their clock latency | passes at every corner on r16's layout (integration notes, section Hand-off views) |
 
 Run r17 (run record r17), the first build of the release 1.1 design from an
-empty build folder, reached the ECO's shift pass. Its netlist, synthesised
+empty build folder, reached the start of the ECO's setup pass, where
+`func` read -0.159 ns (TNS -0.21 ns) at sign-off's corners with the fill in
+the database. Its netlist, synthesised
 anew with the test clock mux, misses setup in both lanes' timing trackers:
 -1.082 ns after the tree step, where r16 met it, and -0.495 ns (TNS
 -101.6 ns) after the ECO's func pass at sign-off's corners. The worst path's
