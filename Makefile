@@ -39,14 +39,14 @@ ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_clock.tcl constraints/$(DESIGN).shift.sdc flow/fill_db.sh flow/fill_db.py \
 	flow/fill_rects.py flow/metal_fill.py
 FINAL_INPUTS = flow/post_final.tcl
-GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py
+GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py flow/lower_fill.py
 # every file of flow/ and constraints/ that no later stage claims counts from the floorplan, new ones included
 FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ECO_INPUTS) $(FINAL_INPUTS) \
 	$(GDS_INPUTS),$(wildcard flow/* constraints/*))
 STAGES = synth floorplan place cts grt route eco final gds
 
 # eco reruns the ECO alone on 5_route_pre_eco.odb
-.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views views-check pad-currents cases test-model bench ci signoff clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final fill-timing scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views views-check pad-currents cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -143,7 +143,7 @@ $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 # the stream from the routed database, then the seal ring and fill on the GDS alone
 $(FINAL_GDS): $(FINAL_ODB) $(STAMPS)/gds.sha
 	$(ORFS) do-gds
-	flow/seal_fill.sh $(MERGED_GDS) $(FINAL_GDS) $(WORK)/gds_finish $(PLAN)
+	flow/seal_fill.sh $(MERGED_GDS) $(FINAL_GDS) $(WORK)/gds_finish $(PLAN) $(RESULTS)/5_route.fill_lower.rects
 
 # takes a build made before the stamps as built from this checkout
 # the stamps are dated to the epoch, ahead of every result, so that no stage reruns until an input changes
@@ -166,6 +166,15 @@ clock-report-final: $(FINAL_ODB)
 	$(CLOCK_REPORT) --odb $(FINAL_ODB) \
 		--spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		--out $(WORK)/clock_report_final.txt --max-skew clk=0.5 ddc_clk=0.5 --no-crossing
+
+# setup and hold of each mode at sign-off's corners with the whole metal fill, whose Metal1 and Metal2 part
+# the database, and so sign-off's extraction, cannot hold
+fill-timing: $(FINAL_ODB)
+	python3 scripts/fill_timing.py --odb $(FINAL_ODB) --lower $(RESULTS)/5_route.fill_lower.rects \
+		--rules $$($(call ORFS_VARIABLE,RCX_RULES) | sed -n "s/^RCX_RULES: //p") --constraints constraints \
+		--slow $$($(call ORFS_VARIABLE,SLOW_LIB_FILES) | sed -n "s/^SLOW_LIB_FILES: //p") \
+		--fast $$($(call ORFS_VARIABLE,FAST_LIB_FILES) | sed -n "s/^FAST_LIB_FILES: //p") \
+		--work $(WORK)/fill_timing --threads 4
 
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/scan_chains.txt --work $(WORK)/scan_shift
@@ -245,7 +254,7 @@ check-layers: $(FINAL_ODB)
 # those that read only the layout run beside the command (its DRC alone took 2 h 59 min in r12), and those that
 # read its parasitics, current and voltage files after it. SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-place scan-shift fourstate pinout tm2-spacing check-layers mbist-final
+OWN_CHECKS = check-place scan-shift fourstate pinout tm2-spacing check-layers mbist-final fill-timing
 signoff: gds
 	$(MAKE) -k $(OWN_CHECKS) > $(WORK)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \

@@ -724,16 +724,30 @@ Metal1 to Metal5 are filled to the kit's density rules by
 ``flow/metal_fill.py``: 1.6 um squares on open ground and pieces cut to fit
 between wires, kept 1.68, 0.63, 0.84, 1.26 and 1.68 um from the signal
 wires of Metal1 to Metal5 and 0.42 um from supply and macro metal. The fill
-is drawn into the routed database as the wires of a ground net of its own,
-``metal_fill``, by ``flow/fill_db.sh``, which streams the database with its
-seal ring, draws the fill and writes its rectangles back. Extraction takes
-a ground net's wires as ground, so the ECO's last two passes and sign-off
-time every net with the capacitance of the fill beside it, taken as
-grounded, which is the larger of the grounded and floating cases for setup.
-Power grid analysis reads only ``VDD`` and ``VSS``, and the fill has no pin
-for LVS to compare. The GDS takes the fill from the database on the metals'
-drawing layers. The fill is drawn before the ECO's setup pass, taken out for
-the close pass's route, and drawn again on the routed result.
+on Metal3 to Metal5 is drawn into the routed database as the wires of a
+ground net of its own, ``metal_fill``, by ``flow/fill_db.sh``, which streams
+the database with its seal ring, computes the fill and writes its
+rectangles back. Extraction takes a ground net's wires as ground, so the
+ECO's last two passes and sign-off time every net with the capacitance of
+that fill beside it, taken as grounded, which is the larger of the grounded
+and floating cases for setup. Power grid analysis reads only ``VDD`` and
+``VSS``, and the fill has no pin for LVS to compare.
+
+The Metal1 and Metal2 fill cannot stand in the database. The placement
+check, the flow's and sign-off's alike, takes a special wire on Metal1 or
+Metal2 over a cell as a blockage, and failed on 36,323 cells of run r17
+with either layer's fill drawn there (it passes with Metal3 to Metal5
+alone). Its rectangles are therefore written to a file beside the
+database (``5_route.fill_lower.rects`` for the final layout), the GDS
+places them on the kit's fill datatype (``flow/lower_fill.py``), and every
+extraction that the project makes itself adds them: the ECO's passes and
+``make fill-timing``, which times each mode at sign-off's corners with the
+whole fill and fails below 0 ns of setup or 0.03 ns of hold. On run r17's
+database before its setup pass the Metal1 and Metal2 fill cost 39 ps of
+func setup (-0.120 to -0.159 ns) and 47 ps on ``tdo``. The GDS takes the
+Metal3 to Metal5 fill from the database on the metals' drawing layers. The
+fill is drawn before the ECO's setup pass, taken out for the close pass's
+route, and drawn again on the routed result.
 
 Pads
 ----

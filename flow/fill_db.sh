@@ -1,7 +1,8 @@
 #!/bin/bash
-# metal fill on Metal1 to Metal5, drawn into the database as wires of its own ground net, so that every
-# extraction from it (the ECO's and sign-off's) holds the fill's capacitance; the fill is drawn on a stream
-# of the database, with its seal ring, as the final GDS will be
+# metal fill on Metal1 to Metal5, computed on a stream of the database with its seal ring, as the final GDS
+# will be; Metal3 to Metal5 is drawn into the database as wires of its own ground net, so that every
+# extraction from it (the ECO's and sign-off's) holds its capacitance, and Metal1 and Metal2 go to a file
+# beside the database (fill_db.py gives the reason)
 set -euo pipefail
 in_odb=$1
 out_odb=$2
@@ -45,5 +46,5 @@ klayout -zz -r "$flow/fill_rects.py" -rd input="$work/filled.gds" -rd output="$w
 rm -f "$work/unfilled.gds" "$work/sealed.gds" "$work/filled.gds"
 
 openroad -python -no_splash -exit "$flow/fill_db.py" --odb "$in_odb" --rects "$work/fill.rects" --out "$out_odb" \
-  2>&1 | tee "$work/draw.log"
+  --lower "${out_odb%.odb}.fill_lower.rects" 2>&1 | tee "$work/draw.log"
 grep -q "^fill_db: Metal5 " "$work/draw.log"

@@ -129,6 +129,10 @@ failing above the plan's 0.5 ns for `clk` and `ddc_clk` at either corner and
 on a tree net whose loads lie past an SRAM; it fails on r16, the rebuild of
 release 1.0), `scripts/views_check.py` (each hand-off timing model against
 the flat timing at the pins, per corner),
+`scripts/fill_timing.py` (setup and hold of each mode at sign-off's corners
+with the whole metal fill, whose Metal1 and Metal2 part sign-off's
+extraction cannot hold; it fails on r17's database before the ECO's setup
+pass, at -0.159 ns of `func` setup),
 `scripts/check_layers.py` (signal wires and vias on Metal1 to Metal5),
 `scripts/em_check.py` (strap and via current density against 70% of the
 LEF's limits at 1.25 times the sign-off currents), `scripts/tm2_spacing.py`
@@ -192,7 +196,7 @@ findings 13 to 17). State at commit of this text:
 
 | Item | Change | State |
 |---|---|---|
-| Metal fill in the sign-off timing | the fill is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass, so that the ECO's and sign-off's extractions hold it; the close pass repairs after it, the fill is drawn again on the routed result, and the GDS takes it from the database | built; on r16's routed database the fill raised the total capacitance by 5.4% and cost 0.41 ns of setup before repair (run record r16); not yet through a sign-off |
+| Metal fill in the sign-off timing | the fill on Metal3 to Metal5 is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass, so that the ECO's and sign-off's extractions hold it; the close pass repairs after it, and the fill is drawn again on the routed result. The Metal1 and Metal2 fill stays beside the database, because the placement check (sign-off's too) takes a special wire on those layers over a cell as a blockage (36,323 cells of r17); the GDS places it, the ECO's extractions add it, and `make fill-timing` times every mode at sign-off's corners with the whole fill. That part of the fill is outside the command's timing, a limit of the command that the own check stands in for | built; on r16's routed database the fill raised the total capacitance by 5.4% and cost 0.41 ns of setup before repair (run record r16); on r17 the Metal1 and Metal2 part cost 39 ps of `func` setup before the setup pass (plan, section Metal fill) |
 | One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | built; chains of 13,140 flops with no `tck` flop (integration notes, section Scan); not yet through a sign-off |
 | `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the final clock report reads sign-off's slow and fast SPEF, bounds both corners at 0.5 ns, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | on r16's placement, after the tree step: `clk` 0.617 / 0.364 ns slow / fast against 0.657 / 0.506, tree nets past an SRAM 68 to 1 (the clock pad's net); the final figures need the release 1.1 layout |
 | Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns | built; not yet through a sign-off |
