@@ -124,6 +124,14 @@ proc ::mcrx_write_unrouted { pass } {
 # routed wire in tree order, and the detailed router then reads some of those wires back as slanted
 # (DRT-1010 on nine SRAM and pad pin nets in a trial ECO on r08's routed database)
 proc ::mcrx_extract { odb name } {
+  # a database with the fill gets the Metal1 and Metal2 fill of the same drawing in its extraction
+  if { [[ord::get_db_block] findNet metal_fill] ne "NULL" } {
+    exec openroad -python -no_splash -threads $::env(NUM_CORES) -exit $::env(MCRX_FLOW)/fill_db.py --odb $odb \
+      --lower $::env(RESULTS_DIR)/5_4_eco_filled.fill_lower.rects --rules $::env(RCX_RULES) \
+      --spef $::env(RESULTS_DIR)/$name.spef >@ stdout 2>@ stderr
+    ::mcrx_eco_parasitics $::env(RESULTS_DIR)/$name.spef
+    return
+  }
   set script $::env(RESULTS_DIR)/$name.extract.tcl
   set handle [open $script w]
   puts $handle "read_db $odb"
@@ -386,6 +394,18 @@ if { $pass eq "setup" } {
   # this pass times on the placement estimate. The hold misses that the sizing may leave in func get delay
   # cells at their endpoints, which delay no other endpoint; the close pass routes them.
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_setup.spef
+
+  # the tdo flop stands about 580 um from its pad and drove the wire itself in r17 (0.15 pF, 0.49 ns of slew
+  # at the pad, -0.048 ns of output setup with the fill), which the repair below did not buffer: a buf_8
+  # beside the flop drives the wire
+  set flop [[ord::get_db_block] findInst {u_core.u_tap.tdo$_DFF_NN0_}]
+  if { $flop eq "NULL" } {
+    error "eco setup: no tdo flop"
+  }
+  set location [lmap value [$flop getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_tdo/c2p] -location $location \
+    -buffer_name tdo_drive -net_name tdo_drive_net
+
   repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100 -verbose
   ::mcrx_hold_rounds 4 0.05
   ::mcrx_write_unrouted setup
