@@ -410,9 +410,16 @@ if { $pass eq "setup" } {
   ::mcrx_hold_rounds 4 0.05
   ::mcrx_write_unrouted setup
 } elseif { $pass eq "close" } {
+  # the branch registers' shift clock first (r17's first sign-off: shift port skew 1.614 ns), since it moves
+  # their hold in shift
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_close.spef
+  ::mcrx_eco_retap_test_clock clk u_core.u_clock_reset.u_ddc_clock_mux.u_cell A1 800 sg13g2_buf_8 \
+    $::env(RESULTS_DIR)/5_4_eco_close.spef
+  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_close.spef
+  ::mcrx_eco_report_test_clock clk u_core.u_clock_reset.u_ddc_clock_mux.u_cell
+
   # hold and removal in shift here and in func from a session of its own, each with the margin that keeps
   # 0.03 ns at sign-off after the route, rounds until neither mode has an endpoint left within it
-  ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_close.spef
   for {set round 1} {$round <= 3} {incr round} {
     ::mcrx_hold_rounds 4 0.05
     if { [::mcrx_other_mode_rounds mcrx_chip.func.sdc 0.05] == 0 } {

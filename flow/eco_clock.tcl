@@ -507,3 +507,117 @@ proc ::mcrx_eco_late_port_registers { clock ports tolerance step max_below spef 
   puts "late port registers: [llength $removed] stages removed"
   ::mcrx_eco_parasitics $spef
 }
+
+# in shift the branch registers take clk through the test clock multiplexer, above their own tree of about
+# 2.5 ns; r17's tree fed the multiplexer from a clk leaf at 2.57 ns, which put its 364 registers at 4.8 to
+# 5.1 ns against a clk mean of 3.5 ns, beyond shift's port skew bound of 0.75 ns, where no balancing stage
+# could come out. The multiplexer's clk input is moved to a buffer of its own on the clk tree net whose
+# arrival brings the branch registers' mean nearest to the mean of the others (a buffer and its wire taken
+# at 0.2 ns), among the tree's buffers within reach of the multiplexer with no SRAM in the box between them.
+proc ::mcrx_eco_test_clock_registers { clock mux_name } {
+  set below {}
+  set others {}
+  set tree {}
+  dict for {iterm latency} [::mcrx_eco_sinks $clock] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    lassign [::mcrx_eco_sink_path $iterm] top cells
+    if { $top eq $mux_name } {
+      lappend below $latency
+    } else {
+      lappend others $latency
+      lappend tree {*}$cells
+    }
+  }
+  return [list $below $others [lsort -unique $tree]]
+}
+
+proc ::mcrx_eco_mean { values } {
+  return [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] }]
+}
+
+proc ::mcrx_eco_retap_test_clock { clock mux_name pin_name reach buffer_cell spef } {
+  set block [ord::get_db_block]
+  set mux [$block findInst $mux_name]
+  if { $mux eq "NULL" } {
+    error "test clock tap: no $mux_name"
+  }
+  set input [$mux findITerm $pin_name]
+  lassign [::mcrx_eco_test_clock_registers $clock $mux_name] below others tree
+  if { [llength $below] == 0 || [llength $others] == 0 } {
+    error "test clock tap: no $clock register below $mux_name, or none elsewhere"
+  }
+  set times [::clock_arrival::at_vertex [lindex [[::mcrx_eco_sta_pin $input] vertices] 0] rise]
+  set tap [sta::time_sta_ui [dict get $times $clock slow]]
+  set want [expr { $tap + [::mcrx_eco_mean $others] - [::mcrx_eco_mean $below] - 0.2 }]
+  puts [format "test clock tap: %s/%s at %.3f ns, %d registers below at %.3f to %.3f ns, %d others at mean %.3f ns;\
+    wanted %.3f ns at a tree buffer's output" $mux_name $pin_name $tap [llength $below] \
+    [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] [llength $others] [::mcrx_eco_mean $others] $want]
+
+  lassign [$mux getLocation] mux_x mux_y
+  set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? [$inst getBBox] : [continue] } }]
+  set best ""
+  foreach inst $tree {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { [ord::dbu_to_microns [expr { abs($x - $mux_x) + abs($y - $mux_y) }]] > $reach } {
+      continue
+    }
+    set clear 1
+    foreach box $macros {
+      if { min($x, $mux_x) < [$box xMax] && max($x, $mux_x) > [$box xMin] &&
+           min($y, $mux_y) < [$box yMax] && max($y, $mux_y) > [$box yMin] } {
+        set clear 0
+        break
+      }
+    }
+    set output [$inst findITerm X]
+    if { !$clear || $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [[::mcrx_eco_sta_pin $output] vertices] 0] rise]
+    if { ![dict exists $times $clock slow] } {
+      continue
+    }
+    set miss [expr { abs([sta::time_sta_ui [dict get $times $clock slow]] - $want) }]
+    if { $best eq "" || $miss < [lindex $best 1] } {
+      set best [list $inst $miss [sta::time_sta_ui [dict get $times $clock slow]]]
+    }
+  }
+  if { $best eq "" } {
+    error "test clock tap: no $clock tree buffer within $reach um of $mux_name"
+  }
+  lassign $best source miss arrival
+
+  # the multiplexer and the nets are held for the tree, so they are released for the reconnection
+  set net [[$source findITerm X] getNet]
+  set held [list [$mux isDoNotTouch] [$net isDoNotTouch] [[$input getNet] isDoNotTouch]]
+  set old [$input getNet]
+  foreach object [list $mux $net $old] {
+    $object setDoNotTouch 0
+  }
+  $input disconnect
+  $input connect $net
+  # the reconnection leaves the timer's parasitics unset for the changed nets (EST-0104 in insert_buffer)
+  ::mcrx_eco_parasitics $spef
+  set location [lmap value [$source getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -buffer_cell $buffer_cell -load_pins [::mcrx_eco_sta_pin $input] -location $location \
+    -buffer_name test_clock_tap -net_name test_clock_tap_net
+  foreach object [list $mux $net $old] value $held {
+    $object setDoNotTouch $value
+  }
+  puts [format "test clock tap: %s/%s moved to a %s on %s (%s's output at %.3f ns), %.0f um away" $mux_name $pin_name \
+    $buffer_cell [$net getName] [$source getName] $arrival \
+    [ord::dbu_to_microns [expr { abs([lindex [$source getLocation] 0] - $mux_x) + abs([lindex [$source getLocation] 1] - $mux_y) }]]]
+}
+
+# the branch registers against the others after the move, on the placement estimate for the new nets
+proc ::mcrx_eco_report_test_clock { clock mux_name } {
+  lassign [::mcrx_eco_test_clock_registers $clock $mux_name] below others tree
+  puts [format "test clock tap: %d registers below %s at %.3f to %.3f ns (mean %.3f), %d others at mean %.3f ns" \
+    [llength $below] $mux_name [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] [::mcrx_eco_mean $below] \
+    [llength $others] [::mcrx_eco_mean $others]]
+}
