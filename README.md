@@ -278,8 +278,9 @@ calls it.
 Other targets: `make cases` regenerates the bench cases; `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
 `final` and `gds` run the flow to each stage; `make eco` repeats the ECO's
-four passes (func, shift, hold, setup) alone on `5_route_pre_eco.odb`, and the
-ECO is a stage of its own, so that an edit to it restarts there; `make signoff` builds the layout and runs
+five passes (func, shift, hold, setup, close) alone on `5_route_pre_eco.odb`,
+with the fill drawn before the setup pass and again on the close pass's
+routed result, and the ECO is a stage of its own, so that an edit to it restarts there; `make signoff` builds the layout and runs
 the sign-off command and every own check (`SIGNOFF_FLAGS=--record` or
 `--release` passes on to the command); `make views` writes the hand-off
 views into `build/views`; `make mbist-final` simulates MBIST on the final
