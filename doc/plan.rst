@@ -148,6 +148,16 @@ The flow builds the trees from this structure:
   The close pass, the last to change cells, repairs hold and removal in
   ``shift`` and then in ``func`` to 0.05 ns, takes the fill out, routes what
   both passes changed, and the fill is drawn again on the result.
+- In ``shift`` the branch registers take ``clk`` through the test clock
+  multiplexer, above their own tree of about 2.5 ns at the slow corner. The
+  tree builder hangs the multiplexer's ``clk`` input on a leaf like any
+  sink, which put the 364 branch registers about 1.5 ns after ``clk``'s
+  mean in run r17, beyond the 0.75 ns port bound. Before its hold repair,
+  the close pass moves that input to a buf_8 of its own on the ``clk`` tree
+  net whose arrival brings the branch registers' mean nearest to the mean
+  of the other registers, among the tree buffers within 800 um of the
+  multiplexer with no SRAM in the box between them
+  (``::mcrx_eco_retap_test_clock``). In ``func`` the input is not selected.
 
 .. list-table:: Insertion and skew at the register clock pins, run r14, extracted parasitics (ns)
    :header-rows: 1

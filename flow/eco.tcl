@@ -426,6 +426,7 @@ if { $pass eq "setup" } {
       break
     }
   }
+  ::mcrx_eco_drive_heavy_delay_cells slow 0.27
 } elseif { $pass eq "hold" } {
   # the route moved the clock arrivals that the shift pass had repaired against (r10: shift hold -0.85 ns
   # slow and -0.49 ns fast after the route, on the tck-to-clk MBIST synchroniser and the branch capture

@@ -621,3 +621,29 @@ proc ::mcrx_eco_report_test_clock { clock mux_name } {
     [llength $below] $mux_name [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] [::mcrx_eco_mean $below] \
     [llength $others] [::mcrx_eco_mean $others]]
 }
+
+# a delay cell whose load at sign-off's slow corner comes near its Liberty limit of 300 fF gets a buf_4 beside
+# it, which drives the net (r17's first sign-off: two hold cells of the shift pass on 457 and 477 um of wire
+# at 336 fF; the shift pass buffers only spans over 600 um)
+proc ::mcrx_eco_drive_heavy_delay_cells { scene_name limit } {
+  set scene [sta::find_scene $scene_name]
+  if { $scene eq "NULL" } {
+    error "eco: no scene $scene_name"
+  }
+  set driven 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if { $net eq "" || [$net capacitance $scene max] * 1e12 <= $limit } {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    puts [format "eco: %s drives %.1f fF to %d pins" [get_full_name $cell] [expr { [$net capacitance $scene max] * 1e15 }] \
+      [llength $loads]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location -buffer_name delay_drive \
+      -net_name delay_drive_net
+    incr driven
+  }
+  puts "eco: $driven delay cells over $limit pF at the $scene_name corner given a buf_4"
+}
