@@ -140,6 +140,9 @@ module mcrx_tb;
   bit        ddc_running = 1'b1;
   bit        tck_running = 1'b1;
   bit        clk_running = 1'b1;
+  realtime   clk_rise_time = 0;
+  realtime   ddc_rise_time = 0;
+  realtime   tck_rise_time = 0;
 
   // bookkeeping
   longint    cycle = 0;
@@ -210,6 +213,7 @@ module mcrx_tb;
   bit [31:0] send_words [64];
   bit        frame_pending = 1'b0;
   int        driver_byte = 128;
+  realtime   last_drive_time = 0;
   int        frames_started = 0;
   bit        train_on = 1'b0;
   bit        train_running = 1'b0;
@@ -273,6 +277,31 @@ module mcrx_tb;
   task automatic clk_offset();
     @(posedge clk);
     #(clk_period * (0.2 + 0.6 * $urandom_range(0, 1000) / 1000.0));
+  endtask
+
+  // Falling edges are found from the rise that the clock's generator recorded, half a period before, because a
+  // process waiting on a falling edge costs the scheduler work at every edge of that clock. The #0 lets the edge
+  // reach the design before the caller waits on the same clock again, since Verilator would otherwise take the
+  // edge as seen and no flop would see it.
+  task automatic clk_fall();
+    if (!clk)
+      @(posedge clk);
+    #(clk_rise_time + clk_half - $realtime);
+    #0;
+  endtask
+
+  task automatic ddc_fall();
+    if (!ddc_clk)
+      @(posedge ddc_clk);
+    #(ddc_rise_time + ddc_period / 2 - $realtime);
+    #0;
+  endtask
+
+  task automatic tck_fall();
+    if (!tck)
+      @(posedge tck);
+    #(tck_rise_time + tck_period / 2 - $realtime);
+    #0;
   endtask
 
   function automatic realtime next_ddc_edge(input realtime after);
@@ -610,6 +639,7 @@ module mcrx_tb;
         bra_frame = driver_byte == 0;
         brb_frame = driver_byte == 0;
         driver_byte++;
+        last_drive_time = $realtime;
       end else begin
         bra_data = 8'($urandom);
         brb_drive = 8'($urandom);
@@ -711,7 +741,7 @@ module mcrx_tb;
         // a scan in progress is abandoned while either reset of the TAP is low
         if (!rst_n || !trst_n)
           continue;
-        @(negedge tck);
+        tck_fall();
         if (!rst_n || !trst_n) begin
           tms = 1'b0;
           continue;
@@ -1066,13 +1096,15 @@ module mcrx_tb;
     while (frame_pending || driver_byte < 128)
       @(posedge clk);
 
-    @(negedge clk);
+    clk_fall();
     clk_running = 1'b0;
     started = frames_started;
     frame_pending = 1'b1;
-    wait (frames_started != started);
-    wait (driver_byte == 128);
-    #(4 * ddc_period);
+
+    // polled on ddc_clk, because a wait on the driver's variables would add a trigger to every time step
+    while (frames_started == started || driver_byte != 128)
+      @(posedge ddc_clk);
+    #(last_drive_time + 4 * ddc_period - $realtime);
 
     falling = longint'($ceil(($realtime - clk_origin - clk_half) / clk_period));
     release_at = clk_origin + clk_half + falling * clk_period + clk_half / 4;
@@ -1505,7 +1537,7 @@ module mcrx_tb;
     int        streams_before;
 
     wait_frames_sent();
-    @(negedge ddc_clk);
+    ddc_fall();
     ddc_running = 1'b0;
     spi_write(ADDR_CONTROL, 32'h1);
     for (int i = 0; i < 4; i++) begin
@@ -1546,7 +1578,7 @@ module mcrx_tb;
 
     for (int pulse_edge = 2; pulse_edge <= 3; pulse_edge++) begin
       wait_frames_sent();
-      @(negedge ddc_clk);
+      ddc_fall();
       ddc_running = 1'b0;
       pulse_rst_n(300.0);
       spi_access_after_reset("rst_n with ddc_clk stopped");
@@ -1581,7 +1613,7 @@ module mcrx_tb;
   // released before test mode ends, and the TAP must take the first tck edge after it.
   task automatic tap_reset_test_mode();
     wait_frames_sent();
-    @(negedge tck);
+    tck_fall();
     tck_running = 1'b0;
     test_mode = 1'b1;
     pulse_rst_n(300.0);
@@ -1598,7 +1630,7 @@ module mcrx_tb;
   task automatic tap_request_test_mode();
     wait_frames_sent();
     test_mode = 1'b1;
-    @(negedge clk);
+    clk_fall();
     clk_running = 1'b0;
     pulse_rst_n(300.0);
     jtag_mbist_start();
@@ -2198,24 +2230,33 @@ module mcrx_tb;
         #(clk_origin - clk_half);
         forever begin
           #(clk_half);
-          if (clk_running || clk)
+          if (clk_running || clk) begin
             clk = ~clk;
+            if (clk)
+              clk_rise_time = $realtime;
+          end
         end
       end
       begin
         #(ddc_origin - ddc_period / 2);
         forever begin
           #(ddc_period / 2);
-          if (ddc_running || ddc_clk)
+          if (ddc_running || ddc_clk) begin
             ddc_clk = ~ddc_clk;
+            if (ddc_clk)
+              ddc_rise_time = $realtime;
+          end
         end
       end
       begin
         #($urandom_range(0, 100));
         forever begin
           #(tck_period / 2);
-          if (tck_running || tck)
+          if (tck_running || tck) begin
             tck = ~tck;
+            if (tck)
+              tck_rise_time = $realtime;
+          end
         end
       end
       branch_driver();
