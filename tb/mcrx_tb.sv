@@ -206,7 +206,7 @@ module mcrx_tb;
   int        spi_request_words = 0;
   realtime   spi_request_start = 0;
   int        spi_served = 0;
-  event      spi_event;
+  bit        spi_requested = 1'b0;
 
   // branch driver state
   bit [31:0] tx_words [64];
@@ -225,7 +225,7 @@ module mcrx_tb;
   bit        jtag_lock_taken = 1'b0;
   int        jtag_length = 0;
   int        jtag_served = 0;
-  event      jtag_event;
+  bit        jtag_requested = 1'b0;
   bit [63:0] jtag_tms_bits = 64'h0;
   bit [63:0] jtag_tdi_bits = 64'h0;
   bit [63:0] jtag_tdo_bits = 64'h0;
@@ -241,6 +241,10 @@ module mcrx_tb;
   int        expect_commands = 0;
   bit        case_loaded = 1'b0;
   bit        verbose = 1'b0;
+
+  // The SPI and JTAG servers and the sequences share one event, and each checks that a request is its own,
+  // because every event that a process waits on adds to the scheduler's work in every time step.
+  event      request_event;
 
   // reporting
 
@@ -457,7 +461,10 @@ module mcrx_tb;
     bit       command_miso_bad;
 
     forever begin
-      @(spi_event);
+      @(request_event);
+      if (!spi_requested)
+        continue;
+      spi_requested = 1'b0;
       command = {spi_request_read, spi_request_address};
       edges = 8 + 32 * spi_request_words;
       command_miso_bad = 1'b0;
@@ -536,7 +543,8 @@ module mcrx_tb;
     spi_request_words = words;
     spi_request_start = start_at;
     served = spi_served;
-    -> spi_event;
+    spi_requested = 1'b1;
+    -> request_event;
     while (spi_served == served)
       @(posedge clk);
     spi_lock_taken = 1'b0;
@@ -734,7 +742,10 @@ module mcrx_tb;
   // one process drives tms and tdi on falling edges of tck and samples tdo on rising edges
   task automatic jtag_server();
     forever begin
-      @(jtag_event);
+      @(request_event);
+      if (!jtag_requested)
+        continue;
+      jtag_requested = 1'b0;
       for (int i = 0; i < jtag_length; i++) begin
         jtag_tdo_bits[i] = 1'b0;
 
@@ -773,7 +784,8 @@ module mcrx_tb;
     jtag_tdi_bits = tdi_bits;
     jtag_length = length;
     served = jtag_served;
-    -> jtag_event;
+    jtag_requested = 1'b1;
+    -> request_event;
     while (jtag_served == served)
       jtag_wait();
     tdo_bits = jtag_tdo_bits;
@@ -1939,13 +1951,12 @@ module mcrx_tb;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
-  event sequence_event;
 
   task automatic run_sequence(input int number);
     int served;
     served = sequence_served;
     sequence_request = number;
-    -> sequence_event;
+    -> request_event;
     while (sequence_served == served)
       @(posedge clk);
   endtask
@@ -1956,7 +1967,7 @@ module mcrx_tb;
   endtask
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_SCRIPT)
       continue;
     run_script();
@@ -1964,7 +1975,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_WORKLOAD)
       continue;
     run_workload();
@@ -1972,7 +1983,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_SPI)
       continue;
     run_spi();
@@ -1980,7 +1991,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_MBIST)
       continue;
     run_mbist();
@@ -1988,7 +1999,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_RESET_IN_FRAME)
       continue;
     reset_in_frame_sweep();
@@ -1996,7 +2007,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_RESET_IN_SPI)
       continue;
     reset_in_spi_sweep();
@@ -2004,7 +2015,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_SOFT_RESET_IN_FRAME)
       continue;
     soft_reset_in_frame_sweep();
@@ -2012,7 +2023,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_DDC_STOPPED)
       continue;
     soft_reset_ddc_stopped();
@@ -2020,7 +2031,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_RESETS_IN_TRAFFIC)
       continue;
     resets_in_traffic();
@@ -2028,7 +2039,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_RESETS_TOGETHER)
       continue;
     resets_together();
@@ -2036,7 +2047,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_RESET_DDC_STOPPED)
       continue;
     reset_ddc_stopped();
@@ -2166,7 +2177,7 @@ module mcrx_tb;
   endtask
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_PEAK)
       continue;
     run_peak();
@@ -2174,7 +2185,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_TAP_TEST_MODE)
       continue;
     tap_reset_test_mode();
@@ -2182,7 +2193,7 @@ module mcrx_tb;
   end
 
   initial forever begin
-    @(sequence_event);
+    @(request_event);
     if (sequence_request != SEQUENCE_REQUEST_TEST_MODE)
       continue;
     tap_request_test_mode();
