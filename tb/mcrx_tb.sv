@@ -141,6 +141,8 @@ module mcrx_tb;
   bit        tck_running = 1'b1;
   bit        clk_running = 1'b1;
   realtime   clk_rise_time = 0;
+  realtime   clk_first_tick = 0;
+  bit        drive_on_clk_ticks = 1'b0;
   realtime   ddc_rise_time = 0;
   realtime   tck_rise_time = 0;
 
@@ -307,6 +309,18 @@ module mcrx_tb;
     #(tck_rise_time + tck_period / 2 - $realtime);
     #0;
   endtask
+
+  // The tick of the clk generator nearest to a time, moved into a window that is longer than half a clk period.
+  // The generator ticks on its grid even while clk is held.
+  function automatic realtime clk_tick_near(input realtime at, input realtime earliest, input realtime latest);
+    realtime tick;
+    tick = clk_first_tick + $floor((at - clk_first_tick) / clk_half + 0.5) * clk_half;
+    if (tick < earliest)
+      tick += clk_half;
+    if (tick > latest)
+      tick -= clk_half;
+    return tick;
+  endfunction
 
   function automatic realtime next_ddc_edge(input realtime after);
     longint n;
@@ -630,6 +644,7 @@ module mcrx_tb;
   // branch ports
 
   task automatic branch_driver();
+    realtime drive_at;
     forever begin
       @(posedge ddc_clk);
       if (driver_byte == 128 && frame_pending) begin
@@ -640,7 +655,10 @@ module mcrx_tb;
       end
 
       // valid from 1.0 ns to 7.3 ns after the edge, as the down-converter drives it
-      #(1.0 + 6.3 * $urandom_range(0, 1000) / 1000.0);
+      drive_at = $realtime + 1.0 + 6.3 * $urandom_range(0, 1000) / 1000.0;
+      if (drive_on_clk_ticks)
+        drive_at = clk_tick_near(drive_at, $realtime + 1.0, $realtime + 7.3);
+      #(drive_at - $realtime);
       if (driver_byte < 128) begin
         bra_data = send_words[driver_byte / 4][31 - 8 * (driver_byte % 4) -: 8];
         brb_drive = send_words[32 + driver_byte / 4][31 - 8 * (driver_byte % 4) -: 8];
@@ -2223,6 +2241,11 @@ module mcrx_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+
+    // Branch bytes change on a tick of the clk generator, which spares the simulator a time step of their own. The
+    // peak run keeps the drawn points, so that the activity in its recorded power window stays as it was.
+    drive_on_clk_ticks = test_name != "peak";
+
     if (!$value$plusargs("cases=%s", cases_dir))
       cases_dir = "tests/cases";
     verbose = $test$plusargs("verbose");
@@ -2239,6 +2262,7 @@ module mcrx_tb;
     fork
       begin
         #(clk_origin - clk_half);
+        clk_first_tick = $realtime;
         forever begin
           #(clk_half);
           if (clk_running || clk) begin
