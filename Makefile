@@ -143,7 +143,7 @@ $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 # the stream from the routed database, then the seal ring and fill on the GDS alone
 $(FINAL_GDS): $(FINAL_ODB) $(STAMPS)/gds.sha
 	$(ORFS) do-gds
-	flow/seal_fill.sh $(MERGED_GDS) $(FINAL_GDS) $(WORK)/gds_finish $(PLAN) $(WORK)/fill_5_route/fill.rects
+	flow/seal_fill.sh $(MERGED_GDS) $(FINAL_GDS) $(WORK)/gds_finish $(PLAN) $(RESULTS)/5_route.fill_lower.rects
 
 # takes a build made before the stamps as built from this checkout
 # the stamps are dated to the epoch, ahead of every result, so that no stage reruns until an input changes

@@ -1,12 +1,13 @@
 #!/bin/bash
-# seal ring, Activ and GatPoly fill and top metal fill on the streamed GDS; the Metal1 to Metal5 fill drawn on
-# the routed database (fill_db.sh) goes on the fill datatype from its rectangles
+# seal ring, Activ and GatPoly fill and top metal fill on the streamed GDS; Metal3 to Metal5 fill comes from
+# the database and Metal1 and Metal2 fill from the file beside it, both drawn on the routed database
+# (fill_db.sh)
 set -euo pipefail
 merged=$1
 final=$2
 work=$3
 plan=$4
-fill=$5
+lower=$5
 
 mkdir -p "$work"
 export PDK=ihp-sg13g2
@@ -27,7 +28,7 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$width" -rd height="$
 klayout -n sg13g2 -zz -r "$(dirname "$0")/activ_fill.py" \
   -rd input="$work/sealed.gds" -rd output="$work/activ_fill.gds" 2>&1 | tee "$work/activ_fill.log"
 
-klayout -zz -r "$(dirname "$0")/lower_fill.py" -rd input="$work/activ_fill.gds" -rd rects="$fill" \
+klayout -zz -r "$(dirname "$0")/lower_fill.py" -rd input="$work/activ_fill.gds" -rd rects="$lower" \
   -rd output="$work/lower_fill.gds" 2>&1 | tee "$work/lower_fill.log"
 
 # the kit fills only the top metals
