@@ -236,7 +236,7 @@ files and the locked limits found the cases below.
      - The fill is drawn into the database before the ECO's setup pass, and
        the close pass, the last to change cells, repairs hold and removal in
        ``func`` and ``shift`` at sign-off's corners with 0.05 ns of margin.
-     - run record r17 (worst paths with and without the fill); sign-off
+     - run record r18 (worst paths with no fill, sign-off's fill and the whole fill, ``make fill-timing``); sign-off
        hold and removal of at least 0.03 ns
    * - 15
      - The final clock report read the nominal SPEF for both corners, so

@@ -755,9 +755,17 @@ extraction that the project makes itself adds them: the ECO's passes and
 whole fill and fails below 0 ns of setup or 0.03 ns of hold. On run r17's
 database before its setup pass the Metal1 and Metal2 fill cost 39 ps of
 func setup (-0.120 to -0.159 ns) and 47 ps on ``tdo``. The GDS takes the
-Metal3 to Metal5 fill from the database on the metals' drawing layers. The
-fill is drawn before the ECO's setup pass, taken out for the close pass's
-route, and drawn again on the routed result.
+Metal3 to Metal5 fill from the database on the metals' drawing layers, as
+sign-off's LVS and DRC require every database shape there, so that fill
+must keep the drawing rules as well. The DEF that the stream reads writes
+each fill rectangle as a path and leaves out one of odd width and odd
+height, which has no centre on the 1 nm grid; in runs r17 and r18 that left
+30,171 rectangles out of the GDS and 5 nm slivers beside them, which broke
+M3.a, M3.b, M4.a, M4.b and M5.a. ``flow/fill_rects.py`` therefore snaps the
+Metal3 to Metal5 fill to 10 nm before it goes into the database, and fails
+on any width or space under 0.24 um that the snapping leaves. The fill is
+drawn before the ECO's setup pass, taken out for the close pass's route,
+and drawn again on the routed result.
 
 Pads
 ----
@@ -973,8 +981,10 @@ in ``func`` and carry the 0.5 pF board net (r09). The sign-off ir check
 leaves the pads' own current out. At the peak window on r16 the static drop
 is 0.416% on VDD (4.99 mV) and 0.456% on VSS (5.47 mV), and the worst
 current density at 1.25 times the current is 73.0% of the 70% share (run
-record r16); both goals hold. The currents, drops and densities under Sizes
-and Results are still r14's at the workload window.
+record r16); both goals hold. On the release 1.1 layout's first sign-off
+(run record r17) the peak window reads 148.5 mW (internal 117.6 mW,
+switching 30.9 mW, leakage 0.03 mW), less than on r16, with the same bench
+window; its drops, pad currents and densities are given under Results.
 
 Sizes
 ~~~~~
@@ -1055,6 +1065,71 @@ TopMetal2 strap keep 5 um between them.
 
 Results
 ~~~~~~~
+
+At the peak window, on the first sign-off of the release 1.1 layout (run
+record r17, whose grid is r14's), the sign-off ir check read a static drop
+of 4.87 mV on VDD (0.41%) and 5.02 mV on VSS (0.42%), 114.6 mA a net at the
+pads (each net's six pads within 1% of its sink current), and
+``scripts/em_check.py`` a worst current density at 1.25 times that current
+of 66.9% of the 70% share, on a Metal1 VDD rail at (2,440.94, 1,277.64) um.
+Every other layer and cut stays under 17%: TopVia1 16.3%, Metal3 to Metal5
+14.2%, TopMetal1 11.4%, TopMetal2 10.8%, TopVia2 7.4%, Via1 to Via4 3.2%.
+The peak window draws less current than r14's workload window, because the
+whole design's power is lower (148.5 against 153.8 mW).
+
+.. list-table:: Current by supply pad at the peak window, run r17
+   :header-rows: 1
+
+   * - Pad
+     - Peak (mA)
+     - 1.25 times (mA)
+   * - ``u_pad_vdd_w0``
+     - 10.61
+     - 13.27
+   * - ``u_pad_vdd_w1``
+     - 30.10
+     - 37.63
+   * - ``u_pad_vdd_s0``
+     - 6.36
+     - 7.95
+   * - ``u_pad_vdd_s1``
+     - 13.69
+     - 17.12
+   * - ``u_pad_vdd_n0``
+     - 18.48
+     - 23.10
+   * - ``u_pad_vdd_e0``
+     - 35.36
+     - 44.21
+   * - VDD, all pads
+     - 114.62
+     - 143.27
+   * - ``u_pad_vss_w0``
+     - 16.98
+     - 21.22
+   * - ``u_pad_vss_w1``
+     - 33.09
+     - 41.37
+   * - ``u_pad_vss_s0``
+     - 15.28
+     - 19.10
+   * - ``u_pad_vss_s1``
+     - 10.87
+     - 13.59
+   * - ``u_pad_vss_n0``
+     - 25.32
+     - 31.65
+   * - ``u_pad_vss_e0``
+     - 13.06
+     - 16.33
+   * - VSS, all pads
+     - 114.61
+     - 143.26
+
+The largest, ``u_pad_vdd_e0`` at 44.2 mA, stays under the 52.6 mA that the
+ring and joins are sized for. The figures below, down to the end of this
+section, are r14's at the workload window, for which the quarters and the
+drop maps were also drawn.
 
 Run r14's sign-off (its final layout; run record r14) read a static drop of
 4.91 mV on VDD (0.41%) and 5.38 mV on VSS (0.45%) at the workload's power,

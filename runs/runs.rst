@@ -162,11 +162,29 @@ with ideal clocks before the clock tree, and propagated after it.
      - not run
      - the clock report equals r15's to the last digit
    * - r17
-     - 97aead7, ECO from the shift pass on 8f0adbb, empty build folder
-     - first build of the release 1.1 design to the start of the ECO's setup pass, with the fill in the database; the close pass, the GDS and the sign-off not reached
-     - -0.159 at the setup pass's start, with the fill, at sign-off's corners (-0.495 after the func pass; lane trackers)
-     - -0.21
+     - 97aead7, ECO from the shift pass on 8f0adbb and from the setup pass on 03a7250, empty build folder
+     - first build of the release 1.1 design, through the first sign-off; shift port skew, capacitance at two hold cells and drawing-rule DRC markers on the fill failed
+     - +0.275 after the setup pass, at sign-off's corners with the fill
+     - 0
      - see the record
      - 0
-     - not run
+     - 290 drawing-rule markers on the fill
      - 159,308 cells at synthesis
+   * - r18
+     - r17's setup pass, close pass of 543f629, bench of 316ed95
+     - close pass again, final layout and whole sign-off with ``--record``; DRC and LVS again on a GDS with the fill on the fill datatype (50bdec4, reverted)
+     - +0.336 (+0.283 with the whole fill, own check)
+     - 0
+     - +0.052 fast
+     - 0
+     - drawing-rule markers on the fill (left-out fill rectangles); ``gds/wires`` with the fill moved
+     - see the record
+   * - r19
+     - 03a7250 and 316ed95
+     - bench run time, sign-off's bench check alternately on both
+     - --
+     - --
+     - --
+     - --
+     - not run
+     - bench sum 61.4 and 69.5 s against 52.1 and 53.6 s under load

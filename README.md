@@ -31,9 +31,9 @@ alike:
 
 Release 1.1, which takes up the weaknesses that release 1.0's sign-off does
 not judge, is **in preparation and not signed off**: its design, flow and
-bench changes are committed (section Release 1.1 work), and its layout has
-not yet been built through the sign-off. Every figure below is release
-1.0's.
+bench changes are committed (section Release 1.1 work), and its layout, run
+r18, has been through the sign-off with the misses listed there. Every
+figure below is release 1.0's.
 
 ## Targets and results
 
@@ -130,8 +130,9 @@ on a tree net whose loads lie past an SRAM; it fails on r16, the rebuild of
 release 1.0), `scripts/views_check.py` (each hand-off timing model against
 the flat timing at the pins, per corner),
 `scripts/fill_timing.py` (setup and hold of each mode at sign-off's corners
-with the whole metal fill, whose Metal1 and Metal2 part sign-off's
-extraction cannot hold; it fails on r17's database before the ECO's setup
+with no fill, with sign-off's fill and with the whole metal fill, whose
+Metal1 and Metal2 part sign-off's extraction cannot hold, and the nets whose
+capacitance rose or held; it fails on r17's database before the ECO's setup
 pass, at -0.159 ns of `func` setup),
 `scripts/check_layers.py` (signal wires and vias on Metal1 to Metal5),
 `scripts/em_check.py` (strap and via current density against 70% of the
@@ -192,34 +193,62 @@ two one after the other.
 
 Release 1.1 answers six weaknesses of release 1.0 that its sign-off does
 not judge, each decided in the plan and reviewed (design review table,
-findings 13 to 17). State at commit of this text:
+findings 13 to 17). Run r18 (run record r18) is the first layout of the
+release 1.1 design through the whole sign-off: r17's build (run record
+r17) from the ECO's setup pass on, with the close pass of commit 543f629.
 
-| Item | Change | State |
-|---|---|---|
-| Metal fill in the sign-off timing | the fill on Metal3 to Metal5 is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass, so that the ECO's and sign-off's extractions hold it; the close pass repairs after it, and the fill is drawn again on the routed result. The Metal1 and Metal2 fill stays beside the database, because the placement check (sign-off's too) takes a special wire on those layers over a cell as a blockage (36,323 cells of r17); the GDS places it, the ECO's extractions add it, and `make fill-timing` times every mode at sign-off's corners with the whole fill. That part of the fill is outside the command's timing, a limit of the command that the own check stands in for | built; on r16's routed database the fill raised the total capacitance by 5.4% and cost 0.41 ns of setup before repair (run record r16); on r17 the Metal1 and Metal2 part cost 39 ps of `func` setup before the setup pass (plan, section Metal fill) |
-| One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | built; chains of 13,140 flops with no `tck` flop (integration notes, section Scan); not yet through a sign-off |
-| `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the final clock report reads sign-off's slow and fast SPEF, bounds both corners at 0.5 ns, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | on r16's placement, after the tree step: `clk` 0.617 / 0.364 ns slow / fast against 0.657 / 0.506, tree nets past an SRAM 68 to 1 (the clock pad's net); the final figures need the release 1.1 layout |
-| Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns | built; not yet through a sign-off |
-| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | bench passes; on r16's layout (release 1.0 rebuilt) the peak window reads 156.5 mW (153.8 mW at the workload window), static drop 0.416% VDD and 0.456% VSS, worst current density 73.0% of the 70% share, so both goals hold (run record r16); pad currents and the plan's grid tables at the new window not yet brought over |
-| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models now carry the derates, and the asynchronous inputs' arcs keep their clock latency | passes at every corner on r16's layout (integration notes, section Hand-off views) |
+| Item | Change | Before (release 1.0, r15) | r18 |
+|---|---|---|---|
+| Metal fill in the sign-off timing | the Metal3 to Metal5 fill is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass and again after the close pass, so that the ECO's and sign-off's extractions hold it; the Metal1 and Metal2 fill stays beside the database, since the placement check (sign-off's too) takes a special wire on those layers over a cell as a blockage (36,323 cells of r17); `make fill-timing` times every mode at sign-off's corners with no fill, with sign-off's fill and with the whole fill. The part outside the database is a limit of the command, for which that check stands in | no fill in any extraction; on r08's layout the fill's bound moved the worst setup from -0.256 to -0.812 ns | with the whole fill `func` +0.283 ns slow (+0.336 at sign-off, +0.392 with none), hold +0.055 ns fast; 92,367 of 101,066 nets rose in capacitance (total +5.3%), `u_core.u_lane[1].filter_wdata[24]` held (0.1545 to 0.1547 pF). Open: the DEF of the database leaves out fill rectangles of odd width and height, whose gaps gave r17's and r18's GDS drawing-rule markers; the fill is now snapped to 10 nm (commit 291851a), not yet built |
+| One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | chains 3 and 4 ended on `tck` flops | 13,140 flops in eight chains, none on `tck`; `make scan-shift` passes with `tck` held; shift setup +0.354 ns (`tdo`), hold +0.052 ns |
+| `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the close pass moves the test clock mux's `clk` input near the root, so that the branch registers meet shift's port bound; the final clock report reads sign-off's slow and fast SPEF, bounds both corners, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | `clk` 0.468 / 0.632 ns slow / fast, 68 tree nets past an SRAM | `clk` 0.547 / 0.315 ns, `ddc_clk` 0.187 / 0.086 ns, 1 tree net past an SRAM (the `tck` pad's net): the report fails at `clk` slow (open, below) |
+| Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns and buffers delay cells near their capacitance limit | hold +0.008 ns fast in `shift` | hold at least +0.052 ns and removal +0.282 ns in every mode at every corner, with the fill |
+| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | 153.8 mW at the workload's window | the peak window on r17's first sign-off (r18's power check had not ended): 148.5 mW, static drop VDD 0.41% (4.87 mV) and VSS 0.42% (5.02 mV), worst current density 66.9% of the 70% share, at most 44.2 mA a pad at 1.25 times (plan, section Power grid); both goals hold |
+| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models carry the derates, and the asynchronous inputs' arcs keep their clock latency | not compared | written from r18's layout; all 36 port-group rows within 1 ps at every corner after the driver and table shares (integration notes, section Hand-off views) |
 
-Run r17 (run record r17), the first build of the release 1.1 design from an
-empty build folder, reached the start of the ECO's setup pass, where
-`func` read -0.159 ns (TNS -0.21 ns) at sign-off's corners with the fill in
-the database. Its netlist, synthesised
-anew with the test clock mux, misses setup in both lanes' timing trackers:
--1.082 ns after the tree step, where r16 met it, and -0.495 ns (TNS
--101.6 ns) after the ECO's func pass at sign-off's corners. The worst path's
-data is 1.57 ns slower than r16's, through two `sg13g2_a22oi_1` gates that
-drive long nets; the tree is not the cause. This must be closed before the
-run that records the release 1.1 figures and the release run.
+r18's sign-off (`make signoff SIGNOFF_FLAGS=--record`) had passed timing,
+clocks (every port register within 0.536 ns of its clock's mean),
+electrical, placement, grid, macros and the other checks listed in run
+record r18 when the session that ran it ended, with power, IR drop,
+routing, LVS, the main DRC rules, gate simulation and mutants still
+running, so it has no verdict and `runs/signoff.csv` still holds release
+1.0's figures. Every own check passed but the final clock report. The
+misses, each open:
 
-The bench gained the `peak`, `capture` and test-mode reset runs: the sum of
-its runs, one after another on this machine, went from 59.6 s (release 1.0)
-to 91.5 s (run record r16), over the 45 s aimed at. The mutant survivors of
-release 1.0's run are answered by the `capture` run (survivor 93) and by the
-review table (survivors 1, 4, 11 and 24, which no allowed input tells
-apart; design review, section Equivalent mutants).
+- DRC: the drawing-rule markers on the fill (93 M3.a, 75 M3.b, 43 M4.a, 21
+  M4.b and others in r17's run; r18's fill, with the left-out rectangles
+  taken away, shows 92, 75, 43 and 22 width and space faults at those
+  rules). The stream writes the
+  database's fill on the drawing datatype from its DEF, and the DEF leaves
+  out every fill rectangle of odd width and odd height (30,171 in r18),
+  since a path of that shape has no centre on the grid; the gaps leave 5 nm
+  slivers, which account for every marker. Moving the fill to the kit's fill
+  datatype cleared the rules but failed the LVS and DRC item `gds/wires`,
+  which wants every database shape in the GDS (commit 50bdec4, reverted).
+  Commit 291851a snaps the database's fill to 10 nm, which leaves no odd
+  rectangle and no width or space under 0.24 um on r18's fill; the layout
+  has to be built again from the ECO's setup pass, where the fill is first
+  drawn.
+- `clk` skew at the slow corner, 0.547 ns against the plan's 0.5 ns: 22 of
+  lane 1's filter RAM read-data flops lie 0.5 ns after the earliest
+  register. The hold pass's touch-up read `clk` within 0.45 ns before the
+  fill was drawn; a touch-up after the fill, in the close pass, is the fix
+  to try.
+- The `tck` pad's net to its tree's root passes over the loop RAM.
+- The bench's time (run record r19): about 20% shorter, still about 71 to
+  78 s on an idle machine against 45 s aimed at, because the rest is the
+  design's own evaluation.
+
+Release 1.1 is therefore not made: the layout has to be built again with
+the fill fix and closed, recorded with `--record` on a full run, and then
+released from a clean checkout.
+
+The bench gained the `peak`, `capture` and test-mode reset runs. The mutant
+survivors of release 1.0's run are answered by the `capture` run (survivor
+93) and by the review table (survivors 1, 4, 11 and 24, which no allowed
+input tells apart; design review, section Equivalent mutants); the mutants
+check of commit 316ed95's bench caught 26 of 30 and 20 of 20 in control
+logic (run record r19).
 
 ## Release 1.0
 
