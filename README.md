@@ -32,7 +32,7 @@ alike:
 Release 1.1, which takes up the weaknesses that release 1.0's sign-off does
 not judge, is **in preparation and not signed off**: its design, flow and
 bench changes are committed (section Release 1.1 work), and its layout, run
-r18, has been through the sign-off with the misses listed there. Every
+r18, has been through most of the sign-off, with the misses listed there. Every
 figure below is release 1.0's.
 
 ## Targets and results
