@@ -144,7 +144,7 @@ Timing at sign-off (ns; worst over all path groups, TNS 0 everywhere):
 1's correlator RAM ``A_DIN[5]`` (+0.052 ns fast).
 
 The final layout holds 101,553 standard cells besides fill and 429
-antenna diodes (release 1.0: 102,358), from the signoff's placement survey.
+antenna diodes (release 1.0: 102,358), from sign-off's placement survey.
 
 Metal fill. ``make fill-timing`` extracts the final database three times
 and times every mode at sign-off's corners:
