@@ -6,7 +6,8 @@
 # misses that the routes, the later passes and the fill left (r13: -0.369 ns on 107 lane 0 tracker endpoints,
 # behind a hold buffer of the func pass on a shared net, with the func pass's own reading at -0.120 ns) and
 # func hold; close, the last pass that changes cells, repairs hold and removal in shift and in func with
-# 0.05 ns of margin, takes the fill out, and routes what both passes changed; the fill is then drawn again.
+# 0.05 ns of margin after a touch-up of clk's tree on the filled extraction, takes the fill out, and routes
+# what both passes changed; the fill is then drawn again.
 # Every pass reads its extraction at sign-off's corners (see ::mcrx_eco_parasitics).
 set pass $::env(MCRX_ECO_PASS)
 set sdc_file [expr { $pass in {func setup} ? "mcrx_chip.func.sdc" : "mcrx_chip.shift.sdc" }]
@@ -185,6 +186,12 @@ if { $pass eq "close" } {
     error "eco close: $start_odb holds no metal fill"
   }
   odb::dbNet_destroy $fill
+  # clk's tree read again, now on the filled extraction (r18: the hold pass's touch-up, before the fill, left
+  # 3.156 to 3.606 ns; sign-off then read 3.194 to 3.741 ns slow, 0.547 ns of skew against 0.5, with lane 1's
+  # filter RAM read-data registers the latest): the late lose stages and the early get them, to a window of
+  # 0.42 ns, which leaves room for the route of the changed nets; before the incremental global route, as in
+  # the hold pass (GRT-0703)
+  ::mcrx_eco_touch_up_tree clk u_pad_clk 0.999 0.42 0.1 $::env(RESULTS_DIR)/5_4_eco_close.spef
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
