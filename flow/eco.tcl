@@ -192,6 +192,11 @@ if { $pass eq "close" } {
   # 0.42 ns, which leaves room for the route of the changed nets; before the incremental global route, as in
   # the hold pass (GRT-0703)
   ::mcrx_eco_touch_up_tree clk u_pad_clk 0.999 0.42 0.1 $::env(RESULTS_DIR)/5_4_eco_close.spef
+  # the clock pads' nets around an SRAM between the pad and the tree (r18: core_tck over the loop RAM); the
+  # hold rounds below see the later tck
+  foreach pad {u_pad_clk u_pad_ddc_clk u_pad_tck} {
+    ::mcrx_eco_detour_pad_net $pad p2c sg13g2_buf_16 $::env(RESULTS_DIR)/5_4_eco_close.spef
+  }
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental

@@ -647,3 +647,65 @@ proc ::mcrx_eco_drive_heavy_delay_cells { scene_name limit } {
   }
   puts "eco: $driven delay cells over $limit pF at the $scene_name corner given a buf_4"
 }
+
+# a clock pad whose net reaches the tree's first buffers only over an SRAM (r18: the tck pad stands under the
+# loop RAM, and core_tck ran from it to clkbuf_0_core_tck and clkbuf_regs_1_tck 250 um above it, over the macro;
+# the tree builder leaves pad nets to the router) gets a buffer beside the SRAM's upper corner on the side
+# nearer the pad, which then drives the net's loads: the pad reaches it along the channel under the core edge
+# and up beside the macro, and it reaches the loads above the macro, so neither net has to cross it
+proc ::mcrx_eco_detour_pad_net { pad_name pin_name buffer_cell spef } {
+  set block [ord::get_db_block]
+  set pad [$block findInst $pad_name]
+  if { $pad eq "NULL" } {
+    error "pad detour: no $pad_name"
+  }
+  set net [[$pad findITerm $pin_name] getNet]
+  set pbox [$pad getBBox]
+  set px [expr { ([$pbox xMin] + [$pbox xMax]) / 2 }]
+  set py [expr { ([$pbox yMin] + [$pbox yMax]) / 2 }]
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  # the SRAM between the pad and its loads: one that both L-shaped paths from the pad to a load meet
+  set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
+  set between ""
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set meets {}
+      foreach {cx cy} [list $lx $py $px $ly] {
+        # the L's two legs: pad to corner and corner to load
+        set hit 0
+        foreach {ax ay bx by} [list $px $py $cx $cy $cx $cy $lx $ly] {
+          if { min($ax, $bx) < [$box xMax] && max($ax, $bx) > [$box xMin] &&
+               min($ay, $by) < [$box yMax] && max($ay, $by) > [$box yMin] } {
+            set hit 1
+          }
+        }
+        lappend meets $hit
+      }
+      if { [lindex $meets 0] && [lindex $meets 1] } {
+        set between $inst
+      }
+    }
+  }
+  if { $between eq "" } {
+    puts "pad detour: [$net getName] reaches its loads beside every SRAM, left as it is"
+    return 0
+  }
+  set box [$between getBBox]
+  set ly [lindex [[[lindex $loads 0] getInst] getLocation] 1]
+  # beside the macro's side nearer the pad, past its row halo, and beyond its edge that faces the loads
+  set x [expr { abs($px - [$box xMin]) <= abs($px - [$box xMax]) ? [$box xMin] - [ord::microns_to_dbu 20.0] :
+                                                                    [$box xMax] + [ord::microns_to_dbu 20.0] }]
+  set y [expr { $ly > [$box yMax] ? [$box yMax] + [ord::microns_to_dbu 15.0] : [$box yMin] - [ord::microns_to_dbu 15.0] }]
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  ::mcrx_eco_parasitics $spef
+  insert_buffer -buffer_cell $buffer_cell -load_pins [lmap iterm $loads { ::mcrx_eco_sta_pin $iterm }] \
+    -location $location -buffer_name clock_pad_detour -net_name clock_pad_detour_net
+  $net setDoNotTouch $held
+  puts "pad detour: [$net getName] from $pad_name past [$between getName] through a $buffer_cell at $location,\
+    driving [llength $loads] loads"
+  return 1
+}
