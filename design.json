@@ -70,6 +70,7 @@
   "bench": {
     "top": "mcrx_tb",
     "files": [
+      "tb/mcrx_tb_pkg.sv",
       "tb/mcrx_tb.sv"
     ],
     "inc": [],

@@ -2329,6 +2329,7 @@ module mcrx_tb;
       wait_ready("ready after the first reset");
     end
     $asserton;
+    mcrx_tb_pkg::sram_pins_checked = 1'b1;
     tdo_check_armed = 1'b1;
 
     if (case_loaded) begin
