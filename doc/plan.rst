@@ -610,10 +610,23 @@ over the port's reads (they never overlap in normal operation, because the
 pass waits for the port). A lane's own filter-history accesses put the
 sample write first and the filter's read in the next free cycle.
 
-A wrapper uses only the macro's read and write operations. ``A_REN`` is the
-inverse of ``A_WEN``, so a write is never a write-through, and ``A_MEN`` is
-high only in a cycle with a functional request and never while the BIST
-engine owns the macro.
+A wrapper uses only the macro's read and write operations, and must keep
+two rules at the macro's pins on both of its ports:
+
+1. A write is never a write-through. Whenever ``A_MEN`` and ``A_WEN`` are
+   high, ``A_REN`` is low, and the same holds for ``A_BIST_MEN``,
+   ``A_BIST_WEN`` and ``A_BIST_REN``. The datasheet allows a
+   write-through, so this rule is the project's own.
+2. ``A_MEN`` and ``A_BIST_MEN`` are low at the clock edge before and the
+   edge after a change of ``A_BIST_EN``, as the operation tables of the
+   datasheet require.
+
+The wrappers drive ``A_REN`` as the inverse of ``A_WEN``. ``A_MEN`` is high
+only in a cycle with a functional request and never while the BIST engine
+owns the macro, and the engine keeps ``A_BIST_MEN`` low in the cycle on each
+side of its change of ``A_BIST_EN``. The testbench's models of the macros
+check both rules at every edge of each port's clock once the first reset
+has acted, and fail the run on a breach.
 
 Timing
 ------
