@@ -269,11 +269,8 @@ Equivalent mutants
 The sign-off's mutants check inverts or sticks one bit of the RTL at a time
 and expects some bench run to fail. A mutant in this table changes no output
 under any input that the interface specification allows, so it is answered
-here by its reasoning and not by a test. The last three change only a clock
-gate's enable or a macro's pins. The testbench sees the chip's pins alone,
-and the sign-off's design check counts a checker bound into a macro or a gate
-cell as reaching inside the design, so these pin rules are not checked in
-simulation.
+here by its reasoning and not by a test. The second changes only a clock
+gate's enable, which no pin of the chip shows.
 
 .. list-table::
    :header-rows: 1
@@ -301,21 +298,13 @@ simulation.
        value it already has, or changes a value that is read only while its
        unit works (the correlator's ``term``, summed only in state SUM). The
        extra clock edges cost power and change no output.
-   * - ``mcrx_sram_64x64`` (loop state), ``A_REN`` driven by ``!write``
-     - stuck at 1, so every loop state write is a write-through
-     - A write-through is an operation of the macro's datasheet and stores
-       the same word as a write. It also puts that word on ``A_DOUT`` and so
-       into the read data flop one edge later. The combiner takes an entry
-       from that flop at the second edge after the macro took the read and
-       at no other time, so the changed flop value is never used.
-   * - ``mcrx_sram_512x64`` (lane 0 filter history), ``mem_enable``
-     - stuck at 1, so ``A_MEN`` is high while nothing is requested, and
-       while the BIST engine owns the macro
-     - The symbol filter drives ``write`` only with a request, so an idle
-       cycle becomes a read, and the filter takes read data from the flop at
-       the second edge after the macro took its own read, which an extra read
-       cannot reach. With ``A_BIST_EN`` high the macro ignores ``A_MEN``. Next
-       to a change of ``A_BIST_EN`` the mutant breaks the datasheet's rule
-       that both enables are low, with a write of zeros from the memory clear
-       that MBIST overwrites or that the clear repeats, which the kit's
-       functional model does not flag.
+
+Two mutants that change only a macro's pins are caught by the testbench's
+models of the SRAM macros, which check the wrappers' pin rules (the plan,
+section Memories) at every clock edge once the first reset has acted.
+``A_REN`` of the loop state memory (``mcrx_sram_64x64``) stuck at 1 makes
+every loop state write a write-through, which breaks the first rule at the
+first such write (``capture`` in the mutants check). ``mem_enable`` of lane
+0's filter history memory (``mcrx_sram_512x64``) stuck at 1 leaves
+``A_MEN`` high at the edges next to each change of ``A_BIST_EN``, which
+breaks the second rule in the ``mbist`` run.
