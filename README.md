@@ -243,12 +243,15 @@ Release 1.1 is therefore not made: the layout has to be built again with
 the fill fix and closed, recorded with `--record` on a full run, and then
 released from a clean checkout.
 
-The bench gained the `peak`, `capture` and test-mode reset runs. The mutant
-survivors of release 1.0's run are answered by the `capture` run (survivor
-93) and by the review table (survivors 1, 4, 11 and 24, which no allowed
-input tells apart; design review, section Equivalent mutants); the mutants
-check of commit 316ed95's bench caught 26 of 30 and 20 of 20 in control
-logic (run record r19).
+The bench gained the `peak`, `capture` and test-mode reset runs, and models
+of the SRAM macros that check the wrappers' pin rules (plan, section
+Memories). The mutant survivors of release 1.0's run are answered by the
+`capture` run (survivor 93), by those pin rules (survivors 11 and 24) and
+by the review table (survivors 1 and 4, which no allowed input tells apart;
+design review, section Equivalent mutants). The mutant run of commit
+4b1cbf0's bench, `signoff run --only lock,design,bench,coverage,mutants`,
+caught 28 of 30 and 20 of 20 in control logic, with survivors 1 and 4; its
+bench runs took 54 s in all.
 
 ## Release 1.0
 
