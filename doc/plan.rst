@@ -611,12 +611,12 @@ pass waits for the port). A lane's own filter-history accesses put the
 sample write first and the filter's read in the next free cycle.
 
 A wrapper uses only the macro's read and write operations, and must keep
-two rules at the macro's pins on both of its ports:
+two rules at the macro's pins:
 
-1. A write is never a write-through. Whenever ``A_MEN`` and ``A_WEN`` are
-   high, ``A_REN`` is low, and the same holds for ``A_BIST_MEN``,
-   ``A_BIST_WEN`` and ``A_BIST_REN``. The datasheet allows a
-   write-through, so this rule is the project's own.
+1. A write is never a write-through. On the port that ``A_BIST_EN``
+   selects, ``A_REN`` (``A_BIST_REN``) is low at every clock edge where
+   ``A_MEN`` and ``A_WEN`` (``A_BIST_MEN`` and ``A_BIST_WEN``) are high.
+   The datasheet allows a write-through, so this rule is the project's own.
 2. ``A_MEN`` and ``A_BIST_MEN`` are low at the clock edge before and the
    edge after a change of ``A_BIST_EN``, as the operation tables of the
    datasheet require.
