@@ -236,15 +236,15 @@ files and the locked limits found the cases below.
      - The fill is drawn into the database before the ECO's setup pass, and
        the close pass, the last to change cells, repairs hold and removal in
        ``func`` and ``shift`` at sign-off's corners with 0.05 ns of margin.
-     - run record r18 (worst paths with no fill, sign-off's fill and the whole fill, ``make fill-timing``); sign-off
-       hold and removal of at least 0.03 ns
+     - run record r20 (worst paths with no fill, sign-off's fill and the whole fill, ``make fill-timing``); sign-off
+       hold and removal of at least 0.03 ns (r20: +0.039 and +0.282 ns)
    * - 15
      - The final clock report read the nominal SPEF for both corners, so
        the 0.5 ns bound was judged on other parasitics than sign-off's.
      - moderate
      - The report reads the slow and fast SPEF that sign-off extracts and
        times with, and bounds both corners.
-     - ``make clock-report-final`` in the release run
+     - ``make clock-report-final``, run on r20's sign-off SPEF (0.428 / 0.285 ns) and in the release run
    * - 16
      - The hand-off Liberty is written without the board's driver, so a
        plain comparison with sign-off at the pins differs by design.

@@ -188,3 +188,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - --
      - not run
      - bench sum 61.4 and 69.5 s against 52.1 and 53.6 s under load
+   * - r20
+     - b01de49, ECO from the hold pass on r17's build
+     - snapped fill, setup and close passes (clock touch-up after the fill, ``tck`` pad detour), final layout and whole sign-off with ``--record`` (wrote ``runs/signoff.csv``): SIGNOFF PASS
+     - +0.338 (+0.298 with the whole fill, own check)
+     - 0
+     - +0.039 fast
+     - 0
+     - clean, 863 rules
+     - 1,760,941 um2 of standard cells, 159,280 cells at synthesis

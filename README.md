@@ -30,10 +30,11 @@ alike:
   record check compared its figures with that file and passed.
 
 Release 1.1, which takes up the weaknesses that release 1.0's sign-off does
-not judge, is **in preparation and not signed off**: its design, flow and
+not judge, is **in preparation and not released**: its design, flow and
 bench changes are committed (section Release 1.1 work), and its layout, run
-r18, has been through most of the sign-off, with the misses listed there. Every
-figure below is release 1.0's.
+r20, reads `SIGNOFF PASS` in a full sign-off with `--record`, which wrote
+`runs/signoff.csv`. The release run from a clean checkout has not been
+made. Every figure in the next section is release 1.0's.
 
 ## Targets and results
 
@@ -100,8 +101,8 @@ its reason in its commit: a report, a review finding or a failing test.
 ## Closed and open
 
 Closed: the specification, reference model, full RTL of every unit, the
-testbench with its runs (all pass), coverage, mutants (26 of 30 caught and
-20 of 20 in control logic in the mutant run of commit 8f0adbb's bench,
+testbench with its runs (all pass), coverage, mutants (28 of 30 caught and
+20 of 20 in control logic in the mutant run of commit 4b1cbf0's bench,
 `signoff run --only lock,design,bench,coverage,mutants`; 26 and 19 in
 release 1.0's run r15), the three SDC files with port budgets at the pins,
 the fixed outline, pad ring and power grid, scan stitching with the
@@ -179,8 +180,8 @@ Open:
   not counted.
 - Release 1.0 times `tck` at 100 ns in `shift`, while its scan shift pulses
   `tck` with every `clk`, as its two chains that end on `tck` flops need.
-  Commit 23c5d09 clocks those flops from `clk` in test mode, and the layout
-  has not been built from it yet.
+  Commit 23c5d09 clocks those flops from `clk` in test mode; run r20's
+  layout holds it, and release 1.1 is not made yet.
 - The cell count is three times the plan's estimate (run record r01).
 - The known functional limitations are listed in the design plan.
 
@@ -193,55 +194,21 @@ two one after the other.
 
 Release 1.1 answers six weaknesses of release 1.0 that its sign-off does
 not judge, each decided in the plan and reviewed (design review table,
-findings 13 to 17). Run r18 (run record r18) is the first layout of the
-release 1.1 design through the whole sign-off: r17's build (run record
-r17) from the ECO's setup pass on, with the close pass of commit 543f629.
+findings 13 to 17). Run r20 (run record r20) is the layout of the release
+1.1 design: r17's build (run record r17) from the ECO's hold pass on, with
+the fill snapped to 10 nm and the close pass of commit b01de49. Its sign-off,
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, read `SIGNOFF PASS
+mcrx_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, and every own check and the final clock report passed.
 
-| Item | Change | Before (release 1.0, r15) | r18 |
+| Item | Change | Before (release 1.0, r15) | r20 |
 |---|---|---|---|
-| Metal fill in the sign-off timing | the Metal3 to Metal5 fill is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass and again after the close pass, so that the ECO's and sign-off's extractions hold it; the Metal1 and Metal2 fill stays beside the database, since the placement check (sign-off's too) takes a special wire on those layers over a cell as a blockage (36,323 cells of r17); `make fill-timing` times every mode at sign-off's corners with no fill, with sign-off's fill and with the whole fill. The part outside the database is a limit of the command, for which that check stands in | no fill in any extraction; on r08's layout the fill's bound moved the worst setup from -0.256 to -0.812 ns | with the whole fill `func` +0.283 ns slow (+0.336 at sign-off, +0.392 with none), hold +0.055 ns fast; 92,367 of 101,066 nets rose in capacitance (total +5.3%), `u_core.u_lane[1].filter_wdata[24]` held (0.1545 to 0.1547 pF). Open: the DEF of the database leaves out fill rectangles of odd width and height, whose gaps gave r17's and r18's GDS drawing-rule markers; the fill is now snapped to 10 nm (commit 291851a), not yet built |
-| One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | chains 3 and 4 ended on `tck` flops | 13,140 flops in eight chains, none on `tck`; `make scan-shift` passes with `tck` held; shift setup +0.354 ns (`tdo`), hold +0.052 ns |
-| `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the close pass moves the test clock mux's `clk` input near the root, so that the branch registers meet shift's port bound; the final clock report reads sign-off's slow and fast SPEF, bounds both corners, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | `clk` 0.468 / 0.632 ns slow / fast, 68 tree nets past an SRAM | `clk` 0.547 / 0.315 ns, `ddc_clk` 0.187 / 0.086 ns, 1 tree net past an SRAM (the `tck` pad's net): the report fails at `clk` slow (open, below) |
-| Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns and buffers delay cells near their capacitance limit | hold +0.008 ns fast in `shift` | hold at least +0.052 ns and removal +0.282 ns in every mode at every corner, with the fill |
-| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | 153.8 mW at the workload's window | the peak window on r17's first sign-off (r18's power check had not ended): 148.5 mW, static drop VDD 0.41% (4.87 mV) and VSS 0.42% (5.02 mV), worst current density 66.9% of the 70% share, at most 44.2 mA a pad at 1.25 times (plan, section Power grid); both goals hold |
-| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models carry the derates, and the asynchronous inputs' arcs keep their clock latency | not compared | written from r18's layout; all 36 port-group rows within 1 ps at every corner after the driver and table shares (integration notes, section Hand-off views) |
-
-r18's sign-off (`make signoff SIGNOFF_FLAGS=--record`) had passed timing,
-clocks (every port register within 0.536 ns of its clock's mean),
-electrical, placement, grid, macros and the other checks listed in run
-record r18 when the session that ran it ended, with power, IR drop,
-routing, LVS, the main DRC rules, gate simulation and mutants still
-running, so it has no verdict and `runs/signoff.csv` still holds release
-1.0's figures. Every own check passed but the final clock report. The
-misses, each open:
-
-- DRC: the drawing-rule markers on the fill (93 M3.a, 75 M3.b, 43 M4.a, 21
-  M4.b and others in r17's run; r18's fill, with the left-out rectangles
-  taken away, shows 92, 75, 43 and 22 width and space faults at those
-  rules). The stream writes the
-  database's fill on the drawing datatype from its DEF, and the DEF leaves
-  out every fill rectangle of odd width and odd height (30,171 in r18),
-  since a path of that shape has no centre on the grid; the gaps leave 5 nm
-  slivers, which account for every marker. Moving the fill to the kit's fill
-  datatype cleared the rules but failed the LVS and DRC item `gds/wires`,
-  which wants every database shape in the GDS (commit 50bdec4, reverted).
-  Commit 291851a snaps the database's fill to 10 nm, which leaves no odd
-  rectangle and no width or space under 0.24 um on r18's fill; the layout
-  has to be built again from the ECO's setup pass, where the fill is first
-  drawn.
-- `clk` skew at the slow corner, 0.547 ns against the plan's 0.5 ns: 22 of
-  lane 1's filter RAM read-data flops lie 0.5 ns after the earliest
-  register. The hold pass's touch-up read `clk` within 0.45 ns before the
-  fill was drawn; a touch-up after the fill, in the close pass, is the fix
-  to try.
-- The `tck` pad's net to its tree's root passes over the loop RAM.
-- The bench's time (run record r19): about 20% shorter, still about 71 to
-  78 s on an idle machine against 45 s aimed at, because the rest is the
-  design's own evaluation.
-
-Release 1.1 is therefore not made: the layout has to be built again with
-the fill fix and closed, recorded with `--record` on a full run, and then
-released from a clean checkout.
+| Metal fill in the sign-off timing | the Metal3 to Metal5 fill, snapped to 10 nm, is drawn into the database as its own ground net (`flow/fill_db.sh`) before the ECO's setup pass and again after the close pass, so that the ECO's and sign-off's extractions hold it; the Metal1 and Metal2 fill stays beside the database, since the placement check (sign-off's too) takes a special wire on those layers over a cell as a blockage (36,323 cells of r17); `make fill-timing` times every mode at sign-off's corners with no fill, with sign-off's fill and with the whole fill. The part outside the database is a limit of the command, for which that check stands in | no fill in any extraction; on r08's layout the fill's bound moved the worst setup from -0.256 to -0.812 ns | with the whole fill `func` +0.298 ns slow (+0.338 at sign-off, +0.384 with none), hold +0.044 ns fast; 93,365 of 101,093 nets rose in capacitance (total +5.7%), `u_core.u_lane[1].filter_wdata[24]` held (0.1545 to 0.1547 pF); DRC clean on all 863 rules with the fill in the GDS |
+| One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | chains 3 and 4 ended on `tck` flops | 13,140 flops in eight chains, none on `tck`; `make scan-shift` passes with `tck` held; shift setup +0.338 ns slow, hold +0.039 ns fast |
+| `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the close pass touches up `clk`'s tree on the filled extraction, moves the test clock mux's `clk` input near the root, and takes a clock pad's net round an SRAM; the final clock report reads sign-off's slow and fast SPEF, bounds both corners, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | `clk` 0.468 / 0.632 ns slow / fast, 68 tree nets past an SRAM | `clk` 0.428 / 0.285 ns, `ddc_clk` 0.186 / 0.087 ns, no tree net past an SRAM; every port register within 0.537 ns of its clock's mean |
+| Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns and buffers delay cells near their capacitance limit | hold +0.008 ns fast in `shift` | hold at least +0.039 ns and removal +0.282 ns in every mode at every corner, with the fill |
+| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | 153.8 mW at the workload's window | 148.6 mW at the peak window, static drop VDD 0.41% (4.88 mV) and VSS 0.42% (5.02 mV), worst current density 66.9% of the 70% share; both goals hold |
+| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models carry the derates, and the asynchronous inputs' arcs keep their clock latency | not compared | on r18's layout, all 36 port-group rows within 1 ps at every corner after the driver and table shares (integration notes, section Hand-off views); r20's views: see below |
 
 The bench gained the `peak`, `capture` and test-mode reset runs, and models
 of the SRAM macros that check the wrappers' pin rules (plan, section
@@ -251,7 +218,23 @@ by the review table (survivors 1 and 4, which no allowed input tells apart;
 design review, section Equivalent mutants). The mutant run of commit
 4b1cbf0's bench, `signoff run --only lock,design,bench,coverage,mutants`,
 caught 28 of 30 and 20 of 20 in control logic, with survivors 1 and 4; its
-bench runs took 54 s in all.
+bench runs took 54 s in all. r20's own sign-off ran the bench of commit
+b01de49, before those models, and caught 26 of 30.
+
+Open:
+
+- The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of the commit that holds r20's `runs/signoff.csv`) has not been
+  made, so release 1.1 is not made.
+- Gate simulation with the SRAM models of commit 4b1cbf0 on r20's layout
+  is reported below when it has run; r20's own sign-off ran the kit's
+  models.
+- The bench's time (run record r19): about 71 to 78 s on an idle machine
+  against the 45 s aimed at, because the rest is the design's own
+  evaluation.
+- The fast-corner hold margin is +0.039 ns, over the +0.03 ns bound but
+  under the 0.05 ns that the close pass repairs to, since the route of the
+  changed nets takes part of it.
 
 ## Release 1.0
 
