@@ -172,9 +172,16 @@ Power is 148.6 mW at the typical corner (clock 67.4 mW, pads 10.9 mW,
 macros 9.3 mW). Static drop is 0.41% on VDD (4.88 mV) and 0.42% on VSS
 (5.02 mV), against 1.6%. ``make em-check`` reads at most 66.9% of the 70%
 share (a Metal1 VDD rail at 2435.2, 1277.6 um), with every other layer and
-via at 16.3% or less. ``make pad-currents`` and ``make views-check`` on this
-layout are reported in the README when they have run. A row without a
-figure there was not run.
+via at 16.3% or less. ``make pad-currents`` gives 114.73 mA a net, each
+net's pads within 1% of its sink current, and at most 44.25 mA a pad at
+1.25 times (``u_pad_vdd_e0``). ``make views`` wrote the hand-off views from
+this layout in 317 s, and ``make views-check`` passed with all 36 port-group
+rows within 1 ps at every corner.
+
+With the bench and SRAM models of commit 3d65354, ``signoff run --only
+lock,design,bench,gatesim,mutants`` on this layout passed: bench 16 of 16
+(52 s of runs), gate simulation 22 of 22, mutants 28 of 30 and 20 of 20 in
+control logic, survivors 1 and 4.
 
 Not run or not judged here
 --------------------------

@@ -207,8 +207,8 @@ record`, and every own check and the final clock report passed.
 | One scan shift waveform | the TAP's reset synchronisers take `clk` through a test clock mux in test mode (commit 23c5d09); `tck` is held in shift and stays at 100 ns in the shift SDC; the scan shift simulation holds `tck` | chains 3 and 4 ended on `tck` flops | 13,140 flops in eight chains, none on `tck`; `make scan-shift` passes with `tck` held; shift setup +0.338 ns slow, hold +0.039 ns fast |
 | `clk` skew at the fast corner | gate groups split at an SRAM, tree cells placed by band with the channel between the stacks (`flow/clock_sides.tcl`); the close pass touches up `clk`'s tree on the filled extraction, moves the test clock mux's `clk` input near the root, and takes a clock pad's net round an SRAM; the final clock report reads sign-off's slow and fast SPEF, bounds both corners, lists the trees' worst slew and fails on a tree net whose loads lie past an SRAM | `clk` 0.468 / 0.632 ns slow / fast, 68 tree nets past an SRAM | `clk` 0.428 / 0.285 ns, `ddc_clk` 0.186 / 0.087 ns, no tree net past an SRAM; every port register within 0.537 ns of its clock's mean |
 | Margins at sign-off's corners | every ECO pass reads its extraction at sign-off's corners; the close pass repairs hold and removal in `shift` and `func` with 0.05 ns and buffers delay cells near their capacitance limit | hold +0.008 ns fast in `shift` | hold at least +0.039 ns and removal +0.282 ns in every mode at every corner, with the fill |
-| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | 153.8 mW at the workload's window | 148.6 mW at the peak window, static drop VDD 0.41% (4.88 mV) and VSS 0.42% (5.02 mV), worst current density 66.9% of the 70% share; both goals hold |
-| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models carry the derates, and the asynchronous inputs' arcs keep their clock latency | not compared | on r18's layout, all 36 port-group rows within 1 ps at every corner after the driver and table shares (integration notes, section Hand-off views); r20's views: see below |
+| Peak power | bench run `peak`: every carrier keyed on both branches at full deviation, sync search on every carrier, 32 complete DMR bursts decided from live data; the power window of the sign-off reads it | 153.8 mW at the workload's window | 148.6 mW at the peak window, static drop VDD 0.41% (4.88 mV) and VSS 0.42% (5.02 mV), worst current density 66.9% of the 70% share, at most 44.2 mA a pad at 1.25 times (`u_pad_vdd_e0`); both goals hold |
+| Hand-off timing models | `make views-check` reads each model per corner under sign-off's driver, slew and loads and compares it with the flat timing at the pins; setup and hold in the models carry the derates, and the asynchronous inputs' arcs keep their clock latency | not compared | written from r20's layout; `make views-check` passes, all 36 port-group rows within 1 ps at every corner after the driver and table shares (integration notes, section Hand-off views) |
 
 The bench gained the `peak`, `capture` and test-mode reset runs, and models
 of the SRAM macros that check the wrappers' pin rules (plan, section
@@ -219,16 +219,17 @@ design review, section Equivalent mutants). The mutant run of commit
 4b1cbf0's bench, `signoff run --only lock,design,bench,coverage,mutants`,
 caught 28 of 30 and 20 of 20 in control logic, with survivors 1 and 4; its
 bench runs took 54 s in all. r20's own sign-off ran the bench of commit
-b01de49, before those models, and caught 26 of 30.
+b01de49, before those models, and caught 26 of 30. On r20's layout,
+`signoff run --only lock,design,bench,gatesim,mutants` with commit
+3d65354's bench and models passed: bench 16 of 16 (52 s), gate simulation
+22 of 22 on the synthesised and final netlists, mutants 28 of 30 and 20 of
+20, survivors 1 and 4.
 
 Open:
 
 - The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout of the commit that holds r20's `runs/signoff.csv`) has not been
   made, so release 1.1 is not made.
-- Gate simulation with the SRAM models of commit 4b1cbf0 on r20's layout
-  is reported below when it has run; r20's own sign-off ran the kit's
-  models.
 - The bench's time (run record r19): about 71 to 78 s on an idle machine
   against the 45 s aimed at, because the rest is the design's own
   evaluation.
