@@ -404,7 +404,7 @@ synchronisers (``u_tap_clock_mux``), so every chain flop shifts on ``clk``.
 It also drives the resets straight from ``rst_n`` and ``trst_n``, past their
 synchronisers. ``scan_en`` opens every clock gate.
 
-.. list-table:: Scan chains, run r17 (commit 97aead7), the same as at the placement of commit 23c5d09
+.. list-table:: Scan chains, read from the stitching report in run r20's build (commit b01de49), the same as in run r17 (commit 97aead7) and at the placement of commit 23c5d09
    :header-rows: 1
 
    * - Chain

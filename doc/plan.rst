@@ -1079,65 +1079,67 @@ TopMetal2 strap keep 5 um between them.
 Results
 ~~~~~~~
 
-At the peak window, on the first sign-off of the release 1.1 layout (run
-record r17, whose grid is r14's), the sign-off ir check read a static drop
-of 4.87 mV on VDD (0.41%) and 5.02 mV on VSS (0.42%), 114.6 mA a net at the
-pads (each net's six pads within 1% of its sink current), and
-``scripts/em_check.py`` a worst current density at 1.25 times that current
-of 66.9% of the 70% share, on a Metal1 VDD rail at (2,440.94, 1,277.64) um.
-Every other layer and cut stays under 17%: TopVia1 16.3%, Metal3 to Metal5
-14.2%, TopMetal1 11.4%, TopMetal2 10.8%, TopVia2 7.4%, Via1 to Via4 3.2%.
-The peak window draws less current than r14's workload window, because the
-whole design's power is lower (148.5 against 153.8 mW).
+At the peak window, on the recorded sign-off of the release 1.1 layout (run
+record r20, whose grid is r14's), the sign-off ir check read a static drop
+of 4.88 mV on VDD (0.41%) and 5.02 mV on VSS (0.42%), 114.73 mA a net at
+the pads (``scripts/pad_currents.py``: each net's six pads within 1% of its
+sink current), and ``scripts/em_check.py`` a worst current density at 1.25
+times that current of 66.9% of the 70% share, on a Metal1 VDD rail at
+(2,435.23, 1,277.64) um. Every other layer and cut stays under 17%: TopVia1
+16.3%, Metal3 to Metal5 14.2%, TopMetal1 11.4%, TopMetal2 10.8%, TopVia2
+7.4%, Metal2 3.3%, Via1 to Via4 3.2%. The peak window draws less current
+than r14's workload window, because the whole design's power is lower
+(148.6 against 153.8 mW). Run r17, the first sign-off of this layout's
+grid, read the same figures to within 0.04 mA a pad and 0.01 mV.
 
-.. list-table:: Current by supply pad at the peak window, run r17
+.. list-table:: Current by supply pad at the peak window, run r20
    :header-rows: 1
 
    * - Pad
      - Peak (mA)
      - 1.25 times (mA)
    * - ``u_pad_vdd_w0``
-     - 10.61
-     - 13.27
+     - 10.62
+     - 13.28
    * - ``u_pad_vdd_w1``
-     - 30.10
-     - 37.63
+     - 30.13
+     - 37.67
    * - ``u_pad_vdd_s0``
-     - 6.36
-     - 7.95
+     - 6.37
+     - 7.96
    * - ``u_pad_vdd_s1``
-     - 13.69
-     - 17.12
+     - 13.70
+     - 17.13
    * - ``u_pad_vdd_n0``
-     - 18.48
-     - 23.10
+     - 18.50
+     - 23.13
    * - ``u_pad_vdd_e0``
-     - 35.36
-     - 44.21
+     - 35.40
+     - 44.25
    * - VDD, all pads
-     - 114.62
-     - 143.27
+     - 114.73
+     - 143.41
    * - ``u_pad_vss_w0``
-     - 16.98
-     - 21.22
+     - 16.99
+     - 21.24
    * - ``u_pad_vss_w1``
-     - 33.09
-     - 41.37
+     - 33.13
+     - 41.41
    * - ``u_pad_vss_s0``
-     - 15.28
-     - 19.10
+     - 15.29
+     - 19.12
    * - ``u_pad_vss_s1``
-     - 10.87
-     - 13.59
+     - 10.88
+     - 13.60
    * - ``u_pad_vss_n0``
-     - 25.32
-     - 31.65
+     - 25.35
+     - 31.69
    * - ``u_pad_vss_e0``
-     - 13.06
-     - 16.33
+     - 13.08
+     - 16.35
    * - VSS, all pads
-     - 114.61
-     - 143.26
+     - 114.73
+     - 143.41
 
 The largest, ``u_pad_vdd_e0`` at 44.2 mA, stays under the 52.6 mA that the
 ring and joins are sized for. The figures below, down to the end of this
