@@ -315,9 +315,11 @@ SPI
 ``spi_sck`` runs at ``clk`` / 8 (14.4 MHz) at most, with each level of
 ``spi_sck`` and ``spi_cs_n`` held for at least 3 ``clk`` cycles (26.0 ns).
 The master must not change ``spi_mosi`` within 3 ``clk`` cycles after a
-rising edge of ``spi_sck``. ``spi_miso`` moves at most 42.7 ns after a rising
-edge of ``spi_sck`` at the pin, which at the fastest ``spi_sck`` leaves at
-least 26.7 ns for the board and the master's setup time (interface
+rising edge of ``spi_sck``. ``spi_miso`` moves at most 50.7 ns after a rising
+edge of ``spi_sck`` at the pin (8 ns to the first flop, up to one ``clk``
+cycle until an edge samples the new level, three ``clk`` cycles through the
+synchroniser, the registered edge and the MISO register, and 8 ns to the
+pin), which at the fastest ``spi_sck`` leaves at least 18.7 ns for the board and the master's setup time (interface
 specification, section SPI).
 
 In run r14 every port budget of every mode is met at every corner, the

@@ -114,10 +114,12 @@ the pins they change between 1.0 ns and 7.3 ns after a rising edge, so they
 are stable from 7.3 ns after one edge until 1.0 ns after the next. A
 frame is 128 bytes on consecutive cycles: carriers 0 to 31, each as I high,
 I low, Q high, Q low, with the frame pulse high with the first byte only.
-Branch A and branch B send their frames in the same cycles. While the
+Branch A and branch B send their frames in the same cycles, or one at most 8
+``ddc_clk`` cycles after the other. While the
 ``ddc_clk`` side is in reset both ports ignore their pins, and after it leaves
 reset they take bytes only from the next frame pulse. A frame pulse in the
-middle of a frame restarts the carrier count at 0.
+middle of a frame restarts the carrier count at 0. Bytes after the 128th
+byte of a frame are ignored until the next frame pulse.
 
 Each port writes its bytes into a 16-byte FIFO that is read in ``clk``.
 Since ``clk`` reads faster than ``ddc_clk`` writes, a FIFO normally holds
@@ -161,7 +163,7 @@ A transfer is ``spi_cs_n`` low, a command byte, then 32 data bits. Command bit
 7 is 1 for a read and 0 for a write, bits 6 to 0 the register address. A
 write takes effect when the 32nd data bit is sampled. A transfer ended early
 by ``spi_cs_n`` going high does nothing. Further 32-bit groups in the same
-transfer go to the following addresses. ``spi_miso`` is 0 during the
+transfer go to the following addresses, with 0x00 after 0x7F. ``spi_miso`` is 0 during the
 command byte. For a read, the register is sampled when the last command bit
 is found, and ``spi_miso`` moves to its next bit on each synchronised rising
 edge of ``spi_sck``, so it is stable for nearly a whole ``spi_sck`` period
@@ -175,18 +177,23 @@ Round-trip budget at ``spi_sck`` = ``clk`` / 8 (69.4 ns period):
    * - Step
      - Time
    * - ``spi_sck`` pin to first synchroniser flop (input budget, SDC)
-     - at most 8 ns, within cycle 1
-   * - two synchroniser flops and the edge detector
+     - at most 8 ns
+   * - wait for the first ``clk`` edge that samples the new level
+     - at most 1 ``clk`` cycle, 8.7 ns
+   * - two synchroniser flops, the registered edge and the MISO register
      - 3 ``clk`` cycles, 26.0 ns
    * - MISO register to ``spi_miso`` pin (output budget, SDC)
      - at most 8 ns
    * - total from the rising edge at the pin to new MISO at the pin
-     - at most 4 cycles + 8 ns = 42.7 ns
+     - at most 4 cycles + 16 ns = 50.7 ns
 
 The master samples the bit at the next rising edge, 69.4 ns after the edge
-that moved it, which leaves at least 26.7 ns for the board and the master's
+that moved it, which leaves at least 18.7 ns for the board and the master's
 setup time. The master must not change ``spi_mosi`` within 3 ``clk`` cycles
-after a rising edge of ``spi_sck``.
+after a rising edge of ``spi_sck``. ``spi_cs_n`` falls at least 3 ``clk``
+cycles before the first rising edge of ``spi_sck`` and rises only after its
+last falling edge, and ``spi_mosi`` is stable from 3 ``clk`` cycles before
+each rising edge of ``spi_sck``.
 
 JTAG
 ~~~~
@@ -248,8 +255,9 @@ writes.
      - RO
      - --
      - bit 0 soft reset pending; 1 datapath in reset; 2 MBIST busy;
-       3 MBIST done; 4 MBIST pass; 5 MBIST refused; 6 filter overrun;
-       7 memory clearing; 8 decision pass busy; 9 output port busy;
+       3 MBIST done; 4 MBIST pass; 5 MBIST refused; 6 filter overrun
+       (cleared only by ``rst_n``); 7 memory clearing (1 from the start of a
+       data path reset until its clearing has ended); 8 decision pass busy; 9 output port busy;
        10 current parity
    * - 0x03
      - IRQ_STATUS
@@ -310,7 +318,7 @@ writes.
      - MBIST_CONTROL
      - W
      - 0
-     - bit 0: write 1 to request a run
+     - bit 0: write 1 to request a run; reads 0
    * - 0x14
      - MBIST_RESULT
      - RO
@@ -355,7 +363,9 @@ Requests on one address or resource
   the order between such a write and a frame that is in flight is free.
 - Writes to CARRIER_ENABLE, CARRIER_DPMR, LOOP_GAIN and PATTERN_CONTROL
   during a decision pass: the order with the running pass is free; they
-  hold fully from the next pass.
+  hold fully from the next pass. LOOP_GAIN and PATTERN_CONTROL are taken
+  when a pass starts, and a carrier's enable and mode bits once for each
+  carrier.
 - Memory priorities are in the design plan under Memories.
 
 Resets
@@ -391,7 +401,8 @@ leaves reset first, clears the lane memories (about 520 cycles), and then
 lets the ``ddc_clk`` side go, which leaves reset two ``ddc_clk`` edges later.
 The branch ports then take bytes from the next frame pulse. STATUS bit 0 is
 1 while a soft reset is requested and the ``ddc_clk`` side has not yet
-confirmed it, or while the release is in progress. With ``ddc_clk`` stopped
+confirmed it, or while the release is in progress, including while a memory
+test holds the data path after SOFT_RESET is cleared. With ``ddc_clk`` stopped
 only its own side stays in reset and bit 0 stays 1.
 
 What each reset does to traffic in flight:
@@ -411,7 +422,7 @@ MBIST
 A run is requested over SPI (MBIST_CONTROL) or the TAP (MBIST_START). It is
 accepted only while SOFT_RESET is 1 and the data path is in reset, and
 otherwise refused: MBIST_RESULT bit 15 and STATUS bit 5 are set and nothing
-else happens. An accepted run clears the result, tests every macro with
+else happens. A request while a run is busy is refused. An accepted run clears the result, tests every macro with
 March C- (write 0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; read 0) with
 all-zero and all-one words, and sets done, pass and the failing macros'
 bits. The data path stays in reset until the run has ended, even if

@@ -303,7 +303,8 @@ In ``clk`` the demultiplexer assembles each branch's bytes into 16-bit I and
 Q words. A frame pulse restarts that branch's carrier count at 0. Branch A and
 branch B words of the same carrier are paired and passed on as two samples,
 A first, so samples leave the demultiplexer in stream order 0, 1, 2, ... 63.
-Both branch ports must therefore send their frames together.
+Branch A and branch B must therefore send their frames in the same cycles,
+or one at most 8 ``ddc_clk`` cycles after the other.
 
 Slot timer
 ~~~~~~~~~~
@@ -457,7 +458,7 @@ that it reads.
 
 *Busy counter.* The lane counts ``clk`` cycles from the arrival of a frame's
 first sample at the lane to the end of the last filter output of that frame.
-The largest count since it was last read is readable as FILTER_BUSY_MAX. If a
+The largest count is readable as FILTER_BUSY_MAX. If a
 frame's first sample arrives while the filter is still busy with the previous
 frame, the sticky filter overrun flag is set.
 
@@ -516,7 +517,8 @@ to 107) or 72 (dPMR, positions 0 to 71, with symbol 0 from position 0 if
    -3 if ``u < -T``. Its ideal value ``r`` is ``L``, ``I``, ``-I`` or ``-L``.
 4. ``e = u - r``; ``dc = dc + (e >>> KDC)``; for +3 ``L = L + (e >>> KL)``,
    for -3 ``L = L - (e >>> KL)``, otherwise ``L`` stays. ``dc`` and ``L``
-   saturate at their widths (``L`` at 0 and 65,535).
+   saturate at their widths (``dc`` at -32,768 and 32,767, ``L`` at 0 and
+   65,535).
 5. Quality ``min(3, |e| >> 9)``.
 
 ``KDC`` and ``KL`` come from LOOP_GAIN. Each symbol's update feeds the next
@@ -534,7 +536,7 @@ Each carrier writes 16 words of 32 bits to the output buffer at word address
    * - Word
      - Contents
    * - 0
-     - bit 31 valid, 30 found, 29-28 pattern, 27 dPMR, 26 parity ``q``,
+     - bit 31 valid, 30 found, 29-28 pattern (0 unless found), 27 dPMR, 26 parity ``q``,
        25 enabled, 24-20 carrier, 19-13 symbol count (108, 72 or 0 when
        invalid), 12-4 ``w``, 3-0 zero
    * - 1 to 14
