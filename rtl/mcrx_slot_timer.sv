@@ -16,9 +16,10 @@ module mcrx_slot_timer
   logic strobe_seen;
   logic ended_held;
 
+  // the synchroniser resets high, so a pin that is high at the release never looks like a rising edge
   mcrx_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_strobe_sync (
     .clk(clk),
     .rst_n(rst_clk_n),
