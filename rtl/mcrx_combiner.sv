@@ -6,6 +6,11 @@ module mcrx_combiner
   input  logic test_enable,
   input  logic strobe_pulse,
   input  logic ended_parity,
+  input  logic clearing,
+  input  logic [LANES-1:0] lane_waiting,
+  input  logic [LANES-1:0] lane_open,
+  input  logic [5*LANES-1:0] lane_done,
+  input  logic [LANES-1:0] lane_storable,
   input  logic [31:0] carrier_enable,
   input  logic [31:0] carrier_dpmr,
   input  logic [3:0] kdc,
@@ -56,32 +61,54 @@ module mcrx_combiner
   endfunction
 
   // pass control on the free clock
+  // a boundary takes the pass slot (running or waiting) if it is free, otherwise the one-deep record
   logic active;
-  logic pending;
-  logic pending_parity;
+  logic waiting;
+  logic waiting_parity;
+  logic recorded;
+  logic recorded_parity;
+  logic [1:0] boundary_age;
+  logic start_blocked;
+  logic slot_free;
   logic start;
   logic gclk;
 
-  assign start = (strobe_pulse || pending) && !active && !output_busy;
-  assign pass_busy = active || pending;
+  assign slot_free = !active && !waiting;
+  assign start = waiting && !active && !output_busy && !clearing && !start_blocked && !strobe_pulse && boundary_age == 2'b00;
+  assign pass_busy = active || waiting || recorded;
 
-  // a boundary that cannot start a pass is kept, one deep, with its parity
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       active <= 1'b0;
-      pending <= 1'b0;
-      pending_parity <= 1'b0;
+      waiting <= 1'b0;
+      waiting_parity <= 1'b0;
+      recorded <= 1'b0;
+      recorded_parity <= 1'b0;
+      boundary_age <= '0;
     end else begin
+      boundary_age <= {boundary_age[0], strobe_pulse};
       if (start) begin
         active <= 1'b1;
       end else if (pass_done) begin
         active <= 1'b0;
       end
-      if (strobe_pulse && (pending ? start : !start)) begin
-        pending <= 1'b1;
-        pending_parity <= ended_parity;
-      end else if (start) begin
-        pending <= 1'b0;
+
+      if (start) begin
+        waiting <= 1'b0;
+      end else if (slot_free && recorded) begin
+        waiting <= 1'b1;
+        waiting_parity <= recorded_parity;
+      end else if (slot_free && strobe_pulse) begin
+        waiting <= 1'b1;
+        waiting_parity <= ended_parity;
+      end
+
+      // a boundary with both taken is lost
+      if (strobe_pulse && (slot_free ? recorded : !recorded)) begin
+        recorded <= 1'b1;
+        recorded_parity <= ended_parity;
+      end else if (slot_free) begin
+        recorded <= 1'b0;
       end
     end
   end
@@ -100,7 +127,7 @@ module mcrx_combiner
   logic [3:0] short_patterns;
   logic parity_next;
 
-  assign parity_next = start ? (pending ? pending_parity : ended_parity) : parity;
+  assign parity_next = start ? waiting_parity : parity;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -131,6 +158,34 @@ module mcrx_combiner
 
   assign last_k = frame_decided ? (frame_dpmr ? 7'd71 : 7'd107) : 7'd15;
 
+  // lane progress
+  // A frame whose next carrier to prepare may still be written waits before its cycle 0 at HOLD_K, where
+  // no request is made. It leaves only once the previous burst has written its loop state, because the
+  // fixed overlap of a burst's tail with the next frame's loop state reads holds only without a wait.
+  localparam logic [6:0] HOLD_K = 7'd127;
+
+  function automatic logic carrier_unwritten(input logic [5:0] carrier);
+    logic [LANE_BITS-1:0] lane;
+    logic [4:0] offset;
+    lane = lane_of(carrier[4:0]);
+    offset = carrier[4:0] - 5'(lane_first_carrier(int'(lane)));
+    carrier_unwritten = !carrier[5] && carrier_enable[carrier[4:0]] && (carrier_dpmr[carrier[4:0]] || lane_storable[lane]) &&
+                        (lane_waiting[lane] || (lane_open[lane] && lane_done[5*int'(lane) +: 5] <= offset));
+  endfunction
+
+  logic next_blocked;
+  logic burst_active;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      start_blocked <= 1'b1;
+      next_blocked <= 1'b0;
+    end else begin
+      start_blocked <= carrier_unwritten(6'd0) || carrier_unwritten(6'd1);
+      next_blocked <= carrier_unwritten((k == HOLD_K) ? frame + 6'd1 : frame + 6'd2);
+    end
+  end
+
   always_comb begin
     head_next = head;
     frame_next = frame;
@@ -146,7 +201,9 @@ module mcrx_combiner
         k_next = '0;
       end else if (!head && frame != END_FRAME && k == last_k) begin
         frame_next = frame + 6'd1;
-        k_next = '0;
+        k_next = next_blocked ? HOLD_K : '0;
+      end else if (k == HOLD_K) begin
+        k_next = (next_blocked || burst_active) ? HOLD_K : '0;
       end else begin
         k_next = k + 7'd1;
       end
@@ -514,6 +571,16 @@ module mcrx_combiner
         final_dc <= next_dc;
         final_level <= next_level;
       end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      burst_active <= 1'b0;
+    end else if (normal && k == 7'd7 && prepared_decided) begin
+      burst_active <= 1'b1;
+    end else if (loop_step && loop_last) begin
+      burst_active <= 1'b0;
     end
   end
 

@@ -180,6 +180,35 @@ module mcrx_core
     .disc_parity(disc_parity)
   );
 
+  // frame count at the demultiplexer, held at 1,152 past the period's storing frames, for the pass's
+  // wait on the lanes
+  logic        dmx_mark;
+  logic        mark_in_flight;
+  logic        boundary;
+  logic [10:0] dmx_frame_count;
+  logic [10:0] dmx_frame_next;
+  logic [10:0] boundary_frame;
+
+  assign dmx_mark = dmx_valid && dmx_frame;
+  assign dmx_frame_next = dmx_period ? 11'd0 : (dmx_frame_count == 11'd1152) ? 11'd1152 : dmx_frame_count + 11'd1;
+  assign boundary_frame = dmx_mark ? dmx_frame_next : dmx_frame_count;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      mark_in_flight <= 1'b0;
+      boundary <= 1'b0;
+      dmx_frame_count <= 11'd2047;
+    end else begin
+      if (dmx_mark) begin
+        mark_in_flight <= 1'b1;
+        dmx_frame_count <= dmx_frame_next;
+      end else if (disc_valid && disc_frame) begin
+        mark_in_flight <= 1'b0;
+      end
+      boundary <= strobe_pulse;
+    end
+  end
+
   // register broadcast to the lanes
   logic        reg_bus_valid;
   logic [4:0]  reg_bus_addr;
@@ -198,6 +227,10 @@ module mcrx_core
   logic [LANES-1:0]    busy_valid;
   logic [12*LANES-1:0] busy_count;
   logic [LANES-1:0]    overrun;
+  logic [LANES-1:0]    lane_waiting;
+  logic [LANES-1:0]    lane_open;
+  logic [5*LANES-1:0]  lane_done;
+  logic [LANES-1:0]    lane_storable;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     logic        filter_req;
@@ -243,6 +276,13 @@ module mcrx_core
       .busy_count    (busy_count[12*lane +: 12]),
       .overrun       (overrun[lane]),
       .clearing      (lane_clearing[lane]),
+      .boundary      (boundary),
+      .mark_flight   (mark_in_flight || dmx_mark),
+      .boundary_frame(boundary_frame),
+      .ended_waiting (lane_waiting[lane]),
+      .ended_open    (lane_open[lane]),
+      .ended_done    (lane_done[5*lane +: 5]),
+      .ended_storable(lane_storable[lane]),
       .filter_req    (filter_req),
       .filter_write  (filter_write),
       .filter_addr   (filter_addr),
@@ -330,6 +370,11 @@ module mcrx_core
     .test_enable    (scan_en),
     .strobe_pulse   (strobe_pulse),
     .ended_parity   (ended_parity),
+    .clearing       (clearing),
+    .lane_waiting   (lane_waiting),
+    .lane_open      (lane_open),
+    .lane_done      (lane_done),
+    .lane_storable  (lane_storable),
     .carrier_enable (carrier_enable),
     .carrier_dpmr   (carrier_dpmr),
     .kdc            (kdc),

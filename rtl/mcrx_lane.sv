@@ -24,6 +24,13 @@ module mcrx_lane
   output logic [11:0] busy_count,
   output logic overrun,
   output logic clearing,
+  input  logic boundary,
+  input  logic mark_flight,
+  input  logic [10:0] boundary_frame,
+  output logic ended_waiting,
+  output logic ended_open,
+  output logic [4:0] ended_done,
+  output logic ended_storable,
   output logic filter_req,
   output logic filter_write,
   output logic [8:0] filter_addr,
@@ -112,6 +119,7 @@ module mcrx_lane
   logic [4:0] sample_stream;
   logic [7:0] sample_mag;
   logic period_start;
+  logic frame_begin;
   logic ended_parity;
   logic out_full;
   logic [4:0] out_stream;
@@ -146,6 +154,7 @@ module mcrx_lane
     .sample_stream(sample_stream),
     .sample_mag(sample_mag),
     .period_start(period_start),
+    .frame_begin(frame_begin),
     .ended_parity(ended_parity),
     .out_full(out_full),
     .out_stream(out_stream),
@@ -358,6 +367,90 @@ module mcrx_lane
 
   assign writer_grant = write_grant && !clearing;
   assign clear_grant = write_grant;
+
+  // progress of the lane's frame for the decision pass
+  // ended_done counts the carriers of the current frame whose writes are all done, and a frame that
+  // begins while the tracker or writer still holds the one before it counts only once that work is out
+  logic mark_now;
+  logic mark_waiting;
+  logic back_quiet;
+  logic back_stale;
+  logic taken_any;
+  logic [3:0] taken_carrier;
+  logic taken_second;
+  logic filter_done;
+  logic frame_finished;
+
+  assign mark_now = disc_valid && disc_frame;
+  assign back_quiet = !tracker_active && !writer_active;
+  assign frame_finished = filter_done && back_quiet && !out_full && !back_stale;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      mark_waiting <= 1'b0;
+      back_stale <= 1'b0;
+      taken_any <= 1'b0;
+      taken_carrier <= '0;
+      taken_second <= 1'b0;
+      filter_done <= 1'b1;
+      ended_done <= 5'd16;
+    end else begin
+      if (mark_now) begin
+        mark_waiting <= 1'b1;
+      end else if (frame_begin) begin
+        mark_waiting <= 1'b0;
+      end
+
+      if (frame_begin) begin
+        back_stale <= !back_quiet || out_full;
+        taken_any <= 1'b0;
+        filter_done <= 1'b0;
+        ended_done <= '0;
+      end else begin
+        if (back_quiet && !out_full) begin
+          back_stale <= 1'b0;
+        end
+        if (out_take && !back_stale) begin
+          taken_any <= 1'b1;
+          taken_carrier <= out_stream[4:1];
+          taken_second <= out_stream[0];
+        end
+        if (busy_valid) begin
+          filter_done <= 1'b1;
+        end
+        if (frame_finished) begin
+          ended_done <= 5'd16;
+        end else if (back_quiet && taken_any && !back_stale) begin
+          ended_done <= {1'b0, taken_carrier} + {4'd0, taken_second};
+        end
+      end
+    end
+  end
+
+  // at a slot boundary every frame mark already at the lanes or still in the discriminator belongs to
+  // the ended period, and so does a frame that begins in the same cycle
+  logic [12:0] window_first;
+  logic [12:0] window_last;
+
+  assign window_first = {6'd0, burst_offset, 3'd0};
+  assign window_last = {6'd0, burst_offset, 3'd0} + 13'd1080;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      ended_waiting <= 1'b0;
+      ended_open <= 1'b0;
+      ended_storable <= 1'b0;
+    end else if (boundary) begin
+      ended_waiting <= mark_flight || mark_now || (mark_waiting && !frame_begin);
+      ended_open <= frame_begin || ended_done != 5'd16;
+      ended_storable <= ({2'd0, boundary_frame} + 13'd32 >= window_first) && ({2'd0, boundary_frame} <= window_last);
+    end else if (frame_begin) begin
+      ended_waiting <= 1'b0;
+      ended_open <= ended_waiting;
+    end else if (frame_finished) begin
+      ended_open <= 1'b0;
+    end
+  end
 
   // slot buffer port, the decision pass first
   mcrx_slot_port u_slot_port (

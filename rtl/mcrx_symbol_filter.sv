@@ -20,6 +20,7 @@ module mcrx_symbol_filter
   output logic [4:0] sample_stream,
   output logic [7:0] sample_mag,
   output logic period_start,
+  output logic frame_begin,
   output logic ended_parity,
   output logic out_full,
   output logic [4:0] out_stream,
@@ -70,6 +71,7 @@ module mcrx_symbol_filter
       pending_parity <= 1'b0;
       sample_valid <= 1'b0;
       period_start <= 1'b0;
+      frame_begin <= 1'b0;
     end else begin
       frame_seen <= !frame_start && (frame_seen || frame_mark);
       if (frame_mark) begin
@@ -78,6 +80,7 @@ module mcrx_symbol_filter
       end
       sample_valid <= own_sample;
       period_start <= frame_start && start_period;
+      frame_begin <= frame_start;
     end
   end
 
