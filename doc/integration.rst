@@ -294,6 +294,11 @@ The branch inputs change between 1.0 and 7.3 ns after a rising edge of
 ``ddc_clk`` at the pins, so they are stable from 7.3 ns after one edge until
 1.0 ns after the next.
 
+``slot_strobe`` must be held high and low for at least 3 ``clk`` cycles
+each. It passes a two-flop synchroniser and an edge detector in ``clk``, so
+a shorter pulse can be missed, and its decision pass is then lost with no
+status.
+
 Output port
 ~~~~~~~~~~~
 

@@ -59,7 +59,8 @@ synchronised inside.
      - north
      - in
      - async
-     - slot boundary, rising edge
+     - slot boundary, rising edge; held high and low for at least 3
+       ``clk`` cycles each
    * - ``out_clk``
      - east
      - out
@@ -345,9 +346,12 @@ Requests on one address or resource
   found, before the master shows whether the burst goes on. No register has
   a side effect on read, so this sample is harmless.
 - MBIST requests from SPI and from the TAP in the same cycle start one run.
+- A slot boundary while the output port streams: its pass waits until the
+  stream has ended.
 - A slot boundary while a pass is still running or waiting: it is recorded
   (one deep) with its parity and starts the next pass after the current one.
-  A second boundary in that time is lost and sets no flag.
+  A second boundary in that time is lost and sets no flag; it still toggles
+  the parity and starts a new period.
 - CONTROL written more than once before a boundary while PARITY_LOAD is
   set: the last PARITY_VALUE counts. A write of PARITY_LOAD in the same
   cycle as a boundary counts for the next boundary.
@@ -393,6 +397,14 @@ The branch ports then take bytes from the next frame pulse. STATUS bit 0 is
 1 while a soft reset is requested and the ``ddc_clk`` side has not yet
 confirmed it, or while the release is in progress. With ``ddc_clk`` stopped
 only its own side stays in reset and bit 0 stays 1.
+
+The first period after any reset has parity 0. A ``slot_strobe`` that is
+already high when ``rst_n`` rises or a soft reset ends makes no boundary, so
+the first boundary is the pin's next rising edge. A boundary during the
+memory clearing is taken as usual (the parity toggles and a new period
+begins), and its pass starts when the clearing has ended. That pass decides
+an empty period, so every burst is invalid: word 0 holds only the enabled
+bit and the carrier number, and words 1 to 15 are 0.
 
 What each reset does to traffic in flight:
 

@@ -309,6 +309,8 @@ Slot timer
 ~~~~~~~~~~
 
 ``slot_strobe`` is synchronised into ``clk``. Its rising edge is the slot
+boundary. The synchroniser and the edge detector leave reset high, so a pin
+that is already high when ``rst_n`` rises or a soft reset ends makes no
 boundary. It starts a decision pass over the period that has just ended, and
 the first frame whose carrier 0 sample leaves the demultiplexer after the
 boundary is frame 0 of the new period. Each period has its parity, which is 0 after chip reset and after soft
@@ -471,14 +473,35 @@ them into one set of flops between the lanes.
 *Memory clearing.* When datapath reset ends, each lane writes zeros to all
 512 words of its three memories (the filter and correlator histories and the
 slot buffer). The ``ddc_clk`` side stays in reset until this has finished, so
-no frame is lost to it.
+no frame is lost to it, and no decision pass starts before it has finished.
+
+*Progress for the pass.* Each lane tells the combiner which frames of the
+period that has just ended it has not finished. At the boundary a frame
+whose mark is still in the discriminator, or has reached the lane but has not
+begun there, is counted as not begun. The frame in work is open until the
+tracker and slot writer are idle after its last filter output. Within it the
+lane counts the carriers whose writes are all done: those up to the last
+branch B that the tracker took, each time the tracker and the slot writer
+are both idle. Each lane also marks whether that last frame, or the one
+before it, can still store a DMR symbol or record: ``t`` from
+``8 * OFFSET - 32`` to ``8 * OFFSET + 1080``, with ``t`` counted at the
+demultiplexer and held at 1,152 past the period's storing frames.
 
 Decision pass
 ~~~~~~~~~~~~~
 
-The pass starts on the slot boundary, or when the output port has finished
-streaming if it is still busy then. It decides the period that has just
-ended, with that period's parity ``q``. For each carrier in order, it reads
+A boundary takes the pass slot if no pass is running or waiting, and
+otherwise a one-deep record with its parity, which moves to the pass slot
+when that frees. A boundary while both are taken is lost. The waiting pass
+starts three cycles after its boundary at the earliest, once the output
+port has finished streaming and the lane memories have been cleared, and
+once carriers 0 and 1 are written. It decides the period that has just
+ended, with that period's parity ``q``. A carrier counts as written unless
+it is enabled, can still be written (dPMR, or a DMR carrier when its lane's
+last frame can store one), and its lane has not yet begun that frame or has
+not yet finished the carrier in it. Before each burst's cycle 0 the pass
+waits in the same way for the carrier that the burst prepares, and a wait
+also lasts until the previous burst has written its loop state. For each carrier in order, it reads
 the two streams' records (DMR word 15; dPMR word 15 if ``q`` is 0, else word
 14), clears them, and reads the loop state entry: ``{carrier, q}`` for DMR,
 ``{carrier, 0}`` for dPMR.
@@ -562,9 +585,19 @@ carrier (about 7.5 cycles per carrier position after the frame's first
 byte, since a carrier takes 4 bytes on both ports) plus 64 cycles per
 enabled stream of the lane plus 100, and at least the 240 cycles that a
 frame takes on the branch ports. An invalid or disabled carrier takes 16
-cycles of the decision pass and a dPMR carrier 72. The decision pass reads every record within 3,500 cycles of the slot
-boundary, and a DMR record of the new period is never written before its
-burst's centre.
+cycles of the decision pass and a dPMR carrier 72. A DMR carrier's burst
+takes 108 cycles, while a lane finishes a carrier about every 128 cycles.
+When the last frame of the ended period stores nothing for DMR carriers
+(every period of 1,152 frames at BURST_OFFSET 8 or less) the pass does not
+wait, and with every carrier in DMR it ends within 3,500 cycles of the slot
+boundary (3,478 in the workload). Otherwise it waits for lane 0 when the
+last frame began just before the boundary. Lane 0 has written carrier 15
+about 2,120 cycles after the boundary, and lane 1 stays ahead of the pass
+from there, so the pass ends at most about 4,100 cycles after the boundary
+with every carrier in DMR at BURST_OFFSET 9 to 11, and about 3,400 with
+every carrier in dPMR. A mix lies between these. A DMR record of the new
+period is never written before its burst's centre, and the new period's
+dPMR symbol 0 and records are banked away from those that the pass reads.
 
 Memories
 --------
