@@ -48,6 +48,7 @@ module mcrx_lane
   localparam int CARRIER_COUNT = lane_carriers(LANE);
 
   // register copies
+  logic frame_start;
   logic [CARRIER_COUNT-1:0] carrier_enable;
   logic [CARRIER_COUNT-1:0] carrier_dpmr;
   logic [3:0] burst_offset;
@@ -58,12 +59,15 @@ module mcrx_lane
   logic [3:0] pattern_dpmr;
   logic [191:0] pattern;
 
+  assign frame_start = disc_valid && disc_frame;
+
   mcrx_lane_registers #(
     .FIRST_CARRIER(FIRST_CARRIER),
     .CARRIER_COUNT(CARRIER_COUNT)
   ) u_registers (
     .clk(clk),
     .dp_rst_n(dp_rst_n),
+    .frame_start(frame_start),
     .reg_bus_valid(reg_bus_valid),
     .reg_bus_addr(reg_bus_addr),
     .reg_bus_data(reg_bus_data),
