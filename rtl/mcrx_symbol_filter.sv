@@ -46,38 +46,22 @@ module mcrx_symbol_filter
   // sample intake
   logic [5:0] local_stream;
   logic own_sample;
-  logic frame_mark;
-  logic frame_seen;
-  logic pending_period;
-  logic pending_parity;
-  logic start_period;
-  logic start_parity;
   logic frame_start;
 
   assign local_stream = disc_stream - FIRST_STREAM;
   assign own_sample = disc_valid && (local_stream < 6'(STREAM_COUNT));
-  assign frame_mark = disc_valid && disc_frame;
 
-  // lanes past the first see the frame mark before their own first sample
-  assign frame_start = own_sample && (frame_seen || frame_mark);
-  assign start_period = frame_mark ? disc_period : pending_period;
-  assign start_parity = frame_mark ? disc_parity : pending_parity;
+  // every lane starts the frame on its carrier 0 sample, so a frame that
+  // brings a lane none of its samples still counts there
+  assign frame_start = disc_valid && disc_frame;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      frame_seen <= 1'b0;
-      pending_period <= 1'b0;
-      pending_parity <= 1'b0;
       sample_valid <= 1'b0;
       period_start <= 1'b0;
     end else begin
-      frame_seen <= !frame_start && (frame_seen || frame_mark);
-      if (frame_mark) begin
-        pending_period <= disc_period;
-        pending_parity <= disc_parity;
-      end
       sample_valid <= own_sample;
-      period_start <= frame_start && start_period;
+      period_start <= frame_start && disc_period;
     end
   end
 
@@ -86,7 +70,13 @@ module mcrx_symbol_filter
   logic [15:0] sample_freq;
   logic [5:0] ring;
   logic [10:0] frame;
+  logic [10:0] frame_next;
   logic parity;
+
+  // after frame 2,031 the count repeats 2,016 to 2,031, so a long period
+  // never reaches the frames that store again and t mod 16 runs on. 2,047
+  // is kept for the reset value, one below frame 0.
+  assign frame_next = {frame[10:4] + 7'(frame[3:0] == 4'd15 && frame[10:4] != 7'd126), frame[3:0] + 4'd1};
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -106,8 +96,8 @@ module mcrx_symbol_filter
       end
       if (frame_start) begin
         ring <= ring + 6'd1;
-        frame <= start_period ? 11'd0 : frame + 11'd1;
-        parity <= start_period ? start_parity : parity;
+        frame <= disc_period ? 11'd0 : frame_next;
+        parity <= disc_period ? disc_parity : parity;
         ended_parity <= parity;
       end
     end
@@ -367,7 +357,7 @@ module mcrx_symbol_filter
     end
   end
 
-  // busy time of a frame, from its first sample to its last filter output
+  // busy time of a frame, from its carrier 0 sample to its last filter output
   logic frame_busy;
   logic work_left;
 
