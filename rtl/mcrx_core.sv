@@ -377,6 +377,7 @@ module mcrx_core
     .clk        (clk),
     .rst_clk_n  (rst_clk_n),
     .dp_rst_n   (dp_rst_n),
+    .dp_in_reset(dp_in_reset),
     .test_enable(scan_en),
     .out_wr     (out_wr),
     .out_addr   (out_addr),

@@ -4,6 +4,7 @@ module mcrx_output_port
   input  logic clk,
   input  logic rst_clk_n,
   input  logic dp_rst_n,
+  input  logic dp_in_reset,
   input  logic test_enable,
   input  logic out_wr,
   input  logic [8:0] out_addr,
@@ -62,11 +63,28 @@ module mcrx_output_port
 
   assign output_busy = busy;
 
+  // a data path reset clears the pins in the next update cycle, however
+  // short it is, so the clear keeps the output timing of a byte
+  logic clear_pending;
+  logic clear_pins;
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      clear_pending <= 1'b0;
+    end else if (dp_in_reset) begin
+      clear_pending <= 1'b1;
+    end else if (update_cycle) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
+  assign clear_pins = update_cycle && (dp_in_reset || clear_pending);
+
   logic read_clk;
 
   mcrx_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(busy || dp_in_reset || clear_pending),
     .test_enable(test_enable),
     .gclk(read_clk)
   );
@@ -87,11 +105,25 @@ module mcrx_output_port
   always_comb begin
     data_next = out_data;
     valid_next = out_valid;
-    if (emit) begin
+    if (clear_pins) begin
+      data_next = '0;
+      valid_next = 1'b0;
+    end else if (emit) begin
       valid_next = !finished;
       if (!finished) begin
         data_next = (sent[1:0] == 2'd0) ? ram_rdata[31:24] : rest[23:16];
       end
+    end
+  end
+
+  // pins, cleared at once only by rst_n
+  always_ff @(posedge read_clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      out_data <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      out_data <= data_next;
+      out_valid <= valid_next;
     end
   end
 
@@ -100,11 +132,7 @@ module mcrx_output_port
       sent <= '0;
       rest <= '0;
       streaming <= 1'b0;
-      out_data <= '0;
-      out_valid <= 1'b0;
     end else begin
-      out_data <= data_next;
-      out_valid <= valid_next;
       if (read_now) begin
         streaming <= 1'b1;
       end else if (emit && finished) begin
@@ -123,10 +151,11 @@ module mcrx_output_port
   assign ram_addr = out_wr ? out_addr : sent[10:2];
   assign ram_wdata = out_wdata;
 
-  // out_data and out_valid change only in the cycle after out_clk rises
+  // out_data and out_valid change only at the end of the update cycle,
+  // checked at the pins so that a clear at any other time also fails
   always_ff @(posedge clk) begin
-    if (data_next != out_data || valid_next != out_valid) begin
-      assert (out_clk && !clock_phase);
+    if (rst_clk_n && $past(rst_clk_n) && {out_valid, out_data} != $past({out_valid, out_data})) begin
+      assert ($past(out_clk && !clock_phase));
     end
   end
 
