@@ -117,7 +117,10 @@ I low, Q high, Q low, with the frame pulse high with the first byte only.
 Branch A and branch B send their frames in the same cycles. While the
 ``ddc_clk`` side is in reset both ports ignore their pins, and after it leaves
 reset they take bytes only from the next frame pulse. A frame pulse in the
-middle of a frame restarts the carrier count at 0.
+middle of a frame restarts the carrier count at 0. A carrier that gets no
+bytes of a frame is not processed for that frame, its filter history keeps
+the sample of 64 frames before in that frame's place, and the frame still
+counts in ``t`` in every lane.
 
 Each port writes its bytes into a 16-byte FIFO that is read in ``clk``.
 Since ``clk`` reads faster than ``ddc_clk`` writes, a FIFO normally holds
@@ -139,7 +142,11 @@ are specified for 13 ns output delay into 10 pF. After each decision pass the
 port sends the 512 words of the output buffer, word 0 first and each word's
 most significant byte first, one byte per ``out_clk`` cycle with
 ``out_valid`` high, 2,048 bytes without a gap. ``out_valid`` is low otherwise,
-and low during any reset of the data path.
+and low during any reset of the data path. A soft reset clears ``out_data``
+and ``out_valid`` in the port's next update cycle, one ``clk`` cycle after
+``out_clk`` rises, so ``out_valid`` falls at most one ``out_clk`` period (4
+``clk`` cycles) after the data path enters reset (STATUS bit 1) and never between
+updates. Only ``rst_n`` clears them at once.
 
 Interrupt
 ~~~~~~~~~
@@ -351,8 +358,10 @@ Requests on one address or resource
 - CONTROL written more than once before a boundary while PARITY_LOAD is
   set: the last PARITY_VALUE counts. A write of PARITY_LOAD in the same
   cycle as a boundary counts for the next boundary.
-- Writes to lane register fields take effect in the lanes within 64 cycles;
-  the order between such a write and a frame that is in flight is free.
+- Writes to lane register fields reach the lanes within 64 cycles, and each
+  lane takes them into use at the next frame's carrier 0 sample. The order
+  between such a write and that frame start is free, but every carrier of
+  one frame, branch A and branch B, is stored with the same value.
 - Writes to CARRIER_ENABLE, CARRIER_DPMR, LOOP_GAIN and PATTERN_CONTROL
   during a decision pass: the order with the running pass is free; they
   hold fully from the next pass.
