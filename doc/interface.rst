@@ -110,20 +110,20 @@ synchronised inside.
 Branch ports
 ~~~~~~~~~~~~
 
-Bytes and frame pulses are sampled on the rising edge of ``ddc_clk``. At
-the pins they change between 1.0 ns and 7.3 ns after a rising edge, so they
-are stable from 7.3 ns after one edge until 1.0 ns after the next. A
-frame is 128 bytes on consecutive cycles: carriers 0 to 31, each as I high,
-I low, Q high, Q low, with the frame pulse high with the first byte only.
-Branch A and branch B send their frames in the same cycles, or one at most 8
-``ddc_clk`` cycles after the other. While the
-``ddc_clk`` side is in reset both ports ignore their pins, and after it leaves
-reset they take bytes only from the next frame pulse. A frame pulse in the
-middle of a frame restarts the carrier count at 0, and bytes after the 128th
-byte of a frame are ignored until the next frame pulse. A carrier that gets
-no bytes of a frame is not processed for that frame, its filter history
-keeps the sample of 64 frames before in that frame's place, and the frame
-still counts in ``t`` in every lane.
+Bytes and frame pulses are sampled on the rising edge of ``ddc_clk``. At the
+pins they change between 1.0 ns and 7.3 ns after a rising edge, so they are
+stable from 7.3 ns after one edge until 1.0 ns after the next. A frame is
+128 bytes on consecutive cycles: carriers 0 to 31, each as I high, I low, Q
+high, Q low, with the frame pulse high with the first byte only. Branch A
+and branch B send their frames in the same cycles, or one at most 8
+``ddc_clk`` cycles after the other. While the ``ddc_clk`` side is in reset
+both ports ignore their pins, and after it leaves reset they take bytes only
+from the next frame pulse. A frame pulse in the middle of a frame restarts
+the carrier count at 0, and bytes after the 128th byte of a frame are
+ignored until the next frame pulse. A carrier that gets no bytes of a frame
+is not processed for that frame, its filter history keeps the sample of 64
+frames before in that frame's place, and the frame still counts in ``t`` in
+every lane.
 
 Each port writes its bytes into a 16-byte FIFO that is read in ``clk``.
 Since ``clk`` reads faster than ``ddc_clk`` writes, a FIFO normally holds
