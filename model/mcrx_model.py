@@ -215,6 +215,7 @@ class Model:
         self.parity = 0
         self.previous_z = np.zeros(STREAMS, dtype=np.int64)
         self.history = np.zeros((STREAMS, TAPS - 1), dtype=np.int64)
+        self.expired = np.zeros(STREAMS, dtype=np.int64)
         self.power = np.zeros(STREAMS, dtype=np.int64)
         self.corr = np.zeros((STREAMS, 8, 24), dtype=np.int64)
         self.energy = np.zeros((STREAMS, 8), dtype=np.int64)
@@ -304,6 +305,7 @@ class Model:
             total = windows @ taps[::-1]
             outputs[dpmr] = np.clip(total >> 15, -32767, 32767)
         self.history = samples[-(TAPS - 1):].T.copy()
+        self.expired = samples[-TAPS].copy()
 
         soft8 = {key: np.clip(value >> 5, -127, 127) for key, value in outputs.items()}
         soft5 = {key: np.clip(value >> 8, -15, 15) for key, value in outputs.items()}
@@ -329,8 +331,6 @@ class Model:
 
         for row in range(count):
             t = self.frame_in_period
-            if t >= 2048:
-                self.warn("frame count past 11 bits")
 
             # branch power
             acc = self.power
@@ -379,6 +379,29 @@ class Model:
                         self.dpmr_phase[carrier] = new_phase
 
             self.frame_in_period += 1
+
+    def run_cut_frame(self, words, carriers):
+        """One frame of which only the given carriers got their samples.
+
+        Every lane counts the frame. The other carriers are not processed for it, and each of their filter
+        histories keeps the sample of 64 frames before in the frame's place."""
+        if self.registers.values[CONTROL] & 1:
+            return
+        cut = [stream for carrier in range(CARRIERS) if carrier not in carriers
+               for stream in (2 * carrier, 2 * carrier + 1)]
+        previous_z = self.previous_z[cut].copy()
+        history = self.history[cut].copy()
+        expired = self.expired[cut].copy()
+        values = self.registers.values
+        enable = values[CARRIER_ENABLE]
+        values[CARRIER_ENABLE] = enable & sum(1 << carrier for carrier in carriers)
+        try:
+            self.run_frames(np.asarray(words, dtype=np.int64).reshape(1, STREAMS))
+        finally:
+            values[CARRIER_ENABLE] = enable
+        self.previous_z[cut] = previous_z
+        self.history[cut] = np.concatenate([history[:, 1:], expired[:, None]], axis=1)
+        self.expired[cut] = history[:, 0]
 
     def _pattern_tables(self, dpmr_mode):
         matrix = np.zeros((24, 4), dtype=np.int64)

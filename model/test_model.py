@@ -518,3 +518,62 @@ def replay(folder):
 @pytest.mark.parametrize("name", sorted(gen_cases.RUNS))
 def test_committed_case_matches_model(name):
     replay(CASES / name)
+
+
+# long periods and cut frames
+
+def test_long_period_stores_nothing_past_frame_1151():
+    model = mm.Model()
+    model.write(mm.CARRIER_ENABLE, 0x3)
+    model.write(mm.CARRIER_DPMR, 0x2)
+    model.dmr_count[0][0] = 0
+    model.dpmr_count[1] = 0
+    model._update_idle()
+    rng = np.random.default_rng(21)
+    model.run_frames(rng.integers(0, 1 << 32, size=(1152, 64)))
+    slot = model.slot.copy()
+    model.run_frames(rng.integers(0, 1 << 32, size=(1148, 64)))
+    assert model.frame_in_period == 2300 and not model.warnings
+    assert np.array_equal(model.slot, slot)
+
+    # a commit past frame 1,151 is dropped for DMR and records position 71 for dPMR
+    candidate = {"period": 0, "pattern": 1, "corr": (400, 400), "power": (100, 100)}
+    model._commit(0, dict(candidate, frame=2100), 6)
+    model._commit(1, dict(candidate, frame=2100), 6)
+    assert model.records[0] == [0, 0] and model.dmr_offset[0][0] == 0
+    assert (model.records[2][1] >> 3) & 0x7F == 71 and model.dpmr_phase[1] == 2100 % 16
+
+
+def test_cut_frame_counted_and_not_processed():
+    model = mm.Model()
+    model.write(mm.CARRIER_ENABLE, 0x1_0001)
+    model.dmr_count[16][0] = 0
+    model._update_idle()
+    rng = np.random.default_rng(22)
+    frames = rng.integers(0, 1 << 32, size=(80, 64))
+    model.run_frames(frames[:70])
+    history = model.history.copy()
+    expired = model.expired.copy()
+    previous_z = model.previous_z.copy()
+    power = model.power.copy()
+    slot = model.slot.copy()
+    model.run_cut_frame(frames[70], range(4))
+    assert model.frame_in_period == 71
+    for stream in (32, 33):
+        assert model.history[stream][-1] == expired[stream]
+        assert np.array_equal(model.history[stream][:-1], history[stream][1:])
+        assert model.expired[stream] == history[stream][0]
+        assert model.previous_z[stream] == previous_z[stream] and model.power[stream] == power[stream]
+    assert np.array_equal(model.slot[32:34], slot[32:34])
+    assert model.previous_z[0] != previous_z[0] and model.power[0] != power[0]
+    assert model.registers[mm.CARRIER_ENABLE] == 0x1_0001
+
+    # the next frame's sample is the phase step from the last sample received, and the cut frame's place
+    # holds the sample of frame 6
+    model.run_frames(frames[71:72])
+    words = frames[:72, 16]
+    z, _ = mm.cordic([mm.signed(word >> 16, 16) for word in words], [mm.signed(word, 16) for word in words])
+    steps = [0] + [((int(z[t]) - int(z[t - 1]) + 32768) & 0xFFFF) - 32768 for t in range(1, 72)]
+    steps[70] = steps[6]
+    steps[71] = ((int(z[71]) - int(z[69]) + 32768) & 0xFFFF) - 32768
+    assert list(model.history[32]) == steps[9:72]
