@@ -42,13 +42,18 @@ MARK_TEXT = {
                         "path runs, and both are refused. The model sets MBIST_RESULT bit 15 and nothing else",
     MARK_CLOCK_HELD: "Frame with clk held. The bench holds clk low, sends the case's next frame on the branch "
                      "ports and releases clk after its last byte. Each capture FIFO keeps the frame's first 16 "
-                     "bytes (carriers 0 to 3) and drops the rest, so only carriers 0 to 3 may be enabled, and "
-                     "the model takes the frame as sent",
+                     "bytes (carriers 0 to 3) and drops the rest. Every lane counts the frame, and the other "
+                     "carriers are not processed for it, each filter history keeping the sample of 64 frames "
+                     "before in its place. A lane with such a carrier enabled waits for it until the next frame, "
+                     "which sets the filter overrun flag",
 }
 
 # register fields that the lanes copy, written clear of frames in flight
 LANE_FIELDS = {mm.CARRIER_ENABLE, mm.CARRIER_DPMR, mm.BURST_OFFSET, mm.SYNC_THRESHOLD, mm.PATTERN_CONTROL}
 LANE_FIELDS |= {mm.PATTERN_LOW + index for index in range(8)}
+
+# carriers whose bytes a capture FIFO keeps of a frame sent with clk held
+HELD_CARRIERS = range(4)
 
 # fields that the decision pass reads, written only while no pass runs
 PASS_FIELDS = {mm.CARRIER_ENABLE, mm.CARRIER_DPMR, mm.LOOP_GAIN, mm.PATTERN_CONTROL}
@@ -251,13 +256,12 @@ class Case:
 
     def frame_clock_held(self, words):
         """A frame sent with clk held low, of which the data path sees carriers 0 to 3 alone."""
-        if any(self.model.registers.enabled(carrier) for carrier in range(4, 32)):
-            raise ValueError(f"{self.name}: a frame with clk held reaches carriers 0 to 3 only")
         since = self._since_strobe()
         if self.unchecked and since is not None and since < STREAM_CYCLES:
             raise ValueError(f"{self.name}: clk held while a pass or its output stream runs")
+        self._flush()
         self.frames.append(np.asarray(words, dtype=np.int64))
-        self.pending.append(words)
+        self.model.run_cut_frame(words, HELD_CARRIERS)
         self.mark(MARK_CLOCK_HELD)
         self.wait(self.spacing())
 
@@ -793,9 +797,11 @@ def capture(case):
     case.summary = (
         "dPMR on carriers 0 to 3, each with its own sample phase and stronger branch, with FS2 in a period "
         "of 296 frames after reset. Three frames inside the sync patterns go out while clk is held low, so "
-        "that both capture FIFOs fill and drop the rest of each frame after its first 16 bytes. Only "
-        "carriers 0 to 3 are enabled, so the data path sees those frames as the model does, and the pass "
-        "shows whether every kept word came through unchanged and in its place.")
+        "that both capture FIFOs fill and drop the rest of each frame after its first 16 bytes. The words "
+        "of carriers 0 to 3 are kept, and the pass shows whether each came through unchanged and in its "
+        "place. Carrier 16 carries dPMR with "
+        "FS2 as well and gets none of the held frames' bytes, so lane 1 must count each of those frames "
+        "without a sample of its own, and carrier 16 is not processed for them.")
     carriers = {0: (3, (12000.0, 5000.0), 70.0), 1: (6, (4000.0, 14000.0), -110.0),
                 2: (9, (15000.0, 9000.0), 40.0), 3: (13, (3500.0, 11000.0), -60.0)}
     held = (120, 180, 240)
@@ -807,9 +813,10 @@ def capture(case):
                                    noise=40.0)
         case.require(timeline, 0, carrier, valid=1, found=1, pattern=1, dpmr=1, parity=0)
     frames = timeline.frames(carriers, seed=10002)
+    lane_one = cut_frame_carrier(case, timeline, frames)
     ready(case)
-    case.write(mm.CARRIER_ENABLE, enable_mask(carriers))
-    case.write(mm.CARRIER_DPMR, enable_mask(carriers))
+    case.write(mm.CARRIER_ENABLE, enable_mask(carriers) | lane_one)
+    case.write(mm.CARRIER_DPMR, enable_mask(carriers) | lane_one)
     program_dpmr_patterns(case)
     start = 0
     for index in held:
@@ -818,6 +825,20 @@ def capture(case):
         start = index + 1
     case.play(timeline, frames, 0, start=start)
     case.end()
+
+
+def cut_frame_carrier(case, timeline, frames):
+    """Carrier 16 in dPMR, rendered apart so that the frames of carriers 0 to 3 stay as they were.
+
+    Its symbol peaks fall at offset 12, clear of the held frames 120, 180 and 240."""
+    lane_one = Timeline(timeline.lengths, seed=10003)
+    rng = lane_one.rng
+    payload = random_symbols(rng, 2) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 6)
+    lane_one.dpmr_transmission(16, 0, 2, 12, payload, amplitude=(6000.0, 13000.0), offset_hz=50.0, noise=40.0)
+    frames[:, [16, 48]] = lane_one.frames((16,), seed=10004)[:, [16, 48]]
+    timeline.expected[(0, 16)] = lane_one.expected[(0, 16)]
+    case.require(timeline, 0, 16, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    return 1 << 16
 
 
 @run

@@ -505,7 +505,7 @@ def replay(folder):
             elif command & 0xFF == gen_cases.MARK_MBIST_REFUSED:
                 model.mbist_request()
             elif command & 0xFF == gen_cases.MARK_CLOCK_HELD:
-                model.run_frames(frames[[frame]])
+                model.run_cut_frame(frames[frame], gen_cases.HELD_CARRIERS)
                 frame += 1
         elif opcode == gen_cases.END:
             break
