@@ -789,7 +789,26 @@ def dpmr(case):
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16)))
     for period in range(2, len(lengths)):
         case.play(timeline, frames, period)
+    long_period(case)
     case.end()
+
+
+def long_period(case):
+    """A period of 2,300 frames on carrier 0 with FS2 early in it.
+
+    Frames past 1,151 store nothing, so frames 2,048 to 2,299 must not write positions 0 to 15 again. Carrier 0
+    keeps sample phase 0 from its last sync, so the transmission keeps it too and the whole burst is decided
+    without error."""
+    case.summary += (" A last period of 2,300 frames has carrier 0 alone enabled, with FS2 early in it and "
+                     "payload to its end, and its burst holds the symbols of frames 0 to 1,151 only.")
+    timeline = Timeline([2300], seed=6101)
+    rng = timeline.rng
+    symbols = random_symbols(rng, 4) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 130)
+    timeline.dpmr_transmission(0, 0, 2, 0, symbols, amplitude=(11000.0, 7000.0), noise=40.0)
+    case.require(timeline, 0, 0, valid=1, found=1, pattern=1, dpmr=1, errors=0)
+    frames = timeline.frames((0,), seed=6102)
+    case.write(mm.CARRIER_ENABLE, 0x1)
+    case.play(timeline, frames, 0)
 
 
 @run
