@@ -27,6 +27,7 @@ POLL = 0x07
 DROP = 0x08
 MARK = 0x09
 END = 0x0F
+WRITE_IN_FRAME = 0x0A
 
 MARK_CHIP_RESET = 1
 MARK_TAP_RESET = 2
@@ -54,6 +55,15 @@ LANE_FIELDS |= {mm.PATTERN_LOW + index for index in range(8)}
 
 # carriers whose bytes a capture FIFO keeps of a frame sent with clk held
 HELD_CARRIERS = range(4)
+
+# a timed write: its last data bit comes at least this many cycles after the spi_cs_n fall, and it reaches the
+# lanes within 64 cycles of that bit
+WRITE_LEAD = 320
+WRITE_REACH = 64
+
+# last data bits of the lane register writes of the spi run, in cycles after a frame's first byte
+OFFSET_WRITE_DELAY = 625
+ENABLE_WRITE_DELAY = 520
 
 # fields that the decision pass reads, written only while no pass runs
 PASS_FIELDS = {mm.CARRIER_ENABLE, mm.CARRIER_DPMR, mm.LOOP_GAIN, mm.PATTERN_CONTROL}
@@ -264,6 +274,23 @@ class Case:
         self.model.run_cut_frame(words, HELD_CARRIERS)
         self.mark(MARK_CLOCK_HELD)
         self.wait(self.spacing())
+
+    def frame_with_write(self, words, address, data, delay):
+        """A frame during which a register write lands, its last data bit delay cycles after the first byte.
+
+        The whole frame is processed with the registers from before the write."""
+        spacing = self.spacing()
+        if delay < WRITE_LEAD or delay + WRITE_REACH > spacing:
+            raise ValueError(f"{self.name}: a write {delay} cycles into a frame does not land within it")
+        if address in PASS_FIELDS:
+            self._pass_done()
+        self._flush()
+        self.frames.append(np.asarray(words, dtype=np.int64))
+        self.model.run_frames(np.asarray(words, dtype=np.int64).reshape(1, -1))
+        self.model.write(address, data)
+        self._command(WRITE_IN_FRAME, (delay << 40) | (address << 32) | (data & 0xFFFFFFFF))
+        self.cycles += delay
+        self.wait(spacing - delay)
 
     def strobe(self, after=50, label=None):
         self._flush()
@@ -1001,7 +1028,61 @@ def spi(case):
     case.read(mm.IRQ_STATUS)
     case.write(mm.IRQ_STATUS, 0x7)
     case.read(mm.IRQ_STATUS)
+    lane_register_timing(case)
     case.end()
+
+
+def lane_register_timing(case):
+    """Lane register writes that land while carrier 15 is filtered, in periods decided from loop state.
+
+    Carrier 15 syncs in a first period of its own. Carriers 12 to 14 are enabled after it, so that lane 0
+    reaches carrier 15 some 500 clk cycles into each frame. A PARITY_LOAD before each boundary keeps the
+    timeslot of the sync."""
+    case.summary += (
+        " Carrier 15 then syncs at BURST_OFFSET 1, and two periods of 48 frames follow with carriers 12 to 15 "
+        "enabled, each decided from loop state. In the first, BURST_OFFSET 2 is written so that it reaches "
+        f"the lanes {OFFSET_WRITE_DELAY} to {OFFSET_WRITE_DELAY + WRITE_REACH} clk cycles after the first byte "
+        "of frame 24, a frame in which carrier 15 stores a symbol, between its branch A and branch B outputs. "
+        "In the second, at BURST_OFFSET 1 again, CARRIER_ENABLE without carrier 15 reaches them "
+        f"{ENABLE_WRITE_DELAY} to {ENABLE_WRITE_DELAY + WRITE_REACH} cycles after the first byte of frame 24, "
+        "between the filter's start on carrier 15's two branches, and carrier 15 is enabled again two frames "
+        "later. Both branches of each frame must be stored with the registers from before the write.")
+    offset = 1
+    timeline = Timeline([640, 48, 48], seed=8101)
+    timeline.dmr_call(15, [0, 1, 2], offset, 0, [dmr_pattern(1), None, None], amplitude=(9000.0, 12000.0),
+                      offset_hz=70.0, noise=40.0)
+    for carrier in (12, 13, 14):
+        timeline.dmr_call(carrier, [1, 2], offset, 2 * carrier - 28, [None, None], amplitude=(10000.0, 8000.0),
+                          noise=40.0)
+    case.require(timeline, 0, 15, valid=1, found=1, errors=0)
+    case.require(timeline, 1, 15, valid=1, found=0)
+    case.require(timeline, 2, 15, valid=1, found=0, errors=0)
+    frames = timeline.frames((12, 13, 14, 15), seed=8102)
+    case.write(mm.CARRIER_ENABLE, 1 << 15)
+    case.write(mm.BURST_OFFSET, offset)
+
+    def hold_parity():
+        case.write(mm.CONTROL, 0x2 | case.model.parity << 2)
+
+    case.play(timeline, frames, 0, strobe=False)
+    hold_parity()
+    case.strobe(label=(timeline, 0))
+    case.write(mm.CARRIER_ENABLE, 0xF << 12)
+    first = timeline.starts[1]
+    case.play(timeline, frames, 1, stop=24, strobe=False)
+    case.frame_with_write(frames[first + 24], mm.BURST_OFFSET, 2, OFFSET_WRITE_DELAY)
+    case.play(timeline, frames, 1, start=25, strobe=False)
+    hold_parity()
+    case.strobe(label=(timeline, 1))
+    case.write(mm.BURST_OFFSET, offset)
+    first = timeline.starts[2]
+    case.play(timeline, frames, 2, stop=24, strobe=False)
+    case.frame_with_write(frames[first + 24], mm.CARRIER_ENABLE, 0x7 << 12, ENABLE_WRITE_DELAY)
+    case.play(timeline, frames, 2, start=25, stop=27, strobe=False)
+    case.write(mm.CARRIER_ENABLE, 0xF << 12)
+    case.play(timeline, frames, 2, start=27, strobe=False)
+    hold_parity()
+    case.strobe(label=(timeline, 2))
 
 
 @run

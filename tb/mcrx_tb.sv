@@ -1143,6 +1143,28 @@ module mcrx_tb;
     note_progress();
   endtask
 
+  // The case's next frame, with a register write whose last data bit comes a given number of clk cycles after the
+  // frame's first byte. The driver takes the frame on the ddc_clk edge just before that byte, and queue_frame
+  // returns before the next one, so the latest recorded rise of ddc_clk marks the frame.
+  task automatic frame_with_write(input bit [6:0] address, input bit [31:0] data, input int delay);
+    realtime start_at;
+
+    if ((frame_pointer + 1) * 64 > frame_data.size()) begin
+      fail("frames.hex has no frame for the write timed against it");
+      return;
+    end
+    for (int i = 0; i < 64; i++)
+      tx_words[i] = frame_data[frame_pointer * 64 + i];
+    frame_pointer++;
+    queue_frame();
+    start_at = ddc_rise_time + (delay - spi_low_clks - 39 * (spi_high_clks + spi_low_clks)) * clk_period;
+    if (start_at <= $realtime)
+      fail($sformatf("a write %0d clk cycles into a frame would start before the frame", delay));
+    else
+      spi_write_at(address, data, clear_of_clk(start_at));
+    note_progress();
+  endtask
+
   task automatic run_mark(input int label);
     $display("[%0.3f ns] MARK %0d", $realtime, label);
     case (label)
@@ -1203,6 +1225,7 @@ module mcrx_tb;
         8'h07: spi_poll(argument[38:32], {16'h0, argument[31:16]}, {16'h0, argument[15:0]}, 200000,
                         $sformatf("POLL at command %0d", pc), value);
         8'h09: run_mark(argument[7:0]);
+        8'h0A: frame_with_write(argument[38:32], argument[31:0], argument[55:40]);
         8'h0F: begin
           ended = 1'b1;
           break;
