@@ -27,6 +27,7 @@ POLL = 0x07
 DROP = 0x08
 MARK = 0x09
 END = 0x0F
+WRITE_IN_FRAME = 0x0A
 
 MARK_CHIP_RESET = 1
 MARK_TAP_RESET = 2
@@ -42,13 +43,27 @@ MARK_TEXT = {
                         "path runs, and both are refused. The model sets MBIST_RESULT bit 15 and nothing else",
     MARK_CLOCK_HELD: "Frame with clk held. The bench holds clk low, sends the case's next frame on the branch "
                      "ports and releases clk after its last byte. Each capture FIFO keeps the frame's first 16 "
-                     "bytes (carriers 0 to 3) and drops the rest, so only carriers 0 to 3 may be enabled, and "
-                     "the model takes the frame as sent",
+                     "bytes (carriers 0 to 3) and drops the rest. Every lane counts the frame, and the other "
+                     "carriers are not processed for it, each filter history keeping the sample of 64 frames "
+                     "before in its place. A lane with such a carrier enabled waits for it until the next frame, "
+                     "which sets the filter overrun flag",
 }
 
 # register fields that the lanes copy, written clear of frames in flight
 LANE_FIELDS = {mm.CARRIER_ENABLE, mm.CARRIER_DPMR, mm.BURST_OFFSET, mm.SYNC_THRESHOLD, mm.PATTERN_CONTROL}
 LANE_FIELDS |= {mm.PATTERN_LOW + index for index in range(8)}
+
+# carriers whose bytes a capture FIFO keeps of a frame sent with clk held
+HELD_CARRIERS = range(4)
+
+# a timed write: its last data bit comes at least this many cycles after the spi_cs_n fall, and it reaches the
+# lanes within 64 cycles of that bit
+WRITE_LEAD = 320
+WRITE_REACH = 64
+
+# last data bits of the lane register writes of the spi run, in cycles after a frame's first byte
+OFFSET_WRITE_DELAY = 625
+ENABLE_WRITE_DELAY = 520
 
 # fields that the decision pass reads, written only while no pass runs
 PASS_FIELDS = {mm.CARRIER_ENABLE, mm.CARRIER_DPMR, mm.LOOP_GAIN, mm.PATTERN_CONTROL}
@@ -251,15 +266,31 @@ class Case:
 
     def frame_clock_held(self, words):
         """A frame sent with clk held low, of which the data path sees carriers 0 to 3 alone."""
-        if any(self.model.registers.enabled(carrier) for carrier in range(4, 32)):
-            raise ValueError(f"{self.name}: a frame with clk held reaches carriers 0 to 3 only")
         since = self._since_strobe()
         if self.unchecked and since is not None and since < STREAM_CYCLES:
             raise ValueError(f"{self.name}: clk held while a pass or its output stream runs")
+        self._flush()
         self.frames.append(np.asarray(words, dtype=np.int64))
-        self.pending.append(words)
+        self.model.run_cut_frame(words, HELD_CARRIERS)
         self.mark(MARK_CLOCK_HELD)
         self.wait(self.spacing())
+
+    def frame_with_write(self, words, address, data, delay):
+        """A frame during which a register write lands, its last data bit delay cycles after the first byte.
+
+        The whole frame is processed with the registers from before the write."""
+        spacing = self.spacing()
+        if delay < WRITE_LEAD or delay + WRITE_REACH > spacing:
+            raise ValueError(f"{self.name}: a write {delay} cycles into a frame does not land within it")
+        if address in PASS_FIELDS:
+            self._pass_done()
+        self._flush()
+        self.frames.append(np.asarray(words, dtype=np.int64))
+        self.model.run_frames(np.asarray(words, dtype=np.int64).reshape(1, -1))
+        self.model.write(address, data)
+        self._command(WRITE_IN_FRAME, (delay << 40) | (address << 32) | (data & 0xFFFFFFFF))
+        self.cycles += delay
+        self.wait(spacing - delay)
 
     def strobe(self, after=50, label=None):
         self._flush()
@@ -785,7 +816,26 @@ def dpmr(case):
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16)))
     for period in range(2, len(lengths)):
         case.play(timeline, frames, period)
+    long_period(case)
     case.end()
+
+
+def long_period(case):
+    """A period of 2,300 frames on carrier 0 with FS2 early in it.
+
+    Frames past 1,151 store nothing, so frames 2,048 to 2,299 must not write positions 0 to 15 again. Carrier 0
+    keeps sample phase 0 from its last sync, so the transmission keeps it too and the whole burst is decided
+    without error."""
+    case.summary += (" A last period of 2,300 frames has carrier 0 alone enabled, with FS2 early in it and "
+                     "payload to its end, and its burst holds the symbols of frames 0 to 1,151 only.")
+    timeline = Timeline([2300], seed=6101)
+    rng = timeline.rng
+    symbols = random_symbols(rng, 4) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 130)
+    timeline.dpmr_transmission(0, 0, 2, 0, symbols, amplitude=(11000.0, 7000.0), noise=40.0)
+    case.require(timeline, 0, 0, valid=1, found=1, pattern=1, dpmr=1, errors=0)
+    frames = timeline.frames((0,), seed=6102)
+    case.write(mm.CARRIER_ENABLE, 0x1)
+    case.play(timeline, frames, 0)
 
 
 @run
@@ -793,9 +843,11 @@ def capture(case):
     case.summary = (
         "dPMR on carriers 0 to 3, each with its own sample phase and stronger branch, with FS2 in a period "
         "of 296 frames after reset. Three frames inside the sync patterns go out while clk is held low, so "
-        "that both capture FIFOs fill and drop the rest of each frame after its first 16 bytes. Only "
-        "carriers 0 to 3 are enabled, so the data path sees those frames as the model does, and the pass "
-        "shows whether every kept word came through unchanged and in its place.")
+        "that both capture FIFOs fill and drop the rest of each frame after its first 16 bytes. The words "
+        "of carriers 0 to 3 are kept, and the pass shows whether each came through unchanged and in its "
+        "place. Carrier 16 carries dPMR with "
+        "FS2 as well and gets none of the held frames' bytes, so lane 1 must count each of those frames "
+        "without a sample of its own, and carrier 16 is not processed for them.")
     carriers = {0: (3, (12000.0, 5000.0), 70.0), 1: (6, (4000.0, 14000.0), -110.0),
                 2: (9, (15000.0, 9000.0), 40.0), 3: (13, (3500.0, 11000.0), -60.0)}
     held = (120, 180, 240)
@@ -807,9 +859,10 @@ def capture(case):
                                    noise=40.0)
         case.require(timeline, 0, carrier, valid=1, found=1, pattern=1, dpmr=1, parity=0)
     frames = timeline.frames(carriers, seed=10002)
+    lane_one = cut_frame_carrier(case, timeline, frames)
     ready(case)
-    case.write(mm.CARRIER_ENABLE, enable_mask(carriers))
-    case.write(mm.CARRIER_DPMR, enable_mask(carriers))
+    case.write(mm.CARRIER_ENABLE, enable_mask(carriers) | lane_one)
+    case.write(mm.CARRIER_DPMR, enable_mask(carriers) | lane_one)
     program_dpmr_patterns(case)
     start = 0
     for index in held:
@@ -818,6 +871,20 @@ def capture(case):
         start = index + 1
     case.play(timeline, frames, 0, start=start)
     case.end()
+
+
+def cut_frame_carrier(case, timeline, frames):
+    """Carrier 16 in dPMR, rendered apart so that the frames of carriers 0 to 3 stay as they were.
+
+    Its symbol peaks fall at offset 12, clear of the held frames 120, 180 and 240."""
+    lane_one = Timeline(timeline.lengths, seed=10003)
+    rng = lane_one.rng
+    payload = random_symbols(rng, 2) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 6)
+    lane_one.dpmr_transmission(16, 0, 2, 12, payload, amplitude=(6000.0, 13000.0), offset_hz=50.0, noise=40.0)
+    frames[:, [16, 48]] = lane_one.frames((16,), seed=10004)[:, [16, 48]]
+    timeline.expected[(0, 16)] = lane_one.expected[(0, 16)]
+    case.require(timeline, 0, 16, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    return 1 << 16
 
 
 @run
@@ -961,7 +1028,61 @@ def spi(case):
     case.read(mm.IRQ_STATUS)
     case.write(mm.IRQ_STATUS, 0x7)
     case.read(mm.IRQ_STATUS)
+    lane_register_timing(case)
     case.end()
+
+
+def lane_register_timing(case):
+    """Lane register writes that land while carrier 15 is filtered, in periods decided from loop state.
+
+    Carrier 15 syncs in a first period of its own. Carriers 12 to 14 are enabled after it, so that lane 0
+    reaches carrier 15 some 500 clk cycles into each frame. A PARITY_LOAD before each boundary keeps the
+    timeslot of the sync."""
+    case.summary += (
+        " Carrier 15 then syncs at BURST_OFFSET 1, and two periods of 48 frames follow with carriers 12 to 15 "
+        "enabled, each decided from loop state. In the first, BURST_OFFSET 2 is written so that it reaches "
+        f"the lanes {OFFSET_WRITE_DELAY} to {OFFSET_WRITE_DELAY + WRITE_REACH} clk cycles after the first byte "
+        "of frame 24, a frame in which carrier 15 stores a symbol, between its branch A and branch B outputs. "
+        "In the second, at BURST_OFFSET 1 again, CARRIER_ENABLE without carrier 15 reaches them "
+        f"{ENABLE_WRITE_DELAY} to {ENABLE_WRITE_DELAY + WRITE_REACH} cycles after the first byte of frame 24, "
+        "between the filter's start on carrier 15's two branches, and carrier 15 is enabled again two frames "
+        "later. Both branches of each frame must be stored with the registers from before the write.")
+    offset = 1
+    timeline = Timeline([640, 48, 48], seed=8101)
+    timeline.dmr_call(15, [0, 1, 2], offset, 0, [dmr_pattern(1), None, None], amplitude=(9000.0, 12000.0),
+                      offset_hz=70.0, noise=40.0)
+    for carrier in (12, 13, 14):
+        timeline.dmr_call(carrier, [1, 2], offset, 2 * carrier - 28, [None, None], amplitude=(10000.0, 8000.0),
+                          noise=40.0)
+    case.require(timeline, 0, 15, valid=1, found=1, errors=0)
+    case.require(timeline, 1, 15, valid=1, found=0)
+    case.require(timeline, 2, 15, valid=1, found=0, errors=0)
+    frames = timeline.frames((12, 13, 14, 15), seed=8102)
+    case.write(mm.CARRIER_ENABLE, 1 << 15)
+    case.write(mm.BURST_OFFSET, offset)
+
+    def hold_parity():
+        case.write(mm.CONTROL, 0x2 | case.model.parity << 2)
+
+    case.play(timeline, frames, 0, strobe=False)
+    hold_parity()
+    case.strobe(label=(timeline, 0))
+    case.write(mm.CARRIER_ENABLE, 0xF << 12)
+    first = timeline.starts[1]
+    case.play(timeline, frames, 1, stop=24, strobe=False)
+    case.frame_with_write(frames[first + 24], mm.BURST_OFFSET, 2, OFFSET_WRITE_DELAY)
+    case.play(timeline, frames, 1, start=25, strobe=False)
+    hold_parity()
+    case.strobe(label=(timeline, 1))
+    case.write(mm.BURST_OFFSET, offset)
+    first = timeline.starts[2]
+    case.play(timeline, frames, 2, stop=24, strobe=False)
+    case.frame_with_write(frames[first + 24], mm.CARRIER_ENABLE, 0x7 << 12, ENABLE_WRITE_DELAY)
+    case.play(timeline, frames, 2, start=25, stop=27, strobe=False)
+    case.write(mm.CARRIER_ENABLE, 0xF << 12)
+    case.play(timeline, frames, 2, start=27, strobe=False)
+    hold_parity()
+    case.strobe(label=(timeline, 2))
 
 
 @run
