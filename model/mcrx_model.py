@@ -213,6 +213,7 @@ class Model:
 
     def datapath_reset(self):
         self.parity = 0
+        self.bank = 0
         self.previous_z = np.zeros(STREAMS, dtype=np.int64)
         self.history = np.zeros((STREAMS, TAPS - 1), dtype=np.int64)
         self.power = np.zeros(STREAMS, dtype=np.int64)
@@ -234,7 +235,6 @@ class Model:
     def _start_period(self):
         self.committed = [False] * CARRIERS
         self.compacted = [False] * CARRIERS
-        self.dpmr_committed_phase = [None] * CARRIERS
         self._update_idle()
 
     def _update_idle(self):
@@ -370,13 +370,8 @@ class Model:
                 if dpmr_mode[carrier] and phase_dpmr == 7:
                     total = self.energy[stream_a] + self.energy[stream_a + 1]
                     self.best_phase[carrier] = int(np.argmax(total))
-                    if self.idle[carrier]:
-                        new_phase = 2 * self.best_phase[carrier]
-                        committed = self.dpmr_committed_phase[carrier]
-                        if committed is not None and committed != new_phase:
-                            self.warn(f"carrier {carrier}: dPMR phase {committed} from sync replaced by "
-                                      f"eye phase {new_phase} in an idle period")
-                        self.dpmr_phase[carrier] = new_phase
+                    if self.idle[carrier] and not self.committed[carrier]:
+                        self.dpmr_phase[carrier] = 2 * self.best_phase[carrier]
 
             self.frame_in_period += 1
 
@@ -434,7 +429,7 @@ class Model:
         if dpmr:
             phase = frame % 16
             position = max(0, min(71, frame >> 4))
-            word = 1 if self.parity == 0 else 0
+            word = 1 if self.bank == 0 else 0
         else:
             phase = frame - 8 * (offset + 77)
             if phase < -32 or phase > 31:
@@ -454,8 +449,6 @@ class Model:
                 | ((candidate["power"][branch] & 0xFFFF) << 22))
         if dpmr:
             self.dpmr_phase[carrier] = phase
-            if self.idle[carrier]:
-                self.dpmr_committed_phase[carrier] = phase
             self.committed[carrier] = True
             return
         self.dmr_offset[carrier][self.parity] = phase
@@ -468,12 +461,18 @@ class Model:
 
     def _compact(self, carrier, phase):
         self.compacted[carrier] = True
-        choice = min((-4, -2, 0, 2), key=lambda e: (abs(e - phase), -e))
+
+        # the held phase nearest d (the later on a tie), and the symbol shift that d carries
+        even = phase + (phase & 1)
+        step = (even + 4) // 8
+        choice = even - 8 * step
         byte_offset, shift = {-4: (0, 0), -2: (0, 4), 0: (1, 0), 2: (1, 4)}[choice]
         for stream in (2 * carrier, 2 * carrier + 1):
+            held = self.slot[stream].copy()
             row = self.slot[stream]
             for k in range(54):
-                nibble = (int(row[2 * k + byte_offset]) >> shift) & 0xF
+                index = k + step
+                nibble = (int(held[2 * index + byte_offset]) >> shift) & 0xF if 0 <= index <= 53 else 0
                 row[k] = (nibble << 4) & 0xFF
 
     def _write_dmr(self, carrier, t, offset, soft_a, soft_b):
@@ -494,6 +493,8 @@ class Model:
                     byte &= ~(0xF << shift) & 0xFF
                     byte |= ((int(soft) >> 4) & 0xF) << shift
                     self.slot[stream, 2 * k + byte_offset] = byte
+        if self.idle[carrier] and not self.committed[carrier]:
+            return
         rest = t - self.dmr_offset[carrier][parity] - 8 * offset
         if rest < 0 or rest % 8:
             return
@@ -517,7 +518,7 @@ class Model:
         if symbol > 71:
             return
         position = symbol
-        if symbol == 0 and self.parity == 1:
+        if symbol == 0 and self.bank == 1:
             position = 72
         stream_a = 2 * carrier
         self.slot[stream_a, position] = int(soft_a) & 0xFF
@@ -546,6 +547,7 @@ class Model:
             self.registers.parity_load = False
         else:
             self.parity ^= 1
+        self.bank ^= 1
         self.registers.values[IRQ_STATUS] |= 0x1
         self.frame_in_period = 0
         self.period += 1
@@ -565,7 +567,7 @@ class Model:
                 continue
             dpmr = registers.dpmr(carrier)
             stream_a = 2 * carrier
-            word = 1 if (not dpmr or parity == 0) else 0
+            word = 1 if (not dpmr or self.bank == 0) else 0
             record_a = self.records[stream_a][word]
             record_b = self.records[stream_a + 1][word]
             self.records[stream_a][word] = 0
@@ -609,7 +611,7 @@ class Model:
 
             length = 72 if dpmr else 108
             positions = list(range(length))
-            if dpmr and parity == 1:
+            if dpmr and self.bank == 1:
                 positions[0] = 72
             symbol_words = [0] * 14
             for index, position in enumerate(positions):

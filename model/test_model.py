@@ -131,15 +131,86 @@ def test_first_half_after_idle_from_four_phases():
         assert symbol_errors(symbols, timeline.expected[(0, carrier)]) == 0
 
 
-def test_compaction_picks_nearest_phase():
+def test_compaction_takes_each_symbol_from_its_own_sample():
     model = mm.Model()
     row = np.arange(112) % 256
-    for phase, choice in ((-9, -4), (-3, -2), (-1, 0), (1, 2), (5, 2), (0, 0)):
+    cases = ((-32, -4, 0), (-28, -3, -4), (-14, -2, 2), (-9, -1, 0), (-5, 0, -4), (-3, 0, -2), (-1, 0, 0), (0, 0, 0),
+             (1, 0, 2), (3, 1, -4), (6, 1, -2), (10, 1, 2), (26, 3, 2), (31, 4, 0))
+    for phase, step, choice in cases:
+        assert 8 * step + choice - phase in (0, 1)
         model.slot[0] = row
         model._compact(0, phase)
         byte_offset, shift = {-4: (0, 0), -2: (0, 4), 0: (1, 0), 2: (1, 4)}[choice]
-        wanted = [((int(row[2 * k + byte_offset]) >> shift) & 0xF) << 4 for k in range(54)]
+        wanted = [((int(row[2 * (k + step) + byte_offset]) >> shift) & 0xF) << 4 if 0 <= k + step <= 53 else 0
+                  for k in range(54)]
         assert list(model.slot[0][:54]) == wanted
+
+
+def held_first_half(timeline, period, carrier, timing):
+    """Sets the first-half symbols that the four phases do not hold to None."""
+    even = timing + (timing & 1)
+    step = (even + 4) // 8
+    expected = timeline.expected[(period, carrier)]
+    for k in range(54):
+        if not 0 <= k + step <= 53:
+            expected[k] = None
+
+
+def test_first_half_after_idle_at_far_offsets():
+    timings = (-28, -20, -14, 6, 10, 14, 20, 26)
+    carriers = (0, 1, 2, 3, 16, 17, 18, 19)
+    timeline = Timeline([1152], seed=25)
+    for carrier, timing in zip(carriers, timings):
+        timeline.dmr_burst(carrier, 0, 6, timing, sync=mm.DMR_PATTERNS[0], noise=40.0)
+        held_first_half(timeline, 0, carrier, timing)
+    model, passes = run_periods(timeline, carriers)
+    assert sorted(phase for _, _, _, phase in model.commits) == sorted(timings)
+    for carrier in carriers:
+        fields, symbols, _ = passes[0][carrier]
+        assert fields["found"] == 1
+        assert symbol_errors(symbols, timeline.expected[(0, carrier)]) == 0
+
+
+def test_idle_second_half_waits_for_the_commit():
+    timeline = Timeline([8 * (6 + 77) - 28 + 8] + [16] * 11 + [1152], seed=26)
+    timeline.dmr_burst(0, 0, 6, -28, sync=mm.DMR_PATTERNS[1], noise=40.0)
+    timeline.dmr_burst(0, 12, 6, 0, sync=mm.DMR_PATTERNS[2], noise=40.0)
+    model, passes = run_periods(timeline, (0,))
+    assert [phase for _, _, _, phase in model.commits] == [-28, 0]
+    fields, symbols, _ = passes[12][0]
+    assert (fields["found"], fields["parity"]) == (1, 0)
+    assert symbol_errors(symbols, timeline.expected[(12, 0)]) == 0
+
+    # no second-half symbol of the kept offset lands before the commit, so the slot buffer is that of a
+    # kept offset whose second half starts after the last frame
+    frames = np.random.default_rng(28).integers(0, 1 << 32, size=(8 * (6 + 78), 64))
+    slots = []
+    for kept in (-28, 0):
+        model = mm.Model()
+        model.write(mm.CARRIER_ENABLE, 0x1)
+        model.dmr_offset[0][0] = kept
+        model.run_frames(frames)
+        assert model.idle[0] and not model.committed[0]
+        slots.append(model.slot[0:2].copy())
+    assert np.array_equal(slots[0], slots[1])
+
+
+def test_dpmr_commit_holds_its_phase_in_an_idle_period():
+    timeline = Timeline([1152] * 3, seed=32)
+    for carrier, timing in ((0, 14), (16, 15)):
+        payload = random_symbols(timeline.rng, 5) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(timeline.rng, 200)
+        timeline.dpmr_transmission(carrier, 0, 0, timing, payload, noise=40.0)
+    model, passes = run_periods(timeline, (0, 16), setup=DPMR_SETUP, dpmr=(0, 16))
+
+    # the correlator takes dPMR samples on even frames, so the peak at 15 commits at 14 here
+    assert [(carrier, phase) for _, carrier, _, phase in model.commits] == [(0, 14), (16, 14)]
+    assert model.dpmr_phase[0] == 14 and model.dpmr_phase[16] == 14
+    for carrier in (0, 16):
+        assert passes[0][carrier][0]["found"] == 1
+        for period in (1, 2):
+            fields, symbols, _ = passes[period][carrier]
+            assert (fields["valid"], fields["found"]) == (1, 0)
+            assert symbol_errors(symbols, timeline.expected[(period, carrier)]) == 0
 
 
 def test_timeslots_keep_their_own_timing():
@@ -230,6 +301,28 @@ def test_dpmr_symbol_zero_banking():
     assert (fields["valid"], fields["parity"], symbols[0]) == (1, 1, 3)
     model._write_dpmr(0, 0, 100, 100)
     assert model.slot[0][0] == 100
+
+
+def test_dpmr_bank_toggles_whatever_parity_load():
+    model = mm.Model()
+    model.write(mm.CARRIER_ENABLE, 0x1)
+    model.write(mm.CARRIER_DPMR, 0x1)
+    entry = model.loop[0][0]
+    entry.valid, entry.level, entry.weight = True, 6400, 128
+    candidate = {"frame": 32, "period": 0, "pattern": 1, "corr": (400, 400), "power": (100, 100)}
+    for period, value in enumerate((156, 100, 156, 100)):
+        model.write(mm.CONTROL, 0x2)
+        model._write_dpmr(0, 0, value, value)
+        model._commit(0, dict(candidate, period=period), 6)
+        bank = period % 2
+        assert model.slot[0][72 if bank else 0] == value
+        assert model.records[0][0 if bank else 1] & 1 and not model.records[0][bank]
+        fields, symbols, _ = mm.decode_pass(model.boundary())[0]
+        assert (fields["found"], fields["parity"], symbols[0]) == (1, 0, 3 if value == 100 else -3)
+    assert model.parity == 0 and model.bank == 0
+    model.boundary()
+    model.write(mm.CONTROL, 0x1)
+    assert model.bank == 0
 
 
 # sync decision
