@@ -94,6 +94,16 @@ def until_last_symbol(offset, timings):
     return last_frame(offset, max(timings)) + 1
 
 
+def hold_first_half(timeline, period, carrier, timing):
+    """An idle first half holds burst symbol k at index k + s of the four phases, so none where that index is
+    outside 0 to 53."""
+    step = (timing + (timing & 1) + 4) // 8
+    expected = timeline.expected[(period, carrier)]
+    for k in range(54):
+        if not 0 <= k + step <= 53:
+            expected[k] = None
+
+
 def branch_amplitudes(strong, ratio_db):
     """Branch amplitudes (A, B) with branch A ratio_db above branch B, the stronger at the given amplitude."""
     weak = strong * 10.0 ** (-abs(ratio_db) / 20.0)
@@ -671,7 +681,13 @@ def timing(case):
         "step (carrier 0 to -4, carrier 16 to 0), whose first half comes from the four-phase store, since "
         "the timeslot is idle after five periods without sync, and is compacted at sync. The branch powers "
         "differ by up to 25 dB and change from call to call. Periods of timeslot 1 carry nothing and are cut "
-        "to 16 frames, or to 64 and 72 frames where a new transmission starts in the next period.")
+        "to 16 frames, or to 64 and 72 frames where a new transmission starts in the next period. At BURST_OFFSET "
+        "6, carrier 16 then syncs at -28 in timeslot 0, and after five short periods of that timeslot without "
+        "sync a new call at 0 syncs while the timeslot is idle, so that no second-half symbol of the kept offset "
+        "may land before the commit and the first half is decided from its own samples. In the same period "
+        "carriers 1, 2, 3, 17 and 18, which have never synced, start new calls at -28, -14, 6, 10 and 26. Their "
+        "first halves are compacted from the four-phase store with a symbol shift of -3 to 3, and every "
+        "first-half symbol that the store holds is decided without error.")
     offset = 2
     first = until_last_symbol(offset, [-1, 0]) + 8
     second = 8 * ((until_last_symbol(offset, [0, 4]) + 7) // 8)
@@ -702,6 +718,36 @@ def timing(case):
     case.write(mm.BURST_OFFSET, offset)
     for period in range(len(lengths)):
         case.play(timeline, frames, period)
+
+    # carrier 16 keeps d = -28 in timeslot 0, then a new call at 0 after five periods without sync, beside
+    # new calls far from the burst offset on carriers that have never synced
+    far = {1: -28, 2: -14, 3: 6, 17: 10, 18: 26}
+    calls_offset = 6
+    kept = -28
+    call_lengths = ([GUARD_PERIOD, until_commit(calls_offset, [kept])] + [SHORT_PERIOD] * 11
+                    + [until_commit(calls_offset, [0] + list(far.values()))])
+    calls = Timeline(call_lengths, seed=4003)
+    new_call = len(call_lengths) - 1
+    calls.dmr_burst(16, 1, calls_offset, kept, sync=dmr_pattern(2), amplitude=(7000.0, 14000.0), noise=40.0)
+    calls.dmr_burst(16, new_call, calls_offset, 0, sync=dmr_pattern(1), amplitude=(13000.0, 3000.0), noise=40.0)
+    case.require(calls, 1, 16, valid=1, found=1, parity=0)
+    case.require(calls, new_call, 16, valid=1, found=1, parity=0, errors=0)
+    for period in range(3, new_call, 2):
+        case.require(calls, period, 16, valid=1, found=0)
+    for carrier, timing in far.items():
+        calls.dmr_burst(carrier, new_call, calls_offset, timing, sync=dmr_pattern(carrier % 4),
+                        amplitude=branch_amplitudes(12000.0, 6.0 - 3.0 * (carrier % 4)), noise=40.0)
+        hold_first_half(calls, new_call, carrier, timing)
+        case.require(calls, new_call, carrier, valid=1, found=1, parity=0, errors=0)
+    call_frames = calls.frames((16,) + tuple(far), seed=4004)
+    case.write(mm.CARRIER_ENABLE, enable_mask((16,)))
+    case.write(mm.BURST_OFFSET, calls_offset)
+    for period in range(new_call):
+        case.play(calls, call_frames, period)
+    if case.model.dmr_offset[16][0] != kept or not case.model.idle[16]:
+        raise ValueError("timing: carrier 16 is not idle with its kept offset")
+    case.write(mm.CARRIER_ENABLE, enable_mask((16,) + tuple(far)))
+    case.play(calls, call_frames, new_call)
     case.end()
 
 
