@@ -788,7 +788,10 @@ def dpmr(case):
         "stay at 15, and a PARITY_LOAD of 0 keeps the next period in parity 0. The frame contents are "
         "shortened and the periods without sync are cut to 16 frames, so that the run stays short. Patterns "
         "0 to 2 are FS1, FS2 and FS3, and SYNC_THRESHOLD is 1,200 for 24-symbol and 1,700 for 12-symbol "
-        "patterns.")
+        "patterns. Last, carriers 1 and 17, whose symbol peaks fall at 14 and 15, sync while idle in a period "
+        "of 320 frames and are decided in two periods of 128 frames after it. Both syncs commit d = 14, which "
+        "must hold for the rest of the period and the periods after, although carrier 1's eye energy favours "
+        "phase 0.")
     lengths = [SHORT_PERIOD, 464, 1152, 272] + [SHORT_PERIOD] * 5 + [32]
     timeline = Timeline(lengths, seed=6001)
     rng = timeline.rng
@@ -831,6 +834,27 @@ def dpmr(case):
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16)))
     for period in range(2, len(lengths)):
         case.play(timeline, frames, period)
+
+    # carriers 1 and 17 peak at 14 and 15 and sync while idle; the two periods after are sampled at the sync's d
+    peaks = {1: (14, (11000.0, 7000.0), 50.0), 17: (15, (6000.0, 13000.0), -70.0)}
+    held = Timeline([320, 128, 128], seed=6049)
+    for carrier, (timing, amplitude, offset_hz) in peaks.items():
+        payload = random_symbols(held.rng, 5) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(held.rng, 22)
+        held.dpmr_transmission(carrier, 0, 0, timing, payload, amplitude=amplitude, offset_hz=offset_hz,
+                               noise=40.0)
+        case.require(held, 0, carrier, valid=1, found=1, pattern=1, dpmr=1)
+        for period in (1, 2):
+            case.require(held, period, carrier, valid=1, found=0, dpmr=1, errors=0)
+    held_frames = held.frames(peaks, seed=6050)
+    case.write(mm.CARRIER_ENABLE, 0)
+    case.write(mm.CARRIER_DPMR, everyone | enable_mask(peaks))
+    case.write(mm.CARRIER_ENABLE, enable_mask(peaks))
+    commits = len(case.model.commits)
+    for period in range(3):
+        case.play(held, held_frames, period)
+    phases = {carrier: phase for _, carrier, _, phase in case.model.commits[commits:]}
+    if sorted(phases) != sorted(peaks) or any(case.model.dpmr_phase[c] != phases[c] for c in peaks):
+        raise ValueError(f"dpmr: carriers 1 and 17 left the phases of their syncs: {phases}")
     case.end()
 
 
