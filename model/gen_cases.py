@@ -632,7 +632,12 @@ def timeslots(case):
         "Two transmitters in the two timeslots of carrier 0 and of carrier 16, each with its own timing, "
         "frequency offset and stronger branch, in three bursts on each carrier (timeslots 1, 0 and 1) after "
         "a short first period. BURST_OFFSET is 3. A PARITY_LOAD write of 1 then repeats timeslot 1 for a "
-        "short period, which is decided from timeslot 1's loop state, before the toggling resumes.")
+        "short period, which is decided from timeslot 1's loop state, before the toggling resumes. Then dPMR "
+        "carrier 31 at d = 0 syncs in a period of 288 frames and is decided in three periods of 32 frames, "
+        "with carriers 0 and 16 decided from timeslot 0's loop state ahead of it in each pass. A PARITY_LOAD "
+        "of 0 repeats parity 0 over the first three of these boundaries, and each period's first frame, which "
+        "writes carrier 31's symbol 0, comes 50 clk cycles after the strobe, before the pass reaches carrier "
+        "31.")
     transmitters = {
         (0, 0): dict(timing=-2, amplitude=(16000.0, 4000.0), offset_hz=150.0, pattern=0),
         (0, 1): dict(timing=2, amplitude=(3000.0, 14000.0), offset_hz=-200.0, pattern=2),
@@ -665,6 +670,26 @@ def timeslots(case):
     case.poll_parity()
     case.read(mm.CONTROL)
     case.play(timeline, frames, 4)
+    case.poll_parity()
+
+    # dPMR carrier 31 after both DMR carriers in the pass, with PARITY_LOAD repeating parity 0 at every
+    # boundary and each period's first frame 50 cycles after the strobe
+    repeated = Timeline([288, 32, 32, 32], seed=3003)
+    payload = random_symbols(repeated.rng, 6) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(repeated.rng, 14)
+    repeated.dpmr_transmission(31, 0, 0, 0, payload, amplitude=(10000.0, 12000.0), noise=40.0)
+    case.require(repeated, 0, 31, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    for period in range(4):
+        for carrier in (0, 16):
+            case.require(repeated, period, carrier, valid=1, found=0, dpmr=0, parity=0)
+    for period in (1, 2, 3):
+        case.require(repeated, period, 31, valid=1, found=0, dpmr=1, parity=0)
+    repeated_frames = repeated.frames((0, 16, 31), seed=3004)
+    program_dpmr_patterns(case)
+    case.write(mm.CARRIER_DPMR, 1 << 31)
+    case.write(mm.CARRIER_ENABLE, enable_mask((0, 16, 31)))
+    for period in range(4):
+        hooks = {16: lambda: case.write(mm.CONTROL, 0x2)} if period < 3 else None
+        case.play(repeated, repeated_frames, period, hooks=hooks)
     case.poll_parity()
     case.end()
 
