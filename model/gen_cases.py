@@ -109,6 +109,16 @@ def until_last_symbol(offset, timings):
     return last_frame(offset, max(timings)) + 1
 
 
+def hold_first_half(timeline, period, carrier, timing):
+    """An idle first half holds burst symbol k at index k + s of the four phases, so none where that index is
+    outside 0 to 53."""
+    step = (timing + (timing & 1) + 4) // 8
+    expected = timeline.expected[(period, carrier)]
+    for k in range(54):
+        if not 0 <= k + step <= 53:
+            expected[k] = None
+
+
 def branch_amplitudes(strong, ratio_db):
     """Branch amplitudes (A, B) with branch A ratio_db above branch B, the stronger at the given amplitude."""
     weak = strong * 10.0 ** (-abs(ratio_db) / 20.0)
@@ -178,8 +188,9 @@ class Case:
     def spacing(self):
         """Frame spacing for the enabled carriers.
 
-        A carrier's samples reach its lane about 7.5 cycles per carrier after the lane's first, so a late
-        carrier ends its filter outputs later than 64 cycles per stream plus 100 would allow."""
+        A carrier's samples reach its lane about 7.5 cycles per carrier after the frame's carrier 0 sample, where
+        every lane starts the frame, so a late carrier ends its filter outputs later than 64 cycles per stream
+        plus 100 would allow."""
         registers = self.model.registers
         busy = 0
         for lane in range(2):
@@ -187,7 +198,7 @@ class Case:
             if len(carriers) == 16:
                 return 2200
             for index, carrier in enumerate(carriers):
-                busy = max(busy, 8 * (carrier - lane * 16) + 128 * (len(carriers) - index) + 100)
+                busy = max(busy, 8 * carrier + 128 * (len(carriers) - index) + 100)
         return max(240, busy)
 
     def write(self, address, data):
@@ -653,7 +664,12 @@ def timeslots(case):
         "Two transmitters in the two timeslots of carrier 0 and of carrier 16, each with its own timing, "
         "frequency offset and stronger branch, in three bursts on each carrier (timeslots 1, 0 and 1) after "
         "a short first period. BURST_OFFSET is 3. A PARITY_LOAD write of 1 then repeats timeslot 1 for a "
-        "short period, which is decided from timeslot 1's loop state, before the toggling resumes.")
+        "short period, which is decided from timeslot 1's loop state, before the toggling resumes. Then dPMR "
+        "carrier 31 at d = 0 syncs in a period of 288 frames and is decided in three periods of 32 frames, "
+        "with carriers 0 and 16 decided from timeslot 0's loop state ahead of it in each pass. A PARITY_LOAD "
+        "of 0 repeats parity 0 over the first three of these boundaries, and each period's first frame, which "
+        "writes carrier 31's symbol 0, comes 50 clk cycles after the strobe, before the pass reaches carrier "
+        "31.")
     transmitters = {
         (0, 0): dict(timing=-2, amplitude=(16000.0, 4000.0), offset_hz=150.0, pattern=0),
         (0, 1): dict(timing=2, amplitude=(3000.0, 14000.0), offset_hz=-200.0, pattern=2),
@@ -687,6 +703,26 @@ def timeslots(case):
     case.read(mm.CONTROL)
     case.play(timeline, frames, 4)
     case.poll_parity()
+
+    # dPMR carrier 31 after both DMR carriers in the pass, with PARITY_LOAD repeating parity 0 at every
+    # boundary and each period's first frame 50 cycles after the strobe
+    repeated = Timeline([288, 32, 32, 32], seed=3003)
+    payload = random_symbols(repeated.rng, 6) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(repeated.rng, 14)
+    repeated.dpmr_transmission(31, 0, 0, 0, payload, amplitude=(10000.0, 12000.0), noise=40.0)
+    case.require(repeated, 0, 31, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    for period in range(4):
+        for carrier in (0, 16):
+            case.require(repeated, period, carrier, valid=1, found=0, dpmr=0, parity=0)
+    for period in (1, 2, 3):
+        case.require(repeated, period, 31, valid=1, found=0, dpmr=1, parity=0)
+    repeated_frames = repeated.frames((0, 16, 31), seed=3004)
+    program_dpmr_patterns(case)
+    case.write(mm.CARRIER_DPMR, 1 << 31)
+    case.write(mm.CARRIER_ENABLE, enable_mask((0, 16, 31)))
+    for period in range(4):
+        hooks = {16: lambda: case.write(mm.CONTROL, 0x2)} if period < 3 else None
+        case.play(repeated, repeated_frames, period, hooks=hooks)
+    case.poll_parity()
     case.end()
 
 
@@ -702,7 +738,13 @@ def timing(case):
         "step (carrier 0 to -4, carrier 16 to 0), whose first half comes from the four-phase store, since "
         "the timeslot is idle after five periods without sync, and is compacted at sync. The branch powers "
         "differ by up to 25 dB and change from call to call. Periods of timeslot 1 carry nothing and are cut "
-        "to 16 frames, or to 64 and 72 frames where a new transmission starts in the next period.")
+        "to 16 frames, or to 64 and 72 frames where a new transmission starts in the next period. At BURST_OFFSET "
+        "6, carrier 16 then syncs at -28 in timeslot 0, and after five short periods of that timeslot without "
+        "sync a new call at 0 syncs while the timeslot is idle, so that no second-half symbol of the kept offset "
+        "may land before the commit and the first half is decided from its own samples. In the same period "
+        "carriers 1, 2, 3, 17 and 18, which have never synced, start new calls at -28, -14, 6, 10 and 26. Their "
+        "first halves are compacted from the four-phase store with a symbol shift of -3 to 3, and every "
+        "first-half symbol that the store holds is decided without error.")
     offset = 2
     first = until_last_symbol(offset, [-1, 0]) + 8
     second = 8 * ((until_last_symbol(offset, [0, 4]) + 7) // 8)
@@ -733,6 +775,36 @@ def timing(case):
     case.write(mm.BURST_OFFSET, offset)
     for period in range(len(lengths)):
         case.play(timeline, frames, period)
+
+    # carrier 16 keeps d = -28 in timeslot 0, then a new call at 0 after five periods without sync, beside
+    # new calls far from the burst offset on carriers that have never synced
+    far = {1: -28, 2: -14, 3: 6, 17: 10, 18: 26}
+    calls_offset = 6
+    kept = -28
+    call_lengths = ([GUARD_PERIOD, until_commit(calls_offset, [kept])] + [SHORT_PERIOD] * 11
+                    + [until_commit(calls_offset, [0] + list(far.values()))])
+    calls = Timeline(call_lengths, seed=4003)
+    new_call = len(call_lengths) - 1
+    calls.dmr_burst(16, 1, calls_offset, kept, sync=dmr_pattern(2), amplitude=(7000.0, 14000.0), noise=40.0)
+    calls.dmr_burst(16, new_call, calls_offset, 0, sync=dmr_pattern(1), amplitude=(13000.0, 3000.0), noise=40.0)
+    case.require(calls, 1, 16, valid=1, found=1, parity=0)
+    case.require(calls, new_call, 16, valid=1, found=1, parity=0, errors=0)
+    for period in range(3, new_call, 2):
+        case.require(calls, period, 16, valid=1, found=0)
+    for carrier, timing in far.items():
+        calls.dmr_burst(carrier, new_call, calls_offset, timing, sync=dmr_pattern(carrier % 4),
+                        amplitude=branch_amplitudes(12000.0, 6.0 - 3.0 * (carrier % 4)), noise=40.0)
+        hold_first_half(calls, new_call, carrier, timing)
+        case.require(calls, new_call, carrier, valid=1, found=1, parity=0, errors=0)
+    call_frames = calls.frames((16,) + tuple(far), seed=4004)
+    case.write(mm.CARRIER_ENABLE, enable_mask((16,)))
+    case.write(mm.BURST_OFFSET, calls_offset)
+    for period in range(new_call):
+        case.play(calls, call_frames, period)
+    if case.model.dmr_offset[16][0] != kept or not case.model.idle[16]:
+        raise ValueError("timing: carrier 16 is not idle with its kept offset")
+    case.write(mm.CARRIER_ENABLE, enable_mask((16,) + tuple(far)))
+    case.play(calls, call_frames, new_call)
     case.end()
 
 
@@ -773,7 +845,10 @@ def dpmr(case):
         "stay at 15, and a PARITY_LOAD of 0 keeps the next period in parity 0. The frame contents are "
         "shortened and the periods without sync are cut to 16 frames, so that the run stays short. Patterns "
         "0 to 2 are FS1, FS2 and FS3, and SYNC_THRESHOLD is 1,200 for 24-symbol and 1,700 for 12-symbol "
-        "patterns.")
+        "patterns. Last, carriers 1 and 17, whose symbol peaks fall at 14 and 15, sync while idle in a period "
+        "of 320 frames and are decided in two periods of 128 frames after it. Both syncs commit d = 14, which "
+        "must hold for the rest of the period and the periods after, although carrier 1's eye energy favours "
+        "phase 0.")
     lengths = [SHORT_PERIOD, 464, 1152, 272] + [SHORT_PERIOD] * 5 + [32]
     timeline = Timeline(lengths, seed=6001)
     rng = timeline.rng
@@ -816,6 +891,27 @@ def dpmr(case):
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16)))
     for period in range(2, len(lengths)):
         case.play(timeline, frames, period)
+
+    # carriers 1 and 17 peak at 14 and 15 and sync while idle; the two periods after are sampled at the sync's d
+    peaks = {1: (14, (11000.0, 7000.0), 50.0), 17: (15, (6000.0, 13000.0), -70.0)}
+    held = Timeline([320, 128, 128], seed=6049)
+    for carrier, (timing, amplitude, offset_hz) in peaks.items():
+        payload = random_symbols(held.rng, 5) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(held.rng, 22)
+        held.dpmr_transmission(carrier, 0, 0, timing, payload, amplitude=amplitude, offset_hz=offset_hz,
+                               noise=40.0)
+        case.require(held, 0, carrier, valid=1, found=1, pattern=1, dpmr=1)
+        for period in (1, 2):
+            case.require(held, period, carrier, valid=1, found=0, dpmr=1, errors=0)
+    held_frames = held.frames(peaks, seed=6050)
+    case.write(mm.CARRIER_ENABLE, 0)
+    case.write(mm.CARRIER_DPMR, everyone | enable_mask(peaks))
+    case.write(mm.CARRIER_ENABLE, enable_mask(peaks))
+    commits = len(case.model.commits)
+    for period in range(3):
+        case.play(held, held_frames, period)
+    phases = {carrier: phase for _, carrier, _, phase in case.model.commits[commits:]}
+    if sorted(phases) != sorted(peaks) or any(case.model.dpmr_phase[c] != phases[c] for c in peaks):
+        raise ValueError(f"dpmr: carriers 1 and 17 left the phases of their syncs: {phases}")
     long_period(case)
     case.end()
 
