@@ -4,4 +4,4 @@
 # lanes across the die (lane 1's pattern_short reaching lane 0's tracker missed setup by 1.05 ns at the
 # slow corner in run r07). A kept flop is not merged.
 setattr -set keep 1 {mcrx_lane_registers*/t:$aldff} {mcrx_lane_registers*/t:$adff} {mcrx_lane_registers*/t:$dff}
-select -assert-count 18 {mcrx_lane_registers*/a:keep}
+select -assert-count 36 {mcrx_lane_registers*/a:keep}
