@@ -6,6 +6,7 @@ module mcrx_combiner
   input  logic test_enable,
   input  logic strobe_pulse,
   input  logic ended_parity,
+  input  logic ended_bank,
   input  logic [31:0] carrier_enable,
   input  logic [31:0] carrier_dpmr,
   input  logic [3:0] kdc,
@@ -59,6 +60,7 @@ module mcrx_combiner
   logic active;
   logic pending;
   logic pending_parity;
+  logic pending_bank;
   logic start;
   logic gclk;
 
@@ -71,6 +73,7 @@ module mcrx_combiner
       active <= 1'b0;
       pending <= 1'b0;
       pending_parity <= 1'b0;
+      pending_bank <= 1'b0;
     end else begin
       if (start) begin
         active <= 1'b1;
@@ -80,6 +83,7 @@ module mcrx_combiner
       if (strobe_pulse && (pending ? start : !start)) begin
         pending <= 1'b1;
         pending_parity <= ended_parity;
+        pending_bank <= ended_bank;
       end else if (start) begin
         pending <= 1'b0;
       end
@@ -99,17 +103,22 @@ module mcrx_combiner
   logic [3:0] pass_kl;
   logic [3:0] short_patterns;
   logic parity_next;
+  logic bank;
+  logic bank_next;
 
   assign parity_next = start ? (pending ? pending_parity : ended_parity) : parity;
+  assign bank_next = start ? (pending ? pending_bank : ended_bank) : bank;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       parity <= 1'b0;
+      bank <= 1'b0;
       pass_kdc <= '0;
       pass_kl <= '0;
       short_patterns <= '0;
     end else if (start) begin
       parity <= parity_next;
+      bank <= bank_next;
       pass_kdc <= kdc;
       pass_kl <= kl;
       short_patterns <= {pattern_control[13], pattern_control[9], pattern_control[5], pattern_control[1]};
@@ -210,7 +219,7 @@ module mcrx_combiner
     request_addr = '0;
     request_tag = TAG_NONE;
     request_bank = 1'b0;
-    if (normal_next && enabled_next && dpmr_next && parity_next && k_next <= 7'd1) begin
+    if (normal_next && enabled_next && dpmr_next && bank_next && k_next <= 7'd1) begin
       request_valid = 1'b1;
       request_addr = stream_word(frame_next[4:0], k_next[0], 4'd9);
       request_tag = k_next[0] ? TAG_BANK_B : TAG_BANK_A;
@@ -218,20 +227,20 @@ module mcrx_combiner
       request_valid = 1'b1;
       request_addr = stream_word(frame_next[4:0], symbol_phase_next[0], symbol_word_next);
       request_tag = symbol_phase_next[0] ? TAG_SYMBOL_B : TAG_SYMBOL_A;
-      request_bank = dpmr_next && parity_next && symbol_word_next == 4'd0;
+      request_bank = dpmr_next && bank_next && symbol_word_next == 4'd0;
     end else if (normal_next && enabled_next && (k_next == 7'd4 || k_next == 7'd5)) begin
       request_valid = 1'b1;
       request_clear = 1'b1;
-      request_addr = stream_word(frame_next[4:0], k_next[0], (frame_dpmr && parity_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(frame_next[4:0], k_next[0], (frame_dpmr && bank_next) ? 4'd14 : 4'd15);
     end else if (prepare_next && k_next == 7'd6) begin
       request_valid = 1'b1;
       request_lane = lane_of(prepared_next[4:0]);
-      request_addr = stream_word(prepared_next[4:0], 1'b0, (carrier_dpmr[prepared_next[4:0]] && parity_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(prepared_next[4:0], 1'b0, (carrier_dpmr[prepared_next[4:0]] && bank_next) ? 4'd14 : 4'd15);
       request_tag = TAG_RECORD_A;
     end else if (prepare_next && k_next == 7'd7) begin
       request_valid = 1'b1;
       request_lane = lane_of(prepared_next[4:0]);
-      request_addr = stream_word(prepared_next[4:0], 1'b1, (prepared_dpmr && parity_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(prepared_next[4:0], 1'b1, (prepared_dpmr && bank_next) ? 4'd14 : 4'd15);
       request_tag = TAG_RECORD_B;
     end
   end

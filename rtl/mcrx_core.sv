@@ -106,6 +106,8 @@ module mcrx_core
   logic strobe_pulse;
   logic parity;
   logic ended_parity;
+  logic bank;
+  logic ended_bank;
   logic parity_load;
   logic parity_value;
 
@@ -118,7 +120,9 @@ module mcrx_core
     .parity_value(parity_value),
     .strobe_pulse(strobe_pulse),
     .parity      (parity),
-    .ended_parity(ended_parity)
+    .ended_parity(ended_parity),
+    .bank        (bank),
+    .ended_bank  (ended_bank)
   );
 
   // demultiplexer and discriminator
@@ -129,6 +133,7 @@ module mcrx_core
   logic        dmx_frame;
   logic        dmx_period;
   logic        dmx_parity;
+  logic        dmx_bank;
 
   mcrx_demux u_demux (
     .clk         (clk),
@@ -143,13 +148,15 @@ module mcrx_core
     .b_pop       (b_pop),
     .strobe_pulse(strobe_pulse),
     .parity      (parity),
+    .bank        (bank),
     .dmx_valid   (dmx_valid),
     .dmx_stream  (dmx_stream),
     .dmx_i       (dmx_i),
     .dmx_q       (dmx_q),
     .dmx_frame   (dmx_frame),
     .dmx_period  (dmx_period),
-    .dmx_parity  (dmx_parity)
+    .dmx_parity  (dmx_parity),
+    .dmx_bank    (dmx_bank)
   );
 
   logic        disc_valid;
@@ -159,6 +166,7 @@ module mcrx_core
   logic        disc_frame;
   logic        disc_period;
   logic        disc_parity;
+  logic        disc_bank;
 
   mcrx_discriminator u_disc (
     .clk        (clk),
@@ -171,13 +179,15 @@ module mcrx_core
     .dmx_frame  (dmx_frame),
     .dmx_period (dmx_period),
     .dmx_parity (dmx_parity),
+    .dmx_bank   (dmx_bank),
     .disc_valid (disc_valid),
     .disc_stream(disc_stream),
     .disc_freq  (disc_freq),
     .disc_mag   (disc_mag),
     .disc_frame (disc_frame),
     .disc_period(disc_period),
-    .disc_parity(disc_parity)
+    .disc_parity(disc_parity),
+    .disc_bank  (disc_bank)
   );
 
   // register broadcast to the lanes
@@ -232,6 +242,7 @@ module mcrx_core
       .disc_frame    (disc_frame),
       .disc_period   (disc_period),
       .disc_parity   (disc_parity),
+      .disc_bank     (disc_bank),
       .reg_bus_valid (reg_bus_valid),
       .reg_bus_addr  (reg_bus_addr),
       .reg_bus_data  (reg_bus_data),
@@ -330,6 +341,7 @@ module mcrx_core
     .test_enable    (scan_en),
     .strobe_pulse   (strobe_pulse),
     .ended_parity   (ended_parity),
+    .ended_bank     (ended_bank),
     .carrier_enable (carrier_enable),
     .carrier_dpmr   (carrier_dpmr),
     .kdc            (kdc),

@@ -13,13 +13,15 @@ module mcrx_demux
   output logic b_pop,
   input  logic strobe_pulse,
   input  logic parity,
+  input  logic bank,
   output logic dmx_valid,
   output logic [5:0] dmx_stream,
   output logic [15:0] dmx_i,
   output logic [15:0] dmx_q,
   output logic dmx_frame,
   output logic dmx_period,
-  output logic dmx_parity
+  output logic dmx_parity,
+  output logic dmx_bank
 );
 
   logic [1:0] fifo_empty;
@@ -148,6 +150,7 @@ module mcrx_demux
       dmx_frame <= 1'b0;
       dmx_period <= 1'b0;
       dmx_parity <= 1'b0;
+      dmx_bank <= 1'b0;
     end else begin
       dmx_valid <= emit_a || emit_b;
       dmx_frame <= frame_start;
@@ -163,6 +166,7 @@ module mcrx_demux
       end
       if (frame_start) begin
         dmx_parity <= parity;
+        dmx_bank <= bank;
       end
     end
   end

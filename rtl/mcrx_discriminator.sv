@@ -11,13 +11,15 @@ module mcrx_discriminator
   input  logic dmx_frame,
   input  logic dmx_period,
   input  logic dmx_parity,
+  input  logic dmx_bank,
   output logic disc_valid,
   output logic [5:0] disc_stream,
   output logic [15:0] disc_freq,
   output logic [7:0] disc_mag,
   output logic disc_frame,
   output logic disc_period,
-  output logic disc_parity
+  output logic disc_parity,
+  output logic disc_bank
 );
 
   // pre-rotation with iteration 0, then one iteration a stage, because two
@@ -54,6 +56,7 @@ module mcrx_discriminator
   logic [STAGES:1] stage_frame;
   logic [STAGES:1] stage_period;
   logic [STAGES:1] stage_parity;
+  logic [STAGES:1] stage_bank;
   logic [15:0] previous_phase [STREAMS];
 
   // valid flags stay on the free clock, because they open the pipeline gate
@@ -109,6 +112,7 @@ module mcrx_discriminator
       stage_frame[1] <= 1'b0;
       stage_period[1] <= 1'b0;
       stage_parity[1] <= 1'b0;
+      stage_bank[1] <= 1'b0;
     end else begin
       if (!rotated_y[17]) begin
         stage_x[1] <= rotated_x + rotated_y;
@@ -122,6 +126,7 @@ module mcrx_discriminator
       stage_frame[1] <= dmx_valid && dmx_frame;
       stage_period[1] <= dmx_valid && dmx_period;
       stage_parity[1] <= dmx_parity;
+      stage_bank[1] <= dmx_bank;
     end
   end
 
@@ -137,6 +142,7 @@ module mcrx_discriminator
         stage_frame[stage] <= 1'b0;
         stage_period[stage] <= 1'b0;
         stage_parity[stage] <= 1'b0;
+        stage_bank[stage] <= 1'b0;
       end else begin
         if (!stage_y[stage-1][17]) begin
           stage_x[stage] <= stage_x[stage-1] + (stage_y[stage-1] >>> STEP);
@@ -150,6 +156,7 @@ module mcrx_discriminator
         stage_frame[stage] <= stage_frame[stage-1];
         stage_period[stage] <= stage_period[stage-1];
         stage_parity[stage] <= stage_parity[stage-1];
+        stage_bank[stage] <= stage_bank[stage-1];
       end
     end
   end
@@ -191,6 +198,7 @@ module mcrx_discriminator
       disc_frame <= 1'b0;
       disc_period <= 1'b0;
       disc_parity <= 1'b0;
+      disc_bank <= 1'b0;
     end else begin
       disc_stream <= stage_stream[STAGES];
       disc_freq <= phase - previous_phase[stage_stream[STAGES]];
@@ -198,6 +206,7 @@ module mcrx_discriminator
       disc_frame <= stage_frame[STAGES];
       disc_period <= stage_period[STAGES];
       disc_parity <= stage_parity[STAGES];
+      disc_bank <= stage_bank[STAGES];
     end
   end
 

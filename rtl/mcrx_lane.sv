@@ -13,6 +13,7 @@ module mcrx_lane
   input  logic disc_frame,
   input  logic disc_period,
   input  logic disc_parity,
+  input  logic disc_bank,
   input  logic reg_bus_valid,
   input  logic [4:0] reg_bus_addr,
   input  logic [15:0] reg_bus_data,
@@ -117,6 +118,7 @@ module mcrx_lane
   logic [4:0] out_stream;
   logic [10:0] out_frame;
   logic out_parity;
+  logic out_bank;
   logic signed [7:0] out_soft8;
   logic signed [4:0] out_soft5;
   logic out_take;
@@ -140,6 +142,7 @@ module mcrx_lane
     .disc_frame(disc_frame),
     .disc_period(disc_period),
     .disc_parity(disc_parity),
+    .disc_bank(disc_bank),
     .carrier_enable(carrier_enable),
     .carrier_dpmr(carrier_dpmr),
     .sample_valid(sample_valid),
@@ -151,6 +154,7 @@ module mcrx_lane
     .out_stream(out_stream),
     .out_frame(out_frame),
     .out_parity(out_parity),
+    .out_bank(out_bank),
     .out_soft8(out_soft8),
     .out_soft5(out_soft5),
     .out_take(out_take),
@@ -239,10 +243,11 @@ module mcrx_lane
   logic symbol_valid;
   logic [4:0] symbol_stream;
   logic [10:0] symbol_frame;
-  logic symbol_parity;
+  logic symbol_bank;
   logic signed [7:0] symbol_soft8;
   logic symbol_dpmr;
   logic symbol_idle;
+  logic symbol_synced;
   logic signed [6:0] symbol_offset;
   logic symbol_ready;
   logic record_valid;
@@ -254,6 +259,7 @@ module mcrx_lane
   logic compact_valid;
   logic [3:0] compact_carrier;
   logic [1:0] compact_select;
+  logic signed [3:0] compact_shift;
 
   mcrx_timing_tracker #(
     .CARRIER_COUNT(CARRIER_COUNT)
@@ -275,6 +281,7 @@ module mcrx_lane
     .out_stream(out_stream),
     .out_frame(out_frame),
     .out_parity(out_parity),
+    .out_bank(out_bank),
     .out_soft8(out_soft8),
     .out_soft5(out_soft5),
     .out_take(out_take),
@@ -291,10 +298,11 @@ module mcrx_lane
     .symbol_valid(symbol_valid),
     .symbol_stream(symbol_stream),
     .symbol_frame(symbol_frame),
-    .symbol_parity(symbol_parity),
+    .symbol_bank(symbol_bank),
     .symbol_soft8(symbol_soft8),
     .symbol_dpmr(symbol_dpmr),
     .symbol_idle(symbol_idle),
+    .symbol_synced(symbol_synced),
     .symbol_offset(symbol_offset),
     .symbol_ready(symbol_ready),
     .record_valid(record_valid),
@@ -306,6 +314,7 @@ module mcrx_lane
     .compact_valid(compact_valid),
     .compact_carrier(compact_carrier),
     .compact_select(compact_select),
+    .compact_shift(compact_shift),
     .active(tracker_active)
   );
 
@@ -330,10 +339,11 @@ module mcrx_lane
     .symbol_valid(symbol_valid),
     .symbol_stream(symbol_stream),
     .symbol_frame(symbol_frame),
-    .symbol_parity(symbol_parity),
+    .symbol_bank(symbol_bank),
     .symbol_soft8(symbol_soft8),
     .symbol_dpmr(symbol_dpmr),
     .symbol_idle(symbol_idle),
+    .symbol_synced(symbol_synced),
     .symbol_offset(symbol_offset),
     .symbol_ready(symbol_ready),
     .record_valid(record_valid),
@@ -345,6 +355,7 @@ module mcrx_lane
     .compact_valid(compact_valid),
     .compact_carrier(compact_carrier),
     .compact_select(compact_select),
+    .compact_shift(compact_shift),
     .write_req(write_req),
     .write_write(write_write),
     .write_addr(write_addr),

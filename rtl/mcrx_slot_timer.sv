@@ -9,7 +9,9 @@ module mcrx_slot_timer
   input  logic parity_value,
   output logic strobe_pulse,
   output logic parity,
-  output logic ended_parity
+  output logic ended_parity,
+  output logic bank,
+  output logic ended_bank
 );
 
   logic strobe_sync;
@@ -50,5 +52,20 @@ module mcrx_slot_timer
   end
 
   assign ended_parity = strobe_pulse ? parity : ended_held;
+
+  // dPMR bank, toggled at every boundary whatever the parity load does
+  logic ended_bank_held;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bank <= 1'b0;
+      ended_bank_held <= 1'b0;
+    end else if (strobe_pulse) begin
+      bank <= !bank;
+      ended_bank_held <= bank;
+    end
+  end
+
+  assign ended_bank = strobe_pulse ? bank : ended_bank_held;
 
 endmodule

@@ -10,10 +10,11 @@ module mcrx_slot_writer
   input  logic symbol_valid,
   input  logic [4:0] symbol_stream,
   input  logic [10:0] symbol_frame,
-  input  logic symbol_parity,
+  input  logic symbol_bank,
   input  logic signed [7:0] symbol_soft8,
   input  logic symbol_dpmr,
   input  logic symbol_idle,
+  input  logic symbol_synced,
   input  logic signed [6:0] symbol_offset,
   output logic symbol_ready,
   input  logic record_valid,
@@ -25,6 +26,7 @@ module mcrx_slot_writer
   input  logic compact_valid,
   input  logic [3:0] compact_carrier,
   input  logic [1:0] compact_select,
+  input  logic signed [3:0] compact_shift,
   output logic write_req,
   output logic write_write,
   output logic [8:0] write_addr,
@@ -47,7 +49,7 @@ module mcrx_slot_writer
   assign burst_sample = !burst_time[12] && (burst_time[2:0] == 3'd0);
   assign burst_symbol = burst_time[12:3];
   assign first_half = burst_sample && !symbol_idle && (burst_symbol <= 10'd53);
-  assign second_half = burst_sample && (burst_symbol >= 10'd78) && (burst_symbol <= 10'd131);
+  assign second_half = burst_sample && (!symbol_idle || symbol_synced) && (burst_symbol >= 10'd78) && (burst_symbol <= 10'd131);
 
   // idle timeslot: first half at e = -4, -2, 0, 2 as nibbles
   logic signed [12:0] phase_time;
@@ -75,11 +77,11 @@ module mcrx_slot_writer
     position = '0;
     nibble = 2'b00;
     if (symbol_dpmr) begin
-      // symbol 0 alternates between positions 0 and 72 with the parity,
+      // symbol 0 alternates between positions 0 and 72 with the bank,
       // since the decision pass reads the last period's symbol 0 while
       // the new one is written
       store = dpmr_sample;
-      position = (dpmr_time[10:4] != 7'd0) ? dpmr_time[10:4] : symbol_parity ? 7'd72 : 7'd0;
+      position = (dpmr_time[10:4] != 7'd0) ? dpmr_time[10:4] : symbol_bank ? 7'd72 : 7'd0;
     end else if (phase_sample) begin
       store = 1'b1;
       position = {phase_symbol[5:0], phase_time[2]};
@@ -121,30 +123,42 @@ module mcrx_slot_writer
   assign record_ready = record_pending == 2'b00;
 
   // compaction of an idle timeslot's first half after its sync: byte k
-  // becomes the chosen nibble of bytes 2k and 2k + 1, so each output word
-  // reads two words above it and is written in rising order
+  // becomes the chosen nibble of pair k + s (bytes 2(k + s) and
+  // 2(k + s) + 1), or 0 outside pairs 0 to 53. Output word w reads the
+  // three words from 2w + (s >>> 2) up, none of them below word w, so the
+  // words are built in rising order in place for every s from -4 to 4.
   typedef enum logic [2:0] {
     FREE,
-    READ_EVEN,
-    READ_ODD,
+    READ,
     COLLECT,
+    ALIGN,
     WRITE
   } compact_state_t;
 
   compact_state_t compact_state;
   logic [CARRIER_COUNT-1:0] compact_pending;
   logic [1:0] compact_choice [CARRIER_COUNT];
+  logic signed [3:0] compact_offset [CARRIER_COUNT];
   logic [3:0] compact_next;
   logic [3:0] work_carrier;
   logic work_branch;
   logic [2:0] work_word;
   logic [1:0] work_select;
-  logic first_returned;
-  logic [15:0] nibbles_low;
-  logic [15:0] nibbles_high;
+  logic signed [3:0] work_shift;
+  logic signed [4:0] word_step;
+  logic signed [4:0] next_index;
+  logic signed [4:0] read_index;
+  logic signed [4:0] return_index;
+  logic [1:0] read_count;
+  logic [1:0] return_count;
   logic [15:0] nibbles_read;
+  logic [15:0] nibbles_kept;
+  logic [47:0] window;
+  logic [31:0] aligned;
+  logic [31:0] nibbles_out;
   logic compact_grant;
   logic compact_start;
+  logic compact_last;
 
   always_comb begin
     compact_next = '0;
@@ -159,7 +173,29 @@ module mcrx_slot_writer
     assign nibbles_read[4*index +: 4] = read_data[16*index + 4*work_select +: 4];
   end
 
+  // words outside the first half read as 0, and so do pairs 54 and 55
+  always_comb begin
+    nibbles_kept = nibbles_read;
+    if ((return_index < 5'sd0) || (return_index > 5'sd13)) begin
+      nibbles_kept = '0;
+    end else if (return_index == 5'sd13) begin
+      nibbles_kept[15:8] = '0;
+    end
+  end
+
+  always_comb begin
+    case (work_shift[1:0])
+      2'd0: aligned = window[31:0];
+      2'd1: aligned = window[35:4];
+      2'd2: aligned = window[39:8];
+      default: aligned = window[43:12];
+    endcase
+  end
+
   assign compact_start = (compact_state == FREE) && (compact_pending != '0);
+  assign compact_last = work_branch && (work_word == 3'd6);
+  assign word_step = 5'(work_shift >>> 2);
+  assign next_index = (work_word == 3'd6) ? word_step : signed'({1'b0, work_word + 3'd1, 1'b0}) + word_step;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -167,29 +203,46 @@ module mcrx_slot_writer
       work_branch <= 1'b0;
       work_word <= '0;
       work_select <= '0;
-      nibbles_low <= '0;
-      nibbles_high <= '0;
+      work_shift <= '0;
+      read_index <= '0;
+      return_index <= '0;
+      window <= '0;
+      nibbles_out <= '0;
       for (int carrier = 0; carrier < CARRIER_COUNT; carrier++) begin
         compact_choice[carrier] <= '0;
+        compact_offset[carrier] <= '0;
       end
     end else begin
       if (compact_valid) begin
         compact_choice[compact_carrier] <= compact_select;
+        compact_offset[compact_carrier] <= compact_shift;
       end
       if (compact_start) begin
         work_carrier <= compact_next;
         work_branch <= 1'b0;
         work_word <= '0;
         work_select <= compact_choice[compact_next];
+        work_shift <= compact_offset[compact_next];
+        read_index <= 5'(compact_offset[compact_next] >>> 2);
+        return_index <= 5'(compact_offset[compact_next] >>> 2);
       end else if ((compact_state == WRITE) && compact_grant) begin
         work_branch <= work_branch ^ (work_word == 3'd6);
         work_word <= (work_word == 3'd6) ? 3'd0 : work_word + 3'd1;
+        read_index <= next_index;
+        return_index <= next_index;
+      end else begin
+        if ((compact_state == READ) && compact_grant) begin
+          read_index <= read_index + 5'sd1;
+        end
+        if (read_valid) begin
+          return_index <= return_index + 5'sd1;
+        end
       end
-      if (read_valid && !first_returned) begin
-        nibbles_low <= nibbles_read;
+      if (read_valid) begin
+        window <= {nibbles_kept, window[47:16]};
       end
-      if (read_valid && first_returned) begin
-        nibbles_high <= nibbles_read;
+      if (compact_state == ALIGN) begin
+        nibbles_out <= aligned;
       end
     end
   end
@@ -198,7 +251,8 @@ module mcrx_slot_writer
     if (!dp_rst_n) begin
       compact_state <= FREE;
       compact_pending <= '0;
-      first_returned <= 1'b0;
+      read_count <= '0;
+      return_count <= '0;
     end else begin
       for (int carrier = 0; carrier < CARRIER_COUNT; carrier++) begin
         if (compact_valid && (compact_carrier == 4'(carrier))) begin
@@ -207,35 +261,38 @@ module mcrx_slot_writer
           compact_pending[carrier] <= 1'b0;
         end
       end
-      if (read_valid) begin
-        first_returned <= !first_returned;
+      if ((compact_state == READ) && compact_grant) begin
+        read_count <= read_count + 2'd1;
+      end else if (compact_state != READ) begin
+        read_count <= '0;
+      end
+      if (compact_state == ALIGN) begin
+        return_count <= '0;
+      end else if (read_valid) begin
+        return_count <= return_count + 2'd1;
       end
       case (compact_state)
         FREE: begin
           if (compact_start) begin
-            compact_state <= READ_EVEN;
+            compact_state <= READ;
           end
         end
-        READ_EVEN: begin
-          if (compact_grant) begin
-            compact_state <= READ_ODD;
-          end
-        end
-        READ_ODD: begin
-          if (compact_grant) begin
+        READ: begin
+          if (compact_grant && (read_count == 2'd2)) begin
             compact_state <= COLLECT;
           end
         end
         COLLECT: begin
-          if (read_valid && first_returned) begin
-            compact_state <= WRITE;
+          if (read_valid && (return_count == 2'd2)) begin
+            compact_state <= ALIGN;
           end
         end
+        ALIGN: compact_state <= WRITE;
         default: begin
-          if (compact_grant && work_branch && (work_word == 3'd6)) begin
+          if (compact_grant && compact_last) begin
             compact_state <= FREE;
           end else if (compact_grant) begin
-            compact_state <= READ_EVEN;
+            compact_state <= READ;
           end
         end
       endcase
@@ -246,12 +303,11 @@ module mcrx_slot_writer
   logic compact_request;
   logic [63:0] compact_data;
 
-  assign compact_request = (compact_state == READ_EVEN) || (compact_state == READ_ODD) || (compact_state == WRITE);
+  assign compact_request = (compact_state == READ) || (compact_state == WRITE);
   assign compact_grant = write_grant && (record_pending == 2'b00) && !symbol_pending;
 
-  for (genvar index = 0; index < 4; index++) begin : g_byte
-    assign compact_data[8*index +: 8] = {nibbles_low[4*index +: 4], 4'd0};
-    assign compact_data[32 + 8*index +: 8] = {nibbles_high[4*index +: 4], 4'd0};
+  for (genvar index = 0; index < 8; index++) begin : g_byte
+    assign compact_data[8*index +: 8] = {nibbles_out[4*index +: 4], 4'd0};
   end
 
   always_comb begin
@@ -270,7 +326,7 @@ module mcrx_slot_writer
     end else begin
       write_req = compact_request;
       write_write = compact_state == WRITE;
-      write_addr = {work_carrier, work_branch, (compact_state == WRITE) ? {1'b0, work_word} : {work_word, compact_state == READ_ODD}};
+      write_addr = {work_carrier, work_branch, (compact_state == WRITE) ? {1'b0, work_word} : read_index[3:0]};
       write_wdata = compact_data;
       write_wmask = (work_word == 3'd6) ? 64'h0000_FFFF_FFFF_FFFF : '1;
     end

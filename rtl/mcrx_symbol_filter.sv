@@ -14,6 +14,7 @@ module mcrx_symbol_filter
   input  logic disc_frame,
   input  logic disc_period,
   input  logic disc_parity,
+  input  logic disc_bank,
   input  logic [CARRIER_COUNT-1:0] carrier_enable,
   input  logic [CARRIER_COUNT-1:0] carrier_dpmr,
   output logic sample_valid,
@@ -25,6 +26,7 @@ module mcrx_symbol_filter
   output logic [4:0] out_stream,
   output logic [10:0] out_frame,
   output logic out_parity,
+  output logic out_bank,
   output logic signed [7:0] out_soft8,
   output logic signed [4:0] out_soft5,
   input  logic out_take,
@@ -50,8 +52,10 @@ module mcrx_symbol_filter
   logic frame_seen;
   logic pending_period;
   logic pending_parity;
+  logic pending_bank;
   logic start_period;
   logic start_parity;
+  logic start_bank;
   logic frame_start;
 
   assign local_stream = disc_stream - FIRST_STREAM;
@@ -62,12 +66,14 @@ module mcrx_symbol_filter
   assign frame_start = own_sample && (frame_seen || frame_mark);
   assign start_period = frame_mark ? disc_period : pending_period;
   assign start_parity = frame_mark ? disc_parity : pending_parity;
+  assign start_bank = frame_mark ? disc_bank : pending_bank;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       frame_seen <= 1'b0;
       pending_period <= 1'b0;
       pending_parity <= 1'b0;
+      pending_bank <= 1'b0;
       sample_valid <= 1'b0;
       period_start <= 1'b0;
     end else begin
@@ -75,6 +81,7 @@ module mcrx_symbol_filter
       if (frame_mark) begin
         pending_period <= disc_period;
         pending_parity <= disc_parity;
+        pending_bank <= disc_bank;
       end
       sample_valid <= own_sample;
       period_start <= frame_start && start_period;
@@ -87,6 +94,7 @@ module mcrx_symbol_filter
   logic [5:0] ring;
   logic [10:0] frame;
   logic parity;
+  logic bank;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -98,6 +106,7 @@ module mcrx_symbol_filter
       frame <= 11'd2047;
       parity <= 1'b0;
       ended_parity <= 1'b0;
+      bank <= 1'b0;
     end else begin
       if (own_sample) begin
         sample_stream <= local_stream[4:0];
@@ -109,6 +118,7 @@ module mcrx_symbol_filter
         frame <= start_period ? 11'd0 : frame + 11'd1;
         parity <= start_period ? start_parity : parity;
         ended_parity <= parity;
+        bank <= start_period ? start_bank : bank;
       end
     end
   end
@@ -179,6 +189,7 @@ module mcrx_symbol_filter
   logic [5:0] issue_ring;
   logic [10:0] issue_frame;
   logic issue_parity;
+  logic issue_bank;
   logic issue_dpmr;
   logic [1:0] read_pending;
   logic head_valid;
@@ -196,6 +207,7 @@ module mcrx_symbol_filter
       issue_ring <= '0;
       issue_frame <= '0;
       issue_parity <= 1'b0;
+      issue_bank <= 1'b0;
       issue_dpmr <= 1'b0;
     end else if (stream_start) begin
       issue_stream <= {next_carrier[3:0], next_branch};
@@ -203,6 +215,7 @@ module mcrx_symbol_filter
       issue_ring <= ring;
       issue_frame <= frame;
       issue_parity <= parity;
+      issue_bank <= bank;
       issue_dpmr <= dpmr_wide[next_carrier[3:0]];
     end else if (read_issue) begin
       issue_word <= issue_word + 4'd1;
@@ -240,6 +253,7 @@ module mcrx_symbol_filter
   logic [4:0] feed_stream;
   logic [10:0] feed_frame;
   logic feed_parity;
+  logic feed_bank;
   logic [5:0] tap_ring;
   logic tap_dpmr;
   logic signed [15:0] tap_coeff;
@@ -260,6 +274,7 @@ module mcrx_symbol_filter
   logic [4:0] end_stream;
   logic [10:0] end_frame;
   logic end_parity;
+  logic end_bank;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -269,9 +284,11 @@ module mcrx_symbol_filter
       feed_stream <= '0;
       feed_frame <= '0;
       feed_parity <= 1'b0;
+      feed_bank <= 1'b0;
       end_stream <= '0;
       end_frame <= '0;
       end_parity <= 1'b0;
+      end_bank <= 1'b0;
     end else if (head_valid) begin
       feed_position <= feed_position + 6'd1;
       if (first_tap) begin
@@ -280,11 +297,13 @@ module mcrx_symbol_filter
         feed_stream <= issue_stream;
         feed_frame <= issue_frame;
         feed_parity <= issue_parity;
+        feed_bank <= issue_bank;
       end
       if (last_tap) begin
         end_stream <= feed_stream;
         end_frame <= feed_frame;
         end_parity <= feed_parity;
+        end_bank <= feed_bank;
       end
     end
   end
@@ -356,12 +375,14 @@ module mcrx_symbol_filter
       out_stream <= '0;
       out_frame <= '0;
       out_parity <= 1'b0;
+      out_bank <= 1'b0;
       out_soft8 <= '0;
       out_soft5 <= '0;
     end else if (accumulated_last) begin
       out_stream <= end_stream;
       out_frame <= end_frame;
       out_parity <= end_parity;
+      out_bank <= end_bank;
       out_soft8 <= (soft8_wide > 11'sd127) ? 8'sd127 : (soft8_wide < -11'sd127) ? -8'sd127 : 8'(soft8_wide);
       out_soft5 <= (soft5_wide > 8'sd15) ? 5'sd15 : (soft5_wide < -8'sd15) ? -5'sd15 : 5'(soft5_wide);
     end

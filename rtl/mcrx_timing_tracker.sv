@@ -20,6 +20,7 @@ module mcrx_timing_tracker
   input  logic [4:0] out_stream,
   input  logic [10:0] out_frame,
   input  logic out_parity,
+  input  logic out_bank,
   input  logic signed [7:0] out_soft8,
   input  logic signed [4:0] out_soft5,
   output logic out_take,
@@ -36,10 +37,11 @@ module mcrx_timing_tracker
   output logic symbol_valid,
   output logic [4:0] symbol_stream,
   output logic [10:0] symbol_frame,
-  output logic symbol_parity,
+  output logic symbol_bank,
   output logic signed [7:0] symbol_soft8,
   output logic symbol_dpmr,
   output logic symbol_idle,
+  output logic symbol_synced,
   output logic signed [6:0] symbol_offset,
   input  logic symbol_ready,
   output logic record_valid,
@@ -51,6 +53,7 @@ module mcrx_timing_tracker
   output logic compact_valid,
   output logic [3:0] compact_carrier,
   output logic [1:0] compact_select,
+  output logic signed [3:0] compact_shift,
   output logic active
 );
 
@@ -90,6 +93,7 @@ module mcrx_timing_tracker
   logic [CARRIER_COUNT-1:0] job_select;
   logic job_dpmr;
   logic [2:0] job_phase;
+  logic symbol_parity;
 
   assign job_branch = symbol_stream[0];
   assign job_carrier = symbol_stream[4:1];
@@ -158,8 +162,10 @@ module mcrx_timing_tracker
       symbol_stream <= '0;
       symbol_frame <= '0;
       symbol_parity <= 1'b0;
+      symbol_bank <= 1'b0;
       symbol_soft8 <= '0;
       symbol_idle <= 1'b0;
+      symbol_synced <= 1'b0;
       symbol_offset <= '0;
       job_select <= '0;
       job_dpmr <= 1'b0;
@@ -169,8 +175,10 @@ module mcrx_timing_tracker
       symbol_stream <= out_stream;
       symbol_frame <= out_frame;
       symbol_parity <= out_parity;
+      symbol_bank <= out_bank;
       symbol_soft8 <= out_soft8;
       symbol_idle <= take_idle;
+      symbol_synced <= committed[take_carrier];
       symbol_offset <= take_offset;
       job_select <= CARRIER_COUNT'(1) << take_carrier;
       job_dpmr <= take_dpmr;
@@ -253,7 +261,7 @@ module mcrx_timing_tracker
   logic held_valid;
   logic [11:0] held_value;
   logic [1:0] held_uses;
-  logic signed [11:0] offset_new;
+  logic signed [7:0] offset_new;
   logic offset_in_range;
   logic [6:0] position;
   logic [8:0] held_energy;
@@ -281,7 +289,7 @@ module mcrx_timing_tracker
       held_valid <= candidate_valid[job_carrier];
       held_value <= candidate_value[job_carrier];
       held_uses <= candidate_uses[job_carrier];
-      offset_new <= offset_wide;
+      offset_new <= offset_wide[7:0];
       offset_in_range <= (offset_wide[11:5] == 7'h00) || (offset_wide[11:5] == 7'h7F);
       position <= job_dpmr ? dpmr_position : offset_wide[6:0];
       held_energy <= energy_best[job_carrier];
@@ -306,7 +314,7 @@ module mcrx_timing_tracker
 
   assign phase_new_best = (job_phase == 3'd0) || (energy_total > held_energy);
   assign phase_final = phase_new_best ? job_phase : held_phase;
-  assign follow = (state == DECIDE) && job_dpmr && symbol_idle && (job_phase == 3'd7);
+  assign follow = (state == DECIDE) && job_dpmr && symbol_idle && (job_phase == 3'd7) && !held_committed;
 
   assign corr_a_best = correlation_a[12*best_pattern +: 12];
   assign corr_b_best = correlation[12*best_pattern +: 12];
@@ -369,7 +377,7 @@ module mcrx_timing_tracker
     end
   end
 
-  // following the eye energy wins over a commit in the same use
+  // a dPMR commit ends the eye-energy following for the rest of its period
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       dmr_offset <= '0;
@@ -377,12 +385,12 @@ module mcrx_timing_tracker
     end else if (state == DECIDE) begin
       for (int carrier = 0; carrier < CARRIER_COUNT; carrier++) begin
         if (job_select[carrier]) begin
-          if (follow) begin
-            dpmr_phase[carrier] <= {phase_final, 1'b0};
-          end else if (commit && job_dpmr) begin
+          if (commit && job_dpmr) begin
             dpmr_phase[carrier] <= candidate_frame[carrier][3:0];
           end else if (commit) begin
             dmr_offset[carrier][symbol_parity] <= offset_new[6:0];
+          end else if (follow) begin
+            dpmr_phase[carrier] <= {phase_final, 1'b0};
           end
         end
       end
@@ -418,10 +426,11 @@ module mcrx_timing_tracker
     end
   end
 
-  // records and compaction requests
-  logic [1:0] select_new;
+  // records and compaction requests. An odd d takes the held phase one
+  // sample after it.
+  logic signed [7:0] phase_index;
 
-  assign select_new = (offset_new <= -12'sd4) ? 2'd0 : (offset_new <= -12'sd2) ? 2'd1 : (offset_new <= 12'sd0) ? 2'd2 : 2'd3;
+  assign phase_index = offset_new + 8'sd4 + 8'(offset_new[0]);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -441,13 +450,15 @@ module mcrx_timing_tracker
       record_b <= '0;
       compact_carrier <= '0;
       compact_select <= '0;
+      compact_shift <= '0;
     end else if (state == DECIDE) begin
       record_carrier <= job_carrier;
-      record_second <= job_dpmr && symbol_parity;
+      record_second <= job_dpmr && symbol_bank;
       record_a <= {candidate_power_a[job_carrier], candidate_corr_a[job_carrier], position, candidate_pattern[job_carrier], 1'b1};
       record_b <= {candidate_power_b[job_carrier], candidate_corr_b[job_carrier], position, candidate_pattern[job_carrier], 1'b1};
       compact_carrier <= job_carrier;
-      compact_select <= select_new;
+      compact_select <= phase_index[2:1];
+      compact_shift <= phase_index[6:3];
     end
   end
 
