@@ -240,9 +240,9 @@ writes.
      - RW
      - 0
      - bit 0 SOFT_RESET; bit 1 PARITY_LOAD (write 1: the next slot boundary
-       sets the parity to bit 2 instead of toggling; reads 1 until then; a
-       write of 0 leaves it as it is); bit 2 PARITY_VALUE (every write to
-       CONTROL sets it)
+       sets the parity to bit 2 instead of toggling, and either value may be
+       loaded; reads 1 until then; a write of 0 leaves it as it is); bit 2
+       PARITY_VALUE (every write to CONTROL sets it)
    * - 0x02
      - STATUS
      - RO

@@ -404,11 +404,13 @@ Sync is decided once per carrier, after branch B's output of the frame:
 after reset) and a count ``n`` of completed periods of that timeslot since
 the last one with a committed sync (3 bits, saturating at 7, 7 after reset).
 For dPMR it keeps per carrier, ignoring parity, a sample phase ``d`` (4 bits)
-and a count ``n`` (4 bits, saturating at 15, 15 after reset). At each period
-start the count of the period that ended becomes 0 if that period committed
-a sync, and otherwise counts up. A DMR timeslot is idle in a period when its
-count was 5 or more at the period's start. A dPMR carrier is idle when its
-count is 11 or more.
+and a count ``n`` (4 bits, saturating at 15, 15 after reset). When frame 0 of
+a new period arrives, the count of the period that ended becomes 0 if that
+period committed a sync, and otherwise counts up. A carrier that is disabled
+then keeps its counts, and the ended period's commit no longer counts. A DMR
+timeslot is idle in a period when its count, after the update at the
+period's start, is 5 or more. A dPMR carrier is idle when its count is 11 or
+more.
 
 A DMR commit in period ``p`` at candidate frame ``t_c`` sets
 ``d = t_c - 8 * (OFFSET + 77)``, where ``OFFSET`` is the burst offset
@@ -417,10 +419,12 @@ symbol 77. The offset is not reduced modulo 8. A commit with ``d`` outside
 -32 to 31 is dropped, writes nothing and does not count as a sync. A dPMR
 commit sets ``d = t_c mod 16``. A new ``d`` takes effect from the next frame,
 so both branches of one frame are stored with the same ``d``. Disabled
-carriers keep their counts and offsets unchanged. While a dPMR
-carrier is idle, ``d`` follows ``2 * best_phase``, where ``best_phase`` is the
-phase of largest ``E(A) + E(B)`` over the last complete set of eight phases
-(lowest phase on a tie), renewed after each phase-7 use.
+carriers keep their offsets unchanged. While a dPMR carrier is idle and has
+not committed a sync in the period, ``d`` follows ``2 * best_phase``, where
+``best_phase`` is the phase of largest ``E(A) + E(B)`` over the last complete
+set of eight phases (lowest phase on a tie), renewed after each phase-7 use.
+A commit in the same use wins, and the following stops for the rest of the
+period, so the periods after a commit are sampled at its ``d``.
 
 *Slot writer.* Every symbol is one ``soft8`` byte per stream at a position
 fixed by the strobe.
@@ -433,25 +437,34 @@ fixed by the strobe.
   ``t = 8 * (OFFSET + k) + e`` for ``e`` in -4, -2, 0 and 2, as the 4-bit
   value ``soft8 >>> 4``. Byte ``2k`` holds ``e = -4`` in bits 3 to 0 and
   ``e = -2`` in bits 7 to 4, byte ``2k + 1`` holds ``e = 0`` and ``e = 2``.
-  When a sync commits in that period, the writer compacts the first half:
-  it picks the ``e`` nearest the new ``d`` (the larger on a tie), and writes
-  byte ``k`` (k = 0 to 53) as that nibble shifted left by 4. Compaction ends
-  before the first symbol of the second half is written, which follows four
-  frames after the commit. The second half is stored as for a timeslot that
-  is not idle, with ``d`` from the commit (or the kept ``d`` when no sync
-  came).
+  When a sync commits in that period, the writer compacts the first half
+  with the new ``d``. Let ``d'`` be ``d``, or ``d + 1`` when ``d`` is odd,
+  ``s = floor((d' + 4) / 8)`` and ``e = d' - 8 * s`` (so ``e`` is -4, -2, 0
+  or 2 and ``s`` is -4 to 4). Byte ``k`` (k = 0 to 53) becomes the nibble
+  of ``e`` held for index ``k + s`` (in byte ``2(k + s)`` or
+  ``2(k + s) + 1``) shifted left by 4 when ``0 <= k + s <= 53``, and 0
+  otherwise. The output words are built in rising order, each from the
+  three words that hold its indices, which are never below it, so the
+  compaction works in place. It takes about 8 cycles a word and ends before
+  the first symbol of the second half is written, which follows four frames
+  after the commit. Only the period's first commit compacts, and a later
+  commit changes ``d`` for the second half alone. No second-half symbol is
+  written before the period's first commit. After it the second half is
+  stored as for a timeslot that is not idle, with ``d`` from the commit.
 - dPMR: symbol ``j`` (0 to 71) of the period is the sample of frame
   ``t = 16 * j + d``. Symbols 1 to 71 go to positions 1 to 71. Symbol 0 goes
-  to position 0 in a period of parity 0 and to position 72 in a period of
-  parity 1, because the decision pass reads the previous period's symbol 0
-  while the new period's is being written.
+  to position 0 in a period of bank 0 and to position 72 in a period of
+  bank 1, because the decision pass reads the previous period's symbol 0
+  while the new period's is being written. The bank is a bit that toggles
+  at every slot boundary, whatever a parity load sets, and is 0 after chip
+  reset and soft reset. It travels with each frame like the parity.
 
 *Sync record.* A commit writes one 64-bit record word for each of the
 carrier's two streams: bit 0 found (1), bits 2 to 1 pattern, bits 9 to 3
 position (DMR: ``d``; dPMR: ``(t_c >> 4)`` clamped to 0 to 71), bits 21 to
 10 the stream's ``C_j``, bits 37 to 22 its power ``P``, other bits 0. A DMR
 record is word 15 of the stream's area. A dPMR record goes to word 15 in a
-period of parity 0 and word 14 in a period of parity 1. The record belongs to
+period of bank 0 and word 14 in a period of bank 1. The record belongs to
 the period in which the commit happens. The decision pass clears each record
 that it reads.
 
@@ -478,10 +491,10 @@ Decision pass
 
 The pass starts on the slot boundary, or when the output port has finished
 streaming if it is still busy then. It decides the period that has just
-ended, with that period's parity ``q``. For each carrier in order, it reads
-the two streams' records (DMR word 15; dPMR word 15 if ``q`` is 0, else word
-14), clears them, and reads the loop state entry: ``{carrier, q}`` for DMR,
-``{carrier, 0}`` for dPMR.
+ended, with that period's parity ``q`` and bank. For each carrier in order,
+it reads the two streams' records (DMR word 15; dPMR word 15 in bank 0, else
+word 14), clears them, and reads the loop state entry: ``{carrier, q}`` for
+DMR, ``{carrier, 0}`` for dPMR.
 
 The loop state entry holds the DC estimate ``dc`` (16 bits signed, 6
 fraction bits), the outer level ``L`` (16 bits unsigned, 6 fraction bits),
@@ -506,8 +519,8 @@ a disabled carrier, and leaves its loop state alone.
   and ``w``, and ``n`` counts up, saturating.
 
 Deciding a burst takes one symbol a cycle for 108 symbols (DMR, positions 0
-to 107) or 72 (dPMR, positions 0 to 71, with symbol 0 from position 0 if
-``q`` is 0 and from position 72 otherwise). For each symbol, with ``a`` and
+to 107) or 72 (dPMR, positions 0 to 71, with symbol 0 from position 0 in
+bank 0 and from position 72 in bank 1). For each symbol, with ``a`` and
 ``b`` the two branches' ``soft8`` values:
 
 1. ``z = (w * a + (256 - w) * b) >>> 8`` and ``u = (z << 6) - dc``.
@@ -1463,9 +1476,6 @@ them.
   to its absolute phase, since the previous phases start at 0, and the
   filter history starts at zero, so the first 64 filter outputs after a
   reset are not those of a running receiver.
-- A dPMR sync that commits while the carrier is idle sets ``d``, but the
-  eye-energy phase replaces it again until the period ends, because the
-  carrier counts as idle until then.
 - For a sync candidate still pending at a slot boundary (possible only for
   dPMR, since a DMR sync lies mid-burst) the record and phase follow the
   frame numbering of the period in which the candidate was found; the
