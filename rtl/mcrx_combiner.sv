@@ -11,6 +11,7 @@ module mcrx_combiner
   input  logic [LANES-1:0] lane_open,
   input  logic [5*LANES-1:0] lane_done,
   input  logic [LANES-1:0] lane_storable,
+  input  logic ended_bank,
   input  logic [31:0] carrier_enable,
   input  logic [31:0] carrier_dpmr,
   input  logic [3:0] kdc,
@@ -65,8 +66,10 @@ module mcrx_combiner
   logic active;
   logic waiting;
   logic waiting_parity;
+  logic waiting_bank;
   logic recorded;
   logic recorded_parity;
+  logic recorded_bank;
   logic [1:0] boundary_age;
   logic start_blocked;
   logic slot_free;
@@ -82,8 +85,10 @@ module mcrx_combiner
       active <= 1'b0;
       waiting <= 1'b0;
       waiting_parity <= 1'b0;
+      waiting_bank <= 1'b0;
       recorded <= 1'b0;
       recorded_parity <= 1'b0;
+      recorded_bank <= 1'b0;
       boundary_age <= '0;
     end else begin
       boundary_age <= {boundary_age[0], strobe_pulse};
@@ -98,15 +103,18 @@ module mcrx_combiner
       end else if (slot_free && recorded) begin
         waiting <= 1'b1;
         waiting_parity <= recorded_parity;
+        waiting_bank <= recorded_bank;
       end else if (slot_free && strobe_pulse) begin
         waiting <= 1'b1;
         waiting_parity <= ended_parity;
+        waiting_bank <= ended_bank;
       end
 
       // a boundary with both taken is lost
       if (strobe_pulse && (slot_free ? recorded : !recorded)) begin
         recorded <= 1'b1;
         recorded_parity <= ended_parity;
+        recorded_bank <= ended_bank;
       end else if (slot_free) begin
         recorded <= 1'b0;
       end
@@ -126,17 +134,22 @@ module mcrx_combiner
   logic [3:0] pass_kl;
   logic [3:0] short_patterns;
   logic parity_next;
+  logic bank;
+  logic bank_next;
 
   assign parity_next = start ? waiting_parity : parity;
+  assign bank_next = start ? waiting_bank : bank;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       parity <= 1'b0;
+      bank <= 1'b0;
       pass_kdc <= '0;
       pass_kl <= '0;
       short_patterns <= '0;
     end else if (start) begin
       parity <= parity_next;
+      bank <= bank_next;
       pass_kdc <= kdc;
       pass_kl <= kl;
       short_patterns <= {pattern_control[13], pattern_control[9], pattern_control[5], pattern_control[1]};
@@ -267,7 +280,7 @@ module mcrx_combiner
     request_addr = '0;
     request_tag = TAG_NONE;
     request_bank = 1'b0;
-    if (normal_next && enabled_next && dpmr_next && parity_next && k_next <= 7'd1) begin
+    if (normal_next && enabled_next && dpmr_next && bank_next && k_next <= 7'd1) begin
       request_valid = 1'b1;
       request_addr = stream_word(frame_next[4:0], k_next[0], 4'd9);
       request_tag = k_next[0] ? TAG_BANK_B : TAG_BANK_A;
@@ -275,20 +288,20 @@ module mcrx_combiner
       request_valid = 1'b1;
       request_addr = stream_word(frame_next[4:0], symbol_phase_next[0], symbol_word_next);
       request_tag = symbol_phase_next[0] ? TAG_SYMBOL_B : TAG_SYMBOL_A;
-      request_bank = dpmr_next && parity_next && symbol_word_next == 4'd0;
+      request_bank = dpmr_next && bank_next && symbol_word_next == 4'd0;
     end else if (normal_next && enabled_next && (k_next == 7'd4 || k_next == 7'd5)) begin
       request_valid = 1'b1;
       request_clear = 1'b1;
-      request_addr = stream_word(frame_next[4:0], k_next[0], (frame_dpmr && parity_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(frame_next[4:0], k_next[0], (frame_dpmr && bank_next) ? 4'd14 : 4'd15);
     end else if (prepare_next && k_next == 7'd6) begin
       request_valid = 1'b1;
       request_lane = lane_of(prepared_next[4:0]);
-      request_addr = stream_word(prepared_next[4:0], 1'b0, (carrier_dpmr[prepared_next[4:0]] && parity_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(prepared_next[4:0], 1'b0, (carrier_dpmr[prepared_next[4:0]] && bank_next) ? 4'd14 : 4'd15);
       request_tag = TAG_RECORD_A;
     end else if (prepare_next && k_next == 7'd7) begin
       request_valid = 1'b1;
       request_lane = lane_of(prepared_next[4:0]);
-      request_addr = stream_word(prepared_next[4:0], 1'b1, (prepared_dpmr && parity_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(prepared_next[4:0], 1'b1, (prepared_dpmr && bank_next) ? 4'd14 : 4'd15);
       request_tag = TAG_RECORD_B;
     end
   end

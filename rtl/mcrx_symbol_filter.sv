@@ -14,6 +14,7 @@ module mcrx_symbol_filter
   input  logic disc_frame,
   input  logic disc_period,
   input  logic disc_parity,
+  input  logic disc_bank,
   input  logic [CARRIER_COUNT-1:0] carrier_enable,
   input  logic [CARRIER_COUNT-1:0] carrier_dpmr,
   output logic sample_valid,
@@ -26,6 +27,7 @@ module mcrx_symbol_filter
   output logic [4:0] out_stream,
   output logic [10:0] out_frame,
   output logic out_parity,
+  output logic out_bank,
   output logic signed [7:0] out_soft8,
   output logic signed [4:0] out_soft5,
   input  logic out_take,
@@ -75,6 +77,7 @@ module mcrx_symbol_filter
   logic [10:0] frame;
   logic [10:0] frame_next;
   logic parity;
+  logic bank;
 
   // after frame 2,031 the count repeats 2,016 to 2,031, so a long period
   // never reaches the frames that store again and t mod 16 runs on. 2,047
@@ -91,6 +94,7 @@ module mcrx_symbol_filter
       frame <= 11'd2047;
       parity <= 1'b0;
       ended_parity <= 1'b0;
+      bank <= 1'b0;
     end else begin
       if (own_sample) begin
         sample_stream <= local_stream[4:0];
@@ -102,6 +106,7 @@ module mcrx_symbol_filter
         frame <= disc_period ? 11'd0 : frame_next;
         parity <= disc_period ? disc_parity : parity;
         ended_parity <= parity;
+        bank <= disc_period ? disc_bank : bank;
       end
     end
   end
@@ -172,6 +177,7 @@ module mcrx_symbol_filter
   logic [5:0] issue_ring;
   logic [10:0] issue_frame;
   logic issue_parity;
+  logic issue_bank;
   logic issue_dpmr;
   logic [1:0] read_pending;
   logic head_valid;
@@ -189,6 +195,7 @@ module mcrx_symbol_filter
       issue_ring <= '0;
       issue_frame <= '0;
       issue_parity <= 1'b0;
+      issue_bank <= 1'b0;
       issue_dpmr <= 1'b0;
     end else if (stream_start) begin
       issue_stream <= {next_carrier[3:0], next_branch};
@@ -196,6 +203,7 @@ module mcrx_symbol_filter
       issue_ring <= ring;
       issue_frame <= frame;
       issue_parity <= parity;
+      issue_bank <= bank;
       issue_dpmr <= dpmr_wide[next_carrier[3:0]];
     end else if (read_issue) begin
       issue_word <= issue_word + 4'd1;
@@ -233,6 +241,7 @@ module mcrx_symbol_filter
   logic [4:0] feed_stream;
   logic [10:0] feed_frame;
   logic feed_parity;
+  logic feed_bank;
   logic [5:0] tap_ring;
   logic tap_dpmr;
   logic signed [15:0] tap_coeff;
@@ -253,6 +262,7 @@ module mcrx_symbol_filter
   logic [4:0] end_stream;
   logic [10:0] end_frame;
   logic end_parity;
+  logic end_bank;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -262,9 +272,11 @@ module mcrx_symbol_filter
       feed_stream <= '0;
       feed_frame <= '0;
       feed_parity <= 1'b0;
+      feed_bank <= 1'b0;
       end_stream <= '0;
       end_frame <= '0;
       end_parity <= 1'b0;
+      end_bank <= 1'b0;
     end else if (head_valid) begin
       feed_position <= feed_position + 6'd1;
       if (first_tap) begin
@@ -273,11 +285,13 @@ module mcrx_symbol_filter
         feed_stream <= issue_stream;
         feed_frame <= issue_frame;
         feed_parity <= issue_parity;
+        feed_bank <= issue_bank;
       end
       if (last_tap) begin
         end_stream <= feed_stream;
         end_frame <= feed_frame;
         end_parity <= feed_parity;
+        end_bank <= feed_bank;
       end
     end
   end
@@ -349,12 +363,14 @@ module mcrx_symbol_filter
       out_stream <= '0;
       out_frame <= '0;
       out_parity <= 1'b0;
+      out_bank <= 1'b0;
       out_soft8 <= '0;
       out_soft5 <= '0;
     end else if (accumulated_last) begin
       out_stream <= end_stream;
       out_frame <= end_frame;
       out_parity <= end_parity;
+      out_bank <= end_bank;
       out_soft8 <= (soft8_wide > 11'sd127) ? 8'sd127 : (soft8_wide < -11'sd127) ? -8'sd127 : 8'(soft8_wide);
       out_soft5 <= (soft5_wide > 8'sd15) ? 5'sd15 : (soft5_wide < -8'sd15) ? -5'sd15 : 5'(soft5_wide);
     end
