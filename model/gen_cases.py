@@ -286,6 +286,23 @@ class Case:
         self.settle()
         self._command(END)
 
+    def strobe_unsettled(self, after=50, label=None):
+        """A boundary whose pass is checked later, behind the passes of further boundaries."""
+        self._flush()
+        words = self.model.boundary()
+        self.passes.append((label, words))
+        self._command(STROBE, after)
+        self.cycles += after
+        self.last_frame_command = None
+        return words
+
+    def expect_behind(self, words, behind):
+        """Checks the pass of the boundary that lies the given number of boundaries before the latest."""
+        self._command(EXPECT, behind)
+        self.expected += words
+        self.cycles += STREAM_CYCLES
+        self.last_frame_command = None
+
     # sequences
 
     def soft_reset(self, dropped=()):
@@ -613,6 +630,7 @@ def superframe(case):
         case.play(timeline, frames, period, hooks=hooks)
         if period == repeated:
             case.poll_parity()
+    boundaries_while_streaming(case)
     case.end()
 
 
@@ -1020,6 +1038,26 @@ def mbist(case):
     case.end()
 
 
+def boundaries_while_streaming(case):
+    """Two boundaries while the output port streams and no pass runs, 3,000 cycles apart."""
+    case.summary += (
+        " Then carrier 5 alone is enabled, and two slot boundaries, 3,000 clk cycles apart, come while the "
+        "output port streams a pass and no pass runs. The pass of the first waits for the port and the second is "
+        "recorded, so both follow the stream, each with its own parity.")
+    case.settle()
+    case.write(mm.CARRIER_ENABLE, 1 << 5)
+    first = case.strobe_unsettled(1200)
+    case.poll(mm.STATUS, 0x300, 0x200)
+    second = case.strobe_unsettled(3000)
+    third = case.strobe_unsettled()
+    parities = [words[16 * 5] >> 26 & 1 for words in (first, second, third)]
+    if parities[0] == parities[1] or parities[1] == parities[2]:
+        raise ValueError(f"superframe: parities {parities} of the passes in a stream")
+    case.expect_behind(first, 2)
+    case.expect_behind(second, 1)
+    case.expect_behind(third, 0)
+
+
 def generate(names, out, verbose):
     summary = []
     failed = 0
@@ -1057,6 +1095,7 @@ def write_index(out, summary):
         "latest slot boundary, so most EXPECT commands come after the next period's first frames. Clock",
         "cycles are estimates from the script alone, with 400 cycles for each SPI access and 12,000",
         "from a strobe to the end of its output stream. The bench's own directed sequences come on top.",
+        "An EXPECT whose argument is n compares the stream of the boundary n before the latest instead.",
         "",
         f"{'Run':<12}{'Frames':>8}{'Commands':>10}{'Passes':>8}{'Mcycles':>9}",
     ]

@@ -478,7 +478,7 @@ def replay(folder):
     frame = 0
     pending = []
     checked = 0
-    latest = None
+    boundaries = []
     for command in words("script.hex"):
         opcode = command >> 56
         address = (command >> 32) & 0x7F
@@ -490,13 +490,13 @@ def replay(folder):
         model.run_frames(frames[pending])
         pending = []
         if opcode == gen_cases.STROBE:
-            latest = model.boundary()
+            boundaries.append(model.boundary())
         elif opcode == gen_cases.WRITE:
             model.write(address, command & 0xFFFFFFFF)
         elif opcode == gen_cases.READ:
             assert model.read(address) == command & 0xFFFFFFFF
         elif opcode == gen_cases.EXPECT:
-            assert latest == expected[512 * checked:512 * checked + 512], (
+            assert boundaries[-1 - (command & 0xFF)] == expected[512 * checked:512 * checked + 512], (
                 f"{folder.name}: pass {checked} differs from the model; rerun python3 model/gen_cases.py --out tests/cases")
             checked += 1
         elif opcode == gen_cases.MARK:

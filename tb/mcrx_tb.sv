@@ -1058,14 +1058,14 @@ module mcrx_tb;
     $display("case %s: %0d frames, %0d commands, %0d checked passes", folder, frame_commands, script.size(), expect_commands);
   endtask
 
-  // compares the output stream of the latest slot boundary with the next 512 expected words
-  task automatic check_expect();
+  // compares the output stream of the latest slot boundary, or of one that many before it, with the next 512 words
+  task automatic check_expect(input int behind = 0);
     int     target;
     longint start;
     int     mismatches;
     int     base;
 
-    target = strobes_counted - 1;
+    target = strobes_counted - 1 - behind;
     if (target < 0 || target <= last_checked_stream) begin
       fail("EXPECT with no new slot boundary to check");
       expect_pointer += 512;
@@ -1193,7 +1193,7 @@ module mcrx_tb;
         end
         8'h03: spi_write(argument[38:32], argument[31:0]);
         8'h04: spi_check(argument[38:32], argument[31:0], 32'hFFFF_FFFF, $sformatf("READ at command %0d", pc));
-        8'h05: check_expect();
+        8'h05: check_expect(int'(argument[7:0]));
         8'h06: begin
           for (longint waited = 0; waited < argument[23:0]; waited += 10000) begin
             wait_clk(argument[23:0] - waited < 10000 ? argument[23:0] - waited : 10000);
