@@ -286,6 +286,24 @@ class Case:
         self.settle()
         self._command(END)
 
+    def frame_then_strobe(self, words, lead, label=None):
+        """The period's last frame, with the strobe lead cycles after its first byte, while the lanes still work."""
+        self._flush()
+        self.settle()
+        spacing = self.spacing()
+        self.frames.append(np.asarray(words, dtype=np.int64))
+        self.pending.append(words)
+        self._command(FRAME, lead)
+        self.cycles += lead
+        self._flush()
+        result = self.model.boundary()
+        self.unchecked.append(result)
+        self.passes.append((label, result))
+        self._command(STROBE, spacing + STROBE_MARGIN)
+        self.strobe_cycle = self.cycles
+        self.cycles += spacing + STROBE_MARGIN
+        self.last_frame_command = None
+
     def strobe_unsettled(self, after=50, label=None):
         """A boundary whose pass is checked later, behind the passes of further boundaries."""
         self._flush()
@@ -674,6 +692,7 @@ def timeslots(case):
     case.read(mm.CONTROL)
     case.play(timeline, frames, 4)
     case.poll_parity()
+    strobe_in_last_frame(case)
     case.end()
 
 
@@ -1036,6 +1055,26 @@ def mbist(case):
     case.read(mm.MBIST_RESULT)
     case.read(mm.IRQ_STATUS)
     case.end()
+
+
+def strobe_in_last_frame(case):
+    """A period of timeslot 0 whose last frame stores carrier 0's burst symbol 1, with the strobe 80 cycles after
+    that frame's first byte, while lane 0 still filters it."""
+    case.summary += (
+        " A last period of 31 frames in timeslot 0 is decided from loop state. Its last frame stores carrier 0's "
+        "burst symbol 1, and the slot strobe rises 80 clk cycles after that frame's first byte, while lane 0 "
+        "still filters it, so the pass must wait for the lane.")
+    timeline = Timeline([31], seed=3003)
+    frames = timeline.frames((0, 16), seed=3004)
+    for carrier in (0, 16):
+        case.require(timeline, 0, carrier, valid=1, found=0, parity=0)
+    case.settle()
+    case.play(timeline, frames, 0, stop=30, strobe=False)
+    model = case.model
+    rest = 30 - model.dmr_offset[0][model.parity] - 8 * model.registers[mm.BURST_OFFSET]
+    if model.idle[0] or rest != 8:
+        raise ValueError("timeslots: the last frame does not store carrier 0's symbol 1")
+    case.frame_then_strobe(frames[30], 80, label=(timeline, 0))
 
 
 def boundaries_while_streaming(case):
