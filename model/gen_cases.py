@@ -921,6 +921,7 @@ def resets(case):
     case.mark(MARK_CHIP_RESET)
     restart()
     case.play(third, frames_third, 0)
+    boundary_in_clearing(case)
     case.end()
 
 
@@ -1095,6 +1096,36 @@ def boundaries_while_streaming(case):
     case.expect_behind(first, 2)
     case.expect_behind(second, 1)
     case.expect_behind(third, 0)
+
+
+def boundary_in_clearing(case):
+    """Bursts committed, then a soft reset, and a boundary 40 cycles after the release while the memories clear."""
+    case.summary += (
+        " Last, clean bursts on carriers 0, 1, 15, 16, 17 and 31 commit their syncs, a soft reset follows, and "
+        "the slot strobe rises about 50 clk cycles after the write of 0 lands, while the lane memories are "
+        "cleared. The pass of that boundary must find an empty period, with every burst invalid.")
+    carriers = (0, 1, 15, 16, 17, 31)
+    offset = case.model.registers[mm.BURST_OFFSET]
+    timings = {0: -2, 1: 0, 15: 2, 16: 0, 17: -4, 31: 2}
+    timeline = Timeline([until_commit(offset, timings.values()), 0], seed=7021)
+    for index, carrier in enumerate(carriers):
+        amplitude = branch_amplitudes(float(9000 + 1500 * index), float(6 - 3 * index))
+        timeline.dmr_burst(carrier, 0, offset, timings[carrier], sync=dmr_pattern(index % 4), amplitude=amplitude,
+                           noise=40.0)
+        case.require(timeline, 1, carrier, valid=0, found=0, parity=0, weight=0)
+    frames = timeline.frames(carriers, seed=7022)
+    case.settle()
+    case.write(mm.CARRIER_ENABLE, enable_mask(carriers))
+    case.play(timeline, frames, 0, strobe=False)
+    case.settle()
+    missing = [carrier for carrier in carriers if not case.model.committed[carrier]]
+    if missing:
+        raise ValueError(f"resets: no commit on carriers {missing} before the soft reset")
+    case.write(mm.CONTROL, 0x1)
+    case.poll(mm.STATUS, 0x3, 0x2, 200)
+    case.write(mm.CONTROL, 0x0)
+    case.wait(40)
+    case.strobe(label=(timeline, 1))
 
 
 def generate(names, out, verbose):

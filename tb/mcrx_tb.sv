@@ -1820,6 +1820,54 @@ module mcrx_tb;
       fail("no frame taken after the resets together");
   endtask
 
+  // A slot_strobe that is already high when a reset ends makes no boundary, so the period after it keeps parity 0
+  // and no pass runs. The pin's next rising edge makes the first boundary.
+  task automatic strobe_high_through_resets();
+    bit [31:0] value;
+    int        streams_before;
+
+    // soft reset
+    wait_frames_sent();
+    spi_poll(ADDR_STATUS, 32'h300, 32'h0, 40000, "no pass before the strobe through resets", value);
+    spi_write(ADDR_IRQ_STATUS, 32'h7);
+    streams_before = streams_total;
+    soft_reset_enter("soft reset with slot_strobe rising");
+    slot_strobe = 1'b1;
+    soft_reset_exit("release with slot_strobe high");
+    spi_read(ADDR_STATUS, value);
+    if ((value & 32'h500) != 0)
+      fail($sformatf("slot_strobe high through a soft reset: STATUS 0x%08h after the release", value));
+    slot_strobe = 1'b0;
+    wait_clk(4000);
+    spi_check(ADDR_STATUS, 32'h0, 32'h700, "slot_strobe high through a soft reset, later");
+    spi_check(ADDR_IRQ_STATUS, 32'h0, 32'h1, "no pass after a soft reset with slot_strobe high");
+    if (streams_total != streams_before)
+      fail("an output stream followed a soft reset with slot_strobe high");
+
+    // rst_n, with STATUS read as soon as SPI works again
+    slot_strobe = 1'b1;
+    wait_clk($urandom_range(2, 20));
+    pulse_rst_n(300.0);
+    wait_clk(1);
+    spi_read(ADDR_STATUS, value);
+    if ((value & 32'h500) != 0)
+      fail($sformatf("slot_strobe high through rst_n: STATUS 0x%08h right after the release", value));
+    wait_clk($urandom_range(0, 60));
+    slot_strobe = 1'b0;
+    wait_ready("ready after rst_n with slot_strobe high");
+    wait_clk(4000);
+    spi_check(ADDR_STATUS, 32'h0, 32'h700, "slot_strobe high through rst_n, later");
+    spi_check(ADDR_IRQ_STATUS, 32'h0, 32'h1, "no pass after rst_n with slot_strobe high");
+    if (streams_total != streams_before)
+      fail("an output stream followed rst_n with slot_strobe high");
+
+    // first boundary
+    raise_strobe();
+    wait_clk(20);
+    spi_check(ADDR_STATUS, 32'h400, 32'h400, "parity at the first rising edge after rst_n");
+    wait_stream(streams_total, "pass of the first rising edge after rst_n");
+  endtask
+
   task automatic run_resets();
     longint start;
     string  names [9] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
@@ -1966,6 +2014,7 @@ module mcrx_tb;
   localparam int SEQUENCE_TAP_TEST_MODE      = 12;
   localparam int SEQUENCE_REQUEST_TEST_MODE  = 13;
   localparam int SEQUENCE_PEAK               = 14;
+  localparam int SEQUENCE_STROBE_THROUGH_RESETS = 15;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -2218,6 +2267,14 @@ module mcrx_tb;
     sequence_done();
   end
 
+  initial forever begin
+    @(request_event);
+    if (sequence_request != SEQUENCE_STROBE_THROUGH_RESETS)
+      continue;
+    strobe_high_through_resets();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -2338,6 +2395,7 @@ module mcrx_tb;
         "peak": run_sequence(SEQUENCE_PEAK);
         "resets": begin
           run_resets();
+          run_sequence(SEQUENCE_STROBE_THROUGH_RESETS);
           $display("run resets: directed part %0d clk cycles", cycle);
           chip_reset();
           run_sequence(SEQUENCE_SCRIPT);
