@@ -384,6 +384,19 @@ module mcrx_tb;
     end
   end
 
+  // The check above skips the windows around resets, so this one covers them for soft resets, whose clear must
+  // also wait for the update cycle. Only rst_n clears the port at once.
+  longint    soft_phase_checks = 0;
+
+  always @(out_data or out_valid) begin
+    if (monitor_armed && rst_n && phase_exempt()) begin
+      soft_phase_checks++;
+      if (clk_since_out_rise != 1 || $realtime != last_clk_rise)
+        fail($sformatf("soft reset: out_data or out_valid changed %0d cycles after out_clk rose, %0.3f ns off the edge",
+                       clk_since_out_rise, $realtime - last_clk_rise));
+    end
+  end
+
   // output stream capture
 
   always @(posedge out_clk) begin
@@ -1868,6 +1881,57 @@ module mcrx_tb;
     wait_stream(streams_total, "pass of the first rising edge after rst_n");
   endtask
 
+  // A soft reset lands while the port streams, in each of eight clk phases counted from the release of rst_n,
+  // so that its clear meets every phase of the out_clk divider twice.
+  task automatic soft_reset_phase_sweep();
+    bit [31:0] value;
+    bit [7:0]  phases_seen;
+    longint    checks_before;
+    longint    start_cycle;
+    longint    landing;
+    int        phase;
+    bit        streaming;
+
+    spi_write(ADDR_CARRIER_ENABLE, 32'h1);
+    phases_seen = 8'h0;
+    checks_before = soft_phase_checks;
+    for (int i = 0; i < 24 && phases_seen != 8'hFF; i++) begin
+      raise_strobe();
+      start_cycle = cycle;
+      while (out_valid !== 1'b1 && cycle - start_cycle < 20000)
+        @(posedge clk);
+      if (out_valid !== 1'b1) begin
+        fail("soft reset phase sweep: no output stream started");
+        return;
+      end
+
+      // the 32nd data bit rises 316 cycles after the start, and the start is moved to give the next phase
+      phase = i % 8;
+      start_cycle = cycle + 40 + longint'((phase - (cycle + 40 + 316 - rst_release_cycle)) % 8 + 8) % 8;
+      landing = 0;
+      streaming = 1'b0;
+      fork
+        spi_write_at(ADDR_CONTROL, 32'h1, clk_rise_time + (start_cycle - cycle + 0.5) * clk_period);
+        begin
+          while (!spi_in_transfer || spi_edges_done < 40)
+            @(posedge clk);
+          landing = cycle;
+          streaming = out_valid === 1'b1;
+        end
+      join
+      if (streaming)
+        phases_seen[(landing - rst_release_cycle) % 8] = 1'b1;
+      spi_poll(ADDR_STATUS, 32'h3, 32'h2, 20000, "soft reset phase sweep", value);
+      soft_reset_exit("release in the soft reset phase sweep");
+    end
+    if (phases_seen != 8'hFF)
+      fail($sformatf("soft reset phase sweep: phases 0x%02h met while the port streamed, not all eight", phases_seen));
+    if (soft_phase_checks == checks_before)
+      fail("soft reset phase sweep: no output change around a soft reset was checked");
+    $display("soft reset phase sweep: phases 0x%02h, %0d output changes checked around soft resets", phases_seen,
+             soft_phase_checks - checks_before);
+  endtask
+
   task automatic run_resets();
     longint start;
     string  names [9] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
@@ -2015,6 +2079,7 @@ module mcrx_tb;
   localparam int SEQUENCE_REQUEST_TEST_MODE  = 13;
   localparam int SEQUENCE_PEAK               = 14;
   localparam int SEQUENCE_STROBE_THROUGH_RESETS = 15;
+  localparam int SEQUENCE_SOFT_RESET_PHASES  = 16;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -2275,6 +2340,14 @@ module mcrx_tb;
     sequence_done();
   end
 
+  initial forever begin
+    @(request_event);
+    if (sequence_request != SEQUENCE_SOFT_RESET_PHASES)
+      continue;
+    soft_reset_phase_sweep();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -2396,6 +2469,7 @@ module mcrx_tb;
         "resets": begin
           run_resets();
           run_sequence(SEQUENCE_STROBE_THROUGH_RESETS);
+          run_sequence(SEQUENCE_SOFT_RESET_PHASES);
           $display("run resets: directed part %0d clk cycles", cycle);
           chip_reset();
           run_sequence(SEQUENCE_SCRIPT);
