@@ -328,6 +328,41 @@ class Case:
         self.settle()
         self._command(END)
 
+    def frame_then_strobe(self, words, lead, label=None):
+        """The period's last frame, with the strobe lead cycles after its first byte, while the lanes still work."""
+        self._flush()
+        self.settle()
+        spacing = self.spacing()
+        self.frames.append(np.asarray(words, dtype=np.int64))
+        self.pending.append(words)
+        self._command(FRAME, lead)
+        self.cycles += lead
+        self._flush()
+        result = self.model.boundary()
+        self.unchecked.append(result)
+        self.passes.append((label, result))
+        self._command(STROBE, spacing + STROBE_MARGIN)
+        self.strobe_cycle = self.cycles
+        self.cycles += spacing + STROBE_MARGIN
+        self.last_frame_command = None
+
+    def strobe_unsettled(self, after=50, label=None):
+        """A boundary whose pass is checked later, behind the passes of further boundaries."""
+        self._flush()
+        words = self.model.boundary()
+        self.passes.append((label, words))
+        self._command(STROBE, after)
+        self.cycles += after
+        self.last_frame_command = None
+        return words
+
+    def expect_behind(self, words, behind):
+        """Checks the pass of the boundary that lies the given number of boundaries before the latest."""
+        self._command(EXPECT, behind)
+        self.expected += words
+        self.cycles += STREAM_CYCLES
+        self.last_frame_command = None
+
     # sequences
 
     def soft_reset(self, dropped=()):
@@ -655,6 +690,7 @@ def superframe(case):
         case.play(timeline, frames, period, hooks=hooks)
         if period == repeated:
             case.poll_parity()
+    boundaries_while_streaming(case)
     case.end()
 
 
@@ -703,6 +739,7 @@ def timeslots(case):
     case.read(mm.CONTROL)
     case.play(timeline, frames, 4)
     case.poll_parity()
+    strobe_in_last_frame(case)
 
     # dPMR carrier 31 after both DMR carriers in the pass, with PARITY_LOAD repeating parity 0 at every
     # boundary and each period's first frame 50 cycles after the strobe
@@ -717,6 +754,8 @@ def timeslots(case):
         case.require(repeated, period, 31, valid=1, found=0, dpmr=1, parity=0)
     repeated_frames = repeated.frames((0, 16, 31), seed=3004)
     program_dpmr_patterns(case)
+    case.write(mm.CONTROL, 0x2)
+    case.strobe()
     case.write(mm.CARRIER_DPMR, 1 << 31)
     case.write(mm.CARRIER_ENABLE, enable_mask((0, 16, 31)))
     for period in range(4):
@@ -1047,6 +1086,7 @@ def resets(case):
     case.mark(MARK_CHIP_RESET)
     restart()
     case.play(third, frames_third, 0)
+    boundary_in_clearing(case)
     case.end()
 
 
@@ -1237,6 +1277,76 @@ def mbist(case):
     case.end()
 
 
+def strobe_in_last_frame(case):
+    """A period of timeslot 0 whose last frame stores carrier 0's burst symbol 1, with the strobe 80 cycles after
+    that frame's first byte, while lane 0 still filters it."""
+    case.summary += (
+        " A last period of 31 frames in timeslot 0 is decided from loop state. Its last frame stores carrier 0's "
+        "burst symbol 1, and the slot strobe rises 80 clk cycles after that frame's first byte, while lane 0 "
+        "still filters it, so the pass must wait for the lane.")
+    timeline = Timeline([31], seed=3003)
+    frames = timeline.frames((0, 16), seed=3004)
+    for carrier in (0, 16):
+        case.require(timeline, 0, carrier, valid=1, found=0, parity=0)
+    case.settle()
+    case.play(timeline, frames, 0, stop=30, strobe=False)
+    model = case.model
+    rest = 30 - model.dmr_offset[0][model.parity] - 8 * model.registers[mm.BURST_OFFSET]
+    if model.idle[0] or rest != 8:
+        raise ValueError("timeslots: the last frame does not store carrier 0's symbol 1")
+    case.frame_then_strobe(frames[30], 80, label=(timeline, 0))
+
+
+def boundaries_while_streaming(case):
+    """Two boundaries while the output port streams and no pass runs, 3,000 cycles apart."""
+    case.summary += (
+        " Then carrier 5 alone is enabled, and two slot boundaries, 3,000 clk cycles apart, come while the "
+        "output port streams a pass and no pass runs. The pass of the first waits for the port and the second is "
+        "recorded, so both follow the stream, each with its own parity.")
+    case.settle()
+    case.write(mm.CARRIER_ENABLE, 1 << 5)
+    first = case.strobe_unsettled(1200)
+    case.poll(mm.STATUS, 0x300, 0x200)
+    second = case.strobe_unsettled(3000)
+    third = case.strobe_unsettled()
+    parities = [words[16 * 5] >> 26 & 1 for words in (first, second, third)]
+    if parities[0] == parities[1] or parities[1] == parities[2]:
+        raise ValueError(f"superframe: parities {parities} of the passes in a stream")
+    case.expect_behind(first, 2)
+    case.expect_behind(second, 1)
+    case.expect_behind(third, 0)
+
+
+def boundary_in_clearing(case):
+    """Bursts committed, then a soft reset, and a boundary 40 cycles after the release while the memories clear."""
+    case.summary += (
+        " Last, clean bursts on carriers 0, 1, 15, 16, 17 and 31 commit their syncs, a soft reset follows, and "
+        "the slot strobe rises about 50 clk cycles after the write of 0 lands, while the lane memories are "
+        "cleared. The pass of that boundary must find an empty period, with every burst invalid.")
+    carriers = (0, 1, 15, 16, 17, 31)
+    offset = case.model.registers[mm.BURST_OFFSET]
+    timings = {0: -2, 1: 0, 15: 2, 16: 0, 17: -4, 31: 2}
+    timeline = Timeline([until_commit(offset, timings.values()), 0], seed=7021)
+    for index, carrier in enumerate(carriers):
+        amplitude = branch_amplitudes(float(9000 + 1500 * index), float(6 - 3 * index))
+        timeline.dmr_burst(carrier, 0, offset, timings[carrier], sync=dmr_pattern(index % 4), amplitude=amplitude,
+                           noise=40.0)
+        case.require(timeline, 1, carrier, valid=0, found=0, parity=0, weight=0)
+    frames = timeline.frames(carriers, seed=7022)
+    case.settle()
+    case.write(mm.CARRIER_ENABLE, enable_mask(carriers))
+    case.play(timeline, frames, 0, strobe=False)
+    case.settle()
+    missing = [carrier for carrier in carriers if not case.model.committed[carrier]]
+    if missing:
+        raise ValueError(f"resets: no commit on carriers {missing} before the soft reset")
+    case.write(mm.CONTROL, 0x1)
+    case.poll(mm.STATUS, 0x3, 0x2, 200)
+    case.write(mm.CONTROL, 0x0)
+    case.wait(40)
+    case.strobe(label=(timeline, 1))
+
+
 def generate(names, out, verbose):
     summary = []
     failed = 0
@@ -1274,6 +1384,7 @@ def write_index(out, summary):
         "latest slot boundary, so most EXPECT commands come after the next period's first frames. Clock",
         "cycles are estimates from the script alone, with 400 cycles for each SPI access and 12,000",
         "from a strobe to the end of its output stream. The bench's own directed sequences come on top.",
+        "An EXPECT whose argument is n compares the stream of the boundary n before the latest instead.",
         "",
         f"{'Run':<12}{'Frames':>8}{'Commands':>10}{'Passes':>8}{'Mcycles':>9}",
     ]

@@ -384,6 +384,19 @@ module mcrx_tb;
     end
   end
 
+  // The check above skips the windows around resets, so this one covers them for soft resets, whose clear must
+  // also wait for the update cycle. Only rst_n clears the port at once.
+  longint    soft_phase_checks = 0;
+
+  always @(out_data or out_valid) begin
+    if (monitor_armed && rst_n && phase_exempt()) begin
+      soft_phase_checks++;
+      if (clk_since_out_rise != 1 || $realtime != last_clk_rise)
+        fail($sformatf("soft reset: out_data or out_valid changed %0d cycles after out_clk rose, %0.3f ns off the edge",
+                       clk_since_out_rise, $realtime - last_clk_rise));
+    end
+  end
+
   // output stream capture
 
   always @(posedge out_clk) begin
@@ -1058,14 +1071,14 @@ module mcrx_tb;
     $display("case %s: %0d frames, %0d commands, %0d checked passes", folder, frame_commands, script.size(), expect_commands);
   endtask
 
-  // compares the output stream of the latest slot boundary with the next 512 expected words
-  task automatic check_expect();
+  // compares the output stream of the latest slot boundary, or of one that many before it, with the next 512 words
+  task automatic check_expect(input int behind = 0);
     int     target;
     longint start;
     int     mismatches;
     int     base;
 
-    target = strobes_counted - 1;
+    target = strobes_counted - 1 - behind;
     if (target < 0 || target <= last_checked_stream) begin
       fail("EXPECT with no new slot boundary to check");
       expect_pointer += 512;
@@ -1215,7 +1228,7 @@ module mcrx_tb;
         end
         8'h03: spi_write(argument[38:32], argument[31:0]);
         8'h04: spi_check(argument[38:32], argument[31:0], 32'hFFFF_FFFF, $sformatf("READ at command %0d", pc));
-        8'h05: check_expect();
+        8'h05: check_expect(int'(argument[7:0]));
         8'h06: begin
           for (longint waited = 0; waited < argument[23:0]; waited += 10000) begin
             wait_clk(argument[23:0] - waited < 10000 ? argument[23:0] - waited : 10000);
@@ -1843,6 +1856,105 @@ module mcrx_tb;
       fail("no frame taken after the resets together");
   endtask
 
+  // A slot_strobe that is already high when a reset ends makes no boundary, so the period after it keeps parity 0
+  // and no pass runs. The pin's next rising edge makes the first boundary.
+  task automatic strobe_high_through_resets();
+    bit [31:0] value;
+    int        streams_before;
+
+    // soft reset
+    wait_frames_sent();
+    spi_poll(ADDR_STATUS, 32'h300, 32'h0, 40000, "no pass before the strobe through resets", value);
+    spi_write(ADDR_IRQ_STATUS, 32'h7);
+    streams_before = streams_total;
+    soft_reset_enter("soft reset with slot_strobe rising");
+    slot_strobe = 1'b1;
+    soft_reset_exit("release with slot_strobe high");
+    spi_read(ADDR_STATUS, value);
+    if ((value & 32'h500) != 0)
+      fail($sformatf("slot_strobe high through a soft reset: STATUS 0x%08h after the release", value));
+    slot_strobe = 1'b0;
+    wait_clk(4000);
+    spi_check(ADDR_STATUS, 32'h0, 32'h700, "slot_strobe high through a soft reset, later");
+    spi_check(ADDR_IRQ_STATUS, 32'h0, 32'h1, "no pass after a soft reset with slot_strobe high");
+    if (streams_total != streams_before)
+      fail("an output stream followed a soft reset with slot_strobe high");
+
+    // rst_n, with STATUS read as soon as SPI works again
+    slot_strobe = 1'b1;
+    wait_clk($urandom_range(2, 20));
+    pulse_rst_n(300.0);
+    wait_clk(1);
+    spi_read(ADDR_STATUS, value);
+    if ((value & 32'h500) != 0)
+      fail($sformatf("slot_strobe high through rst_n: STATUS 0x%08h right after the release", value));
+    wait_clk($urandom_range(0, 60));
+    slot_strobe = 1'b0;
+    wait_ready("ready after rst_n with slot_strobe high");
+    wait_clk(4000);
+    spi_check(ADDR_STATUS, 32'h0, 32'h700, "slot_strobe high through rst_n, later");
+    spi_check(ADDR_IRQ_STATUS, 32'h0, 32'h1, "no pass after rst_n with slot_strobe high");
+    if (streams_total != streams_before)
+      fail("an output stream followed rst_n with slot_strobe high");
+
+    // first boundary
+    raise_strobe();
+    wait_clk(20);
+    spi_check(ADDR_STATUS, 32'h400, 32'h400, "parity at the first rising edge after rst_n");
+    wait_stream(streams_total, "pass of the first rising edge after rst_n");
+  endtask
+
+  // A soft reset lands while the port streams, in each of eight clk phases counted from the release of rst_n,
+  // so that its clear meets every phase of the out_clk divider twice.
+  task automatic soft_reset_phase_sweep();
+    bit [31:0] value;
+    bit [7:0]  phases_seen;
+    longint    checks_before;
+    longint    start_cycle;
+    longint    landing;
+    int        phase;
+    bit        streaming;
+
+    spi_write(ADDR_CARRIER_ENABLE, 32'h1);
+    phases_seen = 8'h0;
+    checks_before = soft_phase_checks;
+    for (int i = 0; i < 24 && phases_seen != 8'hFF; i++) begin
+      raise_strobe();
+      start_cycle = cycle;
+      while (out_valid !== 1'b1 && cycle - start_cycle < 20000)
+        @(posedge clk);
+      if (out_valid !== 1'b1) begin
+        fail("soft reset phase sweep: no output stream started");
+        return;
+      end
+
+      // the 32nd data bit rises 316 cycles after the start, and the start is moved to give the next phase
+      phase = i % 8;
+      start_cycle = cycle + 40 + longint'((phase - (cycle + 40 + 316 - rst_release_cycle)) % 8 + 8) % 8;
+      landing = 0;
+      streaming = 1'b0;
+      fork
+        spi_write_at(ADDR_CONTROL, 32'h1, clk_rise_time + (start_cycle - cycle + 0.5) * clk_period);
+        begin
+          while (!spi_in_transfer || spi_edges_done < 40)
+            @(posedge clk);
+          landing = cycle;
+          streaming = out_valid === 1'b1;
+        end
+      join
+      if (streaming)
+        phases_seen[(landing - rst_release_cycle) % 8] = 1'b1;
+      spi_poll(ADDR_STATUS, 32'h3, 32'h2, 20000, "soft reset phase sweep", value);
+      soft_reset_exit("release in the soft reset phase sweep");
+    end
+    if (phases_seen != 8'hFF)
+      fail($sformatf("soft reset phase sweep: phases 0x%02h met while the port streamed, not all eight", phases_seen));
+    if (soft_phase_checks == checks_before)
+      fail("soft reset phase sweep: no output change around a soft reset was checked");
+    $display("soft reset phase sweep: phases 0x%02h, %0d output changes checked around soft resets", phases_seen,
+             soft_phase_checks - checks_before);
+  endtask
+
   task automatic run_resets();
     longint start;
     string  names [9] = '{"rst_n in each cycle of a frame", "rst_n in each edge of an SPI transfer",
@@ -1989,6 +2101,8 @@ module mcrx_tb;
   localparam int SEQUENCE_TAP_TEST_MODE      = 12;
   localparam int SEQUENCE_REQUEST_TEST_MODE  = 13;
   localparam int SEQUENCE_PEAK               = 14;
+  localparam int SEQUENCE_STROBE_THROUGH_RESETS = 15;
+  localparam int SEQUENCE_SOFT_RESET_PHASES  = 16;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -2241,6 +2355,22 @@ module mcrx_tb;
     sequence_done();
   end
 
+  initial forever begin
+    @(request_event);
+    if (sequence_request != SEQUENCE_STROBE_THROUGH_RESETS)
+      continue;
+    strobe_high_through_resets();
+    sequence_done();
+  end
+
+  initial forever begin
+    @(request_event);
+    if (sequence_request != SEQUENCE_SOFT_RESET_PHASES)
+      continue;
+    soft_reset_phase_sweep();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -2361,6 +2491,8 @@ module mcrx_tb;
         "peak": run_sequence(SEQUENCE_PEAK);
         "resets": begin
           run_resets();
+          run_sequence(SEQUENCE_STROBE_THROUGH_RESETS);
+          run_sequence(SEQUENCE_SOFT_RESET_PHASES);
           $display("run resets: directed part %0d clk cycles", cycle);
           chip_reset();
           run_sequence(SEQUENCE_SCRIPT);
