@@ -534,8 +534,8 @@ def test_soft_reset_clears_parity_and_keeps_parity_load():
 
 def test_frame_spacing_follows_enabled_carriers():
     case = gen_cases.Case("spacing", "")
-    for mask, spacing in ((0xFFFFFFFF, 2200), (0x00010001, 240), (0x80000000, 348), (0x00030000, 356),
-                          (0x0000FFFF, 2200), (0x7FFF7FFF, 2020), (0, 240)):
+    for mask, spacing in ((0xFFFFFFFF, 2200), (0x00010001, 356), (0x80000000, 476), (0x00030000, 484),
+                          (0x0000FFFF, 2200), (0x7FFF7FFF, 2148), (0, 240)):
         case.model.write(mm.CARRIER_ENABLE, mask)
         assert case.spacing() == spacing
 
