@@ -144,6 +144,7 @@ module mcrx_timing_tracker
   logic [CARRIER_COUNT-1:0][1:0][2:0] dmr_count;
   logic [CARRIER_COUNT-1:0][3:0] dpmr_phase;
   logic [CARRIER_COUNT-1:0][3:0] dpmr_count;
+  logic [CARRIER_COUNT-1:0] committed;
 
   // both branches of a frame are stored with the timing in force when the
   // frame starts, so a commit or phase renewal after branch B applies from
@@ -253,7 +254,6 @@ module mcrx_timing_tracker
   logic [CARRIER_COUNT-1:0][11:0] candidate_corr_b;
   logic [CARRIER_COUNT-1:0][15:0] candidate_power_a;
   logic [CARRIER_COUNT-1:0][15:0] candidate_power_b;
-  logic [CARRIER_COUNT-1:0] committed;
   logic [CARRIER_COUNT-1:0][8:0] energy_best;
   logic [CARRIER_COUNT-1:0][2:0] phase_best;
 
