@@ -308,9 +308,10 @@ sg13g2_buf_4 cell to its pad and declared as a generated clock on the pin.
 rises and are sampled by the receiver on the next rising edge of ``out_clk``.
 At the pins they therefore lead that edge by about three ``clk`` cycles
 (26.0 ns) and hold for about one (8.7 ns) after it, less the difference in
-the chip's own delays to the two kinds of pin. The constraints state this as
-a multicycle of 3 ``clk`` cycles for setup and hold from ``clk`` to
-``out_clk``, and hold the data pins to the 13 ns output delay and 0 ns hold in
+the chip's own delays to the two kinds of pin. A soft reset clears the two
+in the same update cycle, so the rule holds for the clear too. The
+constraints state this as a multicycle of 3 ``clk`` cycles for setup and
+hold from the ``out_data`` and ``out_valid`` flops to ``out_clk``, and hold the data pins to the 13 ns output delay and 0 ns hold in
 the table. ``out_clk`` runs whenever ``rst_n`` is high, so the receiver
 qualifies every byte with ``out_valid``.
 

@@ -144,12 +144,13 @@ and are sampled by the receiver on the next rising edge of ``out_clk``. They
 are specified for 13 ns output delay into 10 pF. After each decision pass the
 port sends the 512 words of the output buffer, word 0 first and each word's
 most significant byte first, one byte per ``out_clk`` cycle with
-``out_valid`` high, 2,048 bytes without a gap. ``out_valid`` is low otherwise,
-and low during any reset of the data path. A soft reset clears ``out_data``
+``out_valid`` high, 2,048 bytes without a gap. ``out_valid`` is low otherwise.
+A soft reset clears ``out_data``
 and ``out_valid`` in the port's next update cycle, one ``clk`` cycle after
 ``out_clk`` rises, so ``out_valid`` falls at most one ``out_clk`` period (4
-``clk`` cycles) after the data path enters reset (STATUS bit 1) and never between
-updates. Only ``rst_n`` clears them at once.
+``clk`` cycles) after the data path enters reset (STATUS bit 1), never
+between updates, and stays low until the reset has ended. Only ``rst_n``
+clears them at once.
 
 Interrupt
 ~~~~~~~~~
