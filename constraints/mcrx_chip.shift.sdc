@@ -43,11 +43,11 @@ set output_ports [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -max 40.0 $output_ports
 set_output_delay -clock out_clk -min 0.0 $output_ports
 
-# the out_data and out_valid flops change only at the end of the cycle after out_clk rises, a data path
-# reset's clear included, and hold for three more, as the output port's assertion checks at the pins
-set port_flops [get_cells {u_core.u_output.out_data* u_core.u_output.out_valid*}]
-set_multicycle_path 3 -setup -start -from $port_flops -to [get_clocks out_clk]
-set_multicycle_path 3 -hold -start -from $port_flops -to [get_clocks out_clk]
+# the only clk to out_clk paths start at the out_data and out_valid flops, which change only at the end of
+# the cycle after out_clk rises, a data path reset's clear included, and hold for three more cycles, as the
+# output port's assertion checks at the pins
+set_multicycle_path 3 -setup -start -from [get_clocks clk] -to [get_clocks out_clk]
+set_multicycle_path 3 -hold -start -from [get_clocks clk] -to [get_clocks out_clk]
 
 # JTAG, 40% of tck on each side
 set_input_delay -clock tck -max 40.0 [get_ports {tms tdi}]
