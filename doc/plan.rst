@@ -958,8 +958,8 @@ Peak power
 Peak power is the testbench's peak run (``+test=peak``) over its decision
 pass. The sign-off power check counts activity from the run's slot strobe to
 the rise of ``irq`` at the end of the pass, two times that the run prints as
-``peak_from_ns`` and ``peak_to_ns``. In the RTL bench of commit 62f1b7d they
-are 20,258,578 and 20,288,736 ns (30,158 ns, 3,475 ``clk`` cycles).
+``peak_from_ns`` and ``peak_to_ns``. In the RTL bench of commit c4dafc5 they
+are 20,258,578 and 20,288,762 ns (30,184 ns, 3,478 ``clk`` cycles).
 
 The window holds the three loads that the specification names at once:
 
@@ -969,7 +969,8 @@ The window holds the three loads that the specification names at once:
   frames that arrive inside the window carry 4FSK on all 64 streams.
 - Sync search runs on every carrier. All 32 carriers are enabled in DMR, and
   PATTERN_CONTROL keeps its reset value, so each stream is correlated with
-  the four DMR patterns. Each lane filter is busy 2,059 cycles a frame.
+  the four DMR patterns. Lane 0's filter is busy 2,059 cycles a frame and
+  lane 1's 2,179, counted from the frame's carrier 0 sample.
 - The decision pass decides 32 bursts with sync and takes the whole window.
   Each of the 3,456 payload symbols is decided from slot-buffer data of the
   period, the first halves compacted from the four-phase store at sync and
@@ -988,7 +989,7 @@ The case generator checks that the pass reads only data of the period. Two
 copies of the model start from other slot-buffer contents and must give the
 same positions and the same output words.
 
-.. list-table:: Contents of the power window, RTL bench of commit 62f1b7d
+.. list-table:: Contents of the power window, RTL bench of commit c4dafc5
    :header-rows: 1
 
    * - Item
@@ -1000,7 +1001,7 @@ same positions and the same output words.
    * - DMR carriers searched for sync
      - 32, with 4 patterns each
    * - Lane filter busy on the last frame, lane 0 and lane 1
-     - 2,059 and 2,059 cycles
+     - 2,059 and 2,179 cycles
    * - Bursts decided with sync
      - 32
    * - Payload symbols decided
