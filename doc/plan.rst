@@ -621,11 +621,12 @@ When the last frame of the ended period stores nothing for DMR carriers
 (every period of 1,152 frames at BURST_OFFSET 8 or less) the pass does not
 wait, and with every carrier in DMR it ends within 3,500 cycles of the slot
 boundary (3,478 in the workload). Otherwise it waits for lane 0 when the
-last frame began just before the boundary. Lane 0 has written carrier 15
-about 2,120 cycles after the boundary, and lane 1 stays ahead of the pass
-from there, so the pass ends at most about 4,100 cycles after the boundary
-with every carrier in DMR at BURST_OFFSET 9 to 11, and about 3,400 with
-every carrier in dPMR. A mix lies between these. A DMR record of the new
+last frame began just before the boundary. Lane 0 has then written carrier
+15 about 2,120 cycles after the boundary, and lane 1 stays ahead of the pass
+from there. From these rates the pass ends at most about 4,100 cycles after
+the boundary with every carrier in DMR at BURST_OFFSET 9 to 11, and about
+3,400 with every carrier in dPMR, with a mix between these. These two worst
+cases are estimates from the rates above and are not measured by the bench. A DMR record of the new
 period is never written before its burst's centre, and the new period's
 dPMR symbol 0 and records are banked away from those that the pass reads.
 
