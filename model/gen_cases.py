@@ -65,6 +65,9 @@ WRITE_REACH = 64
 OFFSET_WRITE_DELAY = 625
 ENABLE_WRITE_DELAY = 520
 
+# 24-symbol SYNC_THRESHOLD of the spi run's last periods, whose bit 6 decides carrier 0's near sync
+NEAR_THRESHOLD = 1760
+
 # fields that the decision pass reads, written only while no pass runs
 PASS_FIELDS = {mm.CARRIER_ENABLE, mm.CARRIER_DPMR, mm.LOOP_GAIN, mm.PATTERN_CONTROL}
 
@@ -1173,7 +1176,8 @@ def lane_register_timing(case):
 
     Carrier 15 syncs in a first period of its own. Carriers 12 to 14 are enabled after it, so that lane 0
     reaches carrier 15 some 500 clk cycles into each frame. A PARITY_LOAD before each boundary keeps the
-    timeslot of the sync."""
+    timeslot of the sync. Carrier 0 carries a burst beside the sync whose pattern has one symbol inverted,
+    and its correlation must stay below SYNC_THRESHOLD, though not below the threshold without bit 6."""
     case.summary += (
         " Carrier 15 then syncs at BURST_OFFSET 1, and two periods of 48 frames follow with carriers 12 to 15 "
         "enabled, each decided from loop state. In the first, BURST_OFFSET 2 is written so that it reaches "
@@ -1182,7 +1186,10 @@ def lane_register_timing(case):
         "In the second, at BURST_OFFSET 1 again, CARRIER_ENABLE without carrier 15 reaches them "
         f"{ENABLE_WRITE_DELAY} to {ENABLE_WRITE_DELAY + WRITE_REACH} cycles after the first byte of frame 24, "
         "between the filter's start on carrier 15's two branches, and carrier 15 is enabled again two frames "
-        "later. Both branches of each frame must be stored with the registers from before the write.")
+        "later. Both branches of each frame must be stored with the registers from before the write. "
+        f"SYNC_THRESHOLD is {NEAR_THRESHOLD:,} for 24-symbol patterns in these periods, and in the first one "
+        "carrier 0 carries a burst whose sync pattern has one symbol inverted. Its summed correlation peaks "
+        f"between {NEAR_THRESHOLD & ~0x40:,} and {NEAR_THRESHOLD:,}, so it must not commit.")
     offset = 1
     timeline = Timeline([640, 48, 48], seed=8101)
     timeline.dmr_call(15, [0, 1, 2], offset, 0, [dmr_pattern(1), None, None], amplitude=(9000.0, 12000.0),
@@ -1190,12 +1197,23 @@ def lane_register_timing(case):
     for carrier in (12, 13, 14):
         timeline.dmr_call(carrier, [1, 2], offset, 2 * carrier - 28, [None, None], amplitude=(10000.0, 8000.0),
                           noise=40.0)
+    near = dmr_pattern(0) ^ 1 << 47
+    timeline.dmr_burst(0, 0, offset, 0, sync=near, amplitude=(11000.0, 8000.0), noise=40.0)
+    case.require(timeline, 0, 0, valid=0, found=0)
     case.require(timeline, 0, 15, valid=1, found=1, errors=0)
     case.require(timeline, 1, 15, valid=1, found=0)
     case.require(timeline, 2, 15, valid=1, found=0, errors=0)
     frames = timeline.frames((12, 13, 14, 15), seed=8102)
-    case.write(mm.CARRIER_ENABLE, 1 << 15)
+    case.write(mm.CARRIER_ENABLE, 1 << 15 | 1)
     case.write(mm.BURST_OFFSET, offset)
+    case.write(mm.SYNC_THRESHOLD, thresholds(NEAR_THRESHOLD, 1500))
+
+    # the near sync commits once bit 6 of the threshold is cleared
+    lowered = copy.deepcopy(case.model)
+    lowered.write(mm.SYNC_THRESHOLD, thresholds(NEAR_THRESHOLD & ~0x40, 1500))
+    lowered.run_frames(frames[:timeline.lengths[0]])
+    if not lowered.committed[0]:
+        raise ValueError("spi: carrier 0's near sync does not depend on bit 6 of SYNC_THRESHOLD")
 
     def hold_parity():
         case.write(mm.CONTROL, 0x2 | case.model.parity << 2)
