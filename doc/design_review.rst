@@ -270,7 +270,8 @@ The sign-off's mutants check inverts or sticks one bit of the RTL at a time
 and expects some bench run to fail. A mutant in this table changes no output
 under any input that the interface specification allows, so it is answered
 here by its reasoning and not by a test. The second changes only a clock
-gate's enable, which no pin of the chip shows.
+gate's enable, which no pin of the chip shows, and the third a register
+that is always loaded before it is read.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +299,19 @@ gate's enable, which no pin of the chip shows.
        value it already has, or changes a value that is read only while its
        unit works (the correlator's ``term``, summed only in state SUM). The
        extra clock edges cost power and change no output.
+   * - ``mcrx_combiner``, ``prepared_decided``
+     - its reset lost, so it keeps its value through a reset
+     - It is read only in cycle 7 of a burst. After any reset no burst runs
+       until a pass starts, and the pass's head loads ``prepared_decided``
+       from carrier 0's record B in cycle 6 after the start, from inputs
+       that do not include its old value, before frame 0 reaches cycle 7
+       in cycle 11. The pass clock runs without a gap from the start to the
+       end of the pass. A k-induction proof (SymbiYosys) on a copy of
+       ``mcrx_combiner`` of commit c4dafc5 with a flag set by that load, the
+       memory data and every input free, and the symbol feed, weight divider
+       and decision loop cut out, showed every read after such a load; the
+       same property failed with the head's record B request removed. The
+       proof's files are not kept in the repository.
 
 Two mutants that change only a macro's pins are caught by the testbench's
 models of the SRAM macros, which check the wrappers' pin rules (the plan,
