@@ -11,30 +11,19 @@ on a byte-wide port.
 
 ![Routed layout, run r15 (release 1.0): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r15_routed.png)
 
-The design is **signed off** and **release 1.0 is made**. Run r15 (run
-record r15) is the release run: `make signoff SIGNOFF_FLAGS=--release
-NUM_CORES=8` from a clean checkout of the release commit **b59ba16**, with
-an empty build folder, built the whole layout and read `SIGNOFF PASS
-mcrx_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-(lock and record checks included), and every own check passed (make exit
-0). Its layout is r14's to the last element (the same netlist, DEF,
-parasitics and GDS elements), so the figures below are r15's and r14's
-alike:
+Release 1.0 (commit **b59ba16**, run r15) is the last release. Its run,
+`make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` from a clean checkout
+with an empty build folder, read `SIGNOFF PASS mcrx_chip: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` (section Release 1.0).
 
-- **r15** (run record r15) is the release run of commit b59ba16 described
-  above, 4 h 22 min on this machine (2 h 42 min of flow, 1 h 40 min of
-  sign-off).
-- **r14** (run record r14) first assembled that layout from r13's build with
-  the ECO's last two passes run again, and ran the whole sign-off with the
-  kit's extra DRC rules and `--record`, which wrote `runs/signoff.csv`; r15's
-  record check compared its figures with that file and passed.
-
-Release 1.1, which takes up the weaknesses that release 1.0's sign-off does
-not judge, is **in preparation and not released**: its design, flow and
-bench changes are committed (section Release 1.1 work), and its layout, run
-r20, reads `SIGNOFF PASS` in a full sign-off with `--record`, which wrote
-`runs/signoff.csv`. The release run from a clean checkout has not been
-made. Every figure in the next section is release 1.0's.
+After run r20, the signed-off layout of the release 1.1 design (section
+Release 1.1 work), eleven functional defects seen at the chip's pins were
+mended in the RTL and in the output port's constraint (section Functional
+mends after run r20). Run r20 therefore no longer matches the RTL, and
+release 1.1 was not made from it. Run r21 lays out the mended RTL from an
+empty build folder through the whole flow and the sign-off with
+`--record`; @R21STATE@ Every layout figure in the next section is release
+1.0's, and the bench figures are those of the mended RTL.
 
 ## Targets and results
 
@@ -51,8 +40,8 @@ r13's build) gave every one of these figures too, to the last digit.
 | output port | 13 ns into 10 pF against `out_clk` | met at every corner (+0.334 ns slow) | r15, b59ba16 |
 | JTAG | 40% of `tck` each side | met, tdo included | r15, b59ba16 |
 | scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.166 ns slow, hold met; the scan shift simulation passes through all eight chains | r15, b59ba16 |
-| decision pass | at most 3,500 cycles | 3,475 cycles | bench, workload run |
-| lane filter | at most 3,000 cycles a sample period | 2,059 cycles | bench, workload run |
+| decision pass | at most 3,500 cycles | 3,478 cycles with every carrier in DMR; estimated at up to about 4,100 when the period's last frame stores a DMR symbol (BURST_OFFSET 9 to 11), which is over the target (plan, Frame timing) | bench of commit c4dafc5, workload run |
+| lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | bench of commit c4dafc5, workload run |
 | cells | about 30,000 (estimate) | 102,358 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r15, b59ba16 |
 | die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.2% of the core in cells and SRAMs | r15, b59ba16 |
 | routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of the kit's decks, density included: clean, its main rules in r15 (a release leaves out the extra ones) and all 863 rules with the extra ones on r14's GDS, which holds the same elements (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r15, b59ba16; extra rules r14 |
@@ -89,14 +78,41 @@ at 25 ns, so every path that meets 25 ns also meets 40 ns. Since commit
 the constraints keep it at 100 ns for the TAP. The plan's section Modes gives
 the reasons.
 
+## Functional mends after run r20
+
+Eleven functional defects, each seen at the chip's pins with input that the
+interface specification allows, were mended in the RTL and one constraint
+after run r20. Each has a check in the bench that fails on the RTL of run
+r20 and passes now. The plan and the interface specification state the
+mended mechanisms.
+
+| Defect | Mend | Bench check |
+|---|---|---|
+| The pass read a carrier before its lane had written the ended period's last frame | the pass waits for each carrier that its lane has not yet finished in a frame of the ended period that can still store for it (plan, Decision pass) | `timeslots`: strobe 80 cycles into a last frame that stores carrier 0's symbol 1 |
+| A boundary during the memory clearing decided bursts from before the reset; a strobe high at the release made a boundary | the pass waits for the clearing; the strobe synchroniser resets high | `resets`: strobe about 50 cycles after a soft reset ends; strobe held high through a soft reset and through `rst_n` |
+| A dPMR sync found while idle lost its sampling phase to the eye energy | a commit ends the eye-phase following for the rest of the period | `dpmr`: carriers 1 and 17 at peaks 14 and 15 |
+| An idle DMR timeslot's first half was compacted from the wrong index | byte k takes nibble e of index k + s, where d = 8s + e | `timing`: new calls at d = -28, -14, 6, 10 and 26 |
+| Second-half symbols with the kept d overwrote the idle first half | no second-half write before the period's first commit | `timing`: kept d -28, new d 0 |
+| PARITY_LOAD repeating the parity let symbol 0 and the record of the new period overwrite the old | a bank bit that toggles at every boundary banks dPMR symbol 0 and the record | `timeslots` and `workload`: PARITY_LOAD of the current parity |
+| A second boundary while a pass waited for the port was lost | a pass slot and a one-deep record, each with its parity and bank | `superframe`: two boundaries during a stream |
+| A lane register write between branch A and branch B of a carrier | each lane takes its register copies into use at a frame's carrier 0 sample | `spi`: BURST_OFFSET and CARRIER_ENABLE landing mid-frame |
+| The frame count wrapped after 2,047 frames | past 2,031 the count repeats 2,016 to 2,031, so no late frame stores | `dpmr`: one period of 2,300 frames |
+| A frame that brought lane 1 none of its samples was not counted there | every lane starts a frame at its carrier 0 sample | `capture`: carrier 16 enabled through frames with `clk` held |
+| A soft reset cleared `out_valid` and `out_data` at any `clk` phase | the clear waits for the port's update cycle; the port's assertion covers it | `resets`: soft reset at all eight phases of the divider |
+
 ## RTL freeze
 
 The RTL is frozen from commit b136cc4. Until release 1.0 no later change
 touched `rtl/`, and every fix was in the flow, the constraints, the bench or
 the sign-off configuration. Commit 23c5d09 adds a test clock mux for the
 TAP's reset synchronisers, for design review finding 13 (timing `tck` at the
-shift rate cannot meet the locked limits). A later change to `rtl/` must name
-its reason in its commit: a report, a review finding or a failing test.
+shift rate cannot meet the locked limits). After run r20, commits 415f1f2,
+b6009c4, 0c4b0e5, f63e7fb, ee75d24 and bea4cf6 changed `rtl/` for the eleven
+defects of section Functional mends after run r20, each commit naming its
+defects by rule and symptom, and commit c4dafc5 moved one declaration ahead
+of its use, since the floorplan's elaboration of `mcrx_core` stopped on it.
+A later change to `rtl/` must name its reason in its commit: a report, a
+review finding or a failing test.
 
 ## Closed and open
 
