@@ -224,6 +224,8 @@ module mcrx_timing_tracker
   logic any_used;
   logic [1:0] best_pattern;
   logic signed [13:0] best_value;
+  logic [3:0] reaches;
+  logic best_reaches;
 
   assign used = pattern_enable & ~(pattern_dpmr ^ {4{job_dpmr}});
   assign pick_one = used[1] && (!used[0] || (summed[1] > summed[0]));
@@ -232,15 +234,25 @@ module mcrx_timing_tracker
   assign high_pick = pick_three ? 2'd3 : 2'd2;
   assign pick_high = (used[3:2] != 2'b00) && ((used[1:0] == 2'b00) || (summed[high_pick] > summed[low_pick]));
 
+  // each pattern's threshold test beside the pick, so that the decision
+  // after it compares only against the held candidate
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      reaches[index] = summed[index] >= signed'({1'b0, pattern_short[index] ? sync_threshold_short : sync_threshold});
+    end
+  end
+
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       any_used <= 1'b0;
       best_pattern <= '0;
       best_value <= '0;
+      best_reaches <= 1'b0;
     end else if (state == BEST) begin
       any_used <= used != 4'b0000;
       best_pattern <= pick_high ? high_pick : low_pick;
       best_value <= pick_high ? summed[high_pick] : summed[low_pick];
+      best_reaches <= pick_high ? reaches[high_pick] : reaches[low_pick];
     end
   end
 
@@ -308,7 +320,7 @@ module mcrx_timing_tracker
   logic [11:0] corr_a_best;
   logic [11:0] corr_b_best;
 
-  assign replace = any_used && (best_value >= signed'({1'b0, pattern_short[best_pattern] ? sync_threshold_short : sync_threshold})) && (!held_valid || (best_value > signed'({2'b00, held_value})));
+  assign replace = any_used && best_reaches && (!held_valid || (best_value > signed'({2'b00, held_value})));
   assign commit_due = !replace && held_valid && (held_uses == 2'd3);
   assign commit = (state == DECIDE) && commit_due && (job_dpmr || offset_in_range);
 
