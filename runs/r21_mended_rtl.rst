@@ -12,7 +12,7 @@ Stages
 
 Synthesis gave 166,861 cells (r20: 159,280), mostly the second set of lane
 register copies and the pass's wait on the lanes. Placement, the tree and
-global route ran as in r20, and global route ended with no overflow.
+global route ran with r20's flow, and global route ended with no overflow.
 
 .. code-block:: text
 

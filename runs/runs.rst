@@ -197,3 +197,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - clean, 863 rules
      - 1,760,941 um2 of standard cells, 159,280 cells at synthesis
+   * - r21
+     - 3d76f6e, from an empty build folder
+     - global route, stopped in detailed routing on a setup miss in lane 0's timing tracker
+     - -0.943 (global route)
+     - -1,057.02
+     - +0.048 fast
+     - 0
+     - not run
+     - 166,861 cells at synthesis
