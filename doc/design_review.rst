@@ -270,8 +270,9 @@ The sign-off's mutants check inverts or sticks one bit of the RTL at a time
 and expects some bench run to fail. A mutant in this table changes no output
 under any input that the interface specification allows, so it is answered
 here by its reasoning and not by a test. The second changes only a clock
-gate's enable, which no pin of the chip shows, and the third a register
-that is always loaded before it is read.
+gate's enable, which no pin of the chip shows, the third a register that
+is always loaded before it is read, and the fourth a register whose only
+reader cannot act between a reset and the next frame, which clears it.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +313,27 @@ that is always loaded before it is read.
        and decision loop cut out, showed every read after such a load; the
        same property failed with the head's record B request removed. The
        proof's files are not kept in the repository.
+   * - ``mcrx_lane`` of lane 0, ``taken_any``
+     - its reset lost, so it keeps its value through a reset
+     - It is read only to load ``ended_done`` from the last carrier taken,
+       and that load yields to ``frame_finished``. Every reset of the data
+       path (``rst_n``, soft reset and the hold through MBIST) acts through
+       ``dp_rst_n``, which sets ``filter_done`` and clears ``back_stale``
+       and the filter's ``out_full``. They keep these values until the first
+       ``frame_begin``, because ``out_full`` can be set only by a frame that
+       has started. Until then ``frame_finished`` equals ``back_quiet``, so
+       the load never acts, and ``frame_begin`` clears ``taken_any`` in both
+       designs. ``ended_done``, and with it ``ended_open`` and the decision
+       pass, is therefore the same in every cycle. A k-induction proof
+       (SymbiYosys) on a copy of ``mcrx_lane`` of commit 9407a04 with a
+       second ``taken_any`` without reset and the ``ended_done`` that it
+       gives showed the two ``ended_done`` equal in every cycle after the
+       first reset. The copy kept the symbol filter and cut out the tracker,
+       the slot writer, the correlator, the branch power, the slot port, the
+       register copies and the clock gate, and every input, ``dp_rst_n`` and
+       the memory data were free. The same property failed with
+       ``filter_done`` reset to 0. The proof's files are not kept in the
+       repository.
 
 Two mutants that change only a macro's pins are caught by the testbench's
 models of the SRAM macros, which check the wrappers' pin rules (the plan,
