@@ -20,10 +20,13 @@ After run r20, the signed-off layout of the release 1.1 design (section
 Release 1.1 work), eleven functional defects seen at the chip's pins were
 mended in the RTL and in the output port's constraint (section Functional
 mends after run r20). Run r20 therefore no longer matches the RTL, and
-release 1.1 was not made from it. Run r21 lays out the mended RTL from an
-empty build folder through the whole flow and the sign-off with
-`--record`; @R21STATE@ Every layout figure in the next section is release
-1.0's, and the bench figures are those of the mended RTL.
+release 1.1 was not made from it. Run r21 laid out the mended RTL from an
+empty build folder and was stopped after global route on a setup miss in
+lane 0's timing tracker, which commit 9407a04 removes (run record r21). Run
+r22, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8` on commit 9407a04
+from an empty build folder, lays out that commit. Every layout figure in
+the next section is release 1.0's, and the bench figures are those of the
+mended RTL.
 
 ## Targets and results
 
@@ -116,25 +119,69 @@ review finding or a failing test.
 
 ## Closed and open
 
-Closed: the specification, reference model, full RTL of every unit, the
-testbench with its runs (all pass), coverage, mutants (28 of 30 caught and
-20 of 20 in control logic in the mutant run of commit 4b1cbf0's bench,
-`signoff run --only lock,design,bench,coverage,mutants`; 26 and 19 in
-release 1.0's run r15), the three SDC files with port budgets at the pins,
-the fixed outline, pad ring and power grid, scan stitching with the
-forwarded clock's divider feeding its chain from its inverted output, clock
-trees with a gate copy for each compact register group and a touch-up on
-the extracted route, the SRAM read-data flops and data-input drivers at
+For the mended RTL (commit 9407a04 and later): every bench run passes
+(16 of 16 items of `signoff run --only lock,design,bench`, runs 77 to 94 s
+in all on a loaded machine against the command's 40 s guide), coverage
+passes, and the mutant run of commit 9407a04's bench (`signoff run --only
+lock,design,bench,coverage,mutants`) caught 28 of 30 and 18 of 20 in control
+logic, over the bars of 26 and 14. Its survivors are 1 and 4 (design review,
+section Equivalent mutants, as before), 100 (the combiner's
+`prepared_decided` without reset, in the same table) and 99 (lane 0's
+`taken_any` without reset, in the same table, with a k-induction proof). Survivor 19 of the run of commit
+c4dafc5 (lane 0's in-use threshold bit 6) is caught by the `spi` run since
+commit 0a56845.
+
+Open for the mended RTL:
+
+- The decision pass's target of 3,500 cycles holds with every carrier in
+  DMR when the period's last frame stores no DMR symbol, which covers every
+  period of 1,152 frames at BURST_OFFSET 8 or less (3,478 in the workload).
+  With BURST_OFFSET 9 to 11 a late `d` stores symbol 131 in frame 1,151, and
+  a strobe just after that frame's first byte makes the pass wait for lane
+  0. The plan estimates up to about 4,100 cycles then, over the target; no
+  bench run measures it.
+- The pass decides whether to wait for a carrier from the combiner's copy of
+  CARRIER_ENABLE and CARRIER_DPMR, while each lane stores with the copy that
+  it took at the frame's carrier 0 sample. A mode or enable write that lands
+  during the period's last frame can therefore make the pass skip a wait
+  that the lane's copy needed. Found by reading the RTL, not tested.
+- The timing tracker clears its committed flags at a period start ahead of
+  a commit in the same cycle, so a commit of the ended period that the
+  tracker takes after the next frame's carrier 0 sample is lost or counted
+  to the new period. That needs frames at close to the 2,200-cycle minimum
+  spacing. Found by reading the RTL, not tested.
+- Lane 1's filter, which now counts from the frame's carrier 0 sample, is
+  busy 2,180 cycles a frame with every carrier enabled, 20 under the
+  2,200-cycle minimum frame spacing.
+- Bench gaps: the check of the pass against the lanes races carrier 0 only
+  (a fixed delay of the pass start would also pass it); the `rst_n` case of
+  a boundary during the memory clearing with committed records, the dPMR
+  record's banking, and how soon `out_valid` falls after a soft reset have
+  no check of their own.
+- No layout of the mended RTL is signed off yet: run r21 (commit 3d76f6e)
+  was stopped after global route on a setup miss (run record r21), and run
+  r22 lays out commit 9407a04.
+
+Release 1.0 (run r15) closed: the specification, reference model, full RTL
+of every unit, the testbench with its runs (all pass), coverage, mutants (28
+of 30 caught and 20 of 20 in control logic in the mutant run of commit
+4b1cbf0's bench, `signoff run --only lock,design,bench,coverage,mutants`; 26
+and 19 in release 1.0's run r15), the three SDC files with port budgets at
+the pins, the fixed outline, pad ring and power grid, scan stitching with
+the forwarded clock's divider feeding its chain from its inverted output,
+clock trees with a gate copy for each compact register group and a touch-up
+on the extracted route, the SRAM read-data flops and data-input drivers at
 their pins, routing, the ECO stage with its incremental route and its setup
 pass at sign-off's corners, GDS with seal ring and fill, the hand-off views
 (written from r15's layout, not committed), the MBIST simulation of the
 final netlist and the integration notes. In r15, the release run, every
-check of the sign-off command passes at the release bars: lock, design, bench, placement, size, structure, antennas, equivalence,
-grid, parasitics, crossings, electrical, corners, slack, macros, coverage,
-exceptions, clocks, constraints, SDC, power, routing, LVS, IR drop, the RTL
-proof, gate simulation (18 items), mutants, DRC, goals and record; the
-pending list is empty. The recorded figures in `runs/signoff.csv` were
-written by `signoff run --record` on r14, and r15's figures equal them.
+check of the sign-off command passes at the release bars: lock, design,
+bench, placement, size, structure, antennas, equivalence, grid, parasitics,
+crossings, electrical, corners, slack, macros, coverage, exceptions, clocks,
+constraints, SDC, power, routing, LVS, IR drop, the RTL proof, gate
+simulation (18 items), mutants, DRC, goals and record; the pending list is
+empty. The recorded figures in `runs/signoff.csv` were written by `signoff
+run --record` on r14, and r15's figures equal them.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
@@ -162,7 +209,7 @@ chains (13,140 flops), the clock report (`clk` 0.468 ns, `ddc_clk`
 0.372 ns at the slow corner), signal layers, current density (72.1% of the
 70% share at worst), TopMetal2 spacing, the pinout and MBIST.
 
-Open:
+Open in release 1.0:
 
 - Hold in `shift` at the fast corner is met by +0.008 ns (branch B's
   read-pointer synchroniser, a crossing that `shift` clocks from `clk` at
