@@ -770,6 +770,11 @@ core). In the final layout of run r14, 102,825 placed cells of
 1,777,130 um2 and the SRAMs' 1,030,823 um2 take 65.2% of the whole core
 (sign-off figures).
 
+The mended RTL of commit 9407a04 adds a second set of lane register copies
+and the pass's wait on the lanes, and gives 1,293,498 um2 of standard cells
+at the floorplan (run r22), so the fixed outline starts at 54.7% instead of
+53%. The placement check holds the floorplan to 54.7 +- 1%.
+
 ``LANES`` is 2. With three lanes the same synthesis script gives 62,753
 cells against 51,933 for two (run record r01), so two lanes lie nearer the
 30,000-cell estimate.

@@ -6,7 +6,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-UTILISATION = 53.0
+UTILISATION = 54.7
 UTILISATION_TOLERANCE = 1.0
 KEEPOUT = 250.0
 SUPPLY_CLEARANCE = 400.0
@@ -78,7 +78,7 @@ def check_utilisation(block, core, keepout, dbu):
     width = core[2] - core[0]
     height = core[3] - core[1]
     report(abs(value - UTILISATION) <= UTILISATION_TOLERANCE,
-           f"utilisation at the floorplan {value:.1f}% (target {UTILISATION:.0f} +- {UTILISATION_TOLERANCE:.0f}), "
+           f"utilisation at the floorplan {value:.1f}% (target {UTILISATION:.1f} +- {UTILISATION_TOLERANCE:.0f}), "
            f"cells {prop.getValue():.0f} um2, macros {macro_area:.0f} um2")
     report(abs(width - height) <= 4.0, f"core {width:.2f} x {height:.2f} um is square")
 
