@@ -206,3 +206,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - 166,861 cells at synthesis
+   * - r22
+     - 9407a04, from an empty build folder
+     - GDS with seal ring and fill; sign-off stopped part way (crossings: one unlisted Gray pointer bit; slack: ``tdo`` output setup)
+     - +0.022 (flow's extraction); ``tdo`` -0.036 at sign-off
+     - 0 (register paths)
+     - +0.057 fast
+     - 0
+     - not run
+     - 166,898 cells at synthesis

@@ -24,9 +24,15 @@ release 1.1 was not made from it. Run r21 laid out the mended RTL from an
 empty build folder and was stopped after global route on a setup miss in
 lane 0's timing tracker, which commit 9407a04 removes (run record r21). Run
 r22, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8` on commit 9407a04
-from an empty build folder, lays out that commit. Every layout figure in
-the next section is release 1.0's, and the bench figures are those of the
-mended RTL.
+from an empty build folder, reached the GDS in 3 h 39 min with register
+setup and hold met on the flow's extraction (+0.022 ns slow, +0.057 ns
+fast), and its sign-off was stopped part way with two failures: one FIFO
+pointer bit missing from the crossing list, since added, and the `tdo`
+output budget missed by 0.036 ns (run record r22). No layout of the mended
+RTL is signed off. Every layout figure in the next section is release
+1.0's, and the bench figures are those of the mended RTL.
+
+![Routed layout, run r22 (mended RTL, not signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r22_routed.png)
 
 ## Targets and results
 
@@ -158,9 +164,13 @@ Open for the mended RTL:
   a boundary during the memory clearing with committed records, the dPMR
   record's banking, and how soon `out_valid` falls after a soft reset have
   no check of their own.
-- No layout of the mended RTL is signed off yet: run r21 (commit 3d76f6e)
-  was stopped after global route on a setup miss (run record r21), and run
-  r22 lays out commit 9407a04.
+- No layout of the mended RTL is signed off yet. Run r21 (commit 3d76f6e)
+  was stopped after global route on a setup miss (run record r21). Run r22
+  (commit 9407a04) reached the GDS, and its sign-off was stopped part way:
+  `tdo` misses its output budget by 0.036 ns at the slow corner in every
+  mode, with no ECO step for it yet, and gate simulation, mutants, DRC, LVS,
+  IR drop, power, clocks and the own checks after the GDS did not run (run
+  record r22).
 
 Release 1.0 (run r15) closed: the specification, reference model, full RTL
 of every unit, the testbench with its runs (all pass), coverage, mutants (28
