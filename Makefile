@@ -13,6 +13,7 @@ PLACED_ODB = $(RESULTS)/3_3_place_gp.odb
 CTS_ODB = $(RESULTS)/4_cts.odb
 GRT_ODB = $(RESULTS)/5_1_grt.odb
 PRE_ECO_ODB = $(RESULTS)/5_route_pre_eco.odb
+CLOSED_ODB = $(RESULTS)/5_4_eco_closed.odb
 ROUTED_ODB = $(RESULTS)/5_route.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
@@ -38,15 +39,16 @@ GRT_INPUTS = flow/post_grt.tcl
 ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_clock.tcl constraints/$(DESIGN).shift.sdc flow/fill_db.sh flow/fill_db.py \
 	flow/fill_rects.py flow/metal_fill.py
+PATCH_INPUTS = flow/eco_patch.tcl
 FINAL_INPUTS = flow/post_final.tcl
 GDS_INPUTS = flow/seal_fill.sh flow/activ_fill.py flow/lower_fill.py
 # every file of flow/ and constraints/ that no later stage claims counts from the floorplan, new ones included
-FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ECO_INPUTS) $(FINAL_INPUTS) \
+FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(GRT_INPUTS) $(ECO_INPUTS) $(PATCH_INPUTS) $(FINAL_INPUTS) \
 	$(GDS_INPUTS),$(wildcard flow/* constraints/*))
-STAGES = synth floorplan place cts grt route eco final gds
+STAGES = synth floorplan place cts grt route eco patch final gds
 
-# eco reruns the ECO alone on 5_route_pre_eco.odb
-.PHONY: synth floorplan place cts grt route eco final gds adopt-stamps early check-place clock-report clock-report-final fill-timing scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views views-check pad-currents cases test-model bench ci signoff clean-flow
+# eco reruns the ECO alone on 5_route_pre_eco.odb, and patch the patch on its result
+.PHONY: synth floorplan place cts grt route eco patch final gds adopt-stamps early check-place clock-report clock-report-final fill-timing scan-shift fourstate pinout em-check tm2-spacing check-layers mbist-final ir-map views views-check pad-currents cases test-model bench ci signoff clean-flow
 
 synth: $(SYNTH_ODB)
 
@@ -77,7 +79,10 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 	+@$(STAMP) $@ --after $< $(ECO_INPUTS)
 
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/patch.sha: $(STAMPS)/eco.sha FORCE
+	+@$(STAMP) $@ --after $< $(PATCH_INPUTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/patch.sha FORCE
 	+@$(STAMP) $@ --after $< $(FINAL_INPUTS)
 
 $(STAMPS)/gds.sha: $(STAMPS)/final.sha FORCE
@@ -105,6 +110,8 @@ grt: $(GRT_ODB)
 
 route: $(ROUTED_ODB)
 
+patch: $(ROUTED_ODB)
+
 final: $(FINAL_ODB)
 
 gds: $(FINAL_GDS)
@@ -120,8 +127,14 @@ $(PRE_ECO_ODB): $(GRT_ODB) $(STAMPS)/route.sha
 	mv $(ROUTED_ODB) $(PRE_ECO_ODB)
 
 # the ECO repairs what extraction of the routed database still shows, and routes it again
-$(ROUTED_ODB): $(PRE_ECO_ODB) $(STAMPS)/eco.sha
+$(CLOSED_ODB): $(PRE_ECO_ODB) $(STAMPS)/eco.sha
 	$(MAKE) eco
+
+# the patch changes named cells on the ECO's routed result for a miss that sign-off still read there, routes
+# the changed nets, and the metal fill is drawn into the database again
+$(ROUTED_ODB): $(CLOSED_ODB) $(STAMPS)/patch.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch
+	$(call FILL_DB,5_4_eco_patched,5_route)
 
 # metal fill drawn into a database: $(1) in, $(2) out, both under the results folder
 FILL_DB = DESIGN_NAME=$(DESIGN) flow/fill_db.sh $(RESULTS)/$(1).odb $(RESULTS)/$(2).odb $(WORK)/fill_$(2) $(PLAN) \
@@ -135,7 +148,6 @@ eco:
 	$(call FILL_DB,5_4_eco_held,5_4_eco_filled)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup MCRX_ECO_PASS=setup
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_close MCRX_ECO_PASS=close
-	$(call FILL_DB,5_4_eco_closed,5_route)
 
 $(FINAL_ODB) $(FINAL_NETLIST): $(ROUTED_ODB) $(STAMPS)/final.sha
 	$(ORFS) do-finish
