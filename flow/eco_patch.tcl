@@ -96,15 +96,15 @@ puts "eco patch: tdo flop to pad through [lmap inst $chain { list [$inst getName
 if { [llength $chain] < 2 } {
   error "eco patch: no buffer between the tdo flop and its drive buffer"
 }
-set nets_before [lsort -unique [concat {*}[lmap inst $chain {
+set nets_before [lsort -unique [concat {*}[lmap inst [lrange $chain 0 end-1] {
   lmap iterm [$inst getITerms] { expr { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] ? [continue] : [[$iterm getNet] getName] } }
 }]]]
 # the drive buffer at the pad's end stays; those before it go (a non-empty list: remove_buffers with none
 # strips every buffer)
 set removed [lmap inst [lrange $chain 0 end-1] { $inst getName }]
+# no incremental global route: a buffer removed inside one stops it on the merged net's routed pins
+# (GRT-0703), and the torn nets take their guides from a full global route below
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 remove_buffers {*}$removed
 set chain [::mcrx_patch_tdo_chain]
 if { [llength $chain] != 1 } {
@@ -122,18 +122,13 @@ foreach name $nets_before {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  # a reconnection marks the net for the incremental global route
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
   lappend torn $name
 }
 puts "eco patch: nets routed again: $torn"
-global_route -end_incremental
 
-# the detailed router routes a net only inside its guides, and the incremental global route writes none to the
-# database (the ECO's passes met this), so the torn nets get fresh guides from a full global route of the
-# netlist in a session of its own, on a copy without signal wires
+# the detailed router routes a net only inside its guides, and the guides of the first route no longer fit the
+# changed nets, so these get fresh guides from a full global route of the netlist in a session of its own, on a
+# copy without signal wires, as in the ECO's passes
 set base $::env(RESULTS_DIR)/5_4_eco_patch_guides
 write_db $base.odb
 set handle [open $base.tcl w]
