@@ -186,6 +186,8 @@ module mcrx_tb;
   longint    decision_start = 0;
   longint    decision_max = 0;
   int        decision_count = 0;
+  bit        decision_probe = 1'b0;
+  realtime   frame_first_byte = 0;
 
   // spi master state
   bit        spi_lock_taken = 1'b0;
@@ -673,6 +675,8 @@ module mcrx_tb;
         drive_at = clk_tick_near(drive_at, $realtime + 1.0, $realtime + 7.3);
       #(drive_at - $realtime);
       if (driver_byte < 128) begin
+        if (driver_byte == 0)
+          frame_first_byte = $realtime;
         bra_data = send_words[driver_byte / 4][31 - 8 * (driver_byte % 4) -: 8];
         brb_drive = send_words[32 + driver_byte / 4][31 - 8 * (driver_byte % 4) -: 8];
         bra_frame = driver_byte == 0;
@@ -749,6 +753,9 @@ module mcrx_tb;
       decision_pending = 1'b1;
       decision_start = cycle;
     end
+    if (decision_probe)
+      $display("strobe %0d: %0.1f clk cycles after the first byte of the latest frame", strobes_counted,
+               ($realtime - frame_first_byte) / clk_period);
     slot_strobe = 1'b1;
     fork
       begin
@@ -2086,6 +2093,19 @@ module mcrx_tb;
       fail("filter overrun in the workload");
   endtask
 
+  // The decision probe (scripts/decision_probe.py) times passes whose strobe comes inside a period's last frame.
+  // No bench run selects it, since its passes may exceed the bench's limit.
+  task automatic run_decision_probe();
+    spi_write(ADDR_IRQ_ENABLE, 32'h1);
+    measure_decision = 1'b1;
+    decision_probe = 1'b1;
+    run_script();
+    measure_decision = 1'b0;
+    if (decision_count == 0)
+      fail("no decision pass was timed");
+    $display("decision probe: %0d passes, the longest %0d clk cycles", decision_count, decision_max);
+  endtask
+
   // long sequences each run in a process of their own, so that each is built once and not at every call
   localparam int SEQUENCE_SCRIPT             = 1;
   localparam int SEQUENCE_WORKLOAD           = 2;
@@ -2103,6 +2123,7 @@ module mcrx_tb;
   localparam int SEQUENCE_PEAK               = 14;
   localparam int SEQUENCE_STROBE_THROUGH_RESETS = 15;
   localparam int SEQUENCE_SOFT_RESET_PHASES  = 16;
+  localparam int SEQUENCE_DECISION_PROBE     = 17;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -2371,6 +2392,14 @@ module mcrx_tb;
     sequence_done();
   end
 
+  initial forever begin
+    @(request_event);
+    if (sequence_request != SEQUENCE_DECISION_PROBE)
+      continue;
+    run_decision_probe();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -2516,6 +2545,7 @@ module mcrx_tb;
         end
         "superframe", "timeslots", "timing", "fade": run_sequence(SEQUENCE_SCRIPT);
         "capture": run_sequence(SEQUENCE_SCRIPT);
+        "decision": run_sequence(SEQUENCE_DECISION_PROBE);
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
