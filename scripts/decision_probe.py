@@ -240,9 +240,17 @@ def simulate(binary, test, cases, log):
     if code is None:
         raise ProbeError(f"{log}: no end within {RUN_SECONDS} s")
     lines = text.splitlines()
-    passed = "BENCH PASS" in lines and "BENCH FAIL" not in lines and code == 0
     errors = [line.split("ERROR: ", 1)[1] for line in lines if "ERROR: " in line]
+    errors += [line for line in lines if "%Error" in line]
+    passed = "BENCH PASS" in lines and "BENCH FAIL" not in lines and code == 0 and not errors
     return passed, errors, text
+
+
+def point(binary, out, scenario, spacing, lead):
+    try:
+        return measure(binary, out, scenario, spacing, lead)
+    except ProbeError as error:
+        return {"scenario": scenario, "spacing": spacing, "lead": lead, "error": str(error)}
 
 
 def measure(binary, out, scenario, spacing, lead):
@@ -274,7 +282,10 @@ def workload(binary, out):
 
 
 def report(results):
+    """The sweep's table, and the points that could not be measured."""
     lines = []
+    failed = [row for row in results if "error" in row]
+    results = [row for row in results if "error" not in row]
     for scenario in dict.fromkeys(row["scenario"] for row in results):
         for spacing in sorted({row["spacing"] for row in results if row["scenario"] == scenario}):
             rows = sorted((row for row in results if row["scenario"] == scenario and row["spacing"] == spacing),
@@ -286,11 +297,18 @@ def report(results):
                 lines.append(f"  lead {row['lead']:>4}  strobe {row['strobe']:>6.1f} after the first byte  "
                              f"{row['cycles']:>5} cycles  last frame in the {where}")
             if not counted:
-                raise ProbeError(f"{scenario} at {spacing}: the last frame never fell in the ended period")
+                failed.append({"scenario": scenario, "spacing": spacing, "lead": None,
+                               "error": "the last frame never fell in the ended period"})
+                continue
+            if any(row["lead"] > counted[0]["lead"] for row in rows if not row["counted"]):
+                failed.append({"scenario": scenario, "spacing": spacing, "lead": None,
+                               "error": "a later strobe put the last frame in the next period"})
             worst = max(counted, key=lambda row: row["cycles"])
             lines.append(f"  longest {worst['cycles']} cycles, strobe {worst['strobe']:.1f} cycles after the last "
                          f"frame's first byte (lead {worst['lead']})")
-    return "\n".join(lines)
+    for row in failed:
+        lines.append(f"not measured: {row['scenario']} at {row['spacing']}, lead {row['lead']}: {row['error']}")
+    return "\n".join(lines), len(failed)
 
 
 def main():
@@ -323,7 +341,7 @@ def main():
     results = []
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         figures = pool.submit(workload, binary, out)
-        futures = [pool.submit(measure, binary, out, *point) for point in points]
+        futures = [pool.submit(point, binary, out, *entry) for entry in points]
         try:
             for future in concurrent.futures.as_completed(futures):
                 results.append(future.result())
@@ -331,12 +349,14 @@ def main():
         except BaseException:
             pool.shutdown(wait=False, cancel_futures=True)
             raise
-    text = report(results)
+    text, failures = report(results)
     text += (f"\nworkload run on the same build: decision_cycles {figures.get('decision_cycles')}, "
              f"filter_cycles {figures.get('filter_cycles')}")
     text += f"\n{len(points)} points in {time.time() - started:.0f} s"
     (out / "summary.txt").write_text(text + "\n")
     print(text)
+    if failures:
+        raise ProbeError(f"{failures} of the sweep's points or scenarios could not be measured")
 
 
 if __name__ == "__main__":
