@@ -86,6 +86,9 @@ STROBE_MARGIN = 400
 SHORT_PERIOD = 16
 GUARD_PERIOD = 64
 
+# strobe leads into the last frame of the capture run's short periods, around the first wait of the pass
+WAIT_LEAD_FIRST = 393
+
 DPMR_THRESHOLDS = (1200, 1700)
 DPMR_PATTERN_CONTROL = 0x0775
 
@@ -1008,7 +1011,26 @@ def capture(case):
         case.frame_clock_held(frames[index])
         start = index + 1
     case.play(timeline, frames, 0, start=start)
+    wait_after_burst(case, tuple(carriers))
     case.end()
+
+
+def wait_after_burst(case, carriers):
+    """Short periods decided from loop state, with the strobe early in the last frame, at leads one cycle apart."""
+    case.summary += (
+        " Then eight periods of two frames follow, in which carriers 0 to 3 are decided from loop state. "
+        f"The slot strobe rises {WAIT_LEAD_FIRST} to {WAIT_LEAD_FIRST + 7} clk cycles after the "
+        "last frame's first byte, one cycle later in each period, so that the pass runs its first bursts without "
+        "a wait and then waits for carrier 3 while the burst of carrier 1 still runs.")
+    timeline = Timeline([2] * 8, seed=10003)
+    frames = timeline.frames(carriers, seed=10004)
+    for period in range(8):
+        for carrier in carriers:
+            case.require(timeline, period, carrier, valid=1, found=0, dpmr=1)
+        first = timeline.starts[period]
+        case.settle()
+        case.frame(frames[first])
+        case.frame_then_strobe(frames[first + 1], WAIT_LEAD_FIRST + period, label=(timeline, period))
 
 
 def cut_frame_carrier(case, timeline, frames):

@@ -587,13 +587,24 @@ module mcrx_combiner
     end
   end
 
+  // bursts in flight
+  // A burst starts two cycles before the previous one takes its last step, so a flag that any last step
+  // clears would lose the newer burst. The count is 2 for those cycles.
+  logic burst_starts;
+  logic burst_ends;
+  logic [1:0] bursts;
+
+  assign burst_starts = normal && k == 7'd7 && prepared_decided;
+  assign burst_ends = loop_step && loop_last;
+  assign burst_active = bursts != 2'd0;
+
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      burst_active <= 1'b0;
-    end else if (normal && k == 7'd7 && prepared_decided) begin
-      burst_active <= 1'b1;
-    end else if (loop_step && loop_last) begin
-      burst_active <= 1'b0;
+      bursts <= '0;
+    end else if (burst_starts && !burst_ends) begin
+      bursts <= bursts + 2'd1;
+    end else if (burst_ends && !burst_starts) begin
+      bursts <= bursts - 2'd1;
     end
   end
 
