@@ -618,15 +618,20 @@ frame takes on the branch ports. An invalid or disabled carrier takes 16
 cycles of the decision pass and a dPMR carrier 72. A DMR carrier's burst
 takes 108 cycles, while a lane finishes a carrier about every 128 cycles.
 When the last frame of the ended period stores nothing for DMR carriers
-(every period of 1,152 frames at BURST_OFFSET 8 or less) the pass does not
-wait, and with every carrier in DMR it ends within 3,500 cycles of the slot
+(a period of 1,152 frames at BURST_OFFSET 8 or less) the pass does not wait,
+and with every carrier in DMR it ends within 3,500 cycles of the slot
 boundary (3,478 in the workload). Otherwise it waits for lane 0 when the
-last frame began just before the boundary. Lane 0 has then written carrier
-15 about 2,120 cycles after the boundary, and lane 1 stays ahead of the pass
-from there. From these rates the pass ends at most about 4,100 cycles after
-the boundary with every carrier in DMR at BURST_OFFSET 9 to 11, and about
-3,400 with every carrier in dPMR, with a mix between these. These two worst
-cases are estimates from the rates above and are not measured by the bench. A DMR record of the new
+last frame began just before the boundary, and lane 1 stays ahead of the
+pass from there. The decision probe (``scripts/decision_probe.py``) measures
+these cases with every carrier enabled and the strobe 6 to 600 cycles after
+the last frame's first byte. The longest pass comes with the strobe about 11
+cycles after that byte and is 4,072 cycles in DMR at BURST_OFFSET 9 to 11
+and 3,424 in dPMR, and each cycle of later strobe takes one cycle off. A
+short period that ends on the frame in which every DMR carrier commits its
+sync while its timeslot is idle is the worst case. That frame also compacts
+each carrier's first half, lane 0 counts no carrier as finished until the
+compaction ends, and the pass takes 5,686 cycles at any BURST_OFFSET. These
+three cases exceed the 3,500-cycle target. A DMR record of the new
 period is never written before its burst's centre, and the new period's
 dPMR symbol 0 and records are banked away from those that the pass reads.
 
@@ -1149,70 +1154,71 @@ TopMetal2 strap keep 5 um between them.
 Results
 ~~~~~~~
 
-At the peak window, on the recorded sign-off of the release 1.1 layout (run
-record r20, whose grid is r14's), the sign-off ir check read a static drop
-of 4.88 mV on VDD (0.41%) and 5.02 mV on VSS (0.42%), 114.73 mA a net at
-the pads (``scripts/pad_currents.py``: each net's six pads within 1% of its
-sink current), and ``scripts/em_check.py`` a worst current density at 1.25
-times that current of 66.9% of the 70% share, on a Metal1 VDD rail at
-(2,435.23, 1,277.64) um. Every other layer and cut stays under 17%: TopVia1
-16.3%, Metal3 to Metal5 14.2%, TopMetal1 11.4%, TopMetal2 10.8%, TopVia2
-7.4%, Metal2 3.3%, Via1 to Via4 3.2%. The peak window draws less current
-than r14's workload window, because the whole design's power is lower
-(148.6 against 153.8 mW). Run r17, the first sign-off of this layout's
-grid, read the same figures to within 0.04 mA a pad and 0.01 mV.
+At the peak window, on the recorded sign-off of the mended RTL's layout (run
+record r23, whose grid is r14's), the sign-off ir check read a static drop of
+5.65 mV on VDD (0.47%) and 6.05 mV on VSS (0.50%), 131.27 mA a net at the
+pads (``scripts/pad_currents.py``: each net's six pads within 1% of its sink
+current), and ``scripts/em_check.py`` a worst current density at 1.25 times
+that current of 68.9% of the 70% share, on a Metal1 VSS rail at (2,440.38,
+578.34) um. Every other layer and cut stays under 19%: TopVia1 18.3%, Metal3
+to Metal5 16.2%, TopMetal1 13.0%, TopMetal2 12.5%, TopVia2 8.7%, Via1 to
+Via4 4.4%, Metal2 3.4%. The peak window draws 168.5 mW there, against
+148.6 mW on the release 1.1 layout (run record r20), since the mended RTL's
+lanes and pass do more work in that window. That is more than the 151.6 mW
+that the sizes above start from: 164.1 mA a net at 1.25 times, against the
+157.9 mA of the table.
 
-.. list-table:: Current by supply pad at the peak window, run r20
+.. list-table:: Current by supply pad at the peak window, run r23
    :header-rows: 1
 
    * - Pad
      - Peak (mA)
      - 1.25 times (mA)
    * - ``u_pad_vdd_w0``
-     - 10.62
-     - 13.28
+     - 11.65
+     - 14.56
    * - ``u_pad_vdd_w1``
-     - 30.13
-     - 37.67
+     - 35.01
+     - 43.76
    * - ``u_pad_vdd_s0``
-     - 6.37
-     - 7.96
+     - 6.95
+     - 8.69
    * - ``u_pad_vdd_s1``
-     - 13.70
-     - 17.13
+     - 15.21
+     - 19.01
    * - ``u_pad_vdd_n0``
-     - 18.50
-     - 23.13
+     - 21.61
+     - 27.02
    * - ``u_pad_vdd_e0``
-     - 35.40
-     - 44.25
+     - 40.85
+     - 51.06
    * - VDD, all pads
-     - 114.73
-     - 143.41
+     - 131.27
+     - 164.09
    * - ``u_pad_vss_w0``
-     - 16.99
-     - 21.24
+     - 18.92
+     - 23.65
    * - ``u_pad_vss_w1``
-     - 33.13
-     - 41.41
+     - 38.70
+     - 48.38
    * - ``u_pad_vss_s0``
-     - 15.29
-     - 19.12
+     - 16.87
+     - 21.09
    * - ``u_pad_vss_s1``
-     - 10.88
-     - 13.60
+     - 12.30
+     - 15.38
    * - ``u_pad_vss_n0``
-     - 25.35
-     - 31.69
+     - 29.55
+     - 36.93
    * - ``u_pad_vss_e0``
-     - 13.08
-     - 16.35
+     - 14.92
+     - 18.65
    * - VSS, all pads
-     - 114.73
-     - 143.41
+     - 131.26
+     - 164.08
 
-The largest, ``u_pad_vdd_e0`` at 44.2 mA, stays under the 52.6 mA that the
-ring and joins are sized for. The figures below, down to the end of this
+The largest, ``u_pad_vdd_e0`` at 51.1 mA, stays under the 52.6 mA that the
+ring and joins are sized for, by 3%. The figures below, down to the end of this
 section, are r14's at the workload window, for which the quarters and the
 drop maps were also drawn.
 

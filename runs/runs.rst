@@ -215,3 +215,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - 166,898 cells at synthesis
+   * - r23
+     - e7958ac, on r22's build from the ECO's routed result
+     - patch stage (``tdo`` path's stray buffer out), fill, final layout and whole sign-off with ``--record`` (wrote ``runs/signoff.csv``): SIGNOFF PASS
+     - +0.133 (``tdo``); registers +0.176
+     - 0
+     - +0.061 fast
+     - 0
+     - clean, main and extra rules
+     - 106,402 cells in the final layout, 166,870 at synthesis

@@ -19,67 +19,67 @@ applicable: frozen, rebuilt, levels, faults` (section Release 1.0).
 After run r20, the signed-off layout of the release 1.1 design (section
 Release 1.1 work), eleven functional defects seen at the chip's pins were
 mended in the RTL and in the output port's constraint (section Functional
-mends after run r20). Run r20 therefore no longer matches the RTL, and
-release 1.1 was not made from it. Run r21 laid out the mended RTL from an
-empty build folder and was stopped after global route on a setup miss in
-lane 0's timing tracker, which commit 9407a04 removes (run record r21). Run
-r22, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8` on commit 9407a04
-from an empty build folder, reached the GDS in 3 h 39 min with register
-setup and hold met on the flow's extraction (+0.022 ns slow, +0.057 ns
-fast), and its sign-off was stopped part way with two failures: one FIFO
-pointer bit missing from the crossing list, since added, and the `tdo`
-output budget missed by 0.036 ns (run record r22). No layout of the mended
-RTL is signed off. Every layout figure in the next section is release
-1.0's, and the bench figures are those of the mended RTL.
+mends after run r20), and release 1.1 was not made from r20. Run r22 laid
+out the mended RTL (commit 9407a04) from an empty build folder to the GDS,
+and its sign-off missed the `tdo` output budget by 0.036 ns. Run r23 (commit
+e7958ac) takes r22's build from the ECO's routed result through a patch
+stage that removes a stray buffer from the `tdo` path, and its sign-off,
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, read `SIGNOFF PASS
+mcrx_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, with every own check passing (run record r23). The layout figures
+in the next section are r23's. Commit 0a027f6, after r23, mends a fault in
+the combiner's hold before a burst that the decision probe found (section
+Closed and open); it is not laid out yet. The decision pass's 3,500-cycle target is not
+met in every allowed case (section Closed and open), although the bench's
+runs, and so the sign-off's goal, stay within it.
 
-![Routed layout, run r22 (mended RTL, not signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r22_routed.png)
+![Routed layout, run r23 (mended RTL, signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r23_routed.png)
 
 ## Targets and results
 
-Each row names the run that gave its figure: r15, the release run of
-commit b59ba16, unless another run is named. r14 (flow of commit b7d6304 on
-r13's build) gave every one of these figures too, to the last digit.
+Each row names the run that gave its figure: r23, the recorded sign-off of
+commit e7958ac, unless another run is named.
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.6806 ns) | met: setup +0.151 ns slow (lane 0's slot RAM `A_DIN[20]`), +3.303 ns typical, +5.060 ns fast; TNS 0 in every mode | r15, b59ba16 (r13: -0.369 ns on 107 lane 0 tracker endpoints) |
-| hold | not negative at every corner | met in every mode at every corner, worst +0.008 ns fast in `shift` (branch B read-pointer synchroniser) | r15, b59ba16 |
-| recovery and removal | not negative | met: recovery +1.066 ns slow (`rst_n` within its 8 ns budget), removal +0.049 ns fast in `shift` | r15, b59ba16 |
-| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r15, b59ba16 |
-| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+0.334 ns slow) | r15, b59ba16 |
-| JTAG | 40% of `tck` each side | met, tdo included | r15, b59ba16 |
-| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.166 ns slow, hold met; the scan shift simulation passes through all eight chains | r15, b59ba16 |
-| decision pass | at most 3,500 cycles | 3,478 cycles with every carrier in DMR; estimated at up to about 4,100 when the period's last frame stores a DMR symbol (BURST_OFFSET 9 to 11), which is over the target (plan, Frame timing) | bench of commit c4dafc5, workload run |
-| lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | bench of commit c4dafc5, workload run |
-| cells | about 30,000 (estimate) | 102,358 standard cells with `LANES` = 2 besides fill, decap and antenna diodes, buffers and hold buffers included | r15, b59ba16 |
-| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 53.1% at the floorplan, 65.2% of the core in cells and SRAMs | r15, b59ba16 |
-| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of the kit's decks, density included: clean, its main rules in r15 (a release leaves out the extra ones) and all 863 rules with the extra ones on r14's GDS, which holds the same elements (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r15, b59ba16; extra rules r14 |
-| scan | full scan, eight chains | 13,140 flops in eight chains of 1,640 to 1,644, shift simulation passes | r15, b59ba16 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.41% (4.91 mV), VSS 0.45% (5.38 mV), fed at the twelve core supply pads | r15, b59ba16 |
-| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 72.1% of that share, under it (a Metal1 VSS rail at 472.2, 858.1 um); every other layer and via under 17% | r15, b59ba16 |
-| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.468 ns slow and 0.632 ns fast; `ddc_clk` 0.372 ns slow and 0.238 ns fast; worst clock-pin slew 129.3 ps at the typical corner; every port register within 0.75 ns of its clock's mean | r15, b59ba16 |
-| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r15, b59ba16, `make mbist-final` |
-| power | -- | 153.8 mW at the workload's peak window, typical corner | r15, b59ba16 |
+| core clock, slow corner | 115.2 MHz (8.6806 ns) | met: register setup +0.176 ns slow (lane 1's tracker `candidate_corr_b[164]`), +3.511 ns typical, +5.274 ns fast; TNS 0 in every mode | r23 |
+| hold | not negative at every corner | met in every mode at every corner, worst +0.061 ns fast (the out RAM's `A_DIN[15]`) | r23 |
+| recovery and removal | not negative | met: recovery +1.607 ns slow (`rst_n` within its 8 ns budget), removal +0.218 ns fast in `shift` | r23 |
+| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r23 |
+| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+9.993 ns slow, with the clock-based multicycle of the mended constraint) | r23 |
+| JTAG | 40% of `tck` each side | met, `tdo` +0.133 ns slow (+0.097 ns with the whole fill) | r23 |
+| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.328 ns slow, hold met; the scan shift simulation passes through all eight chains | r23 |
+| decision pass | at most 3,500 cycles | not met in every allowed case: 3,478 cycles with every carrier in DMR in the workload; 4,072 at BURST_OFFSET 9 to 11 with the strobe just after the last frame's first byte, and 5,686 in a short period that ends on the frame of every carrier's sync commit | bench of commit 9407a04, workload run; decision probe (`scripts/decision_probe.py`) on the same RTL |
+| lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | r23 bench |
+| cells | about 30,000 (estimate) | 106,402 standard cells with `LANES` = 2 besides fill, decap and 455 antenna diodes, buffers and hold buffers included; 166,870 at synthesis | r23 |
+| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 54.7% at the floorplan, 67.2% of the core in cells, SRAMs and diodes | r23 |
+| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of the kit's decks, main and extra rules with density: clean (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r23 |
+| scan | full scan, eight chains | 14,008 flops in eight chains of 1,749 to 1,752, shift simulation passes | r23 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.47% (5.65 mV), VSS 0.50% (6.05 mV) at the peak window, fed at the twelve core supply pads | r23 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 68.9% of that share (a Metal1 VSS rail at 2,440.4, 578.3 um); every other layer and via under 19%; largest pad 51.1 mA at 1.25 times (`u_pad_vdd_e0`), under the 52.6 mA that the ring is sized for | r23 |
+| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.480 ns slow and 0.206 ns fast; `ddc_clk` 0.272 ns slow and 0.156 ns fast; no tree net past an SRAM; the sign-off's clocks check passes 30 of 30 | r23, `make clock-report-final` |
+| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r23, `make mbist-final` |
+| power | -- | 168.5 mW at the peak window, typical corner (148.6 mW on r20, before the mends) | r23 |
 
-WNS and hold per mode and corner (sign-off timing, ns; TNS is 0 everywhere),
-r15 (the same as r14 to the last digit) and r13:
+WNS and hold per mode and corner (sign-off timing of r23, ns; TNS is 0
+everywhere). Setup is register and macro setup; `tdo` output setup reads
++0.133 ns slow, +2.691 ns typical and +3.982 ns fast in every mode.
 
-| Mode | Corner | Setup WNS r15 | Hold WNS r15 | r13 setup WNS / TNS | r13 hold WNS |
+| Mode | Corner | Setup WNS | Hold WNS | Recovery | Removal |
 |---|---|---|---|---|---|
-| func | slow | 0.151 | 0.114 | -0.369 / -11.30 (107) | 0.122 |
-| func | typical | 3.303 | 0.066 | 3.003 | 0.073 |
-| func | fast | 5.060 | 0.037 | 4.908 | 0.046 |
-| shift | slow | 2.166 | 0.114 | 2.166 | 0.122 |
-| shift | typical | 4.434 | 0.066 | 4.434 | 0.073 |
-| shift | fast | 5.529 | 0.008 | 5.529 | 0.040 |
-| mbist | slow | 0.151 | 0.114 | -0.369 / -11.30 (107) | 0.122 |
-| mbist | typical | 3.303 | 0.066 | 3.003 | 0.073 |
-| mbist | fast | 5.060 | 0.037 | 4.908 | 0.046 |
+| func | slow | 0.176 | 0.194 | 1.607 | 1.231 |
+| func | typical | 3.511 | 0.109 | 3.973 | 0.695 |
+| func | fast | 5.274 | 0.061 | 5.270 | 0.397 |
+| shift | slow | 2.328 | 0.194 | 4.786 | 0.683 |
+| shift | typical | 4.551 | 0.109 | 6.023 | 0.377 |
+| shift | fast | 5.622 | 0.061 | 6.744 | 0.218 |
+| mbist | slow | 0.176 | 0.194 | 1.607 | 1.231 |
+| mbist | typical | 3.511 | 0.109 | 3.973 | 0.695 |
+| mbist | fast | 5.274 | 0.061 | 5.270 | 0.397 |
 
-Setup WNS here is register and macro setup; output setup reads +0.334 ns
-slow. Recovery and removal (r15): recovery +1.066 ns slow in `func` and
-`mbist`, +4.690 ns in `shift`; removal +0.243 ns fast in `func`, +0.049 ns
-fast in `shift`.
+With the whole metal fill (`make fill-timing`, r23), whose Metal1 and
+Metal2 part the sign-off's extraction cannot hold, setup reads +0.097 ns
+slow (`tdo`) and hold +0.065 ns fast.
 
 The scan shift of the statement of work is 25 MHz, and `shift` times `clk`
 at 25 ns, so every path that meets 25 ns also meets 40 ns. Since commit
@@ -120,6 +120,10 @@ b6009c4, 0c4b0e5, f63e7fb, ee75d24 and bea4cf6 changed `rtl/` for the eleven
 defects of section Functional mends after run r20, each commit naming its
 defects by rule and symptom, and commit c4dafc5 moved one declaration ahead
 of its use, since the floorplan's elaboration of `mcrx_core` stopped on it.
+Commit 9407a04 moved the timing tracker's threshold test to a register
+after run r21's global route read a setup miss there. Commit 0a027f6, after
+run r23, mends the combiner's hold before a burst for the decision probe's
+assertion failure (section Closed and open).
 A later change to `rtl/` must name its reason in its commit: a report, a
 review finding or a failing test.
 
@@ -139,13 +143,36 @@ commit 0a56845.
 
 Open for the mended RTL:
 
-- The decision pass's target of 3,500 cycles holds with every carrier in
-  DMR when the period's last frame stores no DMR symbol, which covers every
-  period of 1,152 frames at BURST_OFFSET 8 or less (3,478 in the workload).
-  With BURST_OFFSET 9 to 11 a late `d` stores symbol 131 in frame 1,151, and
-  a strobe just after that frame's first byte makes the pass wait for lane
-  0. The plan estimates up to about 4,100 cycles then, over the target; no
-  bench run measures it.
+- The decision pass misses its target of 3,500 cycles in allowed cases.
+  The decision probe (`python3 scripts/decision_probe.py`, outside the bench
+  and CI, 732 s at three jobs on commit 9407a04's RTL) measured, from
+  `slot_strobe` to `irq` with every carrier enabled: 4,072 cycles in DMR at
+  BURST_OFFSET 9, 10 and 11 when a late `d` stores symbol 131 in frame
+  1,151 and the strobe comes about 11 cycles after that frame's first
+  byte; 3,424 in dPMR; and 5,686 in DMR at
+  any BURST_OFFSET when a short period ends on the frame in which every
+  carrier commits its sync while its timeslot is idle, since that frame's
+  first-half compaction keeps lane 0 busy and the pass waits for the whole
+  frame. The workload's 3,478 and the sign-off's goal cover none of these
+  cases. With one decision loop at one symbol a cycle, a pass that never
+  reads a carrier before its lane has written it needs about 3,550 cycles in
+  the first case (an estimate from the measured totals, since the first
+  carrier is written about 200 cycles after the boundary and 31 bursts of
+  108 cycles follow), so the target needs a change of the pass's structure, not
+  of its order; the RTL is unchanged for it.
+- The decision probe stopped on the combiner's assertion that the
+  loop-state memory has one user a cycle (dPMR, strobe 600 or 656 cycles
+  into the last frame): a burst flag that any burst's last step cleared let
+  a waiting carrier's loop-state read meet the running burst's write.
+  Commit 0a027f6 mends it: the hold counts the bursts in flight, so that
+  a wait lasts until the running burst has taken its last step. The
+  `capture` run now adds eight periods of two frames whose pass waits right
+  after a burst that did not wait; they stop on the assertion with the RTL
+  before the mend and pass with it, and the probe's sweep then exits 0
+  (4,072, 3,424 and 5,686 cycles unchanged). Run r23's layout holds the RTL
+  before this commit; no layout of it has been made yet. The mutants check
+  of its bench (`signoff run --only lock,design,bench,coverage,mutants`)
+  passed with survivors 1, 4, 99 and 100, and its bench runs took 90 s.
 - The pass decides whether to wait for a carrier from the combiner's copy of
   CARRIER_ENABLE and CARRIER_DPMR, while each lane stores with the copy that
   it took at the frame's carrier 0 sample. A mode or enable write that lands
@@ -164,13 +191,15 @@ Open for the mended RTL:
   a boundary during the memory clearing with committed records, the dPMR
   record's banking, and how soon `out_valid` falls after a soft reset have
   no check of their own.
-- No layout of the mended RTL is signed off yet. Run r21 (commit 3d76f6e)
-  was stopped after global route on a setup miss (run record r21). Run r22
-  (commit 9407a04) reached the GDS, and its sign-off was stopped part way:
-  `tdo` misses its output budget by 0.036 ns at the slow corner in every
-  mode, with no ECO step for it yet, and gate simulation, mutants, DRC, LVS,
-  IR drop, power, clocks and the own checks after the GDS did not run (run
-  record r22).
+- The `tdo` output budget holds by +0.133 ns at the slow corner (+0.097 ns
+  with the whole fill) after the patch stage removed one buffer from its
+  path; the output pad alone takes 4.6 ns of the 7 ns less 3 ns of
+  uncertainty that the budget leaves.
+- The peak window's power rose from 148.6 mW (r20) to 168.5 mW with the
+  mended RTL, above the 151.6 mW that the grid was sized from; the drop,
+  the current density (68.9% of the share) and the largest pad current
+  (51.1 mA of 52.6 mA at 1.25 times) still hold, with less margin (plan,
+  section Power grid).
 
 Release 1.0 (run r15) closed: the specification, reference model, full RTL
 of every unit, the testbench with its runs (all pass), coverage, mutants (28
@@ -190,8 +219,9 @@ bench, placement, size, structure, antennas, equivalence, grid, parasitics,
 crossings, electrical, corners, slack, macros, coverage, exceptions, clocks,
 constraints, SDC, power, routing, LVS, IR drop, the RTL proof, gate
 simulation (18 items), mutants, DRC, goals and record; the pending list is
-empty. The recorded figures in `runs/signoff.csv` were written by `signoff
-run --record` on r14, and r15's figures equal them.
+empty. Release 1.0's recorded figures were written by `signoff run
+--record` on r14, and r15's figures equal them; `runs/signoff.csv` now holds
+r23's.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
@@ -325,8 +355,8 @@ and `make signoff` exited 0, every own check passing. Nothing was open: the
 pending list is empty, and the release bars (every check, no `--only`, the
 lock and record checks) were met. At a release of over 10,000 cells the
 command runs the kit's main DRC rules and leaves out the extra ones; those
-read clean on r14's GDS, which holds the same elements. The figures in the
-tables above are r15's. Commits after b59ba16 change the CI target, the
+read clean on r14's GDS, which holds the same elements. Release 1.0's
+figures are in run record r15. Commits after b59ba16 change the CI target, the
 documents and the records only, not the design, the flow or its inputs.
 
 ## Layout of the repository
@@ -368,11 +398,15 @@ Other targets: `make cases` regenerates the bench cases; `make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route` (detailed routing and the ECO),
 `final` and `gds` run the flow to each stage; `make eco` repeats the ECO's
 five passes (func, shift, hold, setup, close) alone on `5_route_pre_eco.odb`,
-with the fill drawn before the setup pass and again on the close pass's
-routed result, and the ECO is a stage of its own, so that an edit to it restarts there; `make signoff` builds the layout and runs
+with the fill drawn before the setup pass; `make patch` repeats the patch
+stage (`flow/eco_patch.tcl`, the `tdo` path's stray buffers) on the close
+pass's routed result and draws the fill again. The ECO and the patch are
+stages of their own, so that an edit to either restarts there; `make signoff` builds the layout and runs
 the sign-off command and every own check (`SIGNOFF_FLAGS=--record` or
 `--release` passes on to the command); `make views` writes the hand-off
-views into `build/views`; `make mbist-final` simulates MBIST on the final
+views into `build/views`; `python3 scripts/decision_probe.py` times the
+decision pass with the strobe inside a period's last frame, outside the
+bench and CI; `make mbist-final` simulates MBIST on the final
 netlist; `make ir-map` and `make pad-currents` draw the drop maps and list the
 supply pad currents of the last sign-off run.
 
