@@ -415,10 +415,12 @@ Sync is decided once per carrier, after branch B's output of the frame:
 after reset) and a count ``n`` of completed periods of that timeslot since
 the last one with a committed sync (3 bits, saturating at 7, 7 after reset).
 For dPMR it keeps per carrier, ignoring parity, a sample phase ``d`` (4 bits)
-and a count ``n`` (4 bits, saturating at 15, 15 after reset). When frame 0 of
-a new period arrives, the count of the period that ended becomes 0 if that
-period committed a sync, and otherwise counts up. A carrier that is disabled
-then keeps its counts, and the ended period's commit no longer counts. A DMR
+and a count ``n`` (4 bits, saturating at 15, 15 after reset). The counts
+move once per period, after the lane has decided every stream of the ended
+period's last frame and before it takes the first stream of the new period's
+frame 0. The count of the period that ended then becomes 0 if that period
+committed a sync, and otherwise counts up. A carrier that is disabled in
+frame 0 keeps its counts, and the ended period's commit no longer counts. A DMR
 timeslot is idle in a period when its count, after the update at the
 period's start, is 5 or more. A dPMR carrier is idle when its count is 11 or
 more.

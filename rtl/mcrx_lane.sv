@@ -126,10 +126,12 @@ module mcrx_lane
   logic period_start;
   logic frame_begin;
   logic ended_parity;
+  logic frame_tag;
   logic out_full;
   logic [4:0] out_stream;
   logic [10:0] out_frame;
   logic out_parity;
+  logic out_tag;
   logic out_bank;
   logic signed [7:0] out_soft8;
   logic signed [4:0] out_soft5;
@@ -163,10 +165,12 @@ module mcrx_lane
     .period_start(period_start),
     .frame_begin(frame_begin),
     .ended_parity(ended_parity),
+    .frame_tag(frame_tag),
     .out_full(out_full),
     .out_stream(out_stream),
     .out_frame(out_frame),
     .out_parity(out_parity),
+    .out_tag(out_tag),
     .out_bank(out_bank),
     .out_soft8(out_soft8),
     .out_soft5(out_soft5),
@@ -289,11 +293,14 @@ module mcrx_lane
     .pattern_dpmr(pattern_dpmr),
     .pattern_short(pattern_short),
     .period_start(period_start),
+    .frame_begin(frame_begin),
     .ended_parity(ended_parity),
+    .frame_tag(frame_tag),
     .out_full(out_full),
     .out_stream(out_stream),
     .out_frame(out_frame),
     .out_parity(out_parity),
+    .out_tag(out_tag),
     .out_bank(out_bank),
     .out_soft8(out_soft8),
     .out_soft5(out_soft5),

@@ -23,10 +23,12 @@ module mcrx_symbol_filter
   output logic period_start,
   output logic frame_begin,
   output logic ended_parity,
+  output logic frame_tag,
   output logic out_full,
   output logic [4:0] out_stream,
   output logic [10:0] out_frame,
   output logic out_parity,
+  output logic out_tag,
   output logic out_bank,
   output logic signed [7:0] out_soft8,
   output logic signed [4:0] out_soft5,
@@ -110,6 +112,9 @@ module mcrx_symbol_filter
       end
     end
   end
+
+  // the low ring bit tells a stream's frame from the frame before it
+  assign frame_tag = ring[0];
 
   // history writes come first, word reads take the free cycles
   logic read_issue;
@@ -262,6 +267,7 @@ module mcrx_symbol_filter
   logic [4:0] end_stream;
   logic [10:0] end_frame;
   logic end_parity;
+  logic end_tag;
   logic end_bank;
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
@@ -276,6 +282,7 @@ module mcrx_symbol_filter
       end_stream <= '0;
       end_frame <= '0;
       end_parity <= 1'b0;
+      end_tag <= 1'b0;
       end_bank <= 1'b0;
     end else if (head_valid) begin
       feed_position <= feed_position + 6'd1;
@@ -291,6 +298,7 @@ module mcrx_symbol_filter
         end_stream <= feed_stream;
         end_frame <= feed_frame;
         end_parity <= feed_parity;
+        end_tag <= feed_ring[0];
         end_bank <= feed_bank;
       end
     end
@@ -363,6 +371,7 @@ module mcrx_symbol_filter
       out_stream <= '0;
       out_frame <= '0;
       out_parity <= 1'b0;
+      out_tag <= 1'b0;
       out_bank <= 1'b0;
       out_soft8 <= '0;
       out_soft5 <= '0;
@@ -370,6 +379,7 @@ module mcrx_symbol_filter
       out_stream <= end_stream;
       out_frame <= end_frame;
       out_parity <= end_parity;
+      out_tag <= end_tag;
       out_bank <= end_bank;
       out_soft8 <= (soft8_wide > 11'sd127) ? 8'sd127 : (soft8_wide < -11'sd127) ? -8'sd127 : 8'(soft8_wide);
       out_soft5 <= (soft5_wide > 8'sd15) ? 5'sd15 : (soft5_wide < -8'sd15) ? -5'sd15 : 5'(soft5_wide);

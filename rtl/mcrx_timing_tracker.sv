@@ -15,11 +15,14 @@ module mcrx_timing_tracker
   input  logic [3:0] pattern_dpmr,
   input  logic [3:0] pattern_short,
   input  logic period_start,
+  input  logic frame_begin,
   input  logic ended_parity,
+  input  logic frame_tag,
   input  logic out_full,
   input  logic [4:0] out_stream,
   input  logic [10:0] out_frame,
   input  logic out_parity,
+  input  logic out_tag,
   input  logic out_bank,
   input  logic signed [7:0] out_soft8,
   input  logic signed [4:0] out_soft5,
@@ -73,7 +76,22 @@ module mcrx_timing_tracker
   assign dpmr_wide = 16'(carrier_dpmr);
   assign take_dpmr = dpmr_wide[out_stream[4:1]];
   assign take_use = !take_dpmr || !out_frame[0];
-  assign out_take = (state == IDLE) && out_full;
+
+  // period roll. The period start waits until the new frame's first stream
+  // is about to be taken, since streams of the ended period's last frame
+  // may still be in the filter or the decision, and that take waits a
+  // cycle. A lane that takes no stream of frame 0 rolls at the next frame.
+  logic roll_pending;
+  logic roll_parity;
+  logic roll_tag;
+  logic [CARRIER_COUNT-1:0] roll_enable;
+  logic [CARRIER_COUNT-1:0] roll_dpmr;
+  logic roll_take;
+  logic roll;
+
+  assign roll_take = roll_pending && (state == IDLE) && out_full && (out_tag == roll_tag);
+  assign roll = roll_take || (roll_pending && frame_begin);
+  assign out_take = (state == IDLE) && out_full && !roll_take;
 
   // dPMR correlates on even frames only, with phase (t >> 1) mod 8
   logic [2:0] take_phase;
@@ -107,9 +125,9 @@ module mcrx_timing_tracker
     end else begin
       case (state)
         IDLE: begin
-          if (out_full && take_use) begin
+          if (out_take && take_use) begin
             state <= CORRELATE;
-          end else if (out_full) begin
+          end else if (out_take) begin
             state <= WRITE;
           end
         end
@@ -409,32 +427,56 @@ module mcrx_timing_tracker
     end
   end
 
-  // counts of enabled carriers move at the period start, and a commit
-  // marks its period
+  // frame 0's enables and the ended parity, held for the roll
+  always_ff @(posedge gclk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      roll_pending <= 1'b0;
+      roll_parity <= 1'b0;
+      roll_tag <= 1'b0;
+      roll_enable <= '0;
+      roll_dpmr <= '0;
+    end else if (period_start) begin
+      roll_pending <= 1'b1;
+      roll_parity <= ended_parity;
+      roll_tag <= frame_tag;
+      roll_enable <= carrier_enable;
+      roll_dpmr <= carrier_dpmr;
+    end else if (roll) begin
+      roll_pending <= 1'b0;
+    end
+  end
+
+  // a commit marks its carrier one cycle late, off the record strobe, so
+  // the threshold compare stays out of the count update. A commit in the
+  // roll cycle is from the ended period and counts there.
+  logic [CARRIER_COUNT-1:0] committed_now;
+
+  assign committed_now = record_valid ? (committed | job_select) : committed;
+
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       dmr_count <= {(2 * CARRIER_COUNT){3'd7}};
       dpmr_count <= {CARRIER_COUNT{4'd15}};
       committed <= '0;
-    end else if (period_start) begin
+    end else if (roll) begin
       committed <= '0;
       for (int carrier = 0; carrier < CARRIER_COUNT; carrier++) begin
-        if (carrier_enable[carrier] && carrier_dpmr[carrier]) begin
-          if (committed[carrier]) begin
+        if (roll_enable[carrier] && roll_dpmr[carrier]) begin
+          if (committed_now[carrier]) begin
             dpmr_count[carrier] <= 4'd0;
           end else if (dpmr_count[carrier] != 4'd15) begin
             dpmr_count[carrier] <= dpmr_count[carrier] + 4'd1;
           end
-        end else if (carrier_enable[carrier]) begin
-          if (committed[carrier]) begin
-            dmr_count[carrier][ended_parity] <= 3'd0;
-          end else if (dmr_count[carrier][ended_parity] != 3'd7) begin
-            dmr_count[carrier][ended_parity] <= dmr_count[carrier][ended_parity] + 3'd1;
+        end else if (roll_enable[carrier]) begin
+          if (committed_now[carrier]) begin
+            dmr_count[carrier][roll_parity] <= 3'd0;
+          end else if (dmr_count[carrier][roll_parity] != 3'd7) begin
+            dmr_count[carrier][roll_parity] <= dmr_count[carrier][roll_parity] + 3'd1;
           end
         end
       end
-    end else if (commit) begin
-      committed <= committed | job_select;
+    end else begin
+      committed <= committed_now;
     end
   end
 
@@ -474,6 +516,6 @@ module mcrx_timing_tracker
     end
   end
 
-  assign active = (state != IDLE) || period_start || record_valid || compact_valid;
+  assign active = (state != IDLE) || period_start || (roll_pending && frame_begin) || record_valid || compact_valid;
 
 endmodule
