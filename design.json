@@ -89,7 +89,8 @@
       "+test=timing",
       "+test=fade",
       "+test=dpmr",
-      "+test=capture"
+      "+test=capture",
+      "+test=late_strobe"
     ]
   },
   "spec": "doc/plan.rst",

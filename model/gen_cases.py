@@ -92,6 +92,12 @@ WAIT_LEAD_FIRST = 393
 DPMR_THRESHOLDS = (1200, 1700)
 DPMR_PATTERN_CONTROL = 0x0775
 
+# late_strobe run: frames before a period's end that come further apart, and the frame spacing around a commit in
+# the last frame of a period
+SLOW_SPACING = 3000
+SLOW_FRAMES = 8
+COMMIT_SPACING = 2202
+
 # an amplitude of 200 gives a magnitude of at most 1, so the branch power reads 0 while the branch still decodes
 ZERO_POWER_AMPLITUDE = 200.0
 
@@ -292,11 +298,11 @@ class Case:
         self.mark(MARK_CLOCK_HELD)
         self.wait(self.spacing())
 
-    def frame_with_write(self, words, address, data, delay):
+    def frame_with_write(self, words, address, data, delay, after=None):
         """A frame during which a register write lands, its last data bit delay cycles after the first byte.
 
         The whole frame is processed with the registers from before the write."""
-        spacing = self.spacing()
+        spacing = self.spacing() if after is None else after
         if delay < WRITE_LEAD or delay + WRITE_REACH > spacing:
             raise ValueError(f"{self.name}: a write {delay} cycles into a frame does not land within it")
         if address in PASS_FIELDS:
@@ -334,11 +340,14 @@ class Case:
         self.settle()
         self._command(END)
 
-    def frame_then_strobe(self, words, lead, label=None):
-        """The period's last frame, with the strobe lead cycles after its first byte, while the lanes still work."""
+    def frame_then_strobe(self, words, lead, label=None, after=None):
+        """The period's last frame, with the strobe lead cycles after its first byte, while the lanes still work.
+
+        after, if given, counts the cycles from that byte to the next command, so that a frame may follow at
+        the frame spacing."""
         self._flush()
         self.settle()
-        spacing = self.spacing()
+        wait = self.spacing() + STROBE_MARGIN if after is None else after - lead
         self.frames.append(np.asarray(words, dtype=np.int64))
         self.pending.append(words)
         self._command(FRAME, lead)
@@ -347,9 +356,9 @@ class Case:
         result = self.model.boundary()
         self.unchecked.append(result)
         self.passes.append((label, result))
-        self._command(STROBE, spacing + STROBE_MARGIN)
+        self._command(STROBE, wait)
         self.strobe_cycle = self.cycles
-        self.cycles += spacing + STROBE_MARGIN
+        self.cycles += wait
         self.last_frame_command = None
 
     def strobe_unsettled(self, after=50, label=None):
@@ -1315,6 +1324,121 @@ def mbist(case):
     case.read(mm.MBIST_RESULT)
     case.read(mm.IRQ_STATUS)
     case.end()
+
+
+@run
+def late_strobe(case):
+    case.summary = (
+        "Slot strobes inside a period's last frame with every carrier enabled in DMR, each case after a chip "
+        "reset. The bench times every pass from slot_strobe to irq and prints the figure without a limit. "
+        "First, a period of 1,152 frames at BURST_OFFSET 11 with a burst on every carrier at d = 12 to 15, so "
+        "that frames 1,148 to 1,151 store the bursts' symbol 131, and the strobe rises 86 clk cycles after "
+        "the first byte of frame 1,151. Second, a period at BURST_OFFSET 6 with every burst at d = 0 that ends "
+        "on frame 668, in which every carrier's sync commits while its timeslot is idle, with the strobe 71 "
+        "cycles after that frame's first byte. In both, frames come 2,200 cycles apart and 3,000 apart from "
+        f"{SLOW_FRAMES} frames before the period's end on. Last, with frames 2,202 cycles apart, carrier 31 "
+        "commits a sync at d = 0 in frame 668 of timeslot 0, the strobe rises 1,000 cycles after that "
+        "frame's first byte and frame 0 of the next period follows at the frame spacing. The commit belongs "
+        "to the ended period, so after a period of 40 frames in timeslot 1 the same transmitter's next burst "
+        "in timeslot 0 is stored at the kept timing and not as an idle timeslot's four phases.")
+    late_symbols(case)
+    case.mark(MARK_CHIP_RESET)
+    commits_in_last_frame(case)
+    case.mark(MARK_CHIP_RESET)
+    commit_at_period_start(case)
+    case.end()
+
+
+def end_slowly(case, timeline, frames, lead):
+    """Plays period 0 with its last frames SLOW_SPACING apart and the strobe lead cycles into its last frame."""
+    length = timeline.lengths[0]
+    for index in range(length - 1):
+        case.frame(frames[index], after=SLOW_SPACING if index >= length - 1 - SLOW_FRAMES else None)
+    case.frame_then_strobe(frames[length - 1], lead, label=(timeline, 0), after=SLOW_SPACING)
+    for index in range(length, timeline.frame_count):
+        case.frame(frames[index], after=SLOW_SPACING)
+    case.settle()
+
+
+def full_load(timeline, offset, timing, seed):
+    rng = np.random.default_rng(seed)
+    for carrier in range(mm.CARRIERS):
+        amplitude = branch_amplitudes(float(rng.uniform(10000, 20000)), float(rng.uniform(-6.0, 6.0)))
+        timeline.dmr_burst(
+            carrier, 0, offset, timing(carrier), sync=dmr_pattern(int(rng.integers(4))), amplitude=amplitude,
+            offset_hz=float(rng.uniform(-100, 100)),
+            start_phase=(float(rng.uniform(0, 6.3)), float(rng.uniform(0, 6.3))))
+
+
+def late_symbols(case):
+    offset = 11
+    timeline = Timeline([1152, 2], seed=11002)
+    full_load(timeline, offset, lambda carrier: 12 + carrier % 4, 11001)
+    for carrier in range(mm.CARRIERS):
+        timing = 12 + carrier % 4
+        hold_first_half(timeline, 0, carrier, timing)
+
+        # an odd d leaves the four-phase samples of the first half off the symbol centres
+        if timing % 2:
+            case.require(timeline, 0, carrier, valid=1, found=1, parity=0, first_half=(0, 4), second_half=0)
+        else:
+            case.require(timeline, 0, carrier, valid=1, found=1, parity=0, errors=0)
+    frames = timeline.frames(range(mm.CARRIERS), seed=11003)
+    ready(case)
+    case.write(mm.IRQ_ENABLE, 0x1)
+    case.write(mm.BURST_OFFSET, offset)
+    end_slowly(case, timeline, frames, 86)
+
+
+def commits_in_last_frame(case):
+    offset = 6
+    commit = sync_frame(offset, 0) + 4
+    timeline = Timeline([commit + 1, 2], seed=11102)
+    full_load(timeline, offset, lambda carrier: 0, 11101)
+    for carrier in range(mm.CARRIERS):
+        case.require(timeline, 0, carrier, valid=1, found=1, parity=0)
+    frames = timeline.frames(range(mm.CARRIERS), seed=11103)
+    ready(case)
+    case.write(mm.IRQ_ENABLE, 0x1)
+    case.write(mm.BURST_OFFSET, offset)
+    commits = len(case.model.commits)
+    end_slowly(case, timeline, frames, 71)
+    synced = {entry[1:] for entry in case.model.commits[commits:] if entry[3] is not None}
+    if synced != {(carrier, commit - 4, 0) for carrier in range(mm.CARRIERS)}:
+        raise ValueError(f"late_strobe: not every carrier commits d = 0 in frame {commit}")
+
+
+def commit_at_period_start(case):
+    offset = 6
+    commit = sync_frame(offset, 0) + 4
+    timeline = Timeline([commit + 1, 40, commit + 1], seed=11201)
+    for period in (0, 2):
+        timeline.dmr_burst(31, period, offset, 0, sync=dmr_pattern(1), amplitude=(9000.0, 14000.0), offset_hz=60.0,
+                           noise=40.0)
+    case.require(timeline, 0, 31, valid=1, found=1, parity=0)
+    case.require(timeline, 1, 31, valid=0, parity=1)
+    case.require(timeline, 2, 31, valid=1, found=1, parity=0, errors=0)
+    frames = timeline.frames(range(mm.CARRIERS), seed=11202)
+    ready(case)
+    case.write(mm.IRQ_ENABLE, 0x1)
+    case.write(mm.BURST_OFFSET, offset)
+    commits = len(case.model.commits)
+    for index in range(commit):
+        case.frame(frames[index], after=COMMIT_SPACING)
+    case.frame_then_strobe(frames[commit], 1000, label=(timeline, 0), after=COMMIT_SPACING)
+    if [entry[1:] for entry in case.model.commits[commits:] if entry[3] is not None] != [(31, commit - 4, 0)]:
+        raise ValueError(f"late_strobe: carrier 31 does not commit in frame {commit} alone")
+
+    # irq is cleared inside a frame, so that the frame spacing holds and the next strobe finds it low
+    for period in (1, 2):
+        first = timeline.starts[period]
+        for index in range(timeline.lengths[period]):
+            if index == 4:
+                case.frame_with_write(frames[first + index], mm.IRQ_STATUS, 0x1, 600, after=COMMIT_SPACING)
+            else:
+                case.frame(frames[first + index], after=COMMIT_SPACING)
+        case.strobe(label=(timeline, period))
+    case.settle()
 
 
 def strobe_in_last_frame(case):

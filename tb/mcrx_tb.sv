@@ -187,6 +187,7 @@ module mcrx_tb;
   longint    decision_max = 0;
   int        decision_count = 0;
   bit        decision_probe = 1'b0;
+  string     pass_names [$];
   realtime   frame_first_byte = 0;
 
   // spi master state
@@ -446,7 +447,11 @@ module mcrx_tb;
     if (decision_pending) begin
       decision_pending = 1'b0;
       decision_count++;
-      $display("decision pass %0d: %0d clk cycles from slot_strobe to irq", decision_count, cycle - decision_start);
+      if (decision_count <= pass_names.size())
+        $display("decision pass %0d, %s: %0d clk cycles from slot_strobe to irq", decision_count,
+                 pass_names[decision_count - 1], cycle - decision_start);
+      else
+        $display("decision pass %0d: %0d clk cycles from slot_strobe to irq", decision_count, cycle - decision_start);
       if (cycle - decision_start > decision_max)
         decision_max = cycle - decision_start;
     end
@@ -2106,6 +2111,19 @@ module mcrx_tb;
     $display("decision probe: %0d passes, the longest %0d clk cycles", decision_count, decision_max);
   endtask
 
+  // Strobes inside a period's last frame. The figure goes out with no limit of its own, since the 3,500-cycle
+  // target is judged on the largest figure of all runs, and a miss here must not hide a wrong burst.
+  task automatic run_late_strobe();
+    pass_names = '{"late_symbols", "commits_in_last_frame", "commit_at_period_start",
+                   "commit_at_period_start timeslot 1", "commit_at_period_start next burst"};
+    measure_decision = 1'b1;
+    run_script();
+    measure_decision = 1'b0;
+    if (decision_count != pass_names.size())
+      fail($sformatf("%0d decision passes timed, expected %0d", decision_count, pass_names.size()));
+    $display("FIGURE decision_cycles %0d", decision_max);
+  endtask
+
   // long sequences each run in a process of their own, so that each is built once and not at every call
   localparam int SEQUENCE_SCRIPT             = 1;
   localparam int SEQUENCE_WORKLOAD           = 2;
@@ -2124,6 +2142,7 @@ module mcrx_tb;
   localparam int SEQUENCE_STROBE_THROUGH_RESETS = 15;
   localparam int SEQUENCE_SOFT_RESET_PHASES  = 16;
   localparam int SEQUENCE_DECISION_PROBE     = 17;
+  localparam int SEQUENCE_LATE_STROBE        = 18;
 
   int   sequence_request = 0;
   int   sequence_served = 0;
@@ -2400,6 +2419,14 @@ module mcrx_tb;
     sequence_done();
   end
 
+  initial forever begin
+    @(request_event);
+    if (sequence_request != SEQUENCE_LATE_STROBE)
+      continue;
+    run_late_strobe();
+    sequence_done();
+  end
+
   // main
 
   initial begin
@@ -2546,6 +2573,7 @@ module mcrx_tb;
         "superframe", "timeslots", "timing", "fade": run_sequence(SEQUENCE_SCRIPT);
         "capture": run_sequence(SEQUENCE_SCRIPT);
         "decision": run_sequence(SEQUENCE_DECISION_PROBE);
+        "late_strobe": run_sequence(SEQUENCE_LATE_STROBE);
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
     end
