@@ -10,7 +10,9 @@ module mcrx_combiner
   input  logic [LANES-1:0] lane_waiting,
   input  logic [LANES-1:0] lane_open,
   input  logic [5*LANES-1:0] lane_done,
-  input  logic [LANES-1:0] lane_storable,
+  input  logic [LANES-1:0] lane_records,
+  input  logic [LANES-1:0] lane_symbols,
+  input  logic [4*LANES-1:0] lane_word,
   input  logic ended_bank,
   input  logic [31:0] carrier_enable,
   input  logic [31:0] carrier_dpmr,
@@ -53,6 +55,28 @@ module mcrx_combiner
         lane_of = LANE_BITS'(lane);
       end
     end
+  endfunction
+
+  // the pass takes the lanes' carriers in turn (0, 16, 1, 17 and so on), so that the lanes' last frame
+  // stays ahead of it
+  function automatic logic [5*CARRIERS-1:0] turn_order();
+    int position;
+    position = 0;
+    turn_order = '0;
+    for (int round = 0; round < CARRIERS; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (round < lane_carriers(lane)) begin
+          turn_order[5*position +: 5] = 5'(lane_first_carrier(lane) + round);
+          position++;
+        end
+      end
+    end
+  endfunction
+
+  localparam logic [5*CARRIERS-1:0] ORDER = turn_order();
+
+  function automatic logic [4:0] carrier_at(input logic [5:0] position);
+    carrier_at = ORDER[5*position[4:0] +: 5];
   endfunction
 
   function automatic logic [8:0] stream_word(input logic [4:0] carrier, input logic branch, input logic [3:0] word);
@@ -121,9 +145,11 @@ module mcrx_combiner
     end
   end
 
+  logic stall;
+
   mcrx_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(active || start),
+    .enable((active && !stall) || start),
     .test_enable(test_enable),
     .gclk(gclk)
   );
@@ -172,30 +198,49 @@ module mcrx_combiner
   assign last_k = frame_decided ? (frame_dpmr ? 7'd71 : 7'd107) : 7'd15;
 
   // lane progress
-  // A frame whose next carrier to prepare may still be written waits before its cycle 0 at HOLD_K, where
-  // no request is made. It leaves only once the previous burst has written its loop state, because the
-  // fixed overlap of a burst's tail with the next frame's loop state reads holds only without a wait.
+  // A frame whose next carrier to prepare may still get records or compaction waits before its cycle 0
+  // at HOLD_K, where no request is made. It leaves only once the previous burst has written its loop
+  // state, because the fixed overlap of a burst's tail with the next frame's loop state reads holds only
+  // without a wait.
   localparam logic [6:0] HOLD_K = 7'd127;
 
-  function automatic logic carrier_unwritten(input logic [5:0] carrier);
+  function automatic logic carrier_pending(input logic [5:0] position);
+    logic [4:0] carrier;
     logic [LANE_BITS-1:0] lane;
     logic [4:0] offset;
-    lane = lane_of(carrier[4:0]);
-    offset = carrier[4:0] - 5'(lane_first_carrier(int'(lane)));
-    carrier_unwritten = !carrier[5] && carrier_enable[carrier[4:0]] && (carrier_dpmr[carrier[4:0]] || lane_storable[lane]) &&
-                        (lane_waiting[lane] || (lane_open[lane] && lane_done[5*int'(lane) +: 5] <= offset));
+    carrier = carrier_at(position);
+    lane = lane_of(carrier);
+    offset = carrier - 5'(lane_first_carrier(int'(lane)));
+    carrier_pending = !position[5] && carrier_enable[carrier] &&
+                      (lane_waiting[lane] || (lane_open[lane] && lane_done[5*int'(lane) +: 5] <= offset));
+  endfunction
+
+  function automatic logic carrier_unwritten(input logic [5:0] position);
+    logic [4:0] carrier;
+    carrier = carrier_at(position);
+    carrier_unwritten = carrier_pending(position) && (carrier_dpmr[carrier] || lane_records[lane_of(carrier)]);
   endfunction
 
   logic next_blocked;
   logic burst_active;
 
+  // A DMR carrier whose lane can still write only symbols stops the whole pass, clock and all, in the
+  // cycle before the read of the first word that the lane may write. No read is then in flight, and no
+  // request is held at the slot ports.
+  logic late_pending;
+  logic [6:0] late_k;
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       start_blocked <= 1'b1;
       next_blocked <= 1'b0;
+      late_pending <= 1'b0;
+      late_k <= '0;
     end else begin
       start_blocked <= carrier_unwritten(6'd0) || carrier_unwritten(6'd1);
       next_blocked <= carrier_unwritten((k == HOLD_K) ? frame + 6'd1 : frame + 6'd2);
+      late_pending <= carrier_pending(frame) && !carrier_dpmr[frame_carrier] && lane_symbols[lane_of(frame_carrier)] && !lane_records[lane_of(frame_carrier)];
+      late_k <= {lane_word[4*int'(lane_of(frame_carrier)) +: 4], 3'd1};
     end
   end
 
@@ -241,9 +286,18 @@ module mcrx_combiner
   logic prepare_next;
 
   assign normal = !head && frame != END_FRAME;
+  assign stall = active && normal && late_pending && k == late_k;
   assign normal_next = !head_next && frame_next != END_FRAME;
   assign prepared_next = head_next ? 6'd0 : frame_next + 6'd1;
   assign prepare_next = (head_next || normal_next) && prepared_next != END_FRAME;
+
+  logic [4:0] frame_carrier;
+  logic [4:0] carrier_next;
+  logic [4:0] prepared_carrier;
+
+  assign frame_carrier = carrier_at(frame);
+  assign carrier_next = carrier_at(frame_next);
+  assign prepared_carrier = carrier_at(prepared_next);
 
   // carrier modes, taken when the carrier's records are requested
   logic prepared_dpmr;
@@ -276,32 +330,32 @@ module mcrx_combiner
   always_comb begin
     request_valid = 1'b0;
     request_clear = 1'b0;
-    request_lane = lane_of(frame_next[4:0]);
+    request_lane = lane_of(carrier_next);
     request_addr = '0;
     request_tag = TAG_NONE;
     request_bank = 1'b0;
     if (normal_next && enabled_next && dpmr_next && bank_next && k_next <= 7'd1) begin
       request_valid = 1'b1;
-      request_addr = stream_word(frame_next[4:0], k_next[0], 4'd9);
+      request_addr = stream_word(carrier_next, k_next[0], 4'd9);
       request_tag = k_next[0] ? TAG_BANK_B : TAG_BANK_A;
     end else if (symbol_read_next) begin
       request_valid = 1'b1;
-      request_addr = stream_word(frame_next[4:0], symbol_phase_next[0], symbol_word_next);
+      request_addr = stream_word(carrier_next, symbol_phase_next[0], symbol_word_next);
       request_tag = symbol_phase_next[0] ? TAG_SYMBOL_B : TAG_SYMBOL_A;
       request_bank = dpmr_next && bank_next && symbol_word_next == 4'd0;
     end else if (normal_next && enabled_next && (k_next == 7'd4 || k_next == 7'd5)) begin
       request_valid = 1'b1;
       request_clear = 1'b1;
-      request_addr = stream_word(frame_next[4:0], k_next[0], (frame_dpmr && bank_next) ? 4'd14 : 4'd15);
+      request_addr = stream_word(carrier_next, k_next[0], (frame_dpmr && bank_next) ? 4'd14 : 4'd15);
     end else if (prepare_next && k_next == 7'd6) begin
       request_valid = 1'b1;
-      request_lane = lane_of(prepared_next[4:0]);
-      request_addr = stream_word(prepared_next[4:0], 1'b0, (carrier_dpmr[prepared_next[4:0]] && bank_next) ? 4'd14 : 4'd15);
+      request_lane = lane_of(prepared_carrier);
+      request_addr = stream_word(prepared_carrier, 1'b0, (carrier_dpmr[prepared_carrier] && bank_next) ? 4'd14 : 4'd15);
       request_tag = TAG_RECORD_A;
     end else if (prepare_next && k_next == 7'd7) begin
       request_valid = 1'b1;
-      request_lane = lane_of(prepared_next[4:0]);
-      request_addr = stream_word(prepared_next[4:0], 1'b1, (prepared_dpmr && bank_next) ? 4'd14 : 4'd15);
+      request_lane = lane_of(prepared_carrier);
+      request_addr = stream_word(prepared_carrier, 1'b1, (prepared_dpmr && bank_next) ? 4'd14 : 4'd15);
       request_tag = TAG_RECORD_B;
     end
   end
@@ -340,8 +394,8 @@ module mcrx_combiner
         tag_bank[stage] <= tag_bank[stage-1];
       end
       if (prepare_next && k_next == 7'd6) begin
-        prepared_dpmr <= carrier_dpmr[prepared_next[4:0]];
-        prepared_enabled <= carrier_enable[prepared_next[4:0]];
+        prepared_dpmr <= carrier_dpmr[prepared_carrier];
+        prepared_enabled <= carrier_enable[prepared_carrier];
       end
       if (normal_next && k_next == 7'd0) begin
         frame_dpmr <= prepared_dpmr;
@@ -370,7 +424,7 @@ module mcrx_combiner
   logic [3:0] entry_periods;
   logic [5:0] entry_next;
 
-  assign entry_next = {prepared_next[4:0], !prepared_dpmr && parity_next};
+  assign entry_next = {prepared_carrier, !prepared_dpmr && parity_next};
 
   // records of the prepared carrier
   logic found_a;
@@ -564,8 +618,8 @@ module mcrx_combiner
       final_level <= '0;
     end else begin
       if (loop_load) begin
-        loop_carrier <= frame[4:0];
-        loop_entry <= {frame[4:0], !frame_dpmr && parity};
+        loop_carrier <= frame_carrier;
+        loop_entry <= {frame_carrier, !frame_dpmr && parity};
         loop_weight <= weight;
         loop_periods <= frame_periods;
         symbol <= '0;
@@ -629,9 +683,9 @@ module mcrx_combiner
 
   always_comb begin
     if (!frame_enabled) begin
-      header = {7'd0, frame[4:0], 20'd0};
+      header = {7'd0, frame_carrier, 20'd0};
     end else begin
-      header = {frame_decided, frame_found, frame_pattern, frame_dpmr, parity, 1'b1, frame[4:0], symbol_count, (frame_decided || frame_entry_valid) ? weight : 9'd0, 4'd0};
+      header = {frame_decided, frame_found, frame_pattern, frame_dpmr, parity, 1'b1, frame_carrier, symbol_count, (frame_decided || frame_entry_valid) ? weight : 9'd0, 4'd0};
     end
     if (!frame_decided) begin
       zero_words_next = 4'd15;
@@ -662,7 +716,7 @@ module mcrx_combiner
         out_addr <= {final_carrier, 4'd15};
         out_wdata <= {final_dc, final_level};
       end else if (header_write) begin
-        out_addr <= {frame[4:0], 4'd0};
+        out_addr <= {frame_carrier, 4'd0};
         out_wdata <= header;
       end else begin
         out_addr <= {zero_carrier, zero_word};
@@ -671,7 +725,7 @@ module mcrx_combiner
       if (header_write) begin
         zero_words <= zero_words_next;
         zero_word <= zero_first_next;
-        zero_carrier <= frame[4:0];
+        zero_carrier <= frame_carrier;
       end else if (zero_words != 4'd0) begin
         zero_words <= zero_words - 4'd1;
         zero_word <= zero_word + 4'd1;
@@ -686,7 +740,7 @@ module mcrx_combiner
   logic [5:0] frame_entry;
 
   assign rewrite_now = normal_next && k_next == 7'd9 && frame_rewrite;
-  assign frame_entry = {frame[4:0], !frame_dpmr && parity};
+  assign frame_entry = {frame_carrier, !frame_dpmr && parity};
 
   always_ff @(posedge gclk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin

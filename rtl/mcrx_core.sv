@@ -240,7 +240,9 @@ module mcrx_core
   logic [LANES-1:0]    lane_waiting;
   logic [LANES-1:0]    lane_open;
   logic [5*LANES-1:0]  lane_done;
-  logic [LANES-1:0]    lane_storable;
+  logic [LANES-1:0]    lane_records;
+  logic [LANES-1:0]    lane_symbols;
+  logic [4*LANES-1:0]  lane_word;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     logic        filter_req;
@@ -293,7 +295,9 @@ module mcrx_core
       .ended_waiting (lane_waiting[lane]),
       .ended_open    (lane_open[lane]),
       .ended_done    (lane_done[5*lane +: 5]),
-      .ended_storable(lane_storable[lane]),
+      .ended_records (lane_records[lane]),
+      .ended_symbols (lane_symbols[lane]),
+      .ended_word    (lane_word[4*lane +: 4]),
       .filter_req    (filter_req),
       .filter_write  (filter_write),
       .filter_addr   (filter_addr),
@@ -385,7 +389,9 @@ module mcrx_core
     .lane_waiting   (lane_waiting),
     .lane_open      (lane_open),
     .lane_done      (lane_done),
-    .lane_storable  (lane_storable),
+    .lane_records   (lane_records),
+    .lane_symbols   (lane_symbols),
+    .lane_word      (lane_word),
     .ended_bank     (ended_bank),
     .carrier_enable (carrier_enable),
     .carrier_dpmr   (carrier_dpmr),

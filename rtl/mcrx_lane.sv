@@ -31,7 +31,9 @@ module mcrx_lane
   output logic ended_waiting,
   output logic ended_open,
   output logic [4:0] ended_done,
-  output logic ended_storable,
+  output logic ended_records,
+  output logic ended_symbols,
+  output logic [3:0] ended_word,
   output logic filter_req,
   output logic filter_write,
   output logic [8:0] filter_addr,
@@ -97,6 +99,8 @@ module mcrx_lane
   logic correlator_active;
   logic tracker_active;
   logic writer_active;
+  logic writer_front_active;
+  logic [4:0] compact_first;
 
   mcrx_clock_gate u_clock_gate (
     .clk(clk),
@@ -384,7 +388,9 @@ module mcrx_lane
     .write_grant(writer_grant),
     .read_valid(read_valid),
     .read_data(read_data),
-    .active(writer_active)
+    .active(writer_active),
+    .front_active(writer_front_active),
+    .compact_first(compact_first)
   );
 
   assign writer_grant = write_grant && !clearing;
@@ -392,19 +398,25 @@ module mcrx_lane
 
   // progress of the lane's frame for the decision pass
   // ended_done counts the carriers of the current frame whose writes are all done, and a frame that
-  // begins while the tracker or writer still holds the one before it counts only once that work is out
+  // begins while the tracker or writer still holds the one before it counts only once that work is out.
+  // Compaction runs behind the frame in carrier order, so a carrier counts once the compaction left is
+  // only for later carriers.
   logic mark_now;
   logic mark_waiting;
   logic back_quiet;
+  logic front_quiet;
   logic back_stale;
   logic taken_any;
   logic [3:0] taken_carrier;
   logic taken_second;
+  logic [4:0] taken_done;
   logic filter_done;
   logic frame_finished;
 
   assign mark_now = disc_valid && disc_frame;
   assign back_quiet = !tracker_active && !writer_active;
+  assign front_quiet = !tracker_active && !writer_front_active;
+  assign taken_done = {1'b0, taken_carrier} + {4'd0, taken_second};
   assign frame_finished = filter_done && back_quiet && !out_full && !back_stale;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -442,8 +454,8 @@ module mcrx_lane
         end
         if (frame_finished) begin
           ended_done <= 5'd16;
-        end else if (back_quiet && taken_any && !back_stale) begin
-          ended_done <= {1'b0, taken_carrier} + {4'd0, taken_second};
+        end else if (front_quiet && taken_any && !back_stale) begin
+          ended_done <= (compact_first < taken_done) ? compact_first : taken_done;
         end
       end
     end
@@ -451,21 +463,37 @@ module mcrx_lane
 
   // at a slot boundary every frame mark already at the lanes or still in the discriminator belongs to
   // the ended period, and so does a frame that begins in the same cycle
-  logic [12:0] window_first;
-  logic [12:0] window_last;
+  // What the ended period's last frame, or one before it still in the lane, can write for any d from
+  // -32 to 32: DMR records and compaction near the sync commit (candidate frames 8 * OFFSET + 584 to
+  // 8 * OFFSET + 647, committed four frames later), and otherwise DMR symbols from payload word
+  // ended_word up.
+  logic signed [13:0] frame_from_offset;
+  logic signed [13:0] first_time;
+  logic [7:0] first_symbol;
+  logic [7:0] first_payload;
+  logic commit_window;
+  logic symbol_window;
 
-  assign window_first = {6'd0, burst_offset, 3'd0};
-  assign window_last = {6'd0, burst_offset, 3'd0} + 13'd1080;
+  assign frame_from_offset = signed'({3'd0, boundary_frame}) - signed'({7'd0, burst_offset, 3'd0});
+  assign first_time = frame_from_offset - 14'sd26;
+  assign first_symbol = first_time[13] ? 8'd0 : first_time[10:3];
+  assign first_payload = (first_symbol <= 8'd53) ? first_symbol : (first_symbol <= 8'd77) ? 8'd54 : first_symbol - 8'd24;
+  assign commit_window = (frame_from_offset >= 14'sd584) && (frame_from_offset <= 14'sd656);
+  assign symbol_window = (frame_from_offset >= -14'sd32) && (frame_from_offset <= 14'sd1080);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       ended_waiting <= 1'b0;
       ended_open <= 1'b0;
-      ended_storable <= 1'b0;
+      ended_records <= 1'b0;
+      ended_symbols <= 1'b0;
+      ended_word <= '0;
     end else if (boundary) begin
       ended_waiting <= mark_flight || mark_now || (mark_waiting && !frame_begin);
       ended_open <= frame_begin || ended_done != 5'd16;
-      ended_storable <= ({2'd0, boundary_frame} + 13'd32 >= window_first) && ({2'd0, boundary_frame} <= window_last);
+      ended_records <= commit_window || (compact_first != 5'd16) || (symbol_window && first_payload <= 8'd15);
+      ended_symbols <= symbol_window;
+      ended_word <= (first_payload >= 8'd104) ? 4'd13 : first_payload[6:3];
     end else if (frame_begin) begin
       ended_waiting <= 1'b0;
       ended_open <= ended_waiting;

@@ -35,7 +35,9 @@ module mcrx_slot_writer
   input  logic write_grant,
   input  logic read_valid,
   input  logic [63:0] read_data,
-  output logic active
+  output logic active,
+  output logic front_active,
+  output logic [4:0] compact_first
 );
 
   // DMR burst symbol k at frame 8 * (OFFSET + k) + d
@@ -350,6 +352,18 @@ module mcrx_slot_writer
     end
   end
 
-  assign active = symbol_pending || (record_pending != 2'b00) || (compact_state != FREE) || (compact_pending != '0) || compact_valid || record_valid;
+  assign front_active = symbol_pending || (record_pending != 2'b00) || compact_valid || record_valid;
+  assign active = front_active || (compact_state != FREE) || (compact_pending != '0);
+
+  // lowest carrier with compaction left, 16 for none
+  always_comb begin
+    compact_first = 5'd16;
+    if (compact_pending != '0) begin
+      compact_first = {1'b0, compact_next};
+    end
+    if ((compact_state != FREE) && ({1'b0, work_carrier} < compact_first)) begin
+      compact_first = {1'b0, work_carrier};
+    end
+  end
 
 endmodule
