@@ -474,6 +474,10 @@ module mcrx_lane
   logic commit_window;
   logic symbol_window;
 
+  // the next frame can begin while compaction of the ended one still runs, and the ended frame then
+  // stays open, with no carrier counted, until that work is out
+  logic ended_tail;
+
   assign frame_from_offset = signed'({3'd0, boundary_frame}) - signed'({7'd0, burst_offset, 3'd0});
   assign first_time = frame_from_offset - 14'sd26;
   assign first_symbol = first_time[13] ? 8'd0 : first_time[10:3];
@@ -485,20 +489,24 @@ module mcrx_lane
     if (!dp_rst_n) begin
       ended_waiting <= 1'b0;
       ended_open <= 1'b0;
+      ended_tail <= 1'b0;
       ended_records <= 1'b0;
       ended_symbols <= 1'b0;
       ended_word <= '0;
     end else if (boundary) begin
       ended_waiting <= mark_flight || mark_now || (mark_waiting && !frame_begin);
       ended_open <= frame_begin || ended_done != 5'd16;
+      ended_tail <= 1'b0;
       ended_records <= commit_window || (compact_first != 5'd16) || (symbol_window && first_payload <= 8'd15);
       ended_symbols <= symbol_window;
       ended_word <= (first_payload >= 8'd104) ? 4'd13 : first_payload[6:3];
     end else if (frame_begin) begin
       ended_waiting <= 1'b0;
-      ended_open <= ended_waiting;
-    end else if (frame_finished) begin
+      ended_open <= ended_waiting || (ended_open && (!back_quiet || out_full));
+      ended_tail <= !ended_waiting && ended_open && (!back_quiet || out_full);
+    end else if (frame_finished || (ended_tail && back_quiet && !out_full)) begin
       ended_open <= 1'b0;
+      ended_tail <= 1'b0;
     end
   end
 
