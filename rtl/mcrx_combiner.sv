@@ -229,6 +229,9 @@ module mcrx_combiner
   // request is held at the slot ports.
   logic late_pending;
   logic [6:0] late_k;
+  logic [4:0] frame_carrier;
+
+  assign frame_carrier = carrier_at(frame);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -291,11 +294,9 @@ module mcrx_combiner
   assign prepared_next = head_next ? 6'd0 : frame_next + 6'd1;
   assign prepare_next = (head_next || normal_next) && prepared_next != END_FRAME;
 
-  logic [4:0] frame_carrier;
   logic [4:0] carrier_next;
   logic [4:0] prepared_carrier;
 
-  assign frame_carrier = carrier_at(frame);
   assign carrier_next = carrier_at(frame_next);
   assign prepared_carrier = carrier_at(prepared_next);
 
