@@ -510,13 +510,24 @@ no frame is lost to it, and no decision pass starts before it has finished.
 period that has just ended it has not finished. At the boundary a frame
 whose mark is still in the discriminator, or has reached the lane but has not
 begun there, is counted as not begun. The frame in work is open until the
-tracker and slot writer are idle after its last filter output. Within it the
-lane counts the carriers whose writes are all done: those up to the last
-branch B that the tracker took, each time the tracker and the slot writer
-are both idle. Each lane also marks whether that last frame, or the one
-before it, can still store a DMR symbol or record: ``t`` from
-``8 * OFFSET - 32`` to ``8 * OFFSET + 1080``, with ``t`` counted at the
-demultiplexer and held at 1,152 past the period's storing frames.
+tracker and slot writer are idle after its last filter output, and a frame
+that begins while compaction of the ended frame still runs leaves the ended
+frame open, with no carrier counted, until that work is out. Within the open
+frame the lane counts the carriers whose writes are all done: those up to
+the last branch B that the tracker took, each time the tracker and the slot
+writer's record and symbol writes are idle, and never past the lowest carrier
+with compaction left. At the boundary each lane also marks what that last
+frame, or the one before it, can still write, with ``t`` counted at the
+demultiplexer and held at 1,152 past the period's storing frames, for any
+``d`` from -32 to 32:
+
+- records and compaction, when ``t`` is within ``8 * OFFSET + 584`` to
+  ``8 * OFFSET + 656`` (a DMR commit comes four frames after its candidate),
+  when compaction is still pending, or when the first payload word that the
+  frame can store is 0 or 1;
+- otherwise DMR symbols, when ``t`` is within ``8 * OFFSET - 32`` to
+  ``8 * OFFSET + 1080``, from the first payload word that a symbol of the
+  frame can reach.
 
 Decision pass
 ~~~~~~~~~~~~~
@@ -526,14 +537,20 @@ otherwise a one-deep record with its parity, which moves to the pass slot
 when that frees. A boundary while both are taken is lost. The waiting pass
 starts three cycles after its boundary at the earliest, once the output port
 has finished streaming and the lane memories have been cleared, and once
-carriers 0 and 1 are written. It decides the period that has just ended,
-with that period's parity ``q`` and bank. A carrier counts as written unless
-it is enabled, can still be written (dPMR, or a DMR carrier when its lane's
-last frame can store one), and its lane has not yet begun that frame or has
-not yet finished the carrier in it. Before each burst's cycle 0 the pass
-waits in the same way for the carrier that the burst prepares, and a wait
-also lasts until the previous burst has written its loop state. For each
-carrier in order, it reads the two streams' records (DMR word 15; dPMR word
+the first two carriers are written. It decides the period that has just
+ended, with that period's parity ``q`` and bank, and takes the lanes'
+carriers in turn (0, 16, 1, 17 and so on up to 31), so that each lane's last
+frame stays ahead of it. A carrier is pending while it is enabled and its
+lane has not yet begun the ended period's last frame or has not yet finished
+the carrier in it. A pending carrier counts as unwritten when it is dPMR or
+its lane's last frame can still write records. Before each burst's cycle 0
+the pass waits for the carrier that the burst prepares to be written, and a
+wait also lasts until the previous burst has written its loop state. A
+pending DMR carrier whose lane's last frame can store only symbols stops the
+whole pass, with the combiner's clock gated, in cycle ``8 * W + 1`` of its
+burst, where ``W`` is the lane's first payload word, until the lane has
+finished it. No slot read is in flight and no request is held in that cycle,
+so the pass goes on exactly as without the stop. For each carrier, it reads the two streams' records (DMR word 15; dPMR word
 15 in bank 0, else word 14), clears them, and reads the loop state entry:
 ``{carrier, q}`` for DMR, ``{carrier, 0}`` for dPMR.
 
@@ -618,22 +635,29 @@ byte, since a carrier takes 4 bytes on both ports) plus 64 cycles per
 enabled stream of the lane plus 100, and at least the 240 cycles that a
 frame takes on the branch ports. An invalid or disabled carrier takes 16
 cycles of the decision pass and a dPMR carrier 72. A DMR carrier's burst
-takes 108 cycles, while a lane finishes a carrier about every 128 cycles.
-When the last frame of the ended period stores nothing for DMR carriers
-(a period of 1,152 frames at BURST_OFFSET 8 or less) the pass does not wait,
-and with every carrier in DMR it ends within 3,500 cycles of the slot
-boundary (3,478 in the workload). Otherwise it waits for lane 0 when the
-last frame began just before the boundary, and lane 1 stays ahead of the
-pass from there. The decision probe (``scripts/decision_probe.py``) measures
-these cases with every carrier enabled and the strobe 6 to 600 cycles after
-the last frame's first byte. The longest pass comes with the strobe about 11
-cycles after that byte and is 4,072 cycles in DMR at BURST_OFFSET 9 to 11
-and 3,424 in dPMR, and each cycle of later strobe takes one cycle off. A
-short period that ends on the frame in which every DMR carrier commits its
-sync while its timeslot is idle is the worst case. That frame also compacts
-each carrier's first half, lane 0 counts no carrier as finished until the
-compaction ends, and the pass takes 5,686 cycles at any BURST_OFFSET. These
-three cases exceed the 3,500-cycle target. A DMR record of the new
+takes 108 cycles, while a lane finishes a carrier about every 128 cycles,
+and lane 0 finishes carrier 0 about 200 cycles after the last frame's first
+byte. When the last frame of the ended period stores nothing for DMR
+carriers the pass does not wait, and with every carrier in DMR it ends within
+3,500 cycles of the slot boundary (3,478 in the workload). The decision probe
+(``scripts/decision_probe.py``) measures the pass with every carrier enabled
+and the strobe 6 to 600 cycles after the last frame's first byte, and the
+bench's ``late_strobe`` run times three such cases. When the last frame can
+store DMR symbol 131, the pass stops for carrier 0 and then for carrier 16
+and takes 3,570 cycles with the strobe 11 cycles after that byte, each cycle
+of later strobe taking one cycle off, down to 3,478 from about 100 cycles
+(3,492 in ``late_strobe`` with the strobe at 86 cycles). In dPMR it takes at
+most 2,636 cycles. A short period that ends on the frame in which every DMR
+carrier commits its sync while its timeslot is idle is the worst case. The
+pass then waits before it starts for the records and the first-half
+compaction of carriers 0 and 16, and takes 3,916 cycles with the strobe 11
+cycles after the first byte (3,854 in ``late_strobe`` at 71 cycles). With one
+decision loop at one symbol a cycle, no pass that reads a carrier only after
+its lane has written it can meet 3,500 cycles in that case, because the first
+carrier's records exist only after both of its streams have passed the
+filter, about 130 cycles after its sample, and 32 bursts of 108 cycles
+follow. The first and last cases exceed the 3,500-cycle target.
+A DMR record of the new
 period is never written before its burst's centre, and the new period's
 dPMR symbol 0 and records are banked away from those that the pass reads.
 

@@ -27,11 +27,12 @@ stage that removes a stray buffer from the `tdo` path, and its sign-off,
 `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, read `SIGNOFF PASS
 mcrx_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record`, with every own check passing (run record r23). The layout figures
-in the next section are r23's. Commit 0a027f6, after r23, mends a fault in
-the combiner's hold before a burst that the decision probe found (section
-Closed and open); it is not laid out yet. The decision pass's 3,500-cycle target is not
-met in every allowed case (section Closed and open), although the bench's
-runs, and so the sign-off's goal, stay within it.
+in the next section are r23's. The RTL changed after r23 (section Mends
+after run r23): the combiner's hold before a burst, the decision pass's
+order and its waits on the lanes, and the timing tracker's period start.
+That RTL is not laid out and signed off yet (section Closed and open). The
+decision pass's 3,500-cycle target is not met in every allowed case, and
+the bench's `late_strobe` run now gives the sign-off's goal one such case.
 
 ![Routed layout, run r23 (mended RTL, signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r23_routed.png)
 
@@ -49,7 +50,7 @@ commit e7958ac, unless another run is named.
 | output port | 13 ns into 10 pF against `out_clk` | met at every corner (+9.993 ns slow, with the clock-based multicycle of the mended constraint) | r23 |
 | JTAG | 40% of `tck` each side | met, `tdo` +0.133 ns slow (+0.097 ns with the whole fill) | r23 |
 | scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.328 ns slow, hold met; the scan shift simulation passes through all eight chains | r23 |
-| decision pass | at most 3,500 cycles | not met in every allowed case: 3,478 cycles with every carrier in DMR in the workload; 4,072 at BURST_OFFSET 9 to 11 with the strobe just after the last frame's first byte, and 5,686 in a short period that ends on the frame of every carrier's sync commit | bench of commit 9407a04, workload run; decision probe (`scripts/decision_probe.py`) on the same RTL |
+| decision pass | at most 3,500 cycles | not met in every allowed case: 3,478 cycles with every carrier in DMR in the workload; 3,492 with the strobe 86 cycles into a last frame that stores DMR symbol 131 and 3,570 with it 11 cycles in; 3,854 and 3,916 in a short period that ends on the frame of every carrier's sync commit (strobe 71 and 11 cycles in); dPMR at most 2,636 | bench of commit 774427a, `workload` and `late_strobe` runs; decision probe (`scripts/decision_probe.py`) on the same RTL |
 | lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | r23 bench |
 | cells | about 30,000 (estimate) | 106,402 standard cells with `LANES` = 2 besides fill, decap and 455 antenna diodes, buffers and hold buffers included; 166,870 at synthesis | r23 |
 | die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 54.7% at the floorplan, 67.2% of the core in cells, SRAMs and diodes | r23 |
@@ -109,6 +110,19 @@ mended mechanisms.
 | A frame that brought lane 1 none of its samples was not counted there | every lane starts a frame at its carrier 0 sample | `capture`: carrier 16 enabled through frames with `clk` held |
 | A soft reset cleared `out_valid` and `out_data` at any `clk` phase | the clear waits for the port's update cycle; the port's assertion covers it | `resets`: soft reset at all eight phases of the divider |
 
+## Mends after run r23
+
+Three defects seen at the chip's pins after run r23 were mended in the RTL.
+Each has a check in the bench that fails on the RTL of run r23. The plan
+states the mended mechanisms (sections Timing and idle state, Progress for
+the pass, Decision pass and Frame timing).
+
+| Defect | Mend | Bench check |
+|---|---|---|
+| A wait before a burst could let a carrier's loop-state read meet the running burst's write | the hold counts the bursts in flight | `capture`: eight periods of two frames whose pass waits right after a burst |
+| The decision pass waited for each lane's last frame carrier by carrier, up to 5,686 cycles | carriers in lane turns, a mid-burst stop before the first word that a symbol-only last frame can write, compaction counted per carrier, the ended frame open while its compaction runs | `late_strobe`: strobe 86 cycles into frame 1,151 with symbol 131 stored there, and 71 cycles into a last frame of every carrier's sync commit (the figure goes to the sign-off's goal) |
+| A sync committed in a period's last frame counted to the next period at the minimum frame spacing | the tracker rolls its counts and committed flags after the ended period's last frame is decided | `late_strobe`: carrier 31 committing in frame 668, frames 2,202 cycles apart |
+
 ## RTL freeze
 
 The RTL is frozen from commit b136cc4. Until release 1.0 no later change
@@ -121,73 +135,73 @@ defects of section Functional mends after run r20, each commit naming its
 defects by rule and symptom, and commit c4dafc5 moved one declaration ahead
 of its use, since the floorplan's elaboration of `mcrx_core` stopped on it.
 Commit 9407a04 moved the timing tracker's threshold test to a register
-after run r21's global route read a setup miss there. Commit 0a027f6, after
-run r23, mends the combiner's hold before a burst for the decision probe's
-assertion failure (section Closed and open).
+after run r21's global route read a setup miss there. After run r23, commit 0a027f6 mends the
+combiner's hold before a burst for the decision probe's assertion failure,
+commits d5df399, eb552b3 and 774427a make the mends of section Mends after
+run r23 (774427a for the `late_strobe` run's failure on the ended frame's
+compaction), and commit 0f95d97 moves one declaration ahead of its use for
+the floorplan's elaboration.
 A later change to `rtl/` must name its reason in its commit: a report, a
 review finding or a failing test.
 
 ## Closed and open
 
-For the mended RTL (commit 9407a04 and later): every bench run passes
-(16 of 16 items of `signoff run --only lock,design,bench`, runs 77 to 94 s
+For the RTL of commit 774427a: every bench run passes (17 of 17 items of
+`signoff run --only lock,design,bench`, the twelve runs taking 104 to 149 s
 in all on a loaded machine against the command's 40 s guide), coverage
-passes, and the mutant run of commit 9407a04's bench (`signoff run --only
-lock,design,bench,coverage,mutants`) caught 28 of 30 and 18 of 20 in control
-logic, over the bars of 26 and 14. Its survivors are 1 and 4 (design review,
-section Equivalent mutants, as before), 100 (the combiner's
-`prepared_decided` without reset, in the same table) and 99 (lane 0's
-`taken_any` without reset, in the same table, with a k-induction proof). Survivor 19 of the run of commit
-c4dafc5 (lane 0's in-use threshold bit 6) is caught by the `spi` run since
-commit 0a56845.
+passes, and the mutant run of its bench (`signoff run --only
+lock,design,bench,coverage,mutants`) caught 26 of 30 and 17 of 20 in control
+logic, at the bar of 26 and over that of 14. Its survivors are 1 and 4
+(design review, section Equivalent mutants, as before), 100 (the combiner's
+`prepared_decided` without reset) and 98 (lane 0's `taken_any` without
+reset, both in the same table), and three in logic added after run r23:
+3 (lane 1's tracker, carrier 23's dPMR count reset inverted), 5 (lane 0's
+`first_payload[2]` inverted in the test `first_payload <= 15`, which no
+value can change, since a value of 15 or less stays at 15 or less with bit 2
+inverted and a larger one stays larger) and 99 (lane 0's early-word term of
+`ended_records` stuck at 0).
 
 Open for the mended RTL:
 
+- The RTL of commit 0f95d97 (the same function as 774427a) is not laid out
+  and signed off yet. Run r23's layout holds the RTL before commit 0a027f6.
 - The decision pass misses its target of 3,500 cycles in allowed cases.
-  The decision probe (`python3 scripts/decision_probe.py`, outside the bench
-  and CI, 732 s at three jobs on commit 9407a04's RTL) measured, from
-  `slot_strobe` to `irq` with every carrier enabled: 4,072 cycles in DMR at
+  With every carrier enabled, from `slot_strobe` to `irq`, the decision
+  probe (`python3 scripts/decision_probe.py`, outside the bench and CI, 745 s
+  at three jobs on commit 774427a's RTL) measured 3,570 cycles in DMR at
   BURST_OFFSET 9, 10 and 11 when a late `d` stores symbol 131 in frame
-  1,151 and the strobe comes about 11 cycles after that frame's first
-  byte; 3,424 in dPMR; and 5,686 in DMR at
-  any BURST_OFFSET when a short period ends on the frame in which every
-  carrier commits its sync while its timeslot is idle, since that frame's
-  first-half compaction keeps lane 0 busy and the pass waits for the whole
-  frame. The workload's 3,478 and the sign-off's goal cover none of these
-  cases. With one decision loop at one symbol a cycle, a pass that never
-  reads a carrier before its lane has written it needs about 3,550 cycles in
-  the first case (an estimate from the measured totals, since the first
-  carrier is written about 200 cycles after the boundary and 31 bursts of
-  108 cycles follow), so the target needs a change of the pass's structure, not
-  of its order; the RTL is unchanged for it.
-- The decision probe stopped on the combiner's assertion that the
-  loop-state memory has one user a cycle (dPMR, strobe 600 or 656 cycles
-  into the last frame): a burst flag that any burst's last step cleared let
-  a waiting carrier's loop-state read meet the running burst's write.
-  Commit 0a027f6 mends it: the hold counts the bursts in flight, so that
-  a wait lasts until the running burst has taken its last step. The
-  `capture` run now adds eight periods of two frames whose pass waits right
-  after a burst that did not wait; they stop on the assertion with the RTL
-  before the mend and pass with it, and the probe's sweep then exits 0
-  (4,072, 3,424 and 5,686 cycles unchanged). Run r23's layout holds the RTL
-  before this commit; no layout of it has been made yet. The mutants check
-  of its bench (`signoff run --only lock,design,bench,coverage,mutants`)
-  passed with survivors 1, 4, 99 and 100, and its bench runs took 90 s.
+  1,151 and the strobe comes about 11 cycles after that frame's first byte
+  (3,480 from about 100 cycles on), 2,636 in dPMR, and 3,916 in DMR at any
+  BURST_OFFSET when a short period ends on the frame in which every carrier
+  commits its sync while its timeslot is idle. The `late_strobe` run gives
+  3,492 and 3,854 cycles for its two cases, and its figure of 3,854 is the
+  largest FIGURE decision_cycles of the bench, so the sign-off's goal reports
+  the miss. In the last case the first carrier's records exist only about
+  130 cycles after its sample, and 32 bursts of 108 cycles follow at one
+  symbol a cycle, so no pass with one decision loop that reads a carrier
+  after its lane has written it can meet 3,500 cycles there (plan, Frame
+  timing). Meeting it needs a change of the architecture's decision pass or
+  of the rule that gives the frame in the lanes at the boundary to the ended
+  period; neither is made.
+- Survivors 3 and 99 of the mutant run above have no test that catches them
+  yet.
 - The pass decides whether to wait for a carrier from the combiner's copy of
   CARRIER_ENABLE and CARRIER_DPMR, while each lane stores with the copy that
   it took at the frame's carrier 0 sample. A mode or enable write that lands
   during the period's last frame can therefore make the pass skip a wait
   that the lane's copy needed. Found by reading the RTL, not tested.
-- The timing tracker clears its committed flags at a period start ahead of
-  a commit in the same cycle, so a commit of the ended period that the
-  tracker takes after the next frame's carrier 0 sample is lost or counted
-  to the new period. That needs frames at close to the 2,200-cycle minimum
-  spacing. Found by reading the RTL, not tested.
+- The tracker's period roll, which waits for the ended period's last
+  stream, and its committed flag, set from the registered commit, rely on
+  frames at least 2,200 cycles apart with every carrier enabled, so that the
+  filter's output register is never overwritten before the tracker takes
+  it. Closer frames are outside the specification. Found by reading the RTL,
+  not tested.
 - Lane 1's filter, which now counts from the frame's carrier 0 sample, is
   busy 2,180 cycles a frame with every carrier enabled, 20 under the
   2,200-cycle minimum frame spacing.
-- Bench gaps: the check of the pass against the lanes races carrier 0 only
-  (a fixed delay of the pass start would also pass it); the `rst_n` case of
+- Bench gaps: the pass is checked against the lanes at three strobe
+  positions (the `timeslots` run's and the two of `late_strobe`), while the
+  probe's sweep stays outside the bench; the `rst_n` case of
   a boundary during the memory clearing with committed records, the dPMR
   record's banking, and how soon `out_valid` falls after a soft reset have
   no check of their own.
