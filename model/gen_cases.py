@@ -777,6 +777,7 @@ def timeslots(case):
         hooks = {16: lambda: case.write(mm.CONTROL, 0x2)} if period < 3 else None
         case.play(repeated, repeated_frames, period, hooks=hooks)
     case.poll_parity()
+    pass_ahead_of_lane(case)
     case.end()
 
 
@@ -957,17 +958,71 @@ def dpmr(case):
         for period in (1, 2):
             case.require(held, period, carrier, valid=1, found=0, dpmr=1, errors=0)
     held_frames = held.frames(peaks, seed=6050)
+    late = late_enable(case, held, held_frames)
     case.write(mm.CARRIER_ENABLE, 0)
-    case.write(mm.CARRIER_DPMR, everyone | enable_mask(peaks))
+    case.write(mm.CARRIER_DPMR, everyone | enable_mask(peaks) | late)
     case.write(mm.CARRIER_ENABLE, enable_mask(peaks))
     commits = len(case.model.commits)
-    for period in range(3):
+
+    # carrier 23 comes in with frame 2, so that its first count update follows its sync
+    case.frame(held_frames[0])
+    case.frame_with_write(held_frames[1], mm.CARRIER_ENABLE, enable_mask(peaks) | late, 330, after=420)
+    case.play(held, held_frames, 0, start=2)
+    for period in (1, 2):
         case.play(held, held_frames, period)
     phases = {carrier: phase for _, carrier, _, phase in case.model.commits[commits:]}
-    if sorted(phases) != sorted(peaks) or any(case.model.dpmr_phase[c] != phases[c] for c in peaks):
-        raise ValueError(f"dpmr: carriers 1 and 17 left the phases of their syncs: {phases}")
+    if sorted(phases) != sorted(peaks) + [23] or any(case.model.dpmr_phase[c] != phases[c] for c in phases):
+        raise ValueError(f"dpmr: carriers 1, 17 and 23 left the phases of their syncs: {phases}")
+    if 2 * case.model.best_phase[23] == phases[23]:
+        raise ValueError("dpmr: carrier 23's eye energy favours the phase of its sync")
+    count_to_idle(case)
     long_period(case)
     case.end()
+
+
+def late_enable(case, held, frames):
+    """Carrier 23 in dPMR, rendered apart and enabled from the held timeline's frame 2 on. A sync at phase 14
+    in the first period, then another transmitter at phase 10 over the two periods after."""
+    case.summary += (
+        " Carrier 23 joins them, enabled from frame 2 of the sync period, so that its sync comes before any "
+        "update of its idle count. It syncs at d = 14, and the two periods after carry another transmitter "
+        "at sample phase 10 without sync. The sync must clear the count, so those periods are still sampled "
+        "at d = 14.")
+    apart = Timeline(held.lengths, seed=6051)
+    rng = apart.rng
+    payload = random_symbols(rng, 5) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 2)
+    apart.dpmr_transmission(23, 0, 0, 14, payload, amplitude=(9000.0, 12000.0), offset_hz=-40.0, noise=40.0)
+    apart.dpmr_transmission(23, 1, 1, 10, random_symbols(rng, 15), amplitude=(14000.0, 6000.0), offset_hz=90.0,
+                            noise=40.0)
+    frames[:, [23, 55]] = apart.frames((23,), seed=6052)[:, [23, 55]]
+    held.expected[(0, 23)] = apart.expected[(0, 23)]
+    case.require(held, 0, 23, valid=1, found=1, pattern=1, dpmr=1)
+    for period in (1, 2):
+        case.require(held, period, 23, valid=1, found=0, dpmr=1)
+    return 1 << 23
+
+
+def count_to_idle(case):
+    """Carrier 23 alone through nine short periods without sync, then a period in which it is idle again
+    and follows its eye phase until FS2 at sample phase 6."""
+    case.summary += (
+        " Carrier 23 alone then runs through nine periods of 4 frames without sync and a period of 240 frames, "
+        "the 11th after its sync, in which it is idle again. Its eye phase is followed there from the first "
+        "frame, and FS2 at sample phase 6 commits in the period.")
+    timeline = Timeline([4] * 9 + [240], seed=6061)
+    rng = timeline.rng
+    payload = random_symbols(rng, 2) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(rng, 1)
+    timeline.dpmr_transmission(23, 9, 0, 6, payload, amplitude=(13000.0, 8000.0), offset_hz=70.0, noise=40.0)
+    for period in range(9):
+        case.require(timeline, period, 23, valid=1, found=0, dpmr=1)
+    case.require(timeline, 9, 23, valid=1, found=1, pattern=1, dpmr=1)
+    frames = timeline.frames((23,), seed=6062)
+    case.write(mm.CARRIER_ENABLE, 1 << 23)
+    for period in range(9):
+        case.play(timeline, frames, period)
+    if case.model.dpmr_count[23] != 11 or not case.model.idle[23] or case.model.dpmr_phase[23] != 14:
+        raise ValueError("dpmr: carrier 23 is not idle at d = 14 after eleven periods without sync")
+    case.play(timeline, frames, 9)
 
 
 def long_period(case):
@@ -1459,6 +1514,46 @@ def strobe_in_last_frame(case):
     if model.idle[0] or rest != 8:
         raise ValueError("timeslots: the last frame does not store carrier 0's symbol 1")
     case.frame_then_strobe(frames[30], 80, label=(timeline, 0))
+
+
+def pass_ahead_of_lane(case):
+    """Lane 0 busy with carrier 3 when the pass reaches it, and dPMR carrier 19 synced in the period, prepared
+    in carrier 3's burst."""
+    case.summary += (
+        " Last, at BURST_OFFSET 11, dPMR carrier 19 starts a transmission at sample phase 4 in a period of 64 "
+        "frames and syncs on FS2 in the next period of 211 frames, in timeslot 0, with branch A about 9 dB "
+        "above branch B. DMR carriers 0 to 3 are enabled for the last "
+        "frame alone, which stores DMR payload symbol 12, and the slot strobe rises 11 clk cycles after its "
+        "first byte. The pass reaches carrier 3 while lane 0 still filters it, and must hold before "
+        "carrier 3's first cycle, since a stop inside it would lose carrier 19's records, which are read "
+        "there.")
+    offset = 11
+    length = 211
+    last = length - 1
+    timeline = Timeline([64, length], seed=3005)
+    payload = random_symbols(timeline.rng, 2) + pattern_to_symbols(DPMR_FS2, 12) + random_symbols(timeline.rng, 1)
+    timeline.dpmr_transmission(19, 0, 0, 4, payload, amplitude=(14000.0, 5000.0), offset_hz=60.0, noise=40.0)
+    case.require(timeline, 0, 19, valid=0, found=0, dpmr=1, parity=1)
+    case.require(timeline, 1, 19, valid=1, found=1, pattern=1, dpmr=1, parity=0)
+    for carrier in range(4):
+        case.require(timeline, 1, carrier, dpmr=0, parity=0)
+    frames = timeline.frames((0, 1, 2, 3, 19), seed=3006)
+    case.write(mm.CARRIER_ENABLE, 0)
+    case.write(mm.BURST_OFFSET, offset)
+    case.write(mm.CARRIER_DPMR, (1 << 31) | (1 << 19))
+    case.write(mm.CARRIER_ENABLE, 1 << 19)
+    case.play(timeline, frames, 0)
+    case.play(timeline, frames, 1, stop=last, strobe=False)
+    case._flush()
+    if not case.model.committed[19]:
+        raise ValueError("timeslots: carrier 19 does not sync before the last frame")
+
+    # payload symbol 8 to 15 from the last frame on, for any d
+    first_symbol = (last - 8 * offset - 26) >> 3
+    if case.model.parity != 0 or not 8 <= first_symbol <= 15:
+        raise ValueError(f"timeslots: the last frame does not start at payload word 1: {first_symbol}")
+    case.write(mm.CARRIER_ENABLE, enable_mask((0, 1, 2, 3, 19)))
+    case.frame_then_strobe(frames[timeline.starts[1] + last], 11, label=(timeline, 1))
 
 
 def boundaries_while_streaming(case):
