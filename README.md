@@ -146,20 +146,24 @@ review finding or a failing test.
 
 ## Closed and open
 
-For the RTL of commit 774427a: every bench run passes (17 of 17 items of
-`signoff run --only lock,design,bench`, the twelve runs taking 104 to 149 s
-in all on a loaded machine against the command's 40 s guide), coverage
-passes, and the mutant run of its bench (`signoff run --only
-lock,design,bench,coverage,mutants`) caught 26 of 30 and 17 of 20 in control
-logic, at the bar of 26 and over that of 14. Its survivors are 1 and 4
-(design review, section Equivalent mutants, as before), 100 (the combiner's
-`prepared_decided` without reset) and 98 (lane 0's `taken_any` without
-reset, both in the same table), and three in logic added after run r23:
-3 (lane 1's tracker, carrier 23's dPMR count reset inverted), 5 (lane 0's
+For the RTL of commit 774427a with the bench of commit 1d0dc89: every bench
+run passes (17 of 17 items of `signoff run --only lock,design,bench`, the
+twelve runs taking 115 to 149 s in all on a loaded machine against the
+command's 40 s guide), coverage passes, and the mutant run of that bench
+(`signoff run --only lock,design,bench,coverage,mutants`) caught 27 of 30
+and 18 of 20 in control logic, over the bars of 26 and 14. Its survivors
+are 1 and 4 (design review, section Equivalent mutants, as before), 100
+(the combiner's `prepared_decided` without reset), 98 (lane 0's
+`taken_any` without reset, both in the same table) and 5 (lane 0's
 `first_payload[2]` inverted in the test `first_payload <= 15`, which no
 value can change, since a value of 15 or less stays at 15 or less with bit 2
-inverted and a larger one stays larger) and 99 (lane 0's early-word term of
-`ended_records` stuck at 0).
+inverted and a larger one stays larger; found by reasoning, the tool's proof
+did not decide it). The survivors 3 (lane 1's tracker, carrier 23's dPMR
+count reset inverted) and 99 (lane 0's early-word term of `ended_records`
+stuck at 0) of the run on commit 774427a's first bench are caught since
+commit 1d0dc89 by the `dpmr` run (carrier 23's count after a commit and
+after eleven periods without one) and the `timeslots` run (a last frame
+that stores DMR payload word 1, strobe 11 cycles into it).
 
 Open for the mended RTL:
 
@@ -183,8 +187,6 @@ Open for the mended RTL:
   timing). Meeting it needs a change of the architecture's decision pass or
   of the rule that gives the frame in the lanes at the boundary to the ended
   period; neither is made.
-- Survivors 3 and 99 of the mutant run above have no test that catches them
-  yet.
 - The pass decides whether to wait for a carrier from the combiner's copy of
   CARRIER_ENABLE and CARRIER_DPMR, while each lane stores with the copy that
   it took at the frame's carrier 0 sample. A mode or enable write that lands
@@ -204,7 +206,10 @@ Open for the mended RTL:
   probe's sweep stays outside the bench; the `rst_n` case of
   a boundary during the memory clearing with committed records, the dPMR
   record's banking, and how soon `out_valid` falls after a soft reset have
-  no check of their own.
+  no check of their own. The reference model moves the idle counts at the strobe,
+  with the enables of that moment, while the RTL moves them at the next
+  period's frame 0, so a CARRIER_ENABLE write between the two can make them
+  differ; no bench case reads a count that differs.
 - The `tdo` output budget holds by +0.133 ns at the slow corner (+0.097 ns
   with the whole fill) after the patch stage removed one buffer from its
   path; the output pad alone takes 4.6 ns of the 7 ns less 3 ns of
