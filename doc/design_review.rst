@@ -270,9 +270,10 @@ The sign-off's mutants check inverts or sticks one bit of the RTL at a time
 and expects some bench run to fail. A mutant in this table changes no output
 under any input that the interface specification allows, so it is answered
 here by its reasoning and not by a test. The second changes only a clock
-gate's enable, which no pin of the chip shows, the third a register that
-is always loaded before it is read, and the fourth a register whose only
-reader cannot act between a reset and the next frame, which clears it.
+gate's enable, which no pin of the chip shows, the third a register that is
+always loaded before it is read, the fourth a comparison that the inverted
+bit cannot change, and the fifth a register whose only reader cannot act
+between a reset and the next frame, which clears it.
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +307,21 @@ reader cannot act between a reset and the next frame, which clears it.
        until a pass starts, and the pass's head loads ``prepared_decided``
        from carrier 0's record B in cycle 6 after the start, from inputs
        that do not include its old value, before frame 0 reaches cycle 7
-       in cycle 11. The pass clock runs without a gap from the start to the
-       end of the pass. A k-induction proof (SymbiYosys) on a copy of
+       in cycle 11. The pass clock stops during a pass only for the stop
+       before a symbol word, which holds every register of the pass alike,
+       so the load still comes before the read. A k-induction proof (SymbiYosys) on a copy of
        ``mcrx_combiner`` of commit c4dafc5 with a flag set by that load, the
        memory data and every input free, and the symbol feed, weight divider
        and decision loop cut out, showed every read after such a load; the
        same property failed with the head's record B request removed. The
-       proof's files are not kept in the repository.
+       proof's files are not kept in the repository, and the proof was not
+       repeated on the combiner with the stop.
+   * - ``mcrx_lane`` of lane 0, ``first_payload <= 15`` in ``ended_records``
+     - bit 2 of ``first_payload`` inverted in the comparison
+     - Inverting bit 2 moves a value by 4 within its group of eight, so a
+       value of 15 or less stays at 15 or less and a value of 16 or more
+       stays at 16 or more. The comparison, and so ``ended_records``, is
+       the same for every value.
    * - ``mcrx_lane`` of lane 0, ``taken_any``
      - its reset lost, so it keeps its value through a reset
      - It is read only to load ``ended_done`` from the last carrier taken,
@@ -321,7 +330,9 @@ reader cannot act between a reset and the next frame, which clears it.
        ``dp_rst_n``, which sets ``filter_done`` and clears ``back_stale``
        and the filter's ``out_full``. They keep these values until the first
        ``frame_begin``, because ``out_full`` can be set only by a frame that
-       has started. Until then ``frame_finished`` equals ``back_quiet``, so
+       has started. Until then ``frame_finished`` equals ``back_quiet``, and
+       ``back_quiet`` equals the ``front_quiet`` of the load, since no
+       compaction can be pending before a frame has brought a commit, so
        the load never acts, and ``frame_begin`` clears ``taken_any`` in both
        designs. ``ended_done``, and with it ``ended_open`` and the decision
        pass, is therefore the same in every cycle. A k-induction proof
