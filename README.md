@@ -154,11 +154,9 @@ command's 40 s guide), coverage passes, and the mutant run of that bench
 and 18 of 20 in control logic, over the bars of 26 and 14. Its survivors
 are 1 and 4 (design review, section Equivalent mutants, as before), 100
 (the combiner's `prepared_decided` without reset), 98 (lane 0's
-`taken_any` without reset, both in the same table) and 5 (lane 0's
-`first_payload[2]` inverted in the test `first_payload <= 15`, which no
-value can change, since a value of 15 or less stays at 15 or less with bit 2
-inverted and a larger one stays larger; found by reasoning, the tool's proof
-did not decide it). The survivors 3 (lane 1's tracker, carrier 23's dPMR
+`taken_any` without reset) and 5 (lane 0's `first_payload[2]` inverted in
+a comparison that the bit cannot change, which the tool's proof did not
+decide), all in the same table. The survivors 3 (lane 1's tracker, carrier 23's dPMR
 count reset inverted) and 99 (lane 0's early-word term of `ended_records`
 stuck at 0) of the run on commit 774427a's first bench are caught since
 commit 1d0dc89 by the `dpmr` run (carrier 23's count after a commit and
