@@ -224,3 +224,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - clean, main and extra rules
      - 106,402 cells in the final layout, 166,870 at synthesis
+   * - r24
+     - 0f95d97, on r23's build, every stage again
+     - flow from synthesis to the GDS, with the patch stage (``tdo``); sign-off not run yet
+     - +0.090 (flow's final reading); ``tdo`` +0.268 after the patch
+     - 0
+     - +0.022 fast (flow's final reading)
+     - 0
+     - not run
+     - 167,659 cells at synthesis

@@ -30,7 +30,8 @@ record`, with every own check passing (run record r23). The layout figures
 in the next section are r23's. The RTL changed after r23 (section Mends
 after run r23): the combiner's hold before a burst, the decision pass's
 order and its waits on the lanes, and the timing tracker's period start.
-That RTL is not laid out and signed off yet (section Closed and open). The
+Run r24 laid that RTL (commit 0f95d97) out from synthesis to the GDS
+(run record r24); its sign-off is not run yet (section Closed and open). The
 decision pass's 3,500-cycle target is not met in every allowed case, and
 the bench's `late_strobe` run now gives the sign-off's goal one such case.
 
@@ -165,8 +166,14 @@ that stores DMR payload word 1, strobe 11 cycles into it).
 
 Open for the mended RTL:
 
-- The RTL of commit 0f95d97 (the same function as 774427a) is not laid out
-  and signed off yet. Run r23's layout holds the RTL before commit 0a027f6.
+- Run r24 laid out the RTL of commit 0f95d97 (the same function as
+  774427a) to the GDS, with the patch stage's `tdo` repair needed again
+  (+0.101 to +0.268 ns), but neither the sign-off command nor the own checks
+  have run on it, so the tables above still give r23's layout, which holds
+  the RTL before commit 0a027f6. The flow's last reading of r24 has fast
+  hold at +0.022 ns, below the 0.03 ns that the ECO's close pass aims for.
+  The `late_strobe` run adds 7.1 million cycles to the bench (about half
+  again), which lengthens the gate simulation of sign-off.
 - The decision pass misses its target of 3,500 cycles in allowed cases.
   With every carrier enabled, from `slot_strobe` to `irq`, the decision
   probe (`python3 scripts/decision_probe.py`, outside the bench and CI, 745 s
