@@ -201,7 +201,8 @@ module mcrx_combiner
   // A frame whose next carrier to prepare may still get records or compaction waits before its cycle 0
   // at HOLD_K, where no request is made. It leaves only once the previous burst has written its loop
   // state, because the fixed overlap of a burst's tail with the next frame's loop state reads holds only
-  // without a wait.
+  // without a wait. A carrier counts as pending whatever its enable bit, since the pass takes that bit
+  // only after the wait, at the burst's record request.
   localparam logic [6:0] HOLD_K = 7'd127;
 
   function automatic logic carrier_pending(input logic [5:0] position);
@@ -211,7 +212,7 @@ module mcrx_combiner
     carrier = carrier_at(position);
     lane = lane_of(carrier);
     offset = carrier - 5'(lane_first_carrier(int'(lane)));
-    carrier_pending = !position[5] && carrier_enable[carrier] &&
+    carrier_pending = !position[5] &&
                       (lane_waiting[lane] || (lane_open[lane] && lane_done[5*int'(lane) +: 5] <= offset));
   endfunction
 
@@ -226,7 +227,8 @@ module mcrx_combiner
 
   // A DMR carrier whose lane can still write only symbols stops the whole pass, clock and all, in the
   // cycle before the read of the first word that the lane may write. No read is then in flight, and no
-  // request is held at the slot ports.
+  // request is held at the slot ports. The stop follows the enable and mode that the pass took for the
+  // burst.
   logic late_pending;
   logic [6:0] late_k;
   logic [4:0] frame_carrier;
@@ -242,7 +244,7 @@ module mcrx_combiner
     end else begin
       start_blocked <= carrier_unwritten(6'd0) || carrier_unwritten(6'd1);
       next_blocked <= carrier_unwritten((k == HOLD_K) ? frame + 6'd1 : frame + 6'd2);
-      late_pending <= carrier_pending(frame) && !carrier_dpmr[frame_carrier] && lane_symbols[lane_of(frame_carrier)] && !lane_records[lane_of(frame_carrier)];
+      late_pending <= frame_enabled && !frame_dpmr && carrier_pending(frame) && lane_symbols[lane_of(frame_carrier)] && !lane_records[lane_of(frame_carrier)];
       late_k <= {lane_word[4*int'(lane_of(frame_carrier)) +: 4], 3'd1};
     end
   end
