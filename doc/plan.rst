@@ -540,13 +540,16 @@ has finished streaming and the lane memories have been cleared, and once
 the first two carriers are written. It decides the period that has just
 ended, with that period's parity ``q`` and bank, and takes the lanes'
 carriers in turn (0, 16, 1, 17 and so on up to 31), so that each lane's last
-frame stays ahead of it. A carrier is pending while it is enabled and its
-lane has not yet begun the ended period's last frame or has not yet finished
-the carrier in it. A pending carrier counts as unwritten when it is dPMR or
-its lane's last frame can still write records. Before each burst's cycle 0
-the pass waits for the carrier that the burst prepares to be written, and a
-wait also lasts until the previous burst has written its loop state. A
-pending DMR carrier whose lane's last frame can store only symbols stops the
+frame stays ahead of it. A carrier is pending while its lane has not yet
+begun the ended period's last frame or has not yet finished the carrier in
+it, whatever the carrier's enable bit. A pending carrier counts as unwritten
+when it is dPMR or its lane's last frame can still write records. Before
+each burst's cycle 0 the pass waits for the carrier that the burst prepares
+to be written, and a wait also lasts until the previous burst has written
+its loop state. The pass takes a carrier's enable and mode bits once, when
+it requests the carrier's records after that wait, and decides the burst
+with them. A pending carrier that the pass has taken as an enabled DMR
+carrier, and whose lane's last frame can store only symbols, stops the
 whole pass, with the combiner's clock gated, in cycle ``8 * W + 1`` of its
 burst, where ``W`` is the lane's first payload word, until the lane has
 finished it. No slot read is in flight and no request is held in that cycle,

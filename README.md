@@ -141,7 +141,10 @@ combiner's hold before a burst for the decision probe's assertion failure,
 commits d5df399, eb552b3 and 774427a make the mends of section Mends after
 run r23 (774427a for the `late_strobe` run's failure on the ended frame's
 compaction), and commit 0f95d97 moves one declaration ahead of its use for
-the floorplan's elaboration.
+the floorplan's elaboration. Commit 5e38c35 makes the pass's last-frame
+stop follow the enable that the pass took for the burst, and its waits
+read no enable, for a failing case at the pins (a CARRIER_ENABLE write
+landing during the stop for carrier 0).
 A later change to `rtl/` must name its reason in its commit: a report, a
 review finding or a failing test.
 
@@ -192,11 +195,14 @@ Open for the mended RTL:
   timing). Meeting it needs a change of the architecture's decision pass or
   of the rule that gives the frame in the lanes at the boundary to the ended
   period; neither is made.
-- The pass decides whether to wait for a carrier from the combiner's copy of
-  CARRIER_ENABLE and CARRIER_DPMR, while each lane stores with the copy that
-  it took at the frame's carrier 0 sample. A mode or enable write that lands
-  during the period's last frame can therefore make the pass skip a wait
-  that the lane's copy needed. Found by reading the RTL, not tested.
+- A CARRIER_DPMR write that lands during the period's last frame can make
+  the pass's wait before a burst, which reads the live mode bit, differ from
+  the copy that the lane took at the frame's carrier 0 sample, so that
+  carrier's burst in that pass may hold symbols that the lane had not yet
+  written. The register's description leaves the carrier's idle counts and
+  offsets unspecified until its first sync in the new mode, and so its
+  bursts. Found by reading the RTL, not tested. A CARRIER_ENABLE write
+  changes no wait or stop of the pass (plan, Decision pass).
 - The tracker's period roll, which waits for the ended period's last
   stream, and its committed flag, set from the registered commit, rely on
   frames at least 2,200 cycles apart with every carrier enabled, so that the
