@@ -646,7 +646,7 @@ bench's ``late_strobe`` run times three such cases. When the last frame can
 store DMR symbol 131, the pass stops for carrier 0 and then for carrier 16
 and takes 3,570 cycles with the strobe 11 cycles after that byte, each cycle
 of later strobe taking one cycle off, down to 3,478 from about 100 cycles
-(3,492 in ``late_strobe`` with the strobe at 86 cycles). In dPMR it takes at
+(3,522 in ``late_strobe`` with the strobe at 56 cycles). In dPMR it takes at
 most 2,636 cycles. A short period that ends on the frame in which every DMR
 carrier commits its sync while its timeslot is idle is the worst case. The
 pass then waits before it starts for the records and the first-half

@@ -28,6 +28,7 @@ DROP = 0x08
 MARK = 0x09
 END = 0x0F
 WRITE_IN_FRAME = 0x0A
+STROBE_WITH_WRITE = 0x0B
 
 MARK_CHIP_RESET = 1
 MARK_TAP_RESET = 2
@@ -97,6 +98,11 @@ DPMR_PATTERN_CONTROL = 0x0775
 SLOW_SPACING = 3000
 SLOW_FRAMES = 8
 COMMIT_SPACING = 2202
+
+# late_symbols: strobe lead into the last frame, and the last data bit of the CARRIER_ENABLE write in cycles after
+# the strobe, after the pass has taken carrier 0's enable and before lane 0 has finished carrier 0
+LATE_LEAD = 56
+LATE_ENABLE_DELAY = 43
 
 # an amplitude of 200 gives a magnitude of at most 1, so the branch power reads 0 while the branch still decodes
 ZERO_POWER_AMPLITUDE = 200.0
@@ -340,23 +346,40 @@ class Case:
         self.settle()
         self._command(END)
 
-    def frame_then_strobe(self, words, lead, label=None, after=None):
+    def frame_then_strobe(self, words, lead, label=None, after=None, write=None):
         """The period's last frame, with the strobe lead cycles after its first byte, while the lanes still work.
 
         after, if given, counts the cycles from that byte to the next command, so that a frame may follow at
-        the frame spacing."""
+        the frame spacing. write, if given as (address, data, delay), is a register write whose last data bit
+        comes delay cycles after the strobe, while the pass runs. It starts inside the previous frame's wait,
+        which is shortened to keep the frame spacing. The pass is predicted with the registers from before the
+        write, so the write may change only what the pass has taken by then."""
         self._flush()
         self.settle()
         wait = self.spacing() + STROBE_MARGIN if after is None else after - lead
+        if write is not None:
+            address, data, delay = write
+            early = WRITE_LEAD - delay - lead
+            if self.last_frame_command is None or early <= 0 or lead > 255 or delay + WRITE_REACH > wait:
+                raise ValueError(f"{self.name}: a write {delay} cycles after a strobe is not placed in a frame's wait")
+            argument = self.script[self.last_frame_command] & 0xFFFFFF
+            if argument - early < self.spacing():
+                raise ValueError(f"{self.name}: a write before the strobe leaves less than a frame spacing")
+            self.script[self.last_frame_command] -= early
         self.frames.append(np.asarray(words, dtype=np.int64))
         self.pending.append(words)
-        self._command(FRAME, lead)
-        self.cycles += lead
         self._flush()
         result = self.model.boundary()
         self.unchecked.append(result)
         self.passes.append((label, result))
-        self._command(STROBE, wait)
+        if write is None:
+            self._command(FRAME, lead)
+            self._command(STROBE, wait)
+        else:
+            self.model.write(address, data)
+            self._command(STROBE_WITH_WRITE, (delay << 48) | (lead << 40) | (address << 32) | (data & 0xFFFFFFFF))
+            self._command(WAIT, wait - delay)
+        self.cycles += lead
         self.strobe_cycle = self.cycles
         self.cycles += wait
         self.last_frame_command = None
@@ -1387,11 +1410,14 @@ def late_strobe(case):
         "Slot strobes inside a period's last frame with every carrier enabled in DMR, each case after a chip "
         "reset. The bench times every pass from slot_strobe to irq and prints the figure without a limit. "
         "First, a period of 1,152 frames at BURST_OFFSET 11 with a burst on every carrier at d = 12 to 15, so "
-        "that frames 1,148 to 1,151 store the bursts' symbol 131, and the strobe rises 86 clk cycles after "
-        "the first byte of frame 1,151. Second, a period at BURST_OFFSET 6 with every burst at d = 0 that ends "
-        "on frame 668, in which every carrier's sync commits while its timeslot is idle, with the strobe 71 "
-        "cycles after that frame's first byte. In both, frames come 2,200 cycles apart and 3,000 apart from "
-        f"{SLOW_FRAMES} frames before the period's end on. Last, with frames 2,202 cycles apart, carrier 31 "
+        "that frames 1,148 to 1,151 store the bursts' symbol 131, and the strobe rises "
+        f"{LATE_LEAD} clk cycles after the first byte of frame 1,151. Carrier 0 is at d = 15, and a write of "
+        f"CARRIER_ENABLE that clears it lands {LATE_ENABLE_DELAY} cycles after the strobe, while lane 0 still "
+        "works on carrier 0 in that frame. The pass has taken carrier 0's enable by then, so its burst is "
+        "decided whole from its own period's samples. Second, a period at BURST_OFFSET 6 with every burst at "
+        "d = 0 that ends on frame 668, in which every carrier's sync commits while its timeslot is idle, with "
+        "the strobe 71 cycles after that frame's first byte. In both, frames come 2,200 cycles apart and "
+        f"3,000 apart from {SLOW_FRAMES} frames before the period's end on. Last, with frames 2,202 cycles apart, carrier 31 "
         "commits a sync at d = 0 in frame 668 of timeslot 0, the strobe rises 1,000 cycles after that "
         "frame's first byte and frame 0 of the next period follows at the frame spacing. The commit belongs "
         "to the ended period, so after a period of 40 frames in timeslot 1 the same transmitter's next burst "
@@ -1404,12 +1430,12 @@ def late_strobe(case):
     case.end()
 
 
-def end_slowly(case, timeline, frames, lead):
+def end_slowly(case, timeline, frames, lead, write=None):
     """Plays period 0 with its last frames SLOW_SPACING apart and the strobe lead cycles into its last frame."""
     length = timeline.lengths[0]
     for index in range(length - 1):
         case.frame(frames[index], after=SLOW_SPACING if index >= length - 1 - SLOW_FRAMES else None)
-    case.frame_then_strobe(frames[length - 1], lead, label=(timeline, 0), after=SLOW_SPACING)
+    case.frame_then_strobe(frames[length - 1], lead, label=(timeline, 0), after=SLOW_SPACING, write=write)
     for index in range(length, timeline.frame_count):
         case.frame(frames[index], after=SLOW_SPACING)
     case.settle()
@@ -1425,12 +1451,17 @@ def full_load(timeline, offset, timing, seed):
             start_phase=(float(rng.uniform(0, 6.3)), float(rng.uniform(0, 6.3))))
 
 
+def late_timing(carrier):
+    """d = 12 to 15 in turn, with carrier 0 at 15, so that its burst ends in the period's last frame."""
+    return 15 if carrier == 0 else 12 + carrier % 4
+
+
 def late_symbols(case):
     offset = 11
     timeline = Timeline([1152, 2], seed=11002)
-    full_load(timeline, offset, lambda carrier: 12 + carrier % 4, 11001)
+    full_load(timeline, offset, late_timing, 11001)
     for carrier in range(mm.CARRIERS):
-        timing = 12 + carrier % 4
+        timing = late_timing(carrier)
         hold_first_half(timeline, 0, carrier, timing)
 
         # an odd d leaves the four-phase samples of the first half off the symbol centres
@@ -1442,7 +1473,12 @@ def late_symbols(case):
     ready(case)
     case.write(mm.IRQ_ENABLE, 0x1)
     case.write(mm.BURST_OFFSET, offset)
-    end_slowly(case, timeline, frames, 86)
+
+    # Carrier 0 is cleared in CARRIER_ENABLE while lane 0 still works on it in the last frame, so the pass must
+    # still stop on its burst. The burst is decided whole, since the pass took its enable before the write.
+    if last_frame(offset, 15) != timeline.lengths[0] - 1:
+        raise ValueError("late_strobe: carrier 0's symbol 131 is not in the period's last frame")
+    end_slowly(case, timeline, frames, LATE_LEAD, write=(mm.CARRIER_ENABLE, 0xFFFFFFFE, LATE_ENABLE_DELAY))
 
 
 def commits_in_last_frame(case):

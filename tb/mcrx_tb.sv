@@ -1069,7 +1069,7 @@ module mcrx_tb;
     expect_commands = 0;
     foreach (script[i]) begin
       opcode = script[i][63:56];
-      if (opcode == 8'h01 || opcode == 8'h08)
+      if (opcode == 8'h01 || opcode == 8'h08 || opcode == 8'h0A || opcode == 8'h0B)
         frame_commands++;
       if (opcode == 8'h05)
         expect_commands++;
@@ -1190,6 +1190,58 @@ module mcrx_tb;
     note_progress();
   endtask
 
+  // The case's next frame with the slot strobe lead clk cycles after its first byte, and a register write whose
+  // last data bit comes delay cycles after the strobe. The write starts when the command does, and the frame
+  // and the strobe are timed from it, because the write is longer than the lead and the delay together.
+  task automatic strobe_with_write(input bit [6:0] address, input bit [31:0] data, input int lead, input int delay);
+    realtime start_at;
+    realtime strobe_at;
+    realtime frame_at;
+    realtime strobe_time;
+    real     strobe_lead;
+    real     write_delay;
+
+    if ((frame_pointer + 1) * 64 > frame_data.size()) begin
+      fail("frames.hex has no frame for the strobe with a write");
+      return;
+    end
+    for (int i = 0; i < 64; i++)
+      tx_words[i] = frame_data[frame_pointer * 64 + i];
+    frame_pointer++;
+    if (measure_decision && irq !== 1'b0)
+      spi_write(ADDR_IRQ_STATUS, 32'h1);
+    wait_frames_sent();
+
+    start_at = clear_of_clk($realtime + clk_period);
+    strobe_at = start_at + (spi_low_clks + 39 * (spi_high_clks + spi_low_clks) - delay) * clk_period;
+    frame_at = strobe_at - lead * clk_period;
+    if (frame_at - ddc_period < start_at) begin
+      fail($sformatf("a write %0d clk cycles after a strobe %0d cycles into a frame starts after the frame",
+                     delay, lead));
+      return;
+    end
+
+    // the driver takes the frame at the ddc_clk edge after frame_pending rises
+    fork
+      spi_write_at(address, data, start_at);
+      begin
+        #(frame_at - ddc_period - $realtime);
+        queue_frame();
+        #(strobe_at - clk_period - $realtime);
+        raise_strobe();
+        strobe_time = $realtime;
+      end
+    join
+    strobe_lead = (strobe_time - frame_first_byte) / clk_period;
+    write_delay = (spi_last_rise - strobe_time) / clk_period;
+    $display("[%0.3f ns] strobe %0.1f clk cycles into the frame, write of 0x%02h landing %0.1f cycles after it",
+             $realtime, strobe_lead, address, write_delay);
+    if (strobe_lead < lead - 2 || strobe_lead > lead + 3 || write_delay < delay - 1 || write_delay > delay + 1)
+      fail($sformatf("strobe %0.1f clk cycles into the frame and write %0.1f after it, timed for %0d and %0d",
+                     strobe_lead, write_delay, lead, delay));
+    note_progress();
+  endtask
+
   task automatic run_mark(input int label);
     $display("[%0.3f ns] MARK %0d", $realtime, label);
     case (label)
@@ -1251,6 +1303,7 @@ module mcrx_tb;
                         $sformatf("POLL at command %0d", pc), value);
         8'h09: run_mark(argument[7:0]);
         8'h0A: frame_with_write(argument[38:32], argument[31:0], argument[55:40]);
+        8'h0B: strobe_with_write(argument[38:32], argument[31:0], argument[47:40], argument[55:48]);
         8'h0F: begin
           ended = 1'b1;
           break;

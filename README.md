@@ -121,7 +121,7 @@ the pass, Decision pass and Frame timing).
 | Defect | Mend | Bench check |
 |---|---|---|
 | A wait before a burst could let a carrier's loop-state read meet the running burst's write | the hold counts the bursts in flight | `capture`: eight periods of two frames whose pass waits right after a burst |
-| The decision pass waited for each lane's last frame carrier by carrier, up to 5,686 cycles | carriers in lane turns, a mid-burst stop before the first word that a symbol-only last frame can write, compaction counted per carrier, the ended frame open while its compaction runs | `late_strobe`: strobe 86 cycles into frame 1,151 with symbol 131 stored there, and 71 cycles into a last frame of every carrier's sync commit (the figure goes to the sign-off's goal) |
+| The decision pass waited for each lane's last frame carrier by carrier, up to 5,686 cycles | carriers in lane turns, a mid-burst stop before the first word that a symbol-only last frame can write, compaction counted per carrier, the ended frame open while its compaction runs | `late_strobe`: strobe 56 cycles into frame 1,151 with symbol 131 stored there, and 71 cycles into a last frame of every carrier's sync commit (the figure goes to the sign-off's goal) |
 | A sync committed in a period's last frame counted to the next period at the minimum frame spacing | the tracker rolls its counts and committed flags after the ended period's last frame is decided | `late_strobe`: carrier 31 committing in frame 668, frames 2,202 cycles apart |
 
 ## RTL freeze
@@ -183,7 +183,7 @@ Open for the mended RTL:
   (3,480 from about 100 cycles on), 2,636 in dPMR, and 3,916 in DMR at any
   BURST_OFFSET when a short period ends on the frame in which every carrier
   commits its sync while its timeslot is idle. The `late_strobe` run gives
-  3,492 and 3,854 cycles for its two cases, and its figure of 3,854 is the
+  3,522 and 3,854 cycles for its two cases, and its figure of 3,854 is the
   largest FIGURE decision_cycles of the bench, so the sign-off's goal reports
   the miss. In the last case the first carrier's records exist only about
   130 cycles after its sample, and 32 bursts of 108 cycles follow at one
