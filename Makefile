@@ -34,7 +34,7 @@ STAMP = python3 scripts/stamp.py
 SYNTH_INPUTS = $(wildcard design.json) rtl flow/config.mk flow/synth_keep.tcl constraints/$(DESIGN).func.sdc
 PLACE_INPUTS = flow/post_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/pre_resize.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/stage_report.tcl flow/clock_sides.tcl
-GRT_INPUTS = flow/post_grt.tcl flow/global_route_args
+GRT_INPUTS = flow/pre_grt.tcl flow/post_grt.tcl
 # the detailed route reads no hook of its own, so its stamp follows the flow's own script
 ROUTE_INPUTS = $(FLOW_HOME)/scripts/detail_route.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_clock.tcl constraints/$(DESIGN).shift.sdc flow/fill_db.sh flow/fill_db.py \
@@ -119,9 +119,9 @@ gds: $(FINAL_GDS)
 $(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-# the global route may leave a few overflowing edges to the detailed router; the sign-off counts what it leaves
+# the hook is named here rather than in config.mk, so that a change to it reruns from the global route
 $(GRT_ODB): $(CTS_ODB) $(STAMPS)/grt.sha
-	$(ORFS) GLOBAL_ROUTE_ARGS="$$(cat $(CURDIR)/flow/global_route_args)" do-5_1_grt
+	$(ORFS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_grt.tcl do-5_1_grt
 
 $(PRE_ECO_ODB): $(GRT_ODB) $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
