@@ -113,8 +113,8 @@ mended mechanisms.
 
 ## Mends after run r23
 
-Three defects seen at the chip's pins after run r23 were mended in the RTL.
-Each has a check in the bench that fails on the RTL of run r23. The plan
+Four defects seen at the chip's pins after run r23 were mended in the RTL.
+Each has a check in the bench that fails on the RTL before its mend. The plan
 states the mended mechanisms (sections Timing and idle state, Progress for
 the pass, Decision pass and Frame timing).
 
@@ -123,6 +123,7 @@ the pass, Decision pass and Frame timing).
 | A wait before a burst could let a carrier's loop-state read meet the running burst's write | the hold counts the bursts in flight | `capture`: eight periods of two frames whose pass waits right after a burst |
 | The decision pass waited for each lane's last frame carrier by carrier, up to 5,686 cycles | carriers in lane turns, a mid-burst stop before the first word that a symbol-only last frame can write, compaction counted per carrier, the ended frame open while its compaction runs | `late_strobe`: strobe 56 cycles into frame 1,151 with symbol 131 stored there, and 71 cycles into a last frame of every carrier's sync commit (the figure goes to the sign-off's goal) |
 | A sync committed in a period's last frame counted to the next period at the minimum frame spacing | the tracker rolls its counts and committed flags after the ended period's last frame is decided | `late_strobe`: carrier 31 committing in frame 668, frames 2,202 cycles apart |
+| A CARRIER_ENABLE write during the pass's last-frame stop ended the stop | the stop follows the enable and mode that the pass took for the burst, and the waits before a burst read no enable | `late_strobe`: carrier 0 cleared 43 cycles after the strobe, during its stop |
 
 ## RTL freeze
 
@@ -150,22 +151,19 @@ review finding or a failing test.
 
 ## Closed and open
 
-For the RTL of commit 774427a with the bench of commit 1d0dc89: every bench
+For the RTL of commit 5e38c35 with the bench of commit 23e2332: every bench
 run passes (17 of 17 items of `signoff run --only lock,design,bench`, the
-twelve runs taking 115 to 149 s in all on a loaded machine against the
-command's 40 s guide), coverage passes, and the mutant run of that bench
-(`signoff run --only lock,design,bench,coverage,mutants`) caught 27 of 30
-and 18 of 20 in control logic, over the bars of 26 and 14. Its survivors
-are 1 and 4 (design review, section Equivalent mutants, as before), 100
-(the combiner's `prepared_decided` without reset), 98 (lane 0's
-`taken_any` without reset) and 5 (lane 0's `first_payload[2]` inverted in
-a comparison that the bit cannot change, which the tool's proof did not
-decide), all in the same table. The survivors 3 (lane 1's tracker, carrier 23's dPMR
-count reset inverted) and 99 (lane 0's early-word term of `ended_records`
-stuck at 0) of the run on commit 774427a's first bench are caught since
-commit 1d0dc89 by the `dpmr` run (carrier 23's count after a commit and
-after eleven periods without one) and the `timeslots` run (a last frame
-that stores DMR payload word 1, strobe 11 cycles into it).
+twelve runs taking 129 s in all against the command's 40 s guide), coverage
+passes (99.1% of lines, 97.4% of branches), and the mutant run of that
+bench (`make bench NUM_CORES=6`) caught 27 of 30 and 18 of 20 in control
+logic, over the bars of 26 and 14. Its survivors are 1 and 4 (design
+review, section Equivalent mutants, as before), 99 (the combiner's
+`prepared_decided` without reset), 97 (lane 0's `taken_any` without reset)
+and 5 (lane 0's `first_payload[2]` inverted in a comparison that the bit
+cannot change, which the tool's proof did not decide), all in the same
+table. The `late_strobe` run's `late_symbols` case writes CARRIER_ENABLE
+during carrier 0's last-frame stop, and fails on the combiner of commit
+b1bce04 (carrier 0's words 14 and 15).
 
 Open for the mended RTL:
 
