@@ -233,3 +233,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - 167,659 cells at synthesis
+   * - r25
+     - 5e38c35 (RTL), 4b11bbf (flow), on r24's build, every stage again
+     - flow from synthesis to the GDS, with the patch stage (``tdo``); sign-off started, not ended when recorded
+     - +0.105 (flow's final reading); ``tdo`` +0.091 after the patch
+     - 0
+     - +0.051 fast (flow's final reading)
+     - 0 (after commit 4b11bbf; 2 edges before it)
+     - not run
+     - 167,967 cells in the synthesis report

@@ -31,8 +31,11 @@ in the next section are r23's. The RTL changed after r23 (section Mends
 after run r23): the combiner's hold before a burst, the decision pass's
 order and its waits on the lanes, and the timing tracker's period start.
 Run r24 laid that RTL (commit 0f95d97) out from synthesis to the GDS
-(run record r24); its sign-off is not run yet (section Closed and open). The
-decision pass's 3,500-cycle target is not met in every allowed case, and
+(run record r24), and was not signed off. Commit 5e38c35 then made the
+pass's last-frame stop follow the enable that the pass took for the burst.
+Run r25 laid that RTL out to the GDS with the global-route setting of
+commit 4b11bbf (run record r25); its sign-off had not ended when this was
+written (section Closed and open). The decision pass's 3,500-cycle target is not met in every allowed case, and
 the bench's `late_strobe` run now gives the sign-off's goal one such case.
 
 ![Routed layout, run r23 (mended RTL, signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r23_routed.png)
@@ -167,13 +170,13 @@ b1bce04 (carrier 0's words 14 and 15).
 
 Open for the mended RTL:
 
-- Run r24 laid out the RTL of commit 0f95d97 (the same function as
-  774427a) to the GDS, with the patch stage's `tdo` repair needed again
-  (+0.101 to +0.268 ns), but neither the sign-off command nor the own checks
-  have run on it, so the tables above still give r23's layout, which holds
-  the RTL before commit 0a027f6. The flow's last reading of r24 has fast
-  hold at +0.022 ns, below the 0.03 ns that the ECO's close pass aims for.
-  The `late_strobe` run adds 7.1 million cycles to the bench (about half
+- Run r25 laid out the RTL of commit 5e38c35 to the GDS, with the patch
+  stage's `tdo` repair needed again (-0.013 to +0.091 ns). The flow's last
+  reading is +0.105 ns of setup at the slow corner and +0.051 ns of hold at
+  the fast corner. Its sign-off run and own checks were started at commit
+  ea1fd4d and had not ended when this was written, so the tables above
+  still give r23's layout, which holds the RTL before commit 0a027f6. The
+  `late_strobe` run adds 7.1 million cycles to the bench (about half
   again), which lengthens the gate simulation of sign-off.
 - The decision pass misses its target of 3,500 cycles in allowed cases.
   With every carrier enabled, from `slot_strobe` to `irq`, the decision
