@@ -54,7 +54,7 @@ commit e7958ac, unless another run is named.
 | output port | 13 ns into 10 pF against `out_clk` | met at every corner (+9.993 ns slow, with the clock-based multicycle of the mended constraint) | r23 |
 | JTAG | 40% of `tck` each side | met, `tdo` +0.133 ns slow (+0.097 ns with the whole fill) | r23 |
 | scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.328 ns slow, hold met; the scan shift simulation passes through all eight chains | r23 |
-| decision pass | at most 3,500 cycles | not met in every allowed case: 3,478 cycles with every carrier in DMR in the workload; 3,492 with the strobe 86 cycles into a last frame that stores DMR symbol 131 and 3,570 with it 11 cycles in; 3,854 and 3,916 in a short period that ends on the frame of every carrier's sync commit (strobe 71 and 11 cycles in); dPMR at most 2,636 | bench of commit 774427a, `workload` and `late_strobe` runs; decision probe (`scripts/decision_probe.py`) on the same RTL |
+| decision pass | at most 3,500 cycles | not met in every allowed case: 3,478 cycles with every carrier in DMR in the workload; 3,522 with the strobe 56 cycles into a last frame that stores DMR symbol 131 and 3,570 with it 11 cycles in; 3,854 and 3,916 in a short period that ends on the frame of every carrier's sync commit (strobe 71 and 11 cycles in); dPMR at most 2,636 | RTL of commit 5e38c35: bench of commit 23e2332, `workload` and `late_strobe` runs; decision probe (`scripts/decision_probe.py`, run record r25) |
 | lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | r23 bench |
 | cells | about 30,000 (estimate) | 106,402 standard cells with `LANES` = 2 besides fill, decap and 455 antenna diodes, buffers and hold buffers included; 166,870 at synthesis | r23 |
 | die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 54.7% at the floorplan, 67.2% of the core in cells, SRAMs and diodes | r23 |
