@@ -100,8 +100,8 @@ reason = "the slot strobe is sampled by clk through a two-flop synchroniser and 
 # branch capture FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture_a.u_fifo.wr_gray", "u_core.u_capture_a.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_gray", "u_core.u_capture_b.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_bin[4]"]
-reason = "Gray-coded FIFO pointers, one bit changing a write or read; the top bit of a Gray pointer equals that of its binary count, and the synthesis of commit 9407a04 keeps one flop for both in branch B's write pointer"
+from = ["u_core.u_capture_a.u_fifo.wr_gray", "u_core.u_capture_a.u_fifo.rd_gray", "u_core.u_capture_b.u_fifo.wr_gray", "u_core.u_capture_b.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read"
 
 [[crossing]]
 scheme = "qualified"
