@@ -8,7 +8,7 @@ from synthesis (167,967 cells in the synthesis report) on, starting at
 4b11bbf let it through, and the GDS was written at 19:33. The sign-off run,
 ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=14`` at commit ea1fd4d, was
 started on this build at 19:39 and had not ended when this record was
-written, so no sign-off figure is given here.
+written. What it had printed by 20:06 is below.
 
 .. figure:: r25_routed.png
 
@@ -68,3 +68,28 @@ Decision probe
 into a last frame that stores symbol 131, 3,916 cycles in the commit cases,
 2,636 in dPMR, and 3,478 and 2,180 for the workload's decision and filter
 figures.
+
+Sign-off, as far as it ran
+--------------------------
+
+By 20:06 these checks had reported: lock, design, size, structure,
+placement, bench (17 of 17), antenna, equivalence, coverage, grid,
+parasitics, corners, slack (63 of 63), exceptions, clocks, SDC and
+constrained passed. Two failed:
+
+.. code-block:: text
+
+   FAIL  crossings    15 of 16 items passed, 201 s
+           fail synchroniser/u_core.u_capture_a.u_fifo.wr_gray: u_core.u_capture_b.u_fifo.wr_bin[4]: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   19 of 28 items passed, 391 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst wire41194/A 3.002 ns (at most 2.507), _262350_/Y 3 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_lane[0].u_datapath.u_correlator.g_pattern[1].term_valid$_DFF_PN0_/Q 364.5 fF (at most 300)
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_core.u_lane[0].u_datapath.u_correlator.g_pattern[1].term_valid$_DFF_PN0_/Q 327.3 fF (at most 300)
+
+The electrical misses repeat in ``shift`` and ``mbist``. The crossings entry
+for branch B's binary write-pointer bit matched nothing, since this
+synthesis keeps the Gray pointer's top bit in a flop of its own; without
+the entry, ``signoff run --only crossings`` on this build passes 16 of 16.
+The slew and capacitance misses need a repair on the routed database. Gate
+simulation, mutants, DRC, LVS, IR, power, routing, the RTL proof, goals,
+record and the own checks had not reported.

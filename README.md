@@ -173,9 +173,18 @@ Open for the mended RTL:
 - Run r25 laid out the RTL of commit 5e38c35 to the GDS, with the patch
   stage's `tdo` repair needed again (-0.013 to +0.091 ns). The flow's last
   reading is +0.105 ns of setup at the slow corner and +0.051 ns of hold at
-  the fast corner. Its sign-off run and own checks were started at commit
-  ea1fd4d and had not ended when this was written, so the tables above
-  still give r23's layout, which holds the RTL before commit 0a027f6. The
+  the fast corner. Its sign-off run (started at commit ea1fd4d) had not
+  ended when this was written: of the checks that had reported, slack (63
+  of 63), clocks, equivalence, bench, coverage, placement, grid and the
+  constraint checks passed, crossings failed on a stale entry that the
+  next commit removes (16 of 16 with it), and electrical failed on four
+  pins over the slow corner's 2.507 ns slew limit (worst `wire41194/A`,
+  3.002 ns) and one over the 300 fF capacitance limit (lane 0's correlator
+  flop `g_pattern[1].term_valid`, 364.5 fF slow, 327.3 fF typical), which
+  the layout still has to repair. Gate simulation, mutants, DRC, LVS, IR,
+  power, routing, the RTL proof, the goals and the own checks had not
+  reported. The tables above therefore still give r23's layout, which
+  holds the RTL before commit 0a027f6. The
   `late_strobe` run adds 7.1 million cycles to the bench (about half
   again), which lengthens the gate simulation of sign-off.
 - The decision pass misses its target of 3,500 cycles in allowed cases.
