@@ -155,6 +155,85 @@ if { $pass in {shift close} } {
 } else {
   set ::layout_before [::mcrx_layout_state]
 }
+# design rule repair of the func SDC's session: the test controls are constant in both modes, which hides
+# their nets from the repair, and the clock mux is held for the tree, and its select sits on the test_mode
+# net, so both are freed for the repair alone; the limits stay set for the repairs that follow in the session
+proc ::mcrx_design_rules { transition capacitance margin } {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  set held [lmap inst [[ord::get_db_block] getInsts] { expr { [$inst isDoNotTouch] ? $inst : [continue] } }]
+  foreach inst $held { $inst setDoNotTouch 0 }
+  set_max_transition $transition [current_design]
+  set_max_capacitance $capacitance [current_design]
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+  foreach inst $held { $inst setDoNotTouch 1 }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# signal nets over a capacitance or slew at a corner on the extraction that the pass reads, as
+# {net capacitance_ff worst_slew_ns} each; clock nets are left to the clock repairs, and the nets between
+# the pads and the chip's ports, which carry the board's load, to the pads
+proc ::mcrx_heavy_nets { scene_name capacitance transition } {
+  set scene [sta::find_scene $scene_name]
+  if { $scene eq "NULL" } {
+    error "eco: no scene $scene_name"
+  }
+  set heavy {}
+  foreach net [get_nets -hierarchical *] {
+    set load [$net capacitance $scene max]
+    # a slew over the bound needs tens of fF behind even the weakest cell
+    if { $load * 1e12 <= 0.3 * $capacitance } {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $drivers] != 1 || [llength [get_property $drivers clocks]] || [llength [get_ports -quiet -of_objects $net]]
+         || [string match sg13g2_IOPad* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+    if { $load * 1e12 > $capacitance || $worst > $transition } {
+      lappend heavy [list [get_full_name $net] [expr { $load * 1e15 }] $worst]
+    }
+  }
+  return $heavy
+}
+
+# a net still over the bounds gets a buf_8 halfway between its driver and its loads' centre, which drives
+# all the loads, so that each of the two nets carries about half of the wire; both are routed again with the
+# pass's other changes
+proc ::mcrx_split_heavy_nets { scene_name capacitance transition } {
+  set split 0
+  foreach entry [::mcrx_heavy_nets $scene_name $capacitance $transition] {
+    lassign $entry name load slew
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set xs 0.0
+    set ys 0.0
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set xs [expr { $xs + $x }]
+      set ys [expr { $ys + $y }]
+    }
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+    set x [ord::dbu_to_microns [expr { round(($dx + $xs / [llength $loads]) / 2) }]]
+    set y [ord::dbu_to_microns [expr { round(($dy + $ys / [llength $loads]) / 2) }]]
+    puts [format "eco: %s drives %.1f fF, slew up to %.3f ns, to %d pins: split at (%.1f, %.1f)" $name $load $slew \
+      [llength $loads] $x $y]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] -buffer_name heavy_split \
+      -net_name heavy_split_net
+    incr split
+  }
+  puts "eco: $split nets over $capacitance pF or $transition ns at the $scene_name corner split"
+}
+
 if { $pass eq "hold" } {
   # clk's tree read on the extracted route (r12, before this: registers 3.960 to 4.809 ns slow, 99.9% under
   # 4.552 ns): stages that overshot come out, and the earliest registers get a stage, to a window of 0.45 ns
@@ -202,24 +281,12 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 if { $pass eq "func" } {
-  # the test controls are constant in both modes, which hides their nets from the design rule repair
-  # the clock mux is held for the tree, and its select sits on the test_mode net
-  unset_case_analysis [get_ports test_mode]
-  unset_case_analysis [get_ports scan_en]
-  set held [lmap inst [[ord::get_db_block] getInsts] { expr { [$inst isDoNotTouch] ? $inst : [continue] } }]
-  foreach inst $held { $inst setDoNotTouch 0 }
   # sign-off extracts long nets at up to three times the flow's slew, so weak drivers of long nets are
-  # buffered to a tighter slew here
-  set_max_transition 1.0 [current_design]
-  # and sign-off bounds every net at 300 fF, which the kit's cells allow well beyond (three nets at up to
-  # 330 fF in r09), so repair works to 250 fF
-  set_max_capacitance 0.25 [current_design]
-  # and sign-off reads the slow corner at 1.12 times this extraction's capacitance: six SRAM inputs over
-  # their slew and ten SRAM outputs over their load in r07 came within these margins
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  foreach inst $held { $inst setDoNotTouch 1 }
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  # buffered to a tighter slew here (1.0 ns), and sign-off bounds every net at 300 fF, which the kit's cells
+  # allow well beyond (three nets at up to 330 fF in r09), so repair works to 250 fF; sign-off reads the slow
+  # corner at 1.12 times this extraction's capacitance: six SRAM inputs over their slew and ten SRAM outputs
+  # over their load in r07 came within the margins of 20%
+  ::mcrx_design_rules 1.0 0.25 20
 
   # again here, for a grid floorplanned before post_pdn.tcl trimmed it
   source $::env(MCRX_FLOW)/strap_trim.tcl
@@ -418,6 +485,13 @@ if { $pass eq "setup" } {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_pad_tdo/c2p] -location $location \
     -buffer_name tdo_drive -net_name tdo_drive_net
 
+  # design rules again, now on the routed and filled extraction at sign-off's corners: r25's sign-off read
+  # four pins over the slow corner's 2.507 ns slew limit (up to 3.0 ns) and lane 0's correlator term_valid
+  # flop driving 364.5 fF against 300, which the func pass's repair, timing its own new nets on placement
+  # estimates, and the passes after it had left; the limits stay set for the setup repair below, whose moves
+  # then keep to them, and a net that the repair leaves over them is split
+  ::mcrx_design_rules 1.5 0.25 0
+  ::mcrx_split_heavy_nets slow 0.25 1.5
   repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100 -verbose
   ::mcrx_hold_rounds 4 0.05
   ::mcrx_write_unrouted setup
@@ -429,6 +503,10 @@ if { $pass eq "setup" } {
     $::env(RESULTS_DIR)/5_4_eco_close.spef
   ::mcrx_eco_parasitics $::env(RESULTS_DIR)/5_4_eco_close.spef
   ::mcrx_eco_report_test_clock clk u_core.u_clock_reset.u_ddc_clock_mux.u_cell
+
+  # the last pass that changes cells: a net that the setup pass's changes and their route took over the
+  # bounds is split, ahead of the hold repair, which then times the split nets
+  ::mcrx_split_heavy_nets slow 0.25 1.5
 
   # hold and removal in shift here and in func from a session of its own, each with the margin that keeps
   # 0.03 ns at sign-off after the route, rounds until neither mode has an endpoint left within it
