@@ -242,3 +242,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0 (after commit 4b11bbf; 2 edges before it)
      - not run
      - 167,967 cells in the synthesis report
+   * - r26
+     - 5e38c35 (RTL), f4900b8 (flow), empty build folder, every stage
+     - flow from synthesis through the ECO's close pass, patch stage under way; sign-off's electrical check alone on the close pass's routed database (28 of 28 pass)
+     - +0.237 (flow, close pass); ``tdo`` -0.054 before the patch
+     - 0
+     - +0.051 fast (flow, close pass)
+     - 0
+     - not run
+     - 167,967 cells in the synthesis report

@@ -34,9 +34,21 @@ Run r24 laid that RTL (commit 0f95d97) out from synthesis to the GDS
 (run record r24), and was not signed off. Commit 5e38c35 then made the
 pass's last-frame stop follow the enable that the pass took for the burst.
 Run r25 laid that RTL out to the GDS with the global-route setting of
-commit 4b11bbf (run record r25); its sign-off had not ended when this was
-written (section Closed and open). The decision pass's 3,500-cycle target is not met in every allowed case, and
-the bench's `late_strobe` run now gives the sign-off's goal one such case.
+commit 4b11bbf (run record r25); its sign-off failed the electrical check
+at the slow corner and did not end, and its build folder is gone. Run r26
+laid the same RTL out again from an empty build folder, with the ECO's
+design-rule repair of commit f4900b8 (run record r26). Its ECO ended with no
+detailed-route violation, the flow reading +0.237 ns of setup at the slow
+corner and +0.051 ns of hold at the fast corner, and the sign-off's
+electrical check, run alone on that routed database, passes 28 of 28 items;
+the patch stage (`tdo` at -0.054 ns before it), the final stage, the GDS and
+the sign-off run had not ended when this was written. No layout
+of the RTL of commit 5e38c35 has passed sign-off: the last layout that did
+is r23 (commit e7958ac), whose RTL lacks the mends of section Mends after
+run r23. The decision pass's 3,500-cycle target is not met in every allowed
+case; the bench's `late_strobe` run gives the sign-off's goal one such case,
+which stands in the sign-off's pending list (`signoff/pending`), so that a
+run whose only failure it is reads SIGNOFF OPEN, not PASS.
 
 ![Routed layout, run r23 (mended RTL, signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r23_routed.png)
 
@@ -170,23 +182,21 @@ b1bce04 (carrier 0's words 14 and 15).
 
 Open for the mended RTL:
 
-- Run r25 laid out the RTL of commit 5e38c35 to the GDS, with the patch
-  stage's `tdo` repair needed again (-0.013 to +0.091 ns). The flow's last
-  reading is +0.105 ns of setup at the slow corner and +0.051 ns of hold at
-  the fast corner. Its sign-off run (started at commit ea1fd4d) had not
-  ended when this was written: of the checks that had reported, slack (63
-  of 63), clocks, equivalence, bench, coverage, placement, grid and the
-  constraint checks passed, crossings failed on a stale entry that the
-  next commit removes (16 of 16 with it), and electrical failed on four
-  pins over the slow corner's 2.507 ns slew limit (worst `wire41194/A`,
-  3.002 ns) and one over the 300 fF capacitance limit (lane 0's correlator
-  flop `g_pattern[1].term_valid`, 364.5 fF slow, 327.3 fF typical), which
-  the layout still has to repair. Gate simulation, mutants, DRC, LVS, IR,
-  power, routing, the RTL proof, the goals and the own checks had not
-  reported. The tables above therefore still give r23's layout, which
-  holds the RTL before commit 0a027f6. The
-  `late_strobe` run adds 7.1 million cycles to the bench (about half
-  again), which lengthens the gate simulation of sign-off.
+- No layout of the RTL of commit 5e38c35 has passed sign-off. Run r25's
+  sign-off failed electrical on four pins over the slow corner's 2.507 ns
+  slew limit (worst `wire41194/A`, 3.002 ns) and one over the 300 fF
+  capacitance limit (lane 0's correlator flop `g_pattern[1].term_valid`,
+  364.5 fF), and did not end; its crossings failure on a stale entry was
+  removed by commit 5d15649. Run r26 laid the same RTL out again with the
+  ECO's design-rule repair of commit f4900b8. Its electrical check, run alone on
+  the ECO's routed database, passes 28 of 28 items (no pin over its slew or
+  capacitance limit in any mode or corner); the layout was not finished to
+  the GDS and the whole sign-off, gate simulation, DRC, LVS, IR, power and
+  the own checks were not run on it (run record r26). The tables above
+  therefore still give r23's layout, which holds the RTL before commit
+  0a027f6. The `late_strobe` run adds 7.1 million cycles to the bench
+  (about half again), which lengthens the gate simulation of sign-off
+  (12,478 s of r23's 3 h 28 min sign-off run, with the shorter bench).
 - The decision pass misses its target of 3,500 cycles in allowed cases.
   With every carrier enabled, from `slot_strobe` to `irq`, the decision
   probe (`python3 scripts/decision_probe.py`, outside the bench and CI, 745 s
@@ -411,7 +421,7 @@ documents and the records only, not the design, the flow or its inputs.
 | `constraints/` | one SDC per mode: `func`, `shift`, `mbist` |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan, power grid, scan, clock tree, ECO and fill scripts |
 | `scripts/` | own checks, reports and the hand-off views |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configuration, its pending list and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
