@@ -84,10 +84,32 @@ of the project's configuration whose ``files.odb`` names
            note: 21 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
            note: antenna diodes count as capacitance, and not as fanout
 
+The slack check, run the same way (``--only parasitics,corners,slack``),
+fails: besides the ``tdo`` output budget that the patch stage repairs, four
+register endpoints in lane 1's timing tracker miss setup at the slow corner
+in ``func`` and ``mbist``, while hold holds (+0.053 ns at worst):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 332 s
+   FAIL  slack        58 of 63 items passed, 336 s
+           fail output_setup/func/slow_1p08V_125C: -0.054026 ns (at least 0), u_core.u_tap.tdo$_DFF_NN0_/Q to tdo; 1 of 12 endpoints miss, by 0.05403 ns in all
+           fail setup/func/slow_1p08V_125C: -0.11214 ns (at least 0), u_core.u_lane[1].u_datapath.u_tracker.best_value[2]$_DFFE_PN0P_/Q to u_core.u_lane[1].u_datapath.u_tracker.candidate_corr_a[114]$_DFFE_PN0P_/D; 4 of 29750 endpoints miss, by 0.3103 ns in all
+   PASS  corners      15 of 15 items passed, 336 s
+
+The close pass read +0.237 ns on its own extraction, with the nets that it
+routes again on placement estimates. On the missing path the repair buffer
+``fanout40914`` (``sg13g2_buf_1``), which the flow's repair had inserted
+before the ECO, drives 146.6 fF at 0.93 ns of slew and takes 0.752 ns; the
+path holds three more ``buf_1`` stages (``place27829`` to ``place27831``,
+0.35 to 0.40 ns each). No split buffer of commit f4900b8 lies on it. These
+misses need a repair on the routed database, which was not made.
+
 No pin is over its slew or capacitance limit at any corner in ``func``,
 ``shift`` or ``mbist``; the largest fanout is 5 (``heavy_split45518/X``, one
 of the split buffers) and 6 (``wire40923/X``), against 8. The patch stage
 changes only the ``tdo`` path after this database: it read ``tdo`` at
 -0.054 ns of output setup before its repair (r25: -0.013 ns), so the stage
-stays in the build, and it was routing the ``tdo`` net again at 04:05. Slack, gate simulation, DRC, LVS, IR, power and the other checks
-were not run on r26, and the own checks were not run.
+stays in the build, and it was routing the ``tdo`` net again at 04:05. Gate
+simulation, DRC, LVS, IR, power and the other checks were not run on r26,
+and the own checks were not run.

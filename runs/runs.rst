@@ -244,8 +244,8 @@ with ideal clocks before the clock tree, and propagated after it.
      - 167,967 cells in the synthesis report
    * - r26
      - 5e38c35 (RTL), f4900b8 (flow), empty build folder, every stage
-     - flow from synthesis through the ECO's close pass, patch stage under way; sign-off's electrical check alone on the close pass's routed database (28 of 28 pass)
-     - +0.237 (flow, close pass); ``tdo`` -0.054 before the patch
+     - flow from synthesis through the ECO's close pass, patch stage under way; sign-off's electrical (28 of 28 pass) and slack checks alone on the close pass's routed database
+     - -0.112 (sign-off slack, close pass's database; flow read +0.237); ``tdo`` -0.054 before the patch
      - 0
      - +0.051 fast (flow, close pass)
      - 0

@@ -40,7 +40,10 @@ laid the same RTL out again from an empty build folder, with the ECO's
 design-rule repair of commit f4900b8 (run record r26). Its ECO ended with no
 detailed-route violation, the flow reading +0.237 ns of setup at the slow
 corner and +0.051 ns of hold at the fast corner, and the sign-off's
-electrical check, run alone on that routed database, passes 28 of 28 items;
+electrical check, run alone on that routed database, passes 28 of 28 items,
+while its slack check there reads -0.112 ns of register setup at the slow
+corner on four endpoints of lane 1's timing tracker (a `buf_1` repair buffer
+driving 146.6 fF on the path), unrepaired;
 the patch stage (`tdo` at -0.054 ns before it), the final stage, the GDS and
 the sign-off run had not ended when this was written. No layout
 of the RTL of commit 5e38c35 has passed sign-off: the last layout that did
@@ -190,7 +193,10 @@ Open for the mended RTL:
   removed by commit 5d15649. Run r26 laid the same RTL out again with the
   ECO's design-rule repair of commit f4900b8. Its electrical check, run alone on
   the ECO's routed database, passes 28 of 28 items (no pin over its slew or
-  capacitance limit in any mode or corner); the layout was not finished to
+  capacitance limit in any mode or corner), and its slack check there
+  fails on -0.112 ns of register setup at the slow corner (four endpoints of
+  lane 1's timing tracker, in `func` and `mbist`) besides the `tdo` budget
+  that the patch stage repairs; the layout was not finished to
   the GDS and the whole sign-off, gate simulation, DRC, LVS, IR, power and
   the own checks were not run on it (run record r26). The tables above
   therefore still give r23's layout, which holds the RTL before commit
