@@ -260,3 +260,12 @@ with ideal clocks before the clock tree, and propagated after it.
      - 0
      - not run
      - 167,967 cells in the synthesis report
+   * - r28
+     - 9910038 (flow), on r27's build from the ECO's close pass; sign-off on 3d69365 (pending list)
+     - patch stage (setup sizing within 0.25 ns, ``tdo`` path's stray buffer out), fill, final layout and whole sign-off with ``--record`` (wrote ``runs/signoff.csv``): SIGNOFF FAIL (gate simulation's ``late_strobe`` on the final netlist: no verdict within the time-out; goal on decision cycles open); final clock report: ``clk`` skew 0.569 ns slow
+     - +0.049 (``tdo``); registers +0.209
+     - 0
+     - +0.049 fast
+     - 0
+     - clean, 863 rules with density
+     - 107,632 cells in the final layout, 167,967 at synthesis

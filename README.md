@@ -18,74 +18,86 @@ applicable: frozen, rebuilt, levels, faults` (section Release 1.0).
 
 The RTL is that of commit 5e38c35: the release 1.1 design with the
 mends of sections Functional mends after run r20 and Mends after run r23.
-No layout of it has passed sign-off. The last layout that did is r23
-(commit e7958ac, run record r23), whose RTL lacks the mends after run r23,
-and the tables below give its figures; the recorded figures of
-`runs/signoff.csv` are r23's too. The flow lays the current RTL out from an
-empty build folder to the GDS at a fixed 8 threads (`FLOW_THREADS`), since
-the layout repeats exactly only at one thread count. After the
-ECO's close pass, which ends with no route violation, sign-off reads
-register setup misses at the slow corner in lane 1's timing tracker, behind
-`buf_1` repair buffers (run r26: -0.112 ns on four endpoints of the close
-pass's routed database, at 14 threads). The patch stage now sizes up the
-weak cells of every path that its extraction of that routed database, at
-sign-off's corners, reads within 0.25 ns of setup at the slow corner, and
-then lets the resizer size what is left; on a stand-in, the shift pass's
-routed database, the sign-off's slack check then read every setup item met
-(run record r27). It has not been run on a close pass's routed database,
-and no layout with it has ended a sign-off run. These setup misses, the recorded figures
-and the decision pass's 3,500-cycle goal, which the bench's `late_strobe`
-run misses, stand in the sign-off's pending list (`signoff/pending`, and
-section Closed and open), so that a run whose only failures they are reads
-SIGNOFF OPEN, not PASS.
+Run r28 (run record r28) is its layout: the flow from synthesis through
+the ECO's close pass laid out from an empty build folder at the fixed 8
+threads (`FLOW_THREADS`, since the layout repeats exactly only at one
+thread count; run record r27), then the patch stage, which sizes up the
+weak cells on every path within 0.25 ns of setup at the slow corner on its
+own extraction at sign-off's corners, the metal fill, the final stage and
+the GDS. Its sign-off, `make signoff SIGNOFF_FLAGS=--record NUM_CORES=11`,
+read
 
-![Routed layout, run r23 (mended RTL, signed off): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r23_routed.png)
+    SIGNOFF FAIL mcrx_chip (not signed off): 27 passed; failed: gatesim; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Two items fail, so the chip is not signed off. The gate simulation's
+`late_strobe` run on the final netlist gave no verdict within the check's
+time-out at the configuration's patience of 4 (its four starts stopped
+after 80 to 90 minutes); it passes on the synthesised netlist in 826 s, and
+the bench's other runs took 12 to 16 times as long on the final netlist.
+The decision pass's goal of 3,500 cycles fails on the bench's `late_strobe`
+figure of 3,854 cycles. Both stand in the sign-off's pending list
+(`signoff/pending`, and section Closed and open), so that a run whose only
+failures they are reads SIGNOFF OPEN. Every other check of the command
+passed, among them slack (63 of 63 items: register setup +0.209 ns and
+`tdo` +0.049 ns at the slow corner), DRC, LVS, IR drop and the 23 other
+gate simulation items. Every own check passed, but the final clock report
+(`make clock-report-final`) fails on `clk`'s skew at the slow corner:
+0.569 ns against the plan's 0.5 ns (section Closed and open).
+`runs/signoff.csv` holds r28's figures, and the tables below give r28's
+layout. No single run has gone from
+an empty build folder through the end of the sign-off: r27 laid the stages
+through the ECO's close pass out from an empty folder, and r28 went on from
+its build, whose stamps matched the checkout's inputs, so that those stages
+did not run again. The last layout that passed sign-off is r23 (commit e7958ac,
+run record r23), whose RTL lacks the mends after run r23.
+
+![Routed layout, run r28 (RTL of commit 5e38c35): pads grey, SRAMs blue, logic orange, keep-out hatched](runs/r28_routed.png)
 
 ## Targets and results
 
-Each row names the run that gave its figure: r23, the recorded sign-off of
-commit e7958ac, unless another run is named.
+Each row names the run that gave its figure: r28, the recorded sign-off of
+the RTL of commit 5e38c35, unless another run is named.
 
 | Target | Specification | Result | From |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.6806 ns) | met: register setup +0.176 ns slow (lane 1's tracker `candidate_corr_b[164]`), +3.511 ns typical, +5.274 ns fast; TNS 0 in every mode | r23 |
-| hold | not negative at every corner | met in every mode at every corner, worst +0.061 ns fast (the out RAM's `A_DIN[15]`) | r23 |
-| recovery and removal | not negative | met: recovery +1.607 ns slow (`rst_n` within its 8 ns budget), removal +0.218 ns fast in `shift` | r23 |
-| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r23 |
-| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+9.993 ns slow, with the clock-based multicycle of the mended constraint) | r23 |
-| JTAG | 40% of `tck` each side | met, `tdo` +0.133 ns slow (+0.097 ns with the whole fill) | r23 |
-| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +2.328 ns slow, hold met; the scan shift simulation passes through all eight chains | r23 |
+| core clock, slow corner | 115.2 MHz (8.6806 ns) | met: register setup +0.209 ns slow (lane 0's tracker, `correlation_a[25]` to `summed[25]`), +3.283 ns typical, +3.900 ns fast; TNS 0 in every mode | r28 |
+| hold | not negative at every corner | met in every mode at every corner, worst +0.049 ns fast (lane 0's correlation RAM read register `rdata[0]` to the scan input of the correlator's `g_pattern[3].sum[4]`) | r28 |
+| recovery and removal | not negative | met: recovery +1.692 ns slow (`rst_n` within its 8 ns budget), removal +0.291 ns fast in `func` and `mbist` (the TAP's reset synchroniser to `dr_shift[6]`) | r28 |
+| branch inputs | 1.0 to 7.3 ns after `ddc_clk` at the pins | met at every corner, 0.5 pF board net on branch B | r28 |
+| output port | 13 ns into 10 pF against `out_clk` | met at every corner (+10.740 ns slow at `out_data[7]`, with the clock-based multicycle of the mended constraint) | r28 |
+| JTAG | 40% of `tck` each side | met, `tdo` +0.049 ns slow (+0.015 ns with the whole fill) | r28 |
+| scan shift | 25 MHz (40 ns) | timed at 25 ns (see below): setup +5.048 ns slow, hold met; the scan shift simulation passes through all eight chains | r28 |
 | decision pass | at most 3,500 cycles | not met in every allowed case: 3,478 cycles with every carrier in DMR in the workload; 3,522 with the strobe 56 cycles into a last frame that stores DMR symbol 131 and 3,570 with it 11 cycles in; 3,854 and 3,916 in a short period that ends on the frame of every carrier's sync commit (strobe 71 and 11 cycles in); dPMR at most 2,636 | RTL of commit 5e38c35: bench of commit 23e2332, `workload` and `late_strobe` runs; decision probe (`scripts/decision_probe.py`, run record r25) |
-| lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | r23 bench |
-| cells | about 30,000 (estimate) | 106,402 standard cells with `LANES` = 2 besides fill, decap and 455 antenna diodes, buffers and hold buffers included; 166,870 at synthesis | r23 |
-| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 54.7% at the floorplan, 67.2% of the core in cells, SRAMs and diodes | r23 |
-| routing | Metal1 to Metal5, clean | router clean; every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of the kit's decks, main and extra rules with density: clean (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r23 |
-| scan | full scan, eight chains | 14,008 flops in eight chains of 1,749 to 1,752, shift simulation passes | r23 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.47% (5.65 mV), VSS 0.50% (6.05 mV) at the peak window, fed at the twelve core supply pads | r23 |
-| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 68.9% of that share (a Metal1 VSS rail at 2,440.4, 578.3 um); every other layer and via under 19%; largest pad 51.1 mA at 1.25 times (`u_pad_vdd_e0`), under the 52.6 mA that the ring is sized for | r23 |
-| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | `clk` 0.480 ns slow and 0.206 ns fast; `ddc_clk` 0.272 ns slow and 0.156 ns fast; no tree net past an SRAM; the sign-off's clocks check passes 30 of 30 | r23, `make clock-report-final` |
-| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r23, `make mbist-final` |
-| power | -- | 168.5 mW at the peak window, typical corner (148.6 mW on r20, before the mends) | r23 |
+| lane filter | at most 3,000 cycles a sample period | 2,180 cycles (lane 1, counted from the frame's carrier 0 sample) | r28 bench |
+| cells | about 30,000 (estimate) | 107,632 standard cells with `LANES` = 2 besides fill and 404 antenna diodes, buffers and hold buffers included; 167,939 at synthesis | r28 |
+| die, core, utilisation | 64-pad ring, die at most 7,880,000 um2 | die 2,807 um square (7,879,249 um2), core 2,076.0 x 2,075.2 um; 55.0% at the floorplan, 67.7% of the core in cells, SRAMs and diodes | r28 |
+| routing | Metal1 to Metal5, clean | router clean (0 of 107,105 signal nets open, no short); every signal wire and via on Metal1 to Metal5 (`scripts/check_layers.py`); DRC of the kit's decks, 863 rules with density: clean (the 825 Pad.fR markers inside the kit's pad cells are not counted) | r28 |
+| scan | full scan, eight chains | 14,101 flops in eight chains of 1,761 to 1,764, shift simulation passes | r28 |
+| static IR drop | at most 1.6% at the workload's power | VDD 0.55% (6.54 mV), VSS 0.48% (5.79 mV) at the peak window, fed at the twelve core supply pads | r28 |
+| strap and via current density | under 70% of the LEF's DC limits at 1.25 times the current | worst 69.4% of that share (a Metal1 VDD rail at 2,440.4, 1,300.3 um); every other layer and via under 19% | r28, `make em-check` |
+| clock trees | `clk` and `ddc_clk` skew at most 0.5 ns slow; fanout 8, clock-pin slew 150 ps | not met: `clk` 0.569 ns slow (latest sink lane 0's tracker `candidate_power_a[85]`) and 0.212 ns fast; `ddc_clk` 0.311 ns slow and 0.129 ns fast; no tree net past an SRAM; the sign-off's clocks check passes 30 of 30 | r28, `make clock-report-final` |
+| MBIST | March C- on every macro over JTAG and SPI | all eight pass on the final netlist, 5,122 BIST_EN cycles for a 512-word macro and 642 for the 64-word one; a stuck data bit fails its macro alone | r28, `make mbist-final` |
+| power | -- | 168.3 mW at the peak window, typical corner (148.6 mW on r20, before the mends) | r28 |
 
-WNS and hold per mode and corner (sign-off timing of r23, ns; TNS is 0
+WNS and hold per mode and corner (sign-off timing of r28, ns; TNS is 0
 everywhere). Setup is register and macro setup; `tdo` output setup reads
-+0.133 ns slow, +2.691 ns typical and +3.982 ns fast in every mode.
++0.049 ns slow, +2.612 ns typical and +3.914 ns fast in every mode.
 
 | Mode | Corner | Setup WNS | Hold WNS | Recovery | Removal |
 |---|---|---|---|---|---|
-| func | slow | 0.176 | 0.194 | 1.607 | 1.231 |
-| func | typical | 3.511 | 0.109 | 3.973 | 0.695 |
-| func | fast | 5.274 | 0.061 | 5.270 | 0.397 |
-| shift | slow | 2.328 | 0.194 | 4.786 | 0.683 |
-| shift | typical | 4.551 | 0.109 | 6.023 | 0.377 |
-| shift | fast | 5.622 | 0.061 | 6.744 | 0.218 |
-| mbist | slow | 0.176 | 0.194 | 1.607 | 1.231 |
-| mbist | typical | 3.511 | 0.109 | 3.973 | 0.695 |
-| mbist | fast | 5.274 | 0.061 | 5.270 | 0.397 |
+| func | slow | 0.209 | 0.130 | 1.692 | 0.847 |
+| func | typical | 3.283 | 0.078 | 4.031 | 0.487 |
+| func | fast | 3.900 | 0.049 | 5.328 | 0.291 |
+| shift | slow | 5.048 | 0.130 | 4.625 | 1.158 |
+| shift | typical | 6.669 | 0.078 | 5.902 | 0.682 |
+| shift | fast | 7.167 | 0.049 | 6.653 | 0.418 |
+| mbist | slow | 0.209 | 0.130 | 1.692 | 0.847 |
+| mbist | typical | 3.283 | 0.078 | 4.031 | 0.487 |
+| mbist | fast | 3.900 | 0.049 | 5.328 | 0.291 |
 
-With the whole metal fill (`make fill-timing`, r23), whose Metal1 and
-Metal2 part the sign-off's extraction cannot hold, setup reads +0.097 ns
-slow (`tdo`) and hold +0.065 ns fast.
+With the whole metal fill (`make fill-timing`, r28), whose Metal1 and
+Metal2 part the sign-off's extraction cannot hold, setup reads +0.015 ns
+slow (`tdo`) and hold +0.046 ns fast.
 
 The scan shift of the statement of work is 25 MHz, and `shift` times `clk`
 at 25 ns, so every path that meets 25 ns also meets 40 ns. Since commit
@@ -171,25 +183,19 @@ b1bce04 (carrier 0's words 14 and 15).
 
 Open for the mended RTL:
 
-- No layout of the RTL of commit 5e38c35 has passed sign-off, and the
-  tables above give r23's layout, which holds the RTL before commit
-  0a027f6. After the ECO's close pass the sign-off's slack check reads
-  register setup misses at the slow corner in `func` and `mbist`, in lane
-  1's timing tracker behind `buf_1` repair buffers (run r26, close pass's
-  routed database: -0.112 ns on four endpoints, the same at 8 threads in run
-  r27, where the patch stage's own extraction read -0.112 ns too); its electrical
-  check there passes 28 of 28 items (run record r26). The patch stage's
-  setup repair (commit 4af6813) answers these misses: on a stand-in, the
-  shift pass's routed database of run r27, the sign-off's slack check read
-  every setup item met after it (run record r27); it has not been run on a
-  close pass's routed database, and no layout with it has been through the
-  final stage, the GDS or a whole sign-off run. The setup items stand in the
-  pending list with the recorded figures (`runs/signoff.csv`, r23's) of
-  setup slack, excepted endpoints and wire length, which no whole sign-off
-  run of the current RTL's layout has renewed. The `late_strobe` run adds 7.1 million
-  cycles to the bench (about half again), which lengthens the gate
-  simulation of sign-off (12,478 s of r23's 3 h 28 min sign-off run, with
-  the shorter bench).
+- Run r28's layout of the RTL of commit 5e38c35 is not signed off. Its
+  sign-off passes every check but the gate simulation and the goals. The
+  gate simulation's `late_strobe` run on the final netlist, which the bench
+  gained with the mends after run r23 (7.1 million cycles, about half again
+  the bench), gave no verdict within the check's time-out at patience 4; on
+  the synthesised netlist it passes in 826 s, and the bench's other runs
+  took 12 to 16 times as long on the final netlist, so it needs about three
+  hours there. The gate simulation check ran 15,165 s of r28's sign-off.
+  The goal is the decision pass's (next item). Register setup holds by
+  +0.209 ns at the slow corner after the patch stage's sizing, which on the
+  close pass's routed database (-0.112 ns on four endpoints of lane 1's
+  tracker at the sign-off's slack check) upsized 72 cells on the paths of
+  27 endpoints.
 - The decision pass misses its target of 3,500 cycles in allowed cases.
   With every carrier enabled, from `slot_strobe` to `irq`, the decision
   probe (`python3 scripts/decision_probe.py`, outside the bench and CI, 745 s
@@ -234,15 +240,23 @@ Open for the mended RTL:
   with the enables of that moment, while the RTL moves them at the next
   period's frame 0, so a CARRIER_ENABLE write between the two can make them
   differ; no bench case reads a count that differs.
-- The `tdo` output budget holds by +0.133 ns at the slow corner (+0.097 ns
-  with the whole fill) after the patch stage removed one buffer from its
-  path; the output pad alone takes 4.6 ns of the 7 ns less 3 ns of
-  uncertainty that the budget leaves.
-- The peak window's power rose from 148.6 mW (r20) to 168.5 mW with the
-  mended RTL, above the 151.6 mW that the grid was sized from; the drop,
-  the current density (68.9% of the share) and the largest pad current
-  (51.1 mA of 52.6 mA at 1.25 times) still hold, with less margin (plan,
-  section Power grid).
+- The `tdo` output budget holds by +0.049 ns at the slow corner (+0.015 ns
+  with the whole fill); the output pad alone takes 4.6 ns of the 7 ns less
+  3 ns of uncertainty that the budget leaves.
+- `clk`'s skew at the slow corner is 0.569 ns on r28's final layout
+  (`make clock-report-final` on the sign-off's parasitics), over the plan's
+  0.5 ns bound, with its latest sink in lane 0's tracker
+  (`candidate_power_a[85]`, 4.014 ns against a mean of 3.700 ns); the same
+  report on the close pass's routed database, with the parasitics of the
+  sign-off's slack check there, read 0.540 ns, so most of the excess was
+  there before the patch stage, which with its fill added 0.029 ns. The sign-off's clocks
+  check passes 30 of 30 items, and every setup and hold item passes. Not
+  repaired.
+- The peak window's power rose from 148.6 mW (r20) to 168.3 mW (r28) with
+  the mended RTL, above the 151.6 mW that the grid was sized from; the drop
+  (0.55% on VDD) and the current density (69.4% of the share) still hold,
+  with less margin (plan, section Power grid). The supply pad currents
+  (`make pad-currents`) were not listed on r28.
 
 Release 1.0 (run r15) closed: the specification, reference model, full RTL
 of every unit, the testbench with its runs (all pass), coverage, mutants (28
@@ -264,7 +278,7 @@ constraints, SDC, power, routing, LVS, IR drop, the RTL proof, gate
 simulation (18 items), mutants, DRC, goals and record; the pending list is
 empty. Release 1.0's recorded figures were written by `signoff run
 --record` on r14, and r15's figures equal them; `runs/signoff.csv` now holds
-r23's.
+r28's.
 
 Own checks beyond the sign-off command, each seen to fail on a bad input:
 `scripts/check_placed.py` (floorplan, pads, macros, layers, chains),
