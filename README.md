@@ -456,8 +456,9 @@ Other targets: `make cases` regenerates the bench cases; `make synth`,
 `final` and `gds` run the flow to each stage; `make eco` repeats the ECO's
 five passes (func, shift, hold, setup, close) alone on `5_route_pre_eco.odb`,
 with the fill drawn before the setup pass; `make patch` repeats the patch
-stage (`flow/eco_patch.tcl`, the `tdo` path's stray buffers) on the close
-pass's routed result and draws the fill again. The ECO and the patch are
+stage (`flow/eco_patch.tcl`: the `tdo` path's stray buffers, sizing on the
+paths within 0.25 ns of setup at the slow corner, hold rounds in `func` and
+`shift`) on the close pass's routed result and draws the fill again. The ECO and the patch are
 stages of their own, so that an edit to either restarts there; `make signoff` builds the layout and runs
 the sign-off command and every own check (`SIGNOFF_FLAGS=--record` or
 `--release` passes on to the command); `make views` writes the hand-off
